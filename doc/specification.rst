@@ -1,0 +1,284 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst : design specification of Conegliano-BRX
+   ----------------------------------------------------------------------------
+
+=========================================
+Conegliano-BRX design specification
+=========================================
+
+1 Design
+========
+
+Conegliano-BRX is the upstream burst receiver of an eight-port coherent PON
+OLT in ASAP7 at 1.0 GHz. Each port takes four real 8-bit samples a cycle from a
+heterodyne front end with a single balanced photodiode (4 GS/s, IF at a quarter
+of the sample rate) and delivers one QPSK symbol a cycle as two 4-bit soft bits.
+A port is one hardened partition, ``brx_port``, placed eight times. The top
+level, ``brx``, holds the grant scheduler, the packer and the register ring
+master. What is seen at the block's pins is specified in the interface
+specification. This document gives the structure, the internal interfaces, the
+timing and the physical plan. The datapath arithmetic is specified in the
+datapath specification.
+
+.. table:: Levels
+
+   =========  =============  ==========================  =========================
+   Level      Module         Configurations              Cells, first estimate
+   =========  =============  ==========================  =========================
+   Partition  ``brx_port``   ``brx_port``, ``brx_port_revb``   27,000
+   Top        ``brx``        ``brx``, ``brx_revb``             14,000 own
+   =========  =============  ==========================  =========================
+
+Revision B is the same netlist in an outline 7% narrower.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other. The only
+crossing between them is inside the ring master.
+
+.. table:: Clocks
+
+   ============  =========  =========  ================================================
+   Clock         func       shift      Use
+   ============  =========  =========  ================================================
+   ``clk``       1.0 ns     10.0 ns    core, partitions, internal register ring
+   ``ring_clk``  10.0 ns    10.0 ns    chip register ring node
+   ============  =========  =========  ================================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both
+modes.
+
+2.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` each pass a two-stage synchronizer with
+asynchronous clear, then two ordinary registers of their own clock. Every other
+register takes its reset from the second ordinary register, synchronously. The
+reset assertion is therefore synchronous too, and never reaches the data input
+of a running register inside its setup window. The top drives each partition's
+``rst_n`` from a register of its own, and the partition registers it once more.
+A partition's logic is in reset from the sixth ``clk`` edge after ``rst_n``
+falls until the sixth after it rises. No ASAP7 scan register has an
+asynchronous reset, so only the synchronizers' first two stages have one, and
+they are kept off the scan chains. With ``scan_mode`` high the synchronizers are
+bypassed and ``rst_n`` and ``ring_rst_n`` drive the resets directly.
+
+2.3 Modes
+---------
+
+``func`` holds ``scan_en`` and ``scan_mode`` at 0. ``shift`` runs both clocks at
+100 MHz with ``scan_en`` at 1. Every clock gate is the kit's integrated clock
+gate behind ``brx_clock_gate``, with its test enable on ``scan_en``.
+
+3 Partition brx_port
+====================
+
+3.1 Units
+---------
+
+Samples enter at the south edge and soft decisions leave at the north edge. The
+units are listed in data-flow order.
+
+.. table:: Partition units
+
+   ===================  ================================================================
+   Module               Function
+   ===================  ================================================================
+   ``brx_frontend``     Hilbert filter, quarter-rate mix, decimation to T/2
+   ``brx_prebuf``       fixed replay delay of 160 symbols through the 128x64 SRAM
+   ``brx_ifest``        data-aided IF estimate over preamble symbols 0 to 127
+   ``brx_shifter``      NCO and two complex rotators on the replayed samples
+   ``brx_equalizer``    T/2-spaced complex LMS equalizer with ``TAPS`` taps
+   ``brx_carrier``      decision-directed carrier loop and soft bits
+   ``brx_onu_state``    ONU records in the two record SRAMs, valid bits in registers
+   ``brx_burst_ctrl``   burst state, per-burst parameters and the switch of each stage
+   ``brx_reg_stop``     the partition's stop on the internal register ring
+   ===================  ================================================================
+
+3.2 Ports
+---------
+
+Every partition input and output is registered at the boundary.
+
+.. table:: Partition ports
+
+   =======================  =====  =====  ===============================================
+   Port                     Dir    Edge   Function
+   =======================  =====  =====  ===============================================
+   ``clk``                  in     north  core clock
+   ``rst_n``                in     north  synchronous reset from the top, active low
+   ``adc_data[31:0]``       in     south  four samples a cycle
+   ``burst_start``          in     north  preamble symbol 0 is on ``adc_data`` this cycle
+   ``burst_onu[7:0]``       in     north  ONU of the burst, with ``burst_start``
+   ``burst_length[15:0]``   in     north  length of the burst, with ``burst_start``
+   ``sym_valid``            out    north  payload decision
+   ``sym_first``            out    north  first payload decision of a burst
+   ``sym_last``             out    north  last decision of a burst
+   ``sym_data[7:0]``        out    north  Q soft bit in 7:4, I soft bit in 3:0
+   ``sym_onu[7:0]``         out    north  ONU, held through the burst
+   ``sym_length[15:0]``     out    north  burst length, held through the burst
+   ``sym_lock``             out    north  the burst passed the preamble test, held
+   ``reg_in_valid``         in     east   internal ring packet
+   ``reg_in_resp``          in     east   packet is a response
+   ``reg_in_write``         in     east   write request
+   ``reg_in_hop[3:0]``      in     east   stops left to pass
+   ``reg_in_addr[7:0]``     in     east   register address
+   ``reg_in_data[31:0]``    in     east   write data or read data
+   ``reg_out_*``            out    west   the same fields toward the next stop
+   ``scan_en``              in     east   scan shift enable
+   ``scan_mode``            in     east   scan test mode
+   ``scan_in[3:0]``         in     east   chain inputs
+   ``scan_out[3:0]``        out    east   chain outputs
+   =======================  =====  =====  ===============================================
+
+3.3 Burst timing inside a port
+------------------------------
+
+``burst_start`` is high at the partition's pins in the cycle in which
+``adc_data`` holds preamble symbol 0. The front end delivers symbol *n* on
+``fe_data`` ``FE_LATENCY`` (8) cycles after it was on ``adc_data``. The replay
+buffer delivers it on ``pb_data`` ``REPLAY_DELAY`` (160) cycles after that.
+Burst control counts the burst's symbols with a length counter of its own and
+produces every control strobe below from ``burst_start`` and that count. A
+``burst_start`` that arrives while a burst is still entering is ignored.
+
+.. table:: Internal strobes, times after ``burst_start`` at the pins
+
+   ====================  ======================  ==========================================
+   Strobe                Cycle                   Meaning
+   ====================  ======================  ==========================================
+   ``est_start``         8                       symbol 0 on ``fe_data``
+   estimate ready        at most 8 + 127 + 24    ``est_done``, 24 cycles after symbol 127
+   ``tag.first``         168                     symbol 0 on ``pb_data``, the shifter switches
+   ====================  ======================  ==========================================
+
+From the shifter on, each replayed symbol carries a tag (``brx_tag_t``) through
+every pipeline stage, so the equalizer and the carrier loop switch bursts by the
+tag and not by time.
+
+3.4 Internal interfaces
+-----------------------
+
+The buses between units are listed below. A sample word holds the two T/2
+complex samples of one symbol, ``{s1_q, s1_i, s0_q, s0_i}``, each 8-bit two's
+complement, with ``s0`` the earlier.
+
+.. table:: Unit interfaces
+
+   ==========================  ===================  ======================================
+   Signal                      From, to             Meaning
+   ==========================  ===================  ======================================
+   ``fe_data[31:0]``           front end, buffer    sample word, continuous
+                               and estimator
+   ``est_start``               control, estimator   symbol 0 on ``fe_data``
+   ``est_seed[15:0]``          control, estimator   stored IF offset, held until ``est_done``
+   ``est_done``                estimator, control   one cycle, ``est_offset`` valid
+   ``est_offset[15:0]``        estimator, control   IF offset of the burst, held
+   ``pb_data[31:0]``           buffer, shifter      replayed sample word
+   ``pb_tag``                  control, shifter     tag of the word on ``pb_data``
+   ``sh_offset[15:0]``         control, shifter     offset loaded at ``pb_tag.first``
+   ``seed_taps[153:0]``        control, equalizer   taps loaded at the equalizer's
+                                                    ``first``, tap k in bits 22k+21:22k
+   ``seed_drift[15:0]``        control, carrier     drift loaded at the carrier's ``first``
+   ``eq_taps[153:0]``          equalizer, control   current taps, zero above ``TAPS``
+   ``eq_done``                 equalizer, control   final taps of the burst stand
+   ``cr_tag``, ``cr_soft[7:0]``  carrier, control   decision and its tag
+   ``cr_lock``                 carrier, control     pass flag, valid from the first payload
+                                                    symbol to the end of the burst
+   ``cr_drift[15:0]``          carrier, control     current drift
+   ``cr_done``                 carrier, control     final drift of the burst stands
+   ==========================  ===================  ======================================
+
+Burst control holds ``sh_offset``, ``seed_taps`` and ``seed_drift`` steady from
+8 cycles before ``pb_tag.first`` until 64 cycles after it.
+
+3.5 Records and seeds
+---------------------
+
+The record of the granted ONU is read when ``burst_start`` arrives. It seeds the
+estimator (offset), the equalizer (taps) and the carrier loop (drift). A record
+whose valid bit is clear gives offset 0, a center tap of 1.0 (I = 512, every
+other tap 0) and drift 0. The center tap is tap ``(TAPS - 1) / 2``.
+
+The preamble test counts the decisions of preamble symbols 192 to 255 that
+differ from the known symbol in either rail. A burst passes when the count is
+at most ``pass_limit``. At the end of a burst that passed, the write-back stores
+the burst's estimate of the offset, its final taps and its final drift, and sets
+the valid bit. A burst that failed writes nothing. This keeps a good record
+when the ONU did not answer its grant.
+
+When a burst's ONU equals that of the previous burst on the same port, the
+previous burst is still in the pipeline when the new record is read, so the
+memory's copy is stale. Burst control then takes the seeds from the pipeline:
+the estimator seed is the previous burst's ``est_offset``, and the taps and
+drift are the previous burst's final ones if it passed, or its own seeds if it
+failed. The previous burst's test result is known before the new burst starts,
+because a burst is at least 512 symbols long and its test ends 160 + 256 + 28
+cycles after its start.
+
+3.6 Preamble
+------------
+
+Every burst begins with the same 256 QPSK symbols. Bits b(i) follow
+b(i) = b(i-9) xor b(i-5) with b(0) to b(8) equal to 1. Symbol *n* takes b(2n)
+for I and b(2n+1) for Q, and a bit of 1 sends -1. ``brx_preamble`` generates
+the sequence.
+
+4 Top brx
+=========
+
+4.1 Units
+---------
+
+The top holds the shared units and the block's clock, reset and test control.
+
+.. table:: Top units
+
+   ======================  ================================================================
+   Module                  Function
+   ======================  ================================================================
+   ``brx_grant``           descriptor input and skid registers, time base, checks, queues
+                           and burst timers, one a port
+   ``brx_packer``          beat assembly, FIFOs of six beats a port, slot arbiter, output
+                           skid register
+   ``brx_ring_master``     chip ring node on ``ring_clk``, crossing, internal ring master
+                           and the top's register stop
+   ``brx_clock_reset``     reset synchronizers, partition reset registers, scan control
+   ======================  ================================================================
+
+4.2 Internal register ring
+--------------------------
+
+The internal ring runs on ``clk`` and carries one packet a cycle. A packet has
+the fields ``valid``, ``resp``, ``write``, ``hop[3:0]``, ``addr[7:0]`` and
+``data[31:0]``. It leaves the master, passes the top's stop, then port 7, port 6
+and on to port 0, and returns to the master. Each stop registers the packet. A
+request with a zero hop count is executed by the stop and turned into a
+response (``resp`` = 1, read data or the written data), and any other request
+goes on with its hop count less one. Responses pass unchanged. Unit u of the
+interface is reached with hop 0 for the top and hop 8 - u for port u. The master
+issues one request at a time and gives up after 255 cycles without a response,
+which then carries the error bit.
+
+4.3 Latency budget
+------------------
+
+The latency from the ADC pins to the FEC pins is constant per burst while
+``fec_tready`` stays high, and its budget is listed below.
+
+.. table:: Latency budget, cycles
+
+   ==============================================  ======
+   Stage                                           Budget
+   ==============================================  ======
+   front end, from the pins                        8
+   replay buffer                                   160
+   shifter, equalizer and carrier loop             20
+   partition output register and packer            40
+   total, at most 300                              228
+   ==============================================  ======
