@@ -282,3 +282,92 @@ The latency from the ADC pins to the FEC pins is constant per burst while
    partition output register and packer            40
    total, at most 300                              228
    ==============================================  ======
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The eight partitions stand in one row, port 0 at the west end, with their south
+edges on a 4 um south channel. Every ADC bus drops through that channel into its
+partition, and every partition's outputs enter the north channel directly.
+ASAP7's M7 runs vertically only, so the top's horizontal wiring runs in the
+channels on M2, M4 and M6. The regions of both revisions are listed below.
+
+.. table:: Outline regions, um
+
+   ===========================================  ==============  ==============
+   Region                                       Revision A      Revision B
+   ===========================================  ==============  ==============
+   partition core, width x height               92 x 150        87.3375 x 150
+   west margin                                  2               2
+   channel between partitions                   6               4
+   east channel, ring and scan pins             10              6
+   south channel, ADC jogs                      4               4
+   north channel, shared units and clock trunk  12              12
+   die, width x height                          790 x 166       734.7 x 166
+   ===========================================  ==============  ==============
+
+The die width is 2 + 8 W + 7 c + e for partition width W, channel c and east
+channel e. Revision B's die is 0.93 times revision A's, and its partition width
+is (734.7 - 7 x 4 - 6 - 2) / 8 = 87.3375 um. Every channel is measured to the die
+edge and is at most 12 um wide.
+
+5.2 Partition
+-------------
+
+The two record SRAMs are stacked on the west edge, mirrored so that their pins
+face east, beside the equalizer and carrier loop that use the records. The
+preamble buffer sits on the east edge near the south, pins facing west, between
+the front end and the shifter. The partition's ADC pins lie within 26 um of its
+west edge, so that port 7's block pins stay west of the eastern 7% keep-out in
+revision B. Starting utilization is the synthesized standard-cell area plus the
+macro area over the partition core, 50% in revision A and at most 54% in
+revision B.
+
+6 Clock tree
+============
+
+``clk`` enters at the middle of the north edge. The top builds a balanced tree
+along the north channel to each partition's clock pin and to the top's own
+registers, whose latency is matched to the partition registers. The budgets are
+listed below.
+
+.. table:: Clock budgets, slow corner
+
+   ==============================================  =======  ======
+   Quantity                                        Limit    Budget
+   ==============================================  =======  ======
+   insertion inside a partition                    350 ps   350 ps
+   insertion from the block pin to any register    595 ps   595 ps
+   top latency that partitions do not share        ..       200 ps
+   skew inside a partition                         80 ps    60 ps
+   mismatch between the top's branches             ..       10 ps
+   skew across the block                           100 ps   100 ps
+   ==============================================  =======  ======
+
+Skew is the spread of clock arrival over every register pin of the scope at
+the slow corner with 5% OCV, late arrivals against early ones. Inside a
+partition the scope is its registers. Across the block it is every register of
+the flat layout, each partition's included. A 5% derate on 200 ps of unshared
+top latency costs 20 ps, which the 60 ps partition budget and the 10 ps branch
+mismatch leave room for.
+
+7 Power and layers
+==================
+
+Partitions route signals and power on M1 to M6, with their power pins on M6. The
+top routes signals on M1 to M7 and power on M8 and M9, joined to the partitions'
+M6 pins. Static IR drop is at most 2% per rail with each SRAM at 2.0 mW, shared
+out as 0.8% inside a partition and 1.2% at the top. SLVT cells are at most 32% of
+the cells of each level.
+
+8 Test
+======
+
+Every functional register is a scan register. The partition has four chains,
+and the top has three chains on ``clk`` and one on ``ring_clk``, 36 in all.
+Chains never mix clocks and never end on a synchronizer's first stage. Shift
+runs at 100 MHz on both clocks. The chains are stitched in the layout by
+location after the first global placement.
