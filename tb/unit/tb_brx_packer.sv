@@ -1,0 +1,361 @@
+// ----------------------------------------------------------------------------
+// tb_brx_packer.sv : beats, slots, latency, stalls and overflow of the packer
+// ----------------------------------------------------------------------------
+module tb_brx_packer;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int PORTS        = 8;
+  localparam int LATENCY_MAX  = 37;   // 40 less the partition and channel registers
+  localparam int WINDOW       = 4096;
+
+  logic                   clk;
+  logic                   rst_n;
+  logic [PORTS-1:0]       sym_valid;
+  logic [PORTS-1:0]       sym_first;
+  logic [PORTS-1:0]       sym_last;
+  logic [PORTS-1:0][7:0]  sym_data;
+  logic [PORTS-1:0][7:0]  sym_onu;
+  logic [PORTS-1:0][15:0] sym_length;
+  logic [PORTS-1:0]       sym_lock;
+  logic                   fec_tvalid;
+  logic [127:0]           fec_tdata;
+  logic [15:0]            fec_tkeep;
+  logic                   fec_tlast;
+  logic [2:0]             fec_tid;
+  logic                   fec_tuser;
+  logic                   fec_tready;
+  logic [PORTS-1:0]       fec_drop;
+
+  brx_packer #(
+    .PORTS (PORTS)
+  ) dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .sym_valid  (sym_valid),
+    .sym_first  (sym_first),
+    .sym_last   (sym_last),
+    .sym_data   (sym_data),
+    .sym_onu    (sym_onu),
+    .sym_length (sym_length),
+    .sym_lock   (sym_lock),
+    .fec_tvalid (fec_tvalid),
+    .fec_tdata  (fec_tdata),
+    .fec_tkeep  (fec_tkeep),
+    .fec_tlast  (fec_tlast),
+    .fec_tid    (fec_tid),
+    .fec_tuser  (fec_tuser),
+    .fec_tready (fec_tready),
+    .fec_drop   (fec_drop)
+  );
+
+  initial clk = 1'b0;
+  always #0.5 clk = !clk;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic         last;
+    logic         user;
+    int           burst;
+    int           first_cycle;
+  } beat_t;
+
+  beat_t expected [PORTS][$];
+
+  int cycle;
+  int reset_cycle;
+  int errors;
+  int burst_id;
+  int beats_seen;
+  int cuts;
+  int lost_bursts;
+  int drop_pulses;
+  int payload_in_window;
+  int window_start;
+  int cut_burst [PORTS];
+  int burst_latency [PORTS];
+  int latency_max;
+  logic check_slots;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ------------------------------------------------------------------------
+  // Port drivers
+  // ------------------------------------------------------------------------
+  task automatic send_burst(input int port, input int decisions, input logic [7:0] onu,
+                            input logic lock);
+    beat_t       beat;
+    int          id;
+    int          fill;
+    logic [15:0] length;
+
+    id     = burst_id++;
+    length = 16'(decisions + 256);
+    beat.data  = {100'd0, 3'(port), lock, length, onu};
+    beat.keep  = 16'hffff;
+    beat.last  = 1'b0;
+    beat.user  = 1'b1;
+    beat.burst = id;
+    beat.first_cycle = -1;
+    expected[port].push_back(beat);
+
+    fill = 0;
+    beat.data = '0;
+    beat.user = 1'b0;
+    for (int n = 0; n < decisions; n++) begin
+      @(negedge clk);
+      sym_valid[port]  = 1'b1;
+      sym_first[port]  = n == 0;
+      sym_last[port]   = n == decisions - 1;
+      sym_data[port]   = 8'($urandom);
+      sym_onu[port]    = onu;
+      sym_length[port] = length;
+      sym_lock[port]   = lock;
+      if (fill == 0) begin
+        beat.first_cycle = cycle;
+      end
+      beat.data[8*fill +: 8] = sym_data[port];
+      fill++;
+      if (fill == 16 || n == decisions - 1) begin
+        beat.keep = 16'hffff >> (16 - fill);
+        beat.last = n == decisions - 1;
+        expected[port].push_back(beat);
+        fill = 0;
+        beat.data = '0;
+      end
+    end
+    @(negedge clk);
+    sym_valid[port] = 1'b0;
+    sym_first[port] = 1'b0;
+    sym_last[port]  = 1'b0;
+    sym_data[port]  = 'x;
+  endtask
+
+  task automatic run_port(input int port, input int bursts, input int shortest, input int longest);
+    for (int b = 0; b < bursts; b++) begin
+      repeat (64 + $urandom_range(0, 40)) @(negedge clk);
+      send_burst(port, $urandom_range(shortest, longest), 8'($urandom), 1'($urandom));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Monitor
+  // ------------------------------------------------------------------------
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        drop_pulses += int'(fec_drop[p]);
+      end
+    end
+    if (rst_n && fec_tvalid && fec_tready) begin
+      automatic int    port = int'(fec_tid);
+      automatic beat_t want;
+      automatic logic  cut;
+
+      beats_seen++;
+      // Bursts whose header found the FIFO full leave nothing
+      while (expected[port].size() > 0 && expected[port][0].burst == cut_burst[port]) begin
+        void'(expected[port].pop_front());
+      end
+      while (fec_tuser && !fec_tlast && expected[port].size() > 0 && !expected[port][0].user) begin
+        automatic int skip = expected[port][0].burst;
+        lost_bursts++;
+        while (expected[port].size() > 0 && expected[port][0].burst == skip) begin
+          void'(expected[port].pop_front());
+        end
+      end
+
+      if (expected[port].size() == 0) begin
+        $error("cycle %0d: port %0d sent a beat that was not expected", cycle, port);
+        errors++;
+      end else begin
+        want = expected[port].pop_front();
+        cut  = fec_tlast && fec_tuser && !want.last;
+        if (fec_tdata != want.data || fec_tkeep != want.keep
+            || (!cut && (fec_tlast != want.last || fec_tuser != want.user))) begin
+          $error("cycle %0d: port %0d beat %h keep %h last %b user %b, expected %h %h %b %b",
+                 cycle, port, fec_tdata, fec_tkeep, fec_tlast, fec_tuser,
+                 want.data, want.keep, want.last, want.user);
+          errors++;
+        end
+        if (cut) begin
+          cuts++;
+          cut_burst[port] = want.burst;
+        end
+
+        // Latency of decision 0 of every payload beat, and its slot
+        if (!want.user && check_slots) begin
+          automatic int latency = cycle - want.first_cycle;
+          if (burst_latency[port] < 0) begin
+            burst_latency[port] = latency;
+          end else if (latency != burst_latency[port]) begin
+            $error("cycle %0d: port %0d latency %0d, earlier beats of the burst %0d",
+                   cycle, port, latency, burst_latency[port]);
+            errors++;
+          end
+          if (latency > latency_max) begin
+            latency_max = latency;
+          end
+          if ((cycle - 1 - reset_cycle) % 16 != 2 * port) begin
+            $error("cycle %0d: port %0d payload beat outside its slot", cycle, port);
+            errors++;
+          end
+        end
+        if (want.last) begin
+          burst_latency[port] = -1;
+        end
+        if (!want.user && cycle >= window_start && cycle < window_start + WINDOW) begin
+          payload_in_window += $countones(fec_tkeep);
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------------------
+  task automatic drain;
+    int quiet;
+    quiet = 0;
+    while (quiet < 200) begin
+      @(negedge clk);
+      quiet = fec_tvalid ? 0 : quiet + 1;
+    end
+  endtask
+
+  task automatic check_empty(input string phase);
+    for (int p = 0; p < PORTS; p++) begin
+      while (expected[p].size() > 0 && expected[p][0].burst == cut_burst[p]) begin
+        void'(expected[p].pop_front());
+      end
+      if (expected[p].size() != 0) begin
+        $error("%s: port %0d has %0d beats missing", phase, p, expected[p].size());
+        errors++;
+        expected[p].delete();
+      end
+    end
+  endtask
+
+  initial begin
+    cycle       = 0;
+    errors      = 0;
+    burst_id    = 0;
+    beats_seen  = 0;
+    cuts        = 0;
+    lost_bursts = 0;
+    drop_pulses = 0;
+    latency_max = 0;
+    payload_in_window = 0;
+    window_start = 1 << 30;
+    check_slots = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      cut_burst[p]     = -1;
+      burst_latency[p] = -1;
+    end
+    rst_n      = 1'b0;
+    sym_valid  = '0;
+    sym_first  = '0;
+    sym_last   = '0;
+    sym_data   = '0;
+    sym_onu    = '0;
+    sym_length = '0;
+    sym_lock   = '0;
+    fec_tready = 1'b1;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    reset_cycle = cycle;
+
+    // Steady traffic with short last beats, every port busy
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        run_port(port, 4, 256, 700);
+      join_none
+    end
+    wait fork;
+    drain();
+    check_empty("steady");
+    $display("steady: %0d beats, largest latency %0d cycles", beats_seen, latency_max);
+    if (latency_max > LATENCY_MAX) begin
+      $error("latency %0d over %0d", latency_max, LATENCY_MAX);
+      errors++;
+    end
+
+    // Throughput with every port inside a long payload
+    window_start = cycle + 400;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        begin
+          repeat (64 + port * 3) @(negedge clk);
+          send_burst(port, 5000, 8'(port), 1'b1);
+        end
+      join_none
+    end
+    wait fork;
+    drain();
+    check_empty("throughput");
+    $display("symbols_per_cycle %0.3f", real'(payload_in_window) / real'(WINDOW));
+    if (payload_in_window < int'(7.9 * WINDOW)) begin
+      $error("throughput below 7.9 decisions a cycle");
+      errors++;
+    end
+
+    // Stalls of 64 cycles in every 1,024 lose nothing
+    check_slots = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        run_port(port, 3, 600, 1500);
+      join_none
+    end
+    for (int i = 0; i < 5; i++) begin
+      repeat (960) @(negedge clk);
+      fec_tready = 1'b0;
+      repeat (64) @(negedge clk);
+      fec_tready = 1'b1;
+    end
+    wait fork;
+    drain();
+    check_empty("stall within limit");
+    $display("stall within limit: %0d beats in all, %0d drops", beats_seen, drop_pulses);
+    if (drop_pulses != 0 || cuts != 0) begin
+      $error("stall within limit: %0d drops", drop_pulses);
+      errors++;
+    end
+
+    // A stall of 200 cycles overflows and cuts bursts
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        run_port(port, 2, 800, 900);
+      join_none
+    end
+    repeat (600) @(negedge clk);
+    fec_tready = 1'b0;
+    repeat (200) @(negedge clk);
+    fec_tready = 1'b1;
+    wait fork;
+    drain();
+    check_empty("overflow");
+    $display("overflow: %0d cut bursts, %0d lost whole, %0d counted", cuts, lost_bursts, drop_pulses);
+    if (cuts == 0 || drop_pulses != cuts + lost_bursts) begin
+      $error("overflow: %0d cuts and %0d lost bursts against %0d counted", cuts, lost_bursts,
+             drop_pulses);
+      errors++;
+    end
+
+    if (errors == 0) begin
+      $display("tb_brx_packer: PASS");
+    end else begin
+      $error("tb_brx_packer: FAIL, %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
