@@ -192,6 +192,8 @@ complement, with ``s0`` the earlier.
                                                     symbol to the end of the burst
    ``cr_drift[15:0]``          carrier, control     current drift
    ``cr_done``                 carrier, control     final drift of the burst stands
+   ``cr_error[15:0]``          carrier, equalizer   equalizer error, 3 cycles after its
+                                                    symbol on ``eq_data``
    ==========================  ===================  ======================================
 
 Burst control holds ``sh_offset``, ``seed_taps`` and ``seed_drift`` steady from
