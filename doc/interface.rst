@@ -82,9 +82,12 @@ burst occupies exactly one cycle of the bus. The cycle in which preamble symbol
 A descriptor is transferred in a cycle in which ``grant_valid`` and
 ``grant_ready`` are both high. ``grant_ready`` comes from a register, so a
 descriptor offered while it is high is taken. Transferred descriptors are
-handled in order. A grant for a port whose queue is full waits at the head of
-the stream with ``grant_ready`` low, which holds the stream for every port
-until that queue has room.
+handled in order. Every descriptor spends at least two cycles in the input
+register, so the block takes at most one descriptor every two cycles and
+``grant_ready`` falls for a cycle after each transfer. A grant for a port whose
+queue is full waits in the input register, before it is checked, with
+``grant_ready`` low, which holds the stream for every port until that queue has
+room.
 
 4.2 Descriptor format
 ---------------------
@@ -141,11 +144,15 @@ counter. Differences are taken modulo 2\ :sup:`32`.
           previous accepted grant plus 64
    =====  ================================================  ================
 
-The end of a grant is its start plus its length. The previous accepted grant is
+A lead below 3 cycles is late whatever ``LEAD_MIN`` holds. The overlap check
+fails when start - end, taken as a signed number, is below 64. The end of a
+grant is its start plus its length. The previous accepted grant is
 the last grant of the port that entered its queue since the time was last
 loaded. A grant that passes every check enters the queue, four entries a port.
 A port starts the burst at the head of its queue when the counter reads the
-start time. In that cycle preamble symbol 0 must be on ``adc<k>_data``.
+start time. In that cycle preamble symbol 0 must be on ``adc<k>_data``. A
+grant whose start time is reached in the cycle in which a set descriptor loads
+the counter has started and is not dropped.
 
 5 FEC stream
 ============
@@ -171,18 +178,22 @@ sent. The beats of one port are in order. Beats of different ports interleave.
    127:28     zero
    =========  ============================================
 
-A payload beat holds sixteen decisions, the earliest in bits 7:0. Decision *j*
+The header beat enters the port's FIFO together with the first payload
+decision. A payload beat holds sixteen decisions, the earliest in bits 7:0. Decision *j*
 is in bits ``8j+7:8j``, with the I soft bit in the low four bits and the Q soft
 bit in the high four. A soft bit is a 4-bit two's complement number, positive
 for a transmitted +1 (bit 0) and negative for -1 (bit 1). ``fec_tkeep`` bit *j*
 is set for each decision present. Only the last payload beat of a burst can be
-partial, and it carries ``fec_tlast``.
+partial, and it carries ``fec_tlast``. A partial beat is sent in the cycle in
+which a full beat would have been, so the latency stays constant.
 
 5.2 Slots and latency
 ---------------------
 
-The packer's output is divided into slots of one cycle, numbered 0 to 15 from
-``rst_n`` on, and the slot number advances in every cycle. Port *k* owns slot
+The packer's output is divided into slots of one cycle, numbered 0 to 15. Slot
+0 is the first cycle after the reset is released inside the block, and the slot
+number advances in every cycle. A beat is taken from its FIFO in its slot and
+appears on ``fec_tdata`` one cycle later. Port *k* owns slot
 2k. In its own slot a port sends the beat at the head of its FIFO. Any slot that
 its owner does not use, and every odd slot, goes to a port that has two or more
 beats waiting, in round-robin order. While ``fec_tready`` stays high, every beat
@@ -195,7 +206,8 @@ the stall to their latency. A backlog then drains through the spare slots. The
 FIFOs hold a stall of 64 cycles in any 1,024 without loss. When a beat finds its
 FIFO full, the rest of that burst is dropped, the last beat already in the FIFO
 gets ``fec_tlast`` = 1 and ``fec_tuser`` = 1, and ``FEC_DROP<k>`` counts the
-burst.
+burst. That beat can be the header. When the header itself finds the FIFO full,
+the whole burst is dropped without a mark and counted once.
 
 6 Register ring
 ===============
@@ -225,10 +237,12 @@ The block stores each message whole and forwards it only after its last byte
 has arrived. A request whose hop count is not zero is forwarded with the count
 less one. A request with a zero hop count is executed by the block, which
 forwards in its place a response of the matching type with the same hop count,
-unit and address. A read response carries the register's value and a write
-response the data written. The error bit is set when the unit is above 8, or
-when ``rst_n`` was asserted at any time while the request was executed. A
-response is forwarded unchanged.
+unit and address, and byte 1 bits 6:4 copied. A read response carries the
+register's value and a write response the data written. The error bit is set
+when the unit is above 8, or when ``rst_n`` was asserted at any time while the
+request was executed. A read that ends in an error returns data 0. A request
+that is still pending when the core leaves reset is answered with the error
+bit and not executed. A response is forwarded unchanged.
 
 ``ring_in_ready`` is low while the block holds a message. A byte that arrives
 without ``ring_in_first`` after seven bytes, or before any first byte, is
@@ -239,7 +253,7 @@ the partial message, which is therefore never forwarded.
 ---------------
 
 A request is executed on ``clk`` through a four-phase handshake. It takes about
-40 cycles of ``ring_clk`` from the last byte in to the first byte out. At most
+9 cycles of ``ring_clk`` from the last byte in to the first byte out. At most
 one request is executed at a time, and a second waits in the ring.
 
 7 Registers
@@ -247,7 +261,8 @@ one request is executed at a time, and a second waits in the ring.
 
 Registers are 32 bits wide. A write to a read-only register is ignored, and an
 unmapped address reads zero. Counters are 16 bits, saturate at 0xFFFF, and are
-cleared by a write of any value. Every register is cleared or set to its reset
+cleared by a write of any value. An event in the cycle of the clearing write is
+kept, so the counter then reads 1. Every register is cleared or set to its reset
 value by ``rst_n``.
 
 7.1 Top, unit 8
@@ -358,8 +373,8 @@ with its clock running, alone or together with the other.
    ===============  ===============  ====================================================
 
 While ``rst_n`` acts, ``grant_ready`` and ``fec_tvalid`` are low. After it,
-``TIME_SET`` is 0, every record is invalid, and the first descriptor can be
-transferred four cycles after the release. A request that reaches the ring node
+``TIME_SET`` is 0, every record is invalid, and ``grant_ready`` rises after the
+fifth ``clk`` edge after the release. A request that reaches the ring node
 while ``rst_n`` acts, or during whose execution it was asserted, gets a response
 with the error bit set, so the ring does not hang.
 

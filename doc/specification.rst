@@ -62,8 +62,9 @@ register takes its reset from the second ordinary register, synchronously. The
 reset assertion is therefore synchronous too, and never reaches the data input
 of a running register inside its setup window. The top drives each partition's
 ``rst_n`` from a register of its own, and the partition registers it once more.
-A partition's logic is in reset from the sixth ``clk`` edge after ``rst_n``
-falls until the sixth after it rises. No ASAP7 scan register has an
+The top's logic leaves reset after the fourth ``clk`` edge after ``rst_n``
+rises. A partition's logic is in reset from the fifth ``clk`` edge after
+``rst_n`` falls until the sixth after it rises. No ASAP7 scan register has an
 asynchronous reset, so only the synchronizers' first two stages have one, and
 they are kept off the scan chains. With ``scan_mode`` high the synchronizers are
 bypassed and ``rst_n`` and ``ring_rst_n`` drive the resets directly.
