@@ -331,14 +331,25 @@ bits 7:0 into ``REC_DATA0`` to ``REC_DATA5``. With 2 it writes those registers
 to the record and sets the ONU's valid bit, and with 3 it clears the valid bit.
 A read of ``REC_CMD`` returns the ONU in bits 7:0, busy in bit 16 while the
 command is pending, and in bit 17 the valid bit found by the last read command.
-Commands written while busy is set are ignored.
+Commands written while busy is set are ignored, ONU included. A command with
+bits 9:8 at 0 stores the ONU and starts nothing. A write command stores all 192
+bits as written, the zero fields of the map included. When a read command's
+result and a ring write to a ``REC_DATA`` register land in the same cycle, the
+read result stands.
+
+``BURSTS`` counts the bursts that started. ``PASSES`` and ``FAILS`` count a burst
+once its final taps and drift stand, and ``LAST`` is updated then, for a burst
+that failed too.
 
 The record of an ONU is read when its burst is granted and written back when a
 burst that passed the preamble test ends. A burst that fails writes nothing and
 leaves the valid bit as it was. The record memories serve, in order of priority,
 the grant read, a pending write-back, and a record command. A record command
 and a write-back to the same ONU land in the order in which they reach the
-memory, and the later one stands. The block never reads the memories as valid
+memory, and the later one stands. When a burst's ONU equals that of the
+previous burst on its port, however long ago that was, the seeds come from the
+previous burst and not from the memory, so a record command written between the
+two bursts is not seen by the second. The block never reads the memories as valid
 after power-up or scan test, because the valid bits are cleared by ``rst_n``.
 
 .. table:: ONU record map
