@@ -4,7 +4,7 @@
 package brx_pkg;
 
   // Equalizer length
-  localparam int TAPS      = 5;
+  localparam int TAPS      = 4;
   localparam int MAX_TAPS  = 7;
   localparam int TAP_BITS  = 11;
   localparam int CENTER    = (TAPS - 1) / 2;
