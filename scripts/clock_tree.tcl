@@ -1,0 +1,249 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl : clock insertion delay and skew, slow corner
+# ----------------------------------------------------------------------------
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../flow/common/util.tcl
+source $script_dir/../flow/common/kit.tcl
+
+proc required {name} {
+  set value [env_or $name ""]
+  if {$value eq ""} {
+    error "clock_tree: $name is not set"
+  }
+  return $value
+}
+
+# Copies of the partition. openroad names the module of every copy but the
+# first after its instance (brx_port_u_port1).
+proc partition_copies {partition} {
+  set copies {}
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ${partition}*"] {
+    set reference [get_property $cell ref_name]
+    set unique ${partition}_[string map {/ _} [get_full_name $cell]]
+    if {$reference eq $partition || $reference eq $unique} {
+      lappend copies $cell
+    }
+  }
+  return $copies
+}
+
+# ================================================================ Limits =====
+
+# Clock budgets of the specification, in ps
+set limits {
+  partition {insertion 350 skew 80  skew_budget 60}
+  block     {insertion 595 skew 100 skew_budget 100}
+}
+set scope [required CLOCK_SCOPE]
+if {![dict exists $limits $scope]} {
+  error "clock_tree: CLOCK_SCOPE is $scope, not partition or block"
+}
+
+# ================================================================ Design =====
+
+foreach lib [kit_libs slow] {
+  read_liberty $lib
+}
+
+# openroad links against the LEFs as well, sta needs none
+if {[info commands read_lef] ne ""} {
+  foreach lef [concat [kit_lefs] [env_or LEFS ""]] {
+    read_lef $lef
+  }
+}
+
+set def_file [env_or DEF ""]
+if {$def_file ne ""} {
+  if {[info commands read_def] eq ""} {
+    error "clock_tree: a DEF needs openroad"
+  }
+  read_def $def_file
+} else {
+  foreach file [required NETLIST] {
+    read_verilog $file
+  }
+  link_design {*}[expr {[info commands read_lef] ne "" ? "-hier" : ""}] [required DESIGN]
+}
+
+# ============================================================ Parasitics =====
+
+# A block's partitions are read flat, each copy with the partition's SPEF
+set spef_file [env_or SPEF ""]
+if {$spef_file ne ""} {
+  read_spef $spef_file
+  set partition [env_or PARTITION ""]
+  if {$partition ne ""} {
+    set copies [partition_copies $partition]
+    if {[llength $copies] == 0} {
+      error "clock_tree: no instance of $partition"
+    }
+    set partition_spef [required PARTITION_SPEF]
+    foreach copy $copies {
+      read_spef -path [get_full_name $copy] $partition_spef
+    }
+    puts "clock_tree: [llength $copies] copies of $partition read from $partition_spef"
+  }
+} elseif {$def_file ne ""} {
+  # A tree before routing is timed on estimated wires
+  set_kit_wire_values
+  estimate_parasitics -placement
+  puts "clock_tree: note: no SPEF, wires estimated from the placement"
+} else {
+  error "clock_tree: no SPEF"
+}
+
+# A SPEF of another layout leaves nets bare with warnings only, so every
+# driver with a load must have its parasitics
+proc check_annotation {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set bare {}
+  foreach name [lrange [split [string trim $text] \n] 2 end] {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare] > 0} {
+    error "[llength $bare] drivers without parasitics, such as [lrange $bare 0 4]"
+  }
+}
+if {$spef_file ne ""} {
+  check_annotation
+}
+
+# =========================================================== Constraints =====
+
+set ::clock_tree_built 1
+read_sdc [required SDC]
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# ============================================================ Arrivals =====
+
+set ps_per_unit [expr {[sta::unit_scale time] / 1e-12}]
+
+# The early and late latency at pin of the clock edge that gives the pin
+# this transition (rise or fall), taken from the arrival report
+proc clock_latency {pin clock transition} {
+  lassign [$clock waveform] rise_time fall_time
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  set name [get_name $clock]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)} $line -> found edge \
+            rise_early rise_late fall_early fall_late]} {
+      continue
+    }
+    if {$found ne $name} {
+      continue
+    }
+    if {$transition eq "rise"} {
+      set early $rise_early
+      set late $rise_late
+    } else {
+      set early $fall_early
+      set late $fall_late
+    }
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      continue
+    }
+    set origin [sta::time_sta_ui [expr {$edge eq "^" ? $rise_time : $fall_time}]]
+    return [list [expr {($early - $origin) * $::ps_per_unit}] \
+                 [expr {($late - $origin) * $::ps_per_unit}]]
+  }
+  return {}
+}
+
+# Transition of the clock pin that launches the register
+proc active_transition {pin} {
+  foreach edge [get_timing_edges -from $pin] {
+    foreach arc [$edge timing_arcs] {
+      if {[$arc role] eq "Reg Clk to Q"} {
+        return [$arc from_edge_name]
+      }
+    }
+  }
+  return ""
+}
+
+# ========================================================== Measurement =====
+
+set failed 0
+set limit [dict get $limits $scope]
+
+foreach clock_name [env_or CLOCKS clk] {
+  set clock [lindex [get_clocks $clock_name] 0]
+  if {$clock eq ""} {
+    error "clock_tree: no clock $clock_name"
+  }
+
+  # Insertion counts from the clock port, so the port's own arrival is taken off
+  set port [lindex [get_property $clock sources] 0]
+  set port_latency [clock_latency $port $clock rise]
+  if {$port_latency eq ""} {
+    error "clock_tree: no arrival at the port of $clock_name"
+  }
+  lassign $port_latency port_early port_late
+
+  # Flops only; SRAM clock pins are macro pins and stay out, as in sign-off
+  set registers 0
+  set macros 0
+  set latest {-1e30 ""}
+  set earliest {1e30 ""}
+  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      incr macros
+      continue
+    }
+    set transition [active_transition $pin]
+    if {$transition eq ""} {
+      continue
+    }
+    set latency [clock_latency $pin $clock $transition]
+    if {$latency eq ""} {
+      error "clock_tree: no arrival of $clock_name at [get_full_name $pin]"
+    }
+    lassign $latency early late
+    set early [expr {$early - $port_early}]
+    set late  [expr {$late - $port_late}]
+    if {$late > [lindex $latest 0]} {
+      set latest [list $late [get_full_name $pin]]
+    }
+    if {$early < [lindex $earliest 0]} {
+      set earliest [list $early [get_full_name $pin]]
+    }
+    incr registers
+  }
+  if {$registers == 0} {
+    error "clock_tree: no register on $clock_name"
+  }
+
+  set insertion [lindex $latest 0]
+  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  set result PASS
+  if {$insertion > [dict get $limit insertion] || $skew > [dict get $limit skew]} {
+    set result FAIL
+    set failed 1
+  }
+
+  puts [format "clock_tree %-8s %s, %d registers (%d macro pins left out)" \
+    $clock_name $scope $registers $macros]
+  puts [format "  insertion %7.1f ps  limit %4d ps  latest   %s" \
+    $insertion [dict get $limit insertion] [lindex $latest 1]]
+  puts [format "  skew      %7.1f ps  limit %4d ps  earliest %s (%.1f ps)" \
+    $skew [dict get $limit skew] [lindex $earliest 1] [lindex $earliest 0]]
+  if {$skew > [dict get $limit skew_budget] && $skew <= [dict get $limit skew]} {
+    puts [format "  note: skew over the budget of %d ps" [dict get $limit skew_budget]]
+  }
+  puts "  $result"
+}
+
+if {$failed} {
+  exit 1
+}
