@@ -377,11 +377,17 @@ with its clock running, alone or together with the other.
    ===============  ===============  ====================================================
    Reset            Minimum length   Domain cleared
    ===============  ===============  ====================================================
-   ``rst_n``        16 ``clk``       every register on ``clk``, ports, time base, records'
+   ``rst_n``        64 ``clk``       every register on ``clk``, ports, time base, records'
                                      valid bits, FIFOs and counters
    ``ring_rst_n``   8 ``ring_clk``   the ring node's message buffer and its side of the
                                      crossing
    ===============  ===============  ====================================================
+
+The length of ``rst_n`` is set by the case of both resets together, as at
+power-up. The ring side of the crossing takes four ``ring_clk`` cycles, 40 ns,
+to reach its reset, and the core must not leave reset and sample that side's
+request before then. 64 cycles of ``clk`` cover it with margin. Alone, 16
+cycles would clear the core.
 
 While ``rst_n`` acts, ``grant_ready`` and ``fec_tvalid`` are low. After it,
 ``TIME_SET`` is 0, every record is invalid, and ``grant_ready`` rises after the

@@ -336,11 +336,11 @@ module brx_burst_ctrl
   // ----------------------------------------------------------------------------
 
   // Grants are at least MIN_BURST_LEN symbols long
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     accept |-> burst_length >= 16'(MIN_BURST_LEN));
 
   // The previous burst has finished before the next one takes the replay set
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     move |-> !replay_busy);
 
   // The estimate arrives by the move
@@ -352,11 +352,11 @@ module brx_burst_ctrl
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     move |-> !estimate_due || est_done);
 
   // Final taps stand until the burst has been written back or forwarded
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     eq_seen && $past(eq_seen) && !move |-> $stable(eq_taps));
 
 endmodule

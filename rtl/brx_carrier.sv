@@ -314,7 +314,7 @@ module brx_carrier
   end
 
   loop_latency : assert property (
-    @(posedge clk) disable iff (!rst_n) $past(eq_tag.valid, LOOP_LATENCY) |-> mark_table
+    @(posedge clk) disable iff (rst_n !== 1'b1) $past(eq_tag.valid, LOOP_LATENCY) |-> mark_table
   );
 
 endmodule

@@ -314,7 +314,7 @@ module brx_grant
       burst_length[p] <= entry_length[rd_ptr];
     end
 
-    a_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    a_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       count <= 3'(DEPTH));
   end
 
@@ -337,13 +337,13 @@ module brx_grant
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_ready_holds_skid: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ready_holds_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !skid_valid || !grant_ready);
 
-  a_enqueue_has_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_enqueue_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !enqueue || !queue_full[in_port]);
 
-  a_starts_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_starts_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (burst_start & start_match) == '0);
 
 endmodule

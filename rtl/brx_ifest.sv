@@ -189,7 +189,7 @@ module brx_ifest
   // Estimate latency, counted from the cycle of symbol 127
   /* verilator lint_off TICKCOUNT */
   estimate_in_time : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     est_done |-> $past(est_start, FINAL + 1) && FINAL + 1 - (EST_LEN - 1) <= EST_LATENCY
   );
   /* verilator lint_on TICKCOUNT */

@@ -178,7 +178,7 @@ module brx_onu_state
   );
 
   // One write-back a burst, so the buffer is free when the next one comes
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wb_req |-> !wb_pending || grant_wb);
 
 endmodule

@@ -279,13 +279,13 @@ module brx_packer #(
     assign has_one[p] = count_next != 3'd0;
     assign has_two[p] = count_next >= 3'd2;
 
-    a_fifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    a_fifo_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       count <= 3'(DEPTH));
 
-    a_no_pop_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_pop_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !pop[p] || count != 3'd0);
 
-    a_continuous_burst: assert property (@(posedge clk) disable iff (!rst_n)
+    a_continuous_burst: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(active && !closing) || in_valid[p]);
   end
 
@@ -349,6 +349,7 @@ module brx_packer #(
   logic [2:0]   skid_id;
   logic         skid_user;
   logic         out_load;
+  logic         out_beat;
 
   assign read_valid = pick_valid && out_room;
   assign read_data  = head[pick_port].header ? {100'd0, head[pick_port].data[27:0]}
@@ -375,13 +376,26 @@ module brx_packer #(
     end
   end
 
+  // Sideband loads only with a beat, so it stays known while the FIFOs are empty
+  assign out_beat = out_load && (skid_valid || read_valid);
+
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      fec_tdata <= skid_valid ? skid_data : read_data;
+    if (!rst_n) begin
+      fec_tkeep <= '0;
+      fec_tlast <= 1'b0;
+      fec_tid   <= '0;
+      fec_tuser <= 1'b0;
+    end else if (out_beat) begin
       fec_tkeep <= skid_valid ? skid_keep : read_keep;
       fec_tlast <= skid_valid ? skid_last : read_last;
       fec_tid   <= skid_valid ? skid_id   : pick_port;
       fec_tuser <= skid_valid ? skid_user : read_user;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_beat) begin
+      fec_tdata <= skid_valid ? skid_data : read_data;
     end
     if (!out_load && read_valid) begin
       skid_data <= read_data;
@@ -395,12 +409,12 @@ module brx_packer #(
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_hold_while_stalled: assert property (@(posedge clk) disable iff (!rst_n)
+  a_hold_while_stalled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(fec_tvalid && !fec_tready)
     || (fec_tvalid && fec_tdata == $past(fec_tdata) && fec_tid == $past(fec_tid)
         && fec_tlast == $past(fec_tlast) && fec_tuser == $past(fec_tuser)));
 
-  a_no_read_into_full_skid: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_read_into_full_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !skid_valid || !read_valid);
 
 endmodule

@@ -204,10 +204,10 @@ module brx_ring_master (
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_ack_four_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ack_four_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(!ack && $past(ack)) || !$past(req_sync));
 
-  a_one_request: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(reg_out_valid) || !reg_out_valid);
 
 endmodule

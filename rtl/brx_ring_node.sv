@@ -228,13 +228,13 @@ module brx_ring_node (
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  a_no_take_while_held: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+  a_no_take_while_held: assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
     state == RECEIVE || !ring_in_ready);
 
-  a_req_four_phase: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+  a_req_four_phase: assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
     !(req && !$past(req)) || !$past(ack_sync));
 
-  a_out_hold: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+  a_out_hold: assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
     !$past(ring_out_valid && !ring_out_ready)
     || (ring_out_valid && ring_out_data == $past(ring_out_data)
         && ring_out_first == $past(ring_out_first)));
