@@ -1,0 +1,260 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, layout, equivalence and sign-off of Conegliano-BRX
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+.SECONDEXPANSION:
+
+include tools/tools.mk
+include tools/sim.mk
+
+.PHONY: all synth equiv equiv-place equiv-revb layout signoff validate early check ci floorplan-check clean FORCE
+all: synth
+
+# ============================================================== Sources =====
+
+# build is a link to the build cache, which a fresh machine may lack
+BUILD       := build
+REAL_BUILD  := $(shell mkdir -p "$$(readlink -f $(BUILD))" && readlink -f $(BUILD))
+
+RTL         := rtl/brx_pkg.sv $(filter-out rtl/brx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PARTITION   := brx_port
+TOP         := brx
+
+# ========================================================= Content keys =====
+
+# A stage depends on its key, which is rewritten only when the contents of
+# its inputs or its settings change, so new dates alone redo nothing
+$(BUILD)/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(KEY_FILES); echo '$(KEY_TEXT)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ============================================================ Synthesis =====
+
+synth: $(BUILD)/$(PARTITION)/synth.v $(BUILD)/$(TOP)/synth.v
+synth-$(PARTITION): $(BUILD)/$(PARTITION)/synth.v
+synth-$(TOP): $(BUILD)/$(TOP)/synth.v
+
+$(BUILD)/$(PARTITION)/synth.key: KEY_FILES = $(RTL) constraints/$(PARTITION)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+$(BUILD)/$(PARTITION)/synth.key: KEY_TEXT = $(SYNTH_EFFORT)
+$(BUILD)/$(PARTITION)/synth.v: $(BUILD)/$(PARTITION)/synth.key
+	@$(call run_synth,$(PARTITION),$(RTL),constraints/$(PARTITION)_func.sdc,$(@D),)
+	@cat $(@D)/cells.txt
+
+# The partition is a hardened block at the top, so it stays a black box here
+$(BUILD)/$(TOP)/synth.key: KEY_FILES = $(RTL) constraints/$(TOP)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+$(BUILD)/$(TOP)/synth.key: KEY_TEXT = $(SYNTH_EFFORT)
+$(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.key
+	@$(call run_synth,$(TOP),$(RTL),constraints/$(TOP)_func.sdc,$(@D),$(PARTITION))
+	@cat $(@D)/cells.txt
+
+# ========================================================== Equivalence =====
+
+# Each netlist is proved against the RTL in functional mode, with the scan
+# outputs taken off both sides
+SCAN_OUTPUTS  := scan_out
+FUNC_HOLD     := scan_en=0 scan_mode=0
+CLOCKS_$(PARTITION) := clk
+CLOCKS_$(TOP)       := clk ring_clk
+BOXES_$(PARTITION)  :=
+BOXES_$(TOP)        := $(PARTITION)
+
+equiv: equiv-$(PARTITION) equiv-$(TOP)
+equiv-$(PARTITION): $(BUILD)/$(PARTITION)/eq_synth/pass
+equiv-$(TOP): $(BUILD)/$(TOP)/eq_synth/pass
+equiv-place: $(BUILD)/$(PARTITION)/eq_place/pass
+
+$(BUILD)/%/ref.key: KEY_FILES = $(RTL) tools/tools.mk
+$(BUILD)/%/ref.v: $(BUILD)/%/ref.key
+	@echo "reference of $*"; $(call run_ref,$*,$(RTL),$@,$(BOXES_$*),$(SCAN_OUTPUTS)) > $(@D)/ref.log 2>&1 \
+	  || { tail -20 $(@D)/ref.log; exit 1; }
+
+# $(1) level, $(2) job name, $(3) netlist
+define equivalence
+$(BUILD)/$(1)/$(2)/pass: $(BUILD)/$(1)/ref.v $(3)
+	rm -rf $(REAL_BUILD)/$(1)/$(2) && mkdir -p $(REAL_BUILD)/$(1)/$(2)/in
+	cp $(BUILD)/$(1)/ref.v $(BUILD)/$(1)/ref.v.boxes $(REAL_BUILD)/$(1)/$(2)/in/
+	tclsh tools/strip_ports.tcl $(3) $(REAL_BUILD)/$(1)/$(2)/in/net.v $(SCAN_OUTPUTS)
+	if [ -d $(BUILD)/$(1)/stages ]; then cp -r $(BUILD)/$(1)/stages $(REAL_BUILD)/$(1)/$(2)/in/; fi
+	$$(call run_equiv,$(REAL_BUILD)/$(1)/$(2),$(1),$(CLOCKS_$(1)),$(FUNC_HOLD))
+	touch $$@
+endef
+$(eval $(call equivalence,$(PARTITION),eq_synth,$(BUILD)/$(PARTITION)/synth.v))
+$(eval $(call equivalence,$(TOP),eq_synth,$(BUILD)/$(TOP)/synth.v))
+$(eval $(call equivalence,$(PARTITION),eq_place,$(BUILD)/$(PARTITION)/place.v))
+
+# Revision B's final netlist against revision A's, each without its chains,
+# which the layouts stitch by location
+equiv-revb: $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)_revb/eq_revb/pass)
+
+define revision_b
+$(BUILD)/$(1)_revb/eq_revb/pass: $(BUILD)/$(1)/final.v $(BUILD)/$(1)_revb/final.v $(BUILD)/$(1)/ref.v
+	rm -rf $(REAL_BUILD)/$(1)_revb/eq_revb && mkdir -p $(REAL_BUILD)/$(1)_revb/eq_revb/in
+	cp $(BUILD)/$(1)/ref.v.boxes $(REAL_BUILD)/$(1)_revb/eq_revb/in/
+	tclsh tools/strip_ports.tcl $(BUILD)/$(1)/final.v $(REAL_BUILD)/$(1)_revb/eq_revb/in/golden.v $(SCAN_OUTPUTS)
+	tclsh tools/strip_ports.tcl $(BUILD)/$(1)_revb/final.v $(REAL_BUILD)/$(1)_revb/eq_revb/in/net.v $(SCAN_OUTPUTS)
+	$$(call run_equiv,$(REAL_BUILD)/$(1)_revb/eq_revb,$(1),$(CLOCKS_$(1)),$(FUNC_HOLD))
+	touch $$@
+endef
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call revision_b,$(level))))
+
+# ================================================================ Layout =====
+
+# Each stage script flow/LEVEL/STAGE.tcl runs in a session of its own. It
+# opens the previous stage's database in OUT_DIR, saves OUT_DIR/STAGE.odb
+# and OUT_DIR/STAGE.def, and takes its inputs from the variables below.
+# Stages without a script are left out.
+STAGES      := floorplan pins pdn place clock route eco
+
+# Layout folders: the level's name, and NAME_revb for revision B
+LAYOUTS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
+level_of     = $(patsubst %_revb,%,$(1))
+revision_of  = $(if $(filter %_revb,$(1)),B,A)
+stages_of    = $(foreach stage,$(STAGES),$(if $(wildcard flow/$(call level_of,$(1))/$(stage).tcl),$(stage)))
+last_stage   = $(lastword $(call stages_of,$(1)))
+
+# The top places the partition of the same revision from the abstract of its
+# routed layout, and revision B keeps revision A's outline and pin plan
+ABSTRACT_STAGE := eco
+block_of     = $(if $(filter $(TOP) $(TOP)_revb,$(1)),$(PARTITION)$(if $(filter %_revb,$(1)),_revb))
+first_inputs = $(BUILD)/$(call level_of,$(1))/synth.v \
+               $(if $(call block_of,$(1)),$(BUILD)/$(call block_of,$(1))/$(PARTITION).lef) \
+               $(if $(filter $(TOP)_revb,$(1)),$(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(TOP)/pins.odb)
+
+$(foreach layout,$(PARTITION) $(PARTITION)_revb,$(eval \
+$(BUILD)/$(layout)/$(PARTITION).lef: $(BUILD)/$(layout)/$(ABSTRACT_STAGE).odb flow/$(PARTITION)/views.tcl ; \
+	$$(call FLOW_ENV,$(layout)) $$(call run_pnr,flow/$(PARTITION)/views.tcl,$(BUILD)/$(layout)/views_lef.log)))
+
+FLOW_ENV     = REVISION=$(call revision_of,$(1)) \
+               NETLIST=$(BUILD)/$(call level_of,$(1))/synth.v \
+               SDC=constraints/$(call level_of,$(1))_func.sdc \
+               SDC_SHIFT=constraints/$(call level_of,$(1))_shift.sdc \
+               OUT_DIR=$(BUILD)/$(1) \
+               PORT_LEF=$(if $(call block_of,$(1)),$(BUILD)/$(call block_of,$(1))/$(PARTITION).lef) \
+               PORT_LEF_A=$(BUILD)/$(PARTITION)/$(PARTITION).lef \
+               PIN_PLAN_A=$(BUILD)/$(TOP)/pin_plan.txt \
+               THREADS=$(THREADS) \
+               PLATFORM_DIR=$(PLATFORM_DIR)
+
+# $(1) layout, $(2) stage, $(3) previous stage or - for the first
+define layout_stage
+$(BUILD)/$(1)/$(2).key: KEY_FILES = flow/$(call level_of,$(1))/$(2).tcl \
+    $(wildcard flow/$(call level_of,$(1))/setup.tcl flow/common/*.tcl) \
+    constraints/$(call level_of,$(1))_func.sdc constraints/$(call level_of,$(1))_shift.sdc \
+    $(if $(filter-out -,$(3)),$(BUILD)/$(1)/$(3).odb,$(call first_inputs,$(1))) tools/tools.mk
+$(BUILD)/$(1)/$(2).key: $(if $(filter-out -,$(3)),$(BUILD)/$(1)/$(3).odb,$(call first_inputs,$(1)))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
+	$(FLOW_ENV) $$(call run_pnr,flow/$(call level_of,$(1))/$(2).tcl,$(BUILD)/$(1)/$(2).log)
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+
+# $(call chain,layout,previous stage,stages left) makes the rules in order
+chain        = $(if $(3),$(eval $(call layout_stage,$(1),$(firstword $(3)),$(2)))$(call chain,$(1),$(firstword $(3)),$(wordlist 2,99,$(3))))
+$(foreach layout,$(LAYOUTS),$(call chain,$(layout),-,$(call stages_of,$(layout))))
+
+layout: $(foreach layout,$(LAYOUTS),$(if $(call last_stage,$(layout)),$(BUILD)/$(layout)/$(call last_stage,$(layout)).odb))
+
+# ================================================================= Final =====
+
+CELL_GDS    := $(VT_TAGS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+
+# The final database is the last stage's, whatever the chain holds
+$(foreach layout,$(LAYOUTS),$(if $(call last_stage,$(layout)),$(eval \
+$(BUILD)/$(layout)/final.def: $(BUILD)/$(layout)/$(call last_stage,$(layout)).odb ; \
+	cp $(BUILD)/$(layout)/$(call last_stage,$(layout)).def $$@)))
+
+# The router's DEF merged with the cells' layouts and, at the top, the
+# partition's. The SRAM views have no layout, so their cells stay empty.
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $$(if $$(call block_of,$$*),$(BUILD)/$$(call block_of,$$*)/final.gds)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --reference-dir $(@D) \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(call block_of,$*),$(BUILD)/$(call block_of,$*)/$(PARTITION).lef)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=$(call level_of,$*) -rd in_def=$< -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd in_files="$(CELL_GDS) $(if $(call block_of,$*),$(BUILD)/$(call block_of,$*)/final.gds)" \
+	  -rd seal_file= -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(@D)/final_gds.log 2>&1 \
+	  || { tail -20 $(@D)/final_gds.log; exit 1; }
+
+# Timing views of the partition for the top, one session a corner, since a
+# session with several corners gives every view the slow clock to output
+VIEW_CORNERS := slow typical fast
+PARTITION_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(PARTITION)_$(corner).lib)
+$(foreach layout,$(PARTITION) $(PARTITION)_revb,$(foreach corner,$(VIEW_CORNERS),$(eval \
+$(BUILD)/$(layout)/$(PARTITION)_$(corner).lib: $(BUILD)/$(layout)/final.def $(BUILD)/$(layout)/views.sdc ; \
+	$(call FLOW_ENV,$(layout)) CORNER=$(corner) \
+	  $$(call run_pnr,flow/$(PARTITION)/views.tcl,$(BUILD)/$(layout)/views_$(corner).log))))
+
+# The models leave out the input drivers, which would count into every arc,
+# and the scan ports' case analysis and false paths, so that the top can time
+# its chains through the partition in shift mode
+$(foreach layout,$(PARTITION) $(PARTITION)_revb,$(eval \
+$(BUILD)/$(layout)/views.sdc: constraints/$(PARTITION)_func.sdc ; \
+	grep -Ev '^(set_driving_cell|set_case_analysis|set_false_path)' $$< > $$@))
+
+$(PARTITION)-views: $(BUILD)/$(PARTITION)/$(PARTITION).lef $(call PARTITION_VIEWS,$(PARTITION))
+.PHONY: $(PARTITION)-views
+
+# The top's stages from placement on time the partition by these views
+TIMED_STAGES := place clock route eco
+$(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(TIMED_STAGES),$(eval \
+$(BUILD)/$(layout)/$(stage).key: KEY_FILES += $(call PARTITION_VIEWS,$(call block_of,$(layout))))))
+$(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(TIMED_STAGES),$(eval \
+$(BUILD)/$(layout)/$(stage).key: $(call PARTITION_VIEWS,$(call block_of,$(layout))))))
+
+# Netlists of the placed partition, for the equivalence check in CI, and of
+# every final layout
+$(BUILD)/$(PARTITION)/place.v: $(BUILD)/$(PARTITION)/place.odb
+	DB_IN=$< NETLIST_OUT=$@ $(call run_pnr,tools/write_netlist.tcl,$(@D)/place_netlist.log)
+
+$(foreach layout,$(LAYOUTS),$(if $(call last_stage,$(layout)),$(eval \
+$(BUILD)/$(layout)/final.v: $(BUILD)/$(layout)/$(call last_stage,$(layout)).odb ; \
+	DB_IN=$$< NETLIST_OUT=$$@ $$(call run_pnr,tools/write_netlist.tcl,$$(@D)/final_netlist.log))))
+
+# ============================================================== Sign-off =====
+
+CONFIGS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
+LEVELS      := $(PARTITION) $(TOP)
+
+# One whole run at a time, partitions first
+signoff: $(foreach layout,$(LAYOUTS),$(BUILD)/$(layout)/final.gds) \
+         $(call PARTITION_VIEWS,$(PARTITION)) $(call PARTITION_VIEWS,$(PARTITION)_revb)
+	$(foreach config,$(CONFIGS),$(SIGNOFF) run signoff/$(config).toml;)
+
+validate:
+	$(foreach config,$(CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)
+
+# Sources, bench and the lock of each level
+check: $(foreach level,$(LEVELS),check-$(level))
+check-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.check
+
+# Constraints and taps before routing: the placed partition, the top by its
+# netlist
+early_$(PARTITION) := $(BUILD)/$(PARTITION)/place.def
+early_$(TOP)       := $(BUILD)/$(TOP)/synth.v
+early: $(foreach level,$(LEVELS),early-$(level))
+early-%: $$(early_$$*)
+	$(SIGNOFF) run signoff/$*.toml --early $(early_$*) --out $(BUILD)/signoff/$*.early
+
+$(BUILD)/$(PARTITION)/place.def: $(BUILD)/$(PARTITION)/place.odb
+
+# =================================================================== CI =====
+
+ci: validate unit reset-x check synth $(PARTITION)-place equiv-place early floorplan-check
+
+# Floorplan and scan targets held against the placed partition
+floorplan-check: $(BUILD)/$(PARTITION)/place.odb
+	$(call FLOW_ENV,$(PARTITION)) python3 scripts/check_floorplan.py
+
+# ================================================================= Clean =====
+
+clean:
+	rm -rf $(addprefix $(REAL_BUILD)/,$(LAYOUTS) signoff)

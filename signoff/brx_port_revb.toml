@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# brx_port_revb.toml : sign-off of the partition, revision B
+# ----------------------------------------------------------------------------
+
+include = "signoff/brx_port_revb.limits.toml"
+design = "designs/brx_port.json"
+
+[files]
+synth = "build/brx_port/synth.v"
+def   = "build/brx_port_revb/final.def"
+gds   = "build/brx_port_revb/final.gds"
+
+# ================================================================= Modes =====
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/brx_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/brx_port_shift.sdc"]
+
+# ================================================================ Macros =====
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ========================================================== Port budgets =====
+
+# Every port is registered on both sides, so a budget is what the top spends
+# of the cycle: input 10 + 80 + 210 (branch mismatch, clock to output, top
+# wire), output 210 + 40 + 10 (top wire, far setup, mismatch), and the ADC
+# bus 350 + 40 + 10 (the block's budget, pin buffer and south drop, mismatch)
+[[timing.port]]
+name     = ["adc_data*"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name     = ["burst_*", "rst_n", "reg_in_*"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["sym_*", "reg_out_*"]
+output_ns = [0.0, 0.260]
+
+# The block's shift budget of 2.5 ns plus 0.5 ns along the top from its east
+# edge
+[[timing.port]]
+name     = ["scan_in*"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# ================================================================= Scan =====
+
+# The partition's reset comes registered from the top and is synchronous, so
+# test mode has nothing to bypass here
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition keeps the block's scan interface, but its synchronous reset needs no test-mode bypass"
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are swapped in and stitched in the layout, after the first global placement"
