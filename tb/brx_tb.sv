@@ -1,0 +1,927 @@
+// ----------------------------------------------------------------------------
+// brx_tb.sv : self-checking top-level testbench of brx
+// ----------------------------------------------------------------------------
+module brx_tb;
+
+  localparam string CASES = "tests/cases/";
+
+  // Info words written by the case generator
+  localparam int INFO_M0           = 0;
+  localparam int INFO_SEGMENTS     = 1;
+  localparam int INFO_BEATS        = 2;
+  localparam int INFO_DESCS        = 4;
+  localparam int INFO_REGS         = 5;
+  localparam int INFO_RECS         = 6;
+  localparam int INFO_FLAGS        = 7;
+  localparam int INFO_WINDOW_START = 8;
+  localparam int INFO_WINDOW_LEN   = 9;
+  localparam int INFO_END          = 10;
+  localparam int INFO_WATCHDOG     = 11;
+  localparam int INFO_CTRL         = 12;
+  localparam int INFO_PARAM        = 16;
+
+  localparam logic [3:0] TOP = 4'd8;
+
+  // Top registers
+  localparam logic [7:0] TOP_ID      = 8'h00;
+  localparam logic [7:0] TIME        = 8'h01;
+  localparam logic [7:0] LEAD_MIN    = 8'h02;
+  localparam logic [7:0] WINDOW      = 8'h03;
+  localparam logic [7:0] TIME_SET    = 8'h04;
+  localparam logic [7:0] DROP_TYPE   = 8'h0e;
+  localparam logic [7:0] FEC_DROP0   = 8'h10;
+
+  // Port registers
+  localparam logic [7:0] PORT_ID     = 8'h00;
+  localparam logic [7:0] CTRL        = 8'h01;
+  localparam logic [7:0] REC_CMD     = 8'h08;
+  localparam logic [7:0] REC_DATA0   = 8'h10;
+
+  localparam logic [31:0] TOP_ID_VALUE  = 32'h42525801;
+  localparam logic [31:0] PORT_ID_VALUE = 32'h42525850;
+
+  localparam int RST_CYCLES      = 64;
+  localparam int RING_RST_CYCLES = 8;
+  localparam real RING_PERIOD_NS = 9.97;
+
+  // ----------------------------------------------------------------------------
+  // Clocks, resets and the design
+  // ----------------------------------------------------------------------------
+
+  real          clk_half_ns;
+  logic         clk;
+  logic         ring_clk;
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic [31:0]  cycle;
+  logic [31:0]  m0;
+  logic [31:0]  now;
+
+  logic [31:0]  adc_data [8];
+  logic         grant_valid;
+  logic [63:0]  grant_data;
+  logic         grant_ready;
+  logic         fec_tvalid;
+  logic [127:0] fec_tdata;
+  logic [15:0]  fec_tkeep;
+  logic         fec_tlast;
+  logic [2:0]   fec_tid;
+  logic         fec_tuser;
+  logic         fec_tready;
+  logic         ring_in_valid;
+  logic         ring_in_first;
+  logic [7:0]   ring_in_data;
+  logic         ring_in_ready;
+  logic         ring_out_valid;
+  logic         ring_out_first;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_ready;
+  logic [35:0]  scan_out;
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    clk_half_ns = period_ns / 2.0;
+    clk = 1'b0;
+    forever #(clk_half_ns * 1ns) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(0.37ns);
+    forever #(RING_PERIOD_NS / 2.0 * 1ns) ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    cycle = 32'd0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 32'd1;
+  end
+
+  // Counter value of the current cycle, once the time base follows the bench
+  assign now = m0 + cycle;
+
+  brx dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .adc0_data      (adc_data[0]),
+    .adc1_data      (adc_data[1]),
+    .adc2_data      (adc_data[2]),
+    .adc3_data      (adc_data[3]),
+    .adc4_data      (adc_data[4]),
+    .adc5_data      (adc_data[5]),
+    .adc6_data      (adc_data[6]),
+    .adc7_data      (adc_data[7]),
+    .grant_valid    (grant_valid),
+    .grant_data     (grant_data),
+    .grant_ready    (grant_ready),
+    .fec_tvalid     (fec_tvalid),
+    .fec_tdata      (fec_tdata),
+    .fec_tkeep      (fec_tkeep),
+    .fec_tlast      (fec_tlast),
+    .fec_tid        (fec_tid),
+    .fec_tuser      (fec_tuser),
+    .fec_tready     (fec_tready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_first  (ring_in_first),
+    .ring_in_data   (ring_in_data),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_first (ring_out_first),
+    .ring_out_data  (ring_out_data),
+    .ring_out_ready (ring_out_ready),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (36'd0),
+    .scan_out       (scan_out)
+  );
+
+  brx_tb_adc u_adc (
+    .clk      (clk),
+    .now      (now),
+    .adc_data (adc_data)
+  );
+
+  brx_tb_grant u_grant (
+    .clk         (clk),
+    .now         (now),
+    .grant_valid (grant_valid),
+    .grant_data  (grant_data),
+    .grant_ready (grant_ready)
+  );
+
+  brx_tb_fec u_fec (
+    .clk        (clk),
+    .now        (now),
+    .fec_tvalid (fec_tvalid),
+    .fec_tdata  (fec_tdata),
+    .fec_tkeep  (fec_tkeep),
+    .fec_tlast  (fec_tlast),
+    .fec_tid    (fec_tid),
+    .fec_tuser  (fec_tuser),
+    .fec_tready (fec_tready)
+  );
+
+  brx_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_first  (ring_in_first),
+    .ring_in_data   (ring_in_data),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_first (ring_out_first),
+    .ring_out_data  (ring_out_data),
+    .ring_out_ready (ring_out_ready)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Case data and common checks
+  // ----------------------------------------------------------------------------
+
+  string        test;
+  string        stem;
+  logic [31:0]  info [64];
+  logic [63:0]  regs [512];
+  logic [223:0] recs [64];
+  int           errors;
+  int           printed;
+  int           access_cycles;
+  int           ready_delay;
+
+  task automatic fail(input string text);
+    errors++;
+    if (printed < 60) begin
+      $display("ERROR %s (cycle %0d, time %h)", text, cycle, now);
+      printed++;
+    end
+  endtask
+
+  function automatic logic [31:0] param(input int index);
+    return info[INFO_PARAM + index];
+  endfunction
+
+  task automatic load_case();
+    stem = {CASES, test};
+    $readmemh({stem, ".info.hex"}, info);
+    $readmemh({stem, ".reg.hex"}, regs);
+    $readmemh({stem, ".rec.hex"}, recs);
+    m0 = info[INFO_M0];
+    u_adc.load(stem, int'(info[INFO_SEGMENTS]));
+    u_grant.load(stem, int'(info[INFO_DESCS]));
+    u_fec.load(stem, int'(info[INFO_BEATS]));
+    u_fec.window_start  = info[INFO_WINDOW_START];
+    u_fec.window_length = int'(info[INFO_WINDOW_LEN]);
+    if ((info[INFO_FLAGS] & 32'd1) == 0 && info[INFO_BEATS] != 0) begin
+      fail("the case was generated without the datapath models, so decisions go unchecked");
+    end
+  endtask
+
+  task automatic wait_until(input logic [31:0] time_value);
+    while ($signed(now - time_value) < 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Phases of a run start at fixed times, so a late phase is a failure
+  task automatic on_schedule(input logic [31:0] time_value, input string what);
+    if ($signed(now - time_value) > 0) begin
+      fail($sformatf("%s finished %0d cycles after its slot", what, now - time_value));
+    end
+  endtask
+
+  task automatic reg_read(input logic [3:0] unit, input logic [7:0] addr, output logic [31:0] value);
+    logic error;
+    logic ok;
+    int   started;
+    started = cycle;
+    u_ring.access(1'b0, unit, addr, 32'd0, value, error, ok);
+    access_cycles = cycle - started;
+    if (!ok) begin
+      fail($sformatf("no response to a read of unit %0d address %h", unit, addr));
+    end else if (error) begin
+      fail($sformatf("error response to a read of unit %0d address %h", unit, addr));
+    end
+  endtask
+
+  task automatic reg_write(input logic [3:0] unit, input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] value;
+    logic        error;
+    logic        ok;
+    u_ring.access(1'b1, unit, addr, data, value, error, ok);
+    if (!ok) begin
+      fail($sformatf("no response to a write of unit %0d address %h", unit, addr));
+    end else if (error || value != data) begin
+      fail($sformatf("write response of unit %0d address %h: error %0d data %h", unit, addr,
+                     error, value));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [3:0] unit, input logic [7:0] addr,
+                            input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read(unit, addr, value);
+    if (value !== expected) begin
+      fail($sformatf("%s (unit %0d, %h) reads %h, expected %h", name, unit, addr, value, expected));
+    end
+  endtask
+
+  task automatic check_regs(input int checkpoint);
+    for (int i = 0; i < int'(info[INFO_REGS]); i++) begin
+      if (regs[i][63:56] == 8'(checkpoint)) begin
+        expect_reg(regs[i][51:48], regs[i][47:40], regs[i][31:0], "register");
+      end
+    end
+  endtask
+
+  // Record commands, polled until busy clears
+  task automatic record_command(input logic [3:0] port, input logic [9:0] command,
+                                output logic [31:0] value);
+    reg_write(port, REC_CMD, {22'd0, command});
+    for (int poll = 0; poll < 8; poll++) begin
+      reg_read(port, REC_CMD, value);
+      if (!value[16]) begin
+        if (value[7:0] != command[7:0]) begin
+          fail($sformatf("REC_CMD of port %0d reads ONU %h after a command for %h", port,
+                         value[7:0], command[7:0]));
+        end
+        return;
+      end
+    end
+    fail($sformatf("record command %h of port %0d still busy", command, port));
+  endtask
+
+  task automatic record_read(input logic [3:0] port, input logic [7:0] onu,
+                             output logic [191:0] record, output logic valid);
+    logic [31:0] value;
+    record_command(port, {2'd1, onu}, value);
+    valid = value[17];
+    for (int i = 0; i < 6; i++) begin
+      reg_read(port, REC_DATA0 + 8'(i), value);
+      record[32*i +: 32] = value;
+    end
+  endtask
+
+  task automatic record_write(input logic [3:0] port, input logic [7:0] onu,
+                              input logic [191:0] record);
+    logic [31:0] value;
+    for (int i = 0; i < 6; i++) begin
+      reg_write(port, REC_DATA0 + 8'(i), record[32*i +: 32]);
+    end
+    record_command(port, {2'd2, onu}, value);
+  endtask
+
+  function automatic int find_record(input int checkpoint, input int port, input int onu);
+    for (int i = 0; i < int'(info[INFO_RECS]); i++) begin
+      if (recs[i][223:216] == 8'(checkpoint) && recs[i][215:208] == 8'(port)
+          && recs[i][207:200] == 8'(onu)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_records(input int checkpoint);
+    logic [191:0] record;
+    logic         valid;
+    for (int i = 0; i < int'(info[INFO_RECS]); i++) begin
+      if (recs[i][223:216] == 8'(checkpoint)) begin
+        record_read(recs[i][211:208], recs[i][207:200], record, valid);
+        if (valid != recs[i][192]) begin
+          fail($sformatf("port %0d ONU %h: valid bit %0d, expected %0d", recs[i][215:208],
+                         recs[i][207:200], valid, recs[i][192]));
+        end else if (valid && record != recs[i][191:0]) begin
+          fail($sformatf("port %0d ONU %h: record %h, expected %h", recs[i][215:208],
+                         recs[i][207:200], record, recs[i][191:0]));
+        end
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------------
+
+  // rst_n alone for its minimum length; the block's outputs stay quiet while it acts
+  task automatic core_reset();
+    logic [31:0] release_time;
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int i = 0; i < RST_CYCLES; i++) begin
+      if (i == 8) begin
+        u_fec.reset_event();
+      end
+      if (i >= 8 && (grant_ready || fec_tvalid)) begin
+        fail($sformatf("grant_ready %0d fec_tvalid %0d while rst_n acts", grant_ready, fec_tvalid));
+      end
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    release_time = now;
+    u_fec.slot_origin = release_time + 32'd4;
+    fork
+      begin
+        while (!grant_ready && now - release_time < 64) begin
+          @(negedge clk);
+        end
+        ready_delay = int'(now - release_time);
+        check_ready_delay();
+      end
+    join_none
+  endtask
+
+  // grant_ready rises after the fifth clk edge after the release
+  task automatic check_ready_delay();
+    if (ready_delay != 5) begin
+      fail($sformatf("grant_ready rises %0d cycles after the release of rst_n, not 5", ready_delay));
+    end
+  endtask
+
+  // ring_rst_n alone for its minimum length; the grant stream stays open
+  task automatic ring_reset();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    for (int i = 0; i < RING_RST_CYCLES; i++) begin
+      if (i >= 3 && (ring_in_ready || ring_out_valid)) begin
+        fail($sformatf("ring_in_ready %0d ring_out_valid %0d while ring_rst_n acts",
+                       ring_in_ready, ring_out_valid));
+      end
+      if (rst_n && !grant_valid && !grant_ready) begin
+        fail("grant_ready low while ring_rst_n acts alone");
+      end
+      @(negedge ring_clk);
+    end
+    ring_rst_n = 1'b1;
+  endtask
+
+  // The ring side comes out of reset on its own, while the run goes on. The
+  // outputs are judged only once the resets have reached every register,
+  // because the first cycles after power-up show the random start state.
+  task automatic start_run(input int core_cycles, input int ring_cycles);
+    logic [31:0] release_time;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (4) @(negedge ring_clk);
+        u_ring.flush();
+        u_ring.armed = 1'b1;
+        repeat (ring_cycles - 4) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join_none
+    repeat (8) @(negedge clk);
+    u_fec.armed = 1'b1;
+    repeat (core_cycles - 8) @(negedge clk);
+    rst_n = 1'b1;
+    release_time = now;
+    u_fec.slot_origin = release_time + 32'd4;
+    while (!grant_ready && now - release_time < 1000) begin
+      @(negedge clk);
+    end
+    ready_delay = int'(now - release_time);
+    check_ready_delay();
+  endtask
+
+  task automatic drain();
+    wait_until(info[INFO_END]);
+    for (int i = 0; i < 2000 && !u_fec.done(); i++) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic dump_top();
+    logic [31:0] value;
+    for (int a = 0; a <= 8'h17; a++) begin
+      if (a < 5 || a >= 8 && a != 8'h0f) begin
+        reg_read(TOP, 8'(a), value);
+        $display("top register %h = %h", a, value);
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    if (u_fec.trace) begin
+      dump_top();
+    end
+    if (u_ring.stray_bytes != 0) begin
+      fail($sformatf("%0d ring bytes left the block outside a message", u_ring.stray_bytes));
+    end
+    u_fec.final_check();
+    errors += u_fec.errors + u_ring.errors;
+    if (u_fec.latency_max > 0) begin
+      $display("latency from adc to fec_tdata: %0d to %0d cycles over the bursts",
+               u_fec.latency_min, u_fec.latency_max);
+    end
+    $display("%0d beats checked, %0d errors", u_fec.transferred, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------------
+
+  task automatic run_workload();
+    real figure;
+    u_grant.play();
+    drain();
+    figure = real'(u_fec.window_symbols) / real'(u_fec.window_length);
+    $display("FIGURE symbols_per_cycle %0.3f", figure);
+    if (u_fec.window_low != 0) begin
+      fail("fec_tready was low in the throughput window");
+    end
+    if (figure < 7.9) begin
+      fail($sformatf("symbols_per_cycle %0.3f below 7.9", figure));
+    end
+  endtask
+
+  task automatic run_plain();
+    u_grant.play();
+    drain();
+  endtask
+
+  task automatic run_same_onu();
+    fork
+      u_grant.play();
+    join_none
+    wait_until(param(0));
+    check_records(1);
+    drain();
+  endtask
+
+  task automatic run_after_reset();
+    u_grant.play();
+    wait_until(param(0));
+    core_reset();
+    u_grant.play();
+    wait_until(param(2));
+    check_records(1);
+    expect_reg(TOP, TIME_SET, 32'd1, "TIME_SET");
+    drain();
+    check_records(2);
+  endtask
+
+  task automatic run_grants();
+    int blocked;
+    int set_index;
+    reg_write(TOP, WINDOW, param(0));
+    reg_write(TOP, LEAD_MIN, param(1));
+    on_schedule(param(2), "register set-up");
+    blocked = int'(param(3));
+    set_index = blocked + 1;
+    fork
+      u_grant.play();
+      begin
+        wait_until(param(4) - 32'd10);
+        if (grant_ready) begin
+          fail("grant_ready high while a descriptor waits for a full queue");
+        end
+      end
+    join
+    $display("full queue: blocked grant taken at %h, set at %h (offered %h), head burst at %h",
+             u_grant.handshake[blocked], u_grant.handshake[set_index], u_grant.offered[set_index],
+             param(4));
+    if (u_grant.handshake[set_index] - u_grant.offered[set_index] > 2
+        && (u_grant.handshake[set_index] - param(4) > 16)) begin
+      fail("set descriptor behind the full queue not taken when the queue had room");
+    end
+    if (u_grant.handshake[set_index + 1] - u_grant.offered[set_index + 1] > 16) begin
+      fail("grant after the set descriptor waited");
+    end
+    if (u_grant.handshake[int'(param(5))] - u_grant.offered[int'(param(5))] > 8) begin
+      fail("the stream blocked after a set descriptor flushed the queues");
+    end
+    wait_until(param(6));
+    check_regs(1);
+    wait_until(param(7));
+    core_reset();
+    fork
+      u_grant.play();
+      expect_reg(TOP, TIME_SET, 32'd0, "TIME_SET after rst_n");
+    join
+    wait_until(param(8));
+    check_regs(2);
+    reg_write(TOP, LEAD_MIN, 32'd0);
+    on_schedule(param(9), "LEAD_MIN write");
+    u_grant.play();
+    wait_until(param(10));
+    check_regs(3);
+    drain();
+  endtask
+
+  task automatic run_stall();
+    u_fec.stall_from   = param(0);
+    u_fec.stall_to     = param(1);
+    u_fec.stall_period = int'(param(2));
+    u_fec.stall_low    = int'(param(3));
+    u_fec.long_from    = param(4);
+    u_fec.long_length  = int'(param(5));
+    u_fec.stall_on     = 1'b1;
+    u_grant.play();
+    drain();
+    for (int k = 0; k < 8; k++) begin
+      if (u_fec.cuts[k] != 1) begin
+        fail($sformatf("port %0d: %0d cut bursts, expected 1", k, u_fec.cuts[k]));
+      end else if ($signed(u_fec.cut_time[k] - param(4)) < 0) begin
+        fail($sformatf("port %0d: burst cut before the long stall", k));
+      end
+    end
+    check_regs(1);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic        error;
+    logic        ok;
+    u_grant.play();
+    fork
+      begin
+        wait_until(param(0) - 32'd70);
+        u_ring.access(1'b0, TOP, TOP_ID, 32'd0, value, error, ok);
+        if (!ok || !error || value != 32'd0) begin
+          fail($sformatf("request during rst_n: response %0d, error bit %0d, data %h", ok, error,
+                         value));
+        end
+      end
+      begin
+        wait_until(param(0));
+        core_reset();
+        fork
+          u_grant.play();
+          begin
+            u_ring.access(1'b0, TOP, TOP_ID, 32'd0, value, error, ok);
+            if (!ok || error || value != TOP_ID_VALUE) begin
+              fail($sformatf("request after rst_n: response %0d error %0d value %h", ok, error,
+                             value));
+            end
+          end
+        join
+      end
+    join
+    drain();
+    check_regs(1);
+  endtask
+
+  task automatic run_reset_ring();
+    logic [55:0] message;
+    logic [31:0] value;
+    logic        error;
+    logic        ok;
+    fork
+      u_grant.play();
+    join_none
+    wait_until(param(0));
+    expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID");
+
+    // mid-message
+    u_ring.send_bytes(u_ring.message(2'b00, 6'd0, 1'b0, TOP, TOP_ID, 32'd0), 3, 1'b1);
+    ring_reset();
+    u_ring.flush();
+
+    // bytes without a first byte, then a truncated message, then a whole one
+    u_ring.send_bytes(56'h00112233445566, 3, 1'b0);
+    u_ring.send_bytes(u_ring.message(2'b01, 6'd0, 1'b0, TOP, LEAD_MIN, 32'h55), 4, 1'b1);
+    u_ring.access(1'b0, TOP, LEAD_MIN, 32'd0, value, error, ok);
+    if (!ok || error || value != 32'h20) begin
+      fail($sformatf("read after discarded bytes: response %0d error %0d LEAD_MIN %h", ok, error,
+                     value));
+    end
+    u_ring.receive(100, message, ok);
+    if (ok) begin
+      fail($sformatf("a discarded message was answered: %h", message));
+    end
+
+    // while the request executes on clk
+    u_ring.send(u_ring.message(2'b00, 6'd0, 1'b0, TOP, TOP_ID, 32'd0));
+    repeat (5) @(negedge ring_clk);
+    ring_reset();
+    u_ring.receive(120, message, ok);
+    if (ok) begin
+      fail($sformatf("response after ring_rst_n not discarded: %h", message));
+    end
+    u_ring.flush();
+    expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID after ring_rst_n");
+
+    // while the response leaves
+    u_ring.send(u_ring.message(2'b00, 6'd0, 1'b0, TOP, TOP_ID, 32'd0));
+    while (u_ring.partial_count < 3) begin
+      @(negedge ring_clk);
+    end
+    u_ring.stop_out = 1'b1;
+    ring_reset();
+    u_ring.stop_out = 1'b0;
+    expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID after a cut response");
+    if (u_ring.cut_messages != 1) begin
+      fail($sformatf("%0d cut messages seen, expected 1", u_ring.cut_messages));
+    end
+    drain();
+    check_regs(1);
+  endtask
+
+  task automatic run_reset_both();
+    logic [31:0] value;
+    logic [55:0] message;
+    logic        error;
+    logic        ok;
+    int          transfer;
+    int          started;
+    fork
+      u_grant.play();
+    join_none
+    expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID after both resets");
+    drain();
+
+    // a plain transfer, to measure its length in ring_clk cycles
+    u_ring.send(u_ring.message(2'b00, 6'd0, 1'b0, TOP, TOP_ID, 32'd0));
+    started = u_ring.ring_cycle;
+    u_ring.receive(600, message, ok);
+    transfer = u_ring.ring_cycle - started;
+    $display("ring transfer: %0d ring_clk cycles from the last byte in to a whole response", transfer);
+
+    // ring_rst_n in each ring_clk cycle of a transfer
+    for (int position = 0; position <= transfer; position++) begin
+      u_ring.send(u_ring.message(2'b00, 6'd0, 1'b0, TOP, TOP_ID, 32'd0));
+      repeat (position) @(negedge ring_clk);
+      ring_reset();
+      repeat (transfer + 20) @(negedge ring_clk);
+      while (u_ring.received.size() != 0) begin
+        message = u_ring.received.pop_front();
+        if (!message[15] && message[55:24] != TOP_ID_VALUE) begin
+          fail($sformatf("ring_rst_n at %0d: wrong response %h", position, message));
+        end
+      end
+      u_ring.flush();
+      u_ring.access(1'b0, TOP, TOP_ID, 32'd0, value, error, ok);
+      if (!ok || error || value != TOP_ID_VALUE) begin
+        fail($sformatf("ring_rst_n at %0d: next request gives %0d %0d %h", position, ok, error,
+                       value));
+      end
+    end
+
+    // rst_n in each clk cycle of a transfer
+    for (int position = 0; position <= 10 * transfer + 20; position++) begin
+      u_ring.send(u_ring.message(2'b00, 6'd0, 1'b0, TOP, TOP_ID, 32'd0));
+      repeat (position) @(negedge clk);
+      core_reset();
+      u_ring.receive(transfer + 300, message, ok);
+      if (!ok) begin
+        fail($sformatf("rst_n at %0d: the ring hangs", position));
+      end else if (message[15] ? message[55:24] != 32'd0 : message[55:24] != TOP_ID_VALUE) begin
+        fail($sformatf("rst_n at %0d: wrong response %h", position, message));
+      end
+      u_ring.access(1'b0, TOP, TOP_ID, 32'd0, value, error, ok);
+      if (!ok || error || value != TOP_ID_VALUE) begin
+        fail($sformatf("rst_n at %0d: next request gives %0d %0d %h", position, ok, error, value));
+      end
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0]  value;
+    logic [31:0]  before_time;
+    logic [55:0]  message;
+    logic [191:0] record;
+    logic [191:0] written;
+    logic [191:0] candidate;
+    logic         valid;
+    logic         error;
+    logic         ok;
+    logic [31:0]  taken;
+    logic [31:0]  first;
+    int           port;
+    int           index;
+    port = 3;
+    fork
+      u_grant.play();
+    join_none
+    wait_until(param(1));
+    u_ring.back_pressure = 1'b1;
+
+    // top, reset values and read-only fields
+    expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID");
+    before_time = now;
+    reg_read(TOP, TIME, value);
+    if (value - before_time > now - before_time) begin
+      fail($sformatf("TIME reads %h outside %h to %h", value, before_time, now));
+    end
+    expect_reg(TOP, LEAD_MIN, 32'h20, "LEAD_MIN");
+    expect_reg(TOP, WINDOW, 32'h01000000, "WINDOW");
+    expect_reg(TOP, TIME_SET, 32'd1, "TIME_SET");
+    for (int a = 8'h08; a <= 8'h0e; a++) begin
+      expect_reg(TOP, 8'(a), 32'd0, "drop counter");
+    end
+    for (int k = 0; k < 8; k++) begin
+      expect_reg(TOP, FEC_DROP0 + 8'(k), 32'd0, "FEC_DROP");
+    end
+    expect_reg(TOP, 8'h05, 32'd0, "unmapped");
+    expect_reg(TOP, 8'h0f, 32'd0, "unmapped");
+    expect_reg(TOP, 8'h18, 32'd0, "unmapped");
+    expect_reg(TOP, 8'hff, 32'd0, "unmapped");
+
+    // top writes
+    reg_write(TOP, LEAD_MIN, 32'h33);
+    expect_reg(TOP, LEAD_MIN, 32'h33, "LEAD_MIN written");
+    reg_write(TOP, LEAD_MIN, 32'h20);
+    reg_write(TOP, WINDOW, 32'h00abcdef);
+    expect_reg(TOP, WINDOW, 32'h00abcdef, "WINDOW written");
+    reg_write(TOP, WINDOW, 32'h01000000);
+    reg_write(TOP, TOP_ID, 32'd0);
+    expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID after a write");
+    reg_write(TOP, TIME_SET, 32'd0);
+    expect_reg(TOP, TIME_SET, 32'd1, "TIME_SET after a write");
+    u_grant.offer({2'b11, 62'd0}, taken, first);
+    expect_reg(TOP, DROP_TYPE, 32'd1, "DROP_TYPE after a type 11 descriptor");
+    reg_write(TOP, DROP_TYPE, 32'h1234);
+    expect_reg(TOP, DROP_TYPE, 32'd0, "DROP_TYPE after a write");
+
+    // unit above 8, hop forwarding and a passing response
+    u_ring.access(1'b0, 4'd9, 8'h00, 32'd0, value, error, ok);
+    if (!ok || !error || value != 32'd0) begin
+      fail($sformatf("read of unit 9: response %0d error %0d data %h", ok, error, value));
+    end
+    u_ring.send(u_ring.message(2'b00, 6'd0, 1'b0, TOP, TOP_ID, 32'd0) | 56'h5000);
+    u_ring.receive(600, message, ok);
+    if (!ok || message != (u_ring.message(2'b10, 6'd0, 1'b0, TOP, TOP_ID, TOP_ID_VALUE) | 56'h5000)) begin
+      fail($sformatf("byte 1 bits 6:4 not copied into the response %h", message));
+    end
+    u_ring.send(u_ring.message(2'b00, 6'd2, 1'b0, TOP, TOP_ID, 32'hdeadbeef));
+    u_ring.receive(600, message, ok);
+    if (!ok || message != u_ring.message(2'b00, 6'd1, 1'b0, TOP, TOP_ID, 32'hdeadbeef)) begin
+      fail($sformatf("request with hop 2 forwarded as %h", message));
+    end
+    u_ring.send(u_ring.message(2'b10, 6'd0, 1'b1, 4'd5, 8'h42, 32'h01234567));
+    u_ring.receive(600, message, ok);
+    if (!ok || message != u_ring.message(2'b10, 6'd0, 1'b1, 4'd5, 8'h42, 32'h01234567)) begin
+      fail($sformatf("response forwarded as %h", message));
+    end
+
+    // port registers
+    expect_reg(4'(port), PORT_ID, PORT_ID_VALUE, "PORT_ID");
+    expect_reg(4'(port), CTRL, info[INFO_CTRL], "CTRL");
+    for (int a = 2; a <= 5; a++) begin
+      expect_reg(4'(port), 8'(a), 32'd0, "port counter");
+    end
+    expect_reg(4'(port), REC_CMD, 32'd0, "REC_CMD");
+    for (int i = 0; i < 6; i++) begin
+      expect_reg(4'(port), REC_DATA0 + 8'(i), 32'd0, "REC_DATA");
+    end
+    expect_reg(4'(port), 8'h06, 32'd0, "unmapped");
+    expect_reg(4'(port), 8'h16, 32'd0, "unmapped");
+    reg_write(4'(port), PORT_ID, 32'd0);
+    expect_reg(4'(port), PORT_ID, PORT_ID_VALUE, "PORT_ID after a write");
+    reg_write(4'(port), CTRL, param(2));
+    expect_reg(4'(port), CTRL, param(2), "CTRL written");
+
+    // record write, read back, invalidate
+    index = find_record(1, port, int'(param(0)));
+    written = recs[index][191:0];
+    record_write(4'(port), 8'(param(0)), written);
+    for (int i = 0; i < 6; i++) begin
+      reg_write(4'(port), REC_DATA0 + 8'(i), 32'd0);
+    end
+    check_records(1);
+    record_write(4'(port), 8'h55, ~written);
+    record_read(4'(port), 8'h55, record, valid);
+    if (!valid || record != ~written) begin
+      fail($sformatf("record of ONU 55: valid %0d data %h", valid, record));
+    end
+    record_command(4'(port), {2'd3, 8'h55}, value);
+    record_read(4'(port), 8'h55, record, valid);
+    if (valid) begin
+      fail("record of ONU 55 still valid after the clear command");
+    end
+    record_read(4'(port), 8'h56, record, valid);
+    reg_write(4'(port), REC_CMD, 32'h0000_0077);
+    reg_read(4'(port), REC_CMD, value);
+    if (value != 32'h0000_0077) begin
+      fail($sformatf("REC_CMD reads %h after a write without a command", value));
+    end
+    on_schedule(param(3), "register sweep");
+
+    // a record write that races the write-back of a burst of the same ONU
+    for (int i = 0; i < 6; i++) begin
+      reg_write(4'(port), REC_DATA0 + 8'(i), written[32*i +: 32]);
+    end
+    wait_until(param(6) - 32'(access_cycles / 2));
+    record_command(4'(port), {2'd2, 8'(param(7))}, value);
+    record_read(4'(port), 8'(param(7)), record, valid);
+    index = find_record(3, port, int'(param(7)));
+    candidate = recs[index][191:0];
+    if (!valid || (record != written && record != candidate)) begin
+      fail($sformatf("raced record of ONU %h: valid %0d data %h", param(7), valid, record));
+    end
+    $display("raced record command: the %s stands", record == written ? "command" : "write-back");
+    on_schedule(param(8), "raced record read-back");
+    drain();
+    check_regs(2);
+    check_records(2);
+  endtask
+
+  task automatic run_silent_onu();
+    fork
+      u_grant.play();
+    join_none
+    wait_until(param(0));
+    check_records(1);
+    on_schedule(param(1), "record read-back");
+    drain();
+    check_regs(2);
+    check_records(2);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------------------
+
+  initial begin
+    errors        = 0;
+    printed       = 0;
+    access_cycles = 600;
+    m0            = 32'd0;
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    load_case();
+    fork
+      begin
+        repeat (int'(info[INFO_WATCHDOG])) @(negedge clk);
+        fail("watchdog");
+        finish_run();
+      end
+    join_none
+    if (test == "reset_both") begin
+      start_run(RST_CYCLES, RING_RST_CYCLES);
+    end else begin
+      start_run(70, 10);
+    end
+    case (test)
+      "workload":    run_workload();
+      "min_gap":     run_plain();
+      "same_onu":    run_same_onu();
+      "after_reset": run_after_reset();
+      "grants":      run_grants();
+      "stall":       run_stall();
+      "reset_core":  run_reset_core();
+      "reset_ring":  run_reset_ring();
+      "reset_both":  run_reset_both();
+      "registers":   run_registers();
+      "silent_onu":  run_silent_onu();
+      default:       fail({"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+endmodule
