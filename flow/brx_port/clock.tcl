@@ -22,7 +22,9 @@ foreach master $sram_masters {
 }
 set detached [detach_clock_pins $srams]
 
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable
+# Small leaf clusters even out the wire behind each leaf buffer.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span
 attach_to_register_tree $detached
 
 # Port budgets count from the mean register arrival once the tree is built.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place.tcl : brx_port scan and placement, pdn.odb to place.odb and LEF
+# place.tcl : brx_port scan and placement, pdn.odb to place.odb
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -27,6 +27,9 @@ write_scan_report $out_dir/scan_chains.rpt \
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own, so that no port meets
+# logic directly. The scan outputs are connected by now.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -37,7 +40,7 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Reports and abstract
+# Reports
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
@@ -46,5 +49,4 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -format full_clock_expanded > $out_dir/place_timing.rpt
 
-write_abstract_lef -bloat_occupied_layers $out_dir/$design_name.lef
 save_stage place

@@ -74,6 +74,8 @@ set scan_band_height  10.0
 
 set cts_root_buffer   BUFx24_ASAP7_75t_L
 set cts_buffers       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_cluster_size  30
+set cts_cluster_span  15.0
 set setup_margin      0.0
 set hold_margin       8.0
 
@@ -84,3 +86,10 @@ set hold_margin       8.0
 set route_bottom      M2
 set route_top         M6
 set fill_cells        {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+set extraction_rules  $platform_dir/rcx_patterns.rules
+set shift_sdc_file    [env_or SDC_SHIFT constraints/brx_port_shift.sdc]

@@ -239,11 +239,14 @@ proc clock_root_net {inst} {
   return $net
 }
 
-# Joins each detached pin to the output net of the nearest tree buffer that
-# drives flops of the same clock, so the macro is clocked like its neighbours.
+# Gives each detached pin a buffer of its own, a twin of the nearest tree
+# buffer that drives flops of the same clock and fed from that buffer's input,
+# so the macro is clocked like its neighbours. An SRAM clock pin loads 25 fF,
+# which on a shared leaf net slowed the clock edge of every flop there.
 proc attach_to_register_tree {detached} {
+  set block [ord::get_db_block]
   set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {![is_tree_buffer $inst]} {
       continue
     }
@@ -255,20 +258,33 @@ proc attach_to_register_tree {detached} {
       }
     }
   }
+  set count 0
   foreach entry $detached {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found x y
-    set best $root
+    set best ""
     set best_distance 1e30
     foreach leaf $leaves {
       lassign $leaf inst net leaf_root
       lassign [$inst getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$leaf_root eq $root && $distance < $best_distance} {
-        set best $net
+        set best $inst
         set best_distance $distance
       }
     }
-    $iterm connect $best
+    if {$best eq ""} {
+      $iterm connect $root
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$count]
+    set output [odb::dbNet_create $block clknet_macro_$count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
   }
 }
