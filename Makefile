@@ -42,10 +42,13 @@ synth: $(BUILD)/$(PARTITION)/synth.v $(BUILD)/$(TOP)/synth.v
 synth-$(PARTITION): $(BUILD)/$(PARTITION)/synth.v
 synth-$(TOP): $(BUILD)/$(TOP)/synth.v
 
-$(BUILD)/$(PARTITION)/synth.key: KEY_FILES = $(RTL) constraints/$(PARTITION)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+# The partition reads only its own files, so changes at the top leave it alone
+RTL_$(PARTITION) := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(PARTITION).json"))["files"]))')
+
+$(BUILD)/$(PARTITION)/synth.key: KEY_FILES = $(RTL_$(PARTITION)) constraints/$(PARTITION)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 $(BUILD)/$(PARTITION)/synth.key: KEY_TEXT = $(SYNTH_EFFORT)
 $(BUILD)/$(PARTITION)/synth.v: $(BUILD)/$(PARTITION)/synth.key
-	@$(call run_synth,$(PARTITION),$(RTL),constraints/$(PARTITION)_func.sdc,$(@D),)
+	@$(call run_synth,$(PARTITION),$(RTL_$(PARTITION)),constraints/$(PARTITION)_func.sdc,$(@D),)
 	@cat $(@D)/cells.txt
 
 # The partition is a hardened block at the top, so it stays a black box here
