@@ -65,7 +65,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=registers",
-      "+test=silent_onu"
+      "+test=silent_onu",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

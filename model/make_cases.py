@@ -26,6 +26,16 @@ FIRST_OFFER = 80
 GO = 90
 RESET_LENGTH = 64
 
+# A descriptor that finds the input register empty is checked two cycles after
+# its transfer, against the counter of that cycle
+CHECK_DELAY = 2
+LEAD_FLOOR = 3
+
+# Beats a port's FIFO holds, and beats held past the FIFOs when fec_tready
+# falls (the output register and the skid register)
+FIFO_BEATS = 6
+OUTPUT_BEATS = 2
+
 # ----------------------------------------------------------------------------
 # Info words, shared with the bench
 # ----------------------------------------------------------------------------
@@ -110,15 +120,15 @@ class Case:
         self.grants.advance(self.t(cycle))
 
     def set_time(self, cycle):
-        self._advance(cycle + 2)
+        self._advance(cycle + CHECK_DELAY)
         self.descs.append((DESC_SET, cycle, 0))
-        return self.grants.offer(bm.set_desc(self.t(cycle)), self.t(cycle + 2))
+        return self.grants.offer(bm.set_desc(self.t(cycle)), self.t(cycle + CHECK_DELAY))
 
     def raw(self, cycle, desc, check_cycle=None):
         if self.descs and cycle < self.descs[-1][1]:
             raise ValueError(f"{self.name}: descriptor offered at {cycle} after one at "
                              f"{self.descs[-1][1]}, but the bench plays them in order")
-        check = cycle + 2 if check_cycle is None else check_cycle
+        check = cycle + CHECK_DELAY if check_cycle is None else check_cycle
         self._advance(check)
         self.descs.append((DESC_PLAIN, cycle, desc))
         return self.grants.offer(desc, self.t(check))
@@ -200,7 +210,7 @@ class Case:
                     rec[4] = self._record_at(plan, rec)
         for rec in self.recs:
             if rec[4] is None:
-                rec[4] = (0, bm.Record())
+                rec[4] = self._record_at(self.plans[rec[1]], rec)
 
     def _record_at(self, plan, rec):
         """Replay the write-backs and ring events up to the check's cycle."""
@@ -404,13 +414,16 @@ def grants():
     case.raw(a + 22, 3 << 62 | 0x5678)
     case.raw(a + 24, bm.grant_desc(case.t(a + 400), 511, 1, 0))
     case.grant(a + 26, 0, 1500, 512, case.onu(1, 10))
-    case.raw(a + 28, bm.grant_desc(case.t(a + 28 + lead_min - 1), 512, 2, 1))
+
+    # leads of exactly LEAD_MIN - 1, WINDOW, WINDOW - 1 and LEAD_MIN
+    case.raw(a + 28, bm.grant_desc(case.t(a + 28 + CHECK_DELAY + lead_min - 1), 512, 2, 1))
     case.raw(a + 30, bm.grant_desc(case.t(a + 30 - 100), 512, 2, 1))
-    case.raw(a + 32, bm.grant_desc(case.t(a + 32 + window + 16), 512, 2, 1))
-    case.grant(a + 34, 1, a + 34 + window - 1, 512, case.onu(2, -20))
+    case.raw(a + 32, bm.grant_desc(case.t(a + 32 + CHECK_DELAY + window), 512, 2, 1))
+    case.grant(a + 34, 1, a + 34 + CHECK_DELAY + window - 1, 512, case.onu(2, -20))
     case.raw(a + 36, bm.grant_desc(case.t(2012 + 63), 512, 3, 0))
     case.grant(a + 38, 0, 2076, 520, case.onu(3, 40))
     case.grant(a + 40, 2, 1600, 512, case.onu(4, -40))
+    case.grant(a + 42, 3, a + 42 + CHECK_DELAY + lead_min, 512, case.onu(13, 25))
 
     # full queue on port 4, then a set that waits behind it
     b = 3850
@@ -430,10 +443,15 @@ def grants():
 
     # set with bursts queued, the stream goes on
     c = 4700
+    case.grant(c - 60, 1, c + 4, 512, case.onu(14, -25))
+    case.grant(c - 58, 2, c + 4 + CHECK_DELAY, 512, case.onu(15, 35))
     case.grant(c, 5, 5000, 512, case.onu(9, -10))
     case.grant(c + 2, 6, 5100, 512, case.onu(10, 50))
+
+    # the set loads the counter in its check cycle, where the port 2 burst
+    # starts; that burst and the one of port 1 run, the other two are dropped
     case.set_time(c + 4)
-    case.flush_dropped(c + 4)
+    case.flush_dropped(c + 4 + CHECK_DELAY)
     case.params[5] = len(case.descs)
     case.grant(c + 6, 5, 5000, 512, case.onu(9, -10))
     case.pause(c + 8)
@@ -462,8 +480,8 @@ def grants():
     d = release + 3600
     case.params[9] = case.t(d - 20)
     case.grants.lead_min = 0
-    case.raw(d, bm.grant_desc(case.t(d + 2), 512, 12, 2))
-    case.grant(d + 10, 2, d + 100, 512, case.onu(12, -15))
+    case.raw(d, bm.grant_desc(case.t(d + CHECK_DELAY + LEAD_FLOOR - 1), 512, 12, 2))
+    case.grant(d + 10, 2, d + 10 + CHECK_DELAY + LEAD_FLOOR, 512, case.onu(12, -15))
     check3 = d + 800
     case.params[10] = case.t(check3)
     case.expect_counters(3, ("DROP_LATE",))
@@ -490,9 +508,26 @@ def stall():
     case.params[3] = 64
     case.params[4] = case.t(long_stall[0])
     case.params[5] = long_stall[1]
-    for port in range(8):
-        case.expect_reg(1, TOP, 0x10 + port, 1)
-    case.end = case.t(300 + 35 + length + 200 + 600 + 400)
+
+    # A stall from the transfer of A's payload beat that leaves exactly its
+    # last five beats in the FIFO, with the header of B, once the beats held
+    # past the FIFOs are filled, so B's first payload beat finds the FIFO full
+    # and the header carries the cut mark
+    port = 0
+    a_start = 4100
+    a_beats = 20
+    case.grant(3900, port, a_start, bm.PREAMBLE_LEN + 16 * a_beats, case.onu(70, 18))
+    b_start = a_start + bm.PREAMBLE_LEN + 16 * a_beats + bm.MIN_BURST_GAP
+    case.grant(3902, port, b_start, 512, case.onu(71, -26))
+    case.bursts[-1].cuttable = True
+    case.params[7] = len(case.bursts) - 2
+    case.params[8] = a_beats - FIFO_BEATS - OUTPUT_BEATS
+    case.params[9] = 520
+    case.params[10] = port
+    case.params[11] = len(case.bursts) - 1
+    for k in range(8):
+        case.expect_reg(1, TOP, 0x10 + k, 2 if k == port else 1)
+    case.end = case.t(b_start + 512 + 400)
     case.params[6] = case.end
     case.watchdog = case.cycle(case.end) + 12000
     return case
@@ -572,10 +607,18 @@ def registers():
     case.params[1] = case.t(200)
     case.record_write(9000, port, 0xAB, written)
     case.expect_record(1, 9000, port, 0xAB)
+
+    # the same ONU on two more ports, each with a record of its own
+    for other in (1, 6):
+        record = bm.Record(0x0123 + 0x1111 * other,
+                           [bm.tap_word(400 + 11 * k + other, other - 3 * k) for k in range(bm.TAPS)],
+                           0x0040 ^ (0x0F0F * other))
+        case.record_write(9000, other, 0xAB, record)
+        case.expect_record(1, 9000, other, 0xAB)
     cfg = dict(bm.DEFAULT_CFG, mu_train=5, kp=4, pass_limit=12)
     case.params[2] = bm.ctrl_word(cfg)
     case.ctrl(9000, port, cfg)
-    start = 36000
+    start = 42000
     case.params[3] = case.t(start - 2000)
     case.grant(start - 600, port, start, 600, case.onu(0xAB, 15))
     race = start + 600 + 64
@@ -632,10 +675,29 @@ def silent_onu():
     return case
 
 
+def counters():
+    case = Case("counters", 0x00006000, 12)
+    case.set_time(FIRST_OFFER)
+    port = 1
+
+    # loud ONUs drive the Hilbert filters into saturation on both sides
+    case.grant(GO, port, 200, 600, case.onu(20, 12, amplitude=80.0))
+    case.grant(GO + 2, 5, 210, 512, case.onu(21, -8, silent=True))
+    case.grant(GO + 4, 7, 220, 600, case.onu(22, -37, amplitude=85.0))
+    for number in (port, 5, 7):
+        case.expect_port_counters(1, number, last=True)
+    case.params[0] = port
+    case.params[1] = 5
+    case.end = case.t(220 + 600 + 400)
+    case.watchdog = case.cycle(case.end) + 190000
+    return case
+
+
 RUNS = {
     "workload": workload, "min_gap": min_gap, "same_onu": same_onu, "after_reset": after_reset,
     "grants": grants, "stall": stall, "reset_core": reset_core, "reset_ring": reset_ring,
     "reset_both": reset_both, "registers": registers, "silent_onu": silent_onu,
+    "counters": counters,
 }
 
 

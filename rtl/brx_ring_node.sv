@@ -234,9 +234,11 @@ module brx_ring_node (
   a_req_four_phase: assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
     !(req && !$past(req)) || !$past(ack_sync));
 
+  // Case equality, because a record that was never written reads unknown data
+  // from its memory in a four-state simulator, and the byte still holds
   a_out_hold: assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
     !$past(ring_out_valid && !ring_out_ready)
-    || (ring_out_valid && ring_out_data == $past(ring_out_data)
+    || (ring_out_valid && ring_out_data === $past(ring_out_data)
         && ring_out_first == $past(ring_out_first)));
 
 endmodule

@@ -117,3 +117,25 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are swapped in and stitched in the layout, after the first global placement"
+
+# ============================================================== Coverage =====
+
+[[coverage.exclude]]
+module = "brx_carrier"
+text   = ["count == 7'h7f"]
+reason = "the error count restarts at each burst's first symbol and counts only preamble symbols 192 to 255, so it never passes 64"
+
+[[coverage.exclude]]
+module = "brx_ring_node"
+text   = ["default: begin"]
+reason = "the five states leave three codes of the state register that no input leads to"
+
+[[coverage.exclude]]
+module = "brx_ring_master"
+text   = ["default: begin"]
+reason = "the five states leave three codes of the state register that no input leads to"
+
+[[coverage.exclude]]
+module = "brx_top_regs"
+text   = ["reg_in_resp ? reg_in_hop"]
+reason = "the top's stop is the first after the master, which sends requests only, so no response reaches it"

@@ -81,3 +81,10 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are swapped in and stitched in the layout, after the first global placement"
+
+# ============================================================== Coverage =====
+
+[[coverage.exclude]]
+module = "brx_carrier"
+text   = ["count == 7'h7f"]
+reason = "the error count restarts at each burst's first symbol and counts only preamble symbols 192 to 255, so it never passes 64"

@@ -34,6 +34,8 @@ module brx_tb;
   // Port registers
   localparam logic [7:0] PORT_ID     = 8'h00;
   localparam logic [7:0] CTRL        = 8'h01;
+  localparam logic [7:0] BURSTS      = 8'h02;
+  localparam logic [7:0] FAILS       = 8'h04;
   localparam logic [7:0] REC_CMD     = 8'h08;
   localparam logic [7:0] REC_DATA0   = 8'h10;
 
@@ -43,6 +45,11 @@ module brx_tb;
   localparam int RST_CYCLES      = 64;
   localparam int RING_RST_CYCLES = 8;
   localparam real RING_PERIOD_NS = 9.97;
+
+  // 200 ring_clk periods are 1994 clk periods, so ring accesses started that
+  // far apart meet the same phase between the two clocks
+  localparam int PHASE_SLOT = 200;
+  localparam int COUNT_MAX  = 16'hffff;
 
   // ----------------------------------------------------------------------------
   // Clocks, resets and the design
@@ -419,6 +426,11 @@ module brx_tb;
     repeat (8) @(negedge clk);
     u_fec.armed = 1'b1;
     repeat (core_cycles - 8) @(negedge clk);
+    wait (u_ring.armed);
+
+    // Assertions start once both resets have reached every register, since a
+    // gate-level run begins from a random state
+    $asserton;
     rst_n = 1'b1;
     release_time = now;
     u_fec.slot_origin = release_time + 32'd4;
@@ -561,6 +573,7 @@ module brx_tb;
   endtask
 
   task automatic run_stall();
+    int expected;
     u_fec.stall_from   = param(0);
     u_fec.stall_to     = param(1);
     u_fec.stall_period = int'(param(2));
@@ -568,14 +581,24 @@ module brx_tb;
     u_fec.long_from    = param(4);
     u_fec.long_length  = int'(param(5));
     u_fec.stall_on     = 1'b1;
+    u_fec.trigger_burst  = int'(param(7));
+    u_fec.trigger_beat   = int'(param(8));
+    u_fec.trigger_length = int'(param(9));
     u_grant.play();
     drain();
     for (int k = 0; k < 8; k++) begin
-      if (u_fec.cuts[k] != 1) begin
-        fail($sformatf("port %0d: %0d cut bursts, expected 1", k, u_fec.cuts[k]));
+      expected = k == int'(param(10)) ? 2 : 1;
+      if (u_fec.cuts[k] != expected) begin
+        fail($sformatf("port %0d: %0d cut bursts, expected %0d", k, u_fec.cuts[k], expected));
       end else if ($signed(u_fec.cut_time[k] - param(4)) < 0) begin
         fail($sformatf("port %0d: burst cut before the long stall", k));
       end
+    end
+
+    // the last beat in the FIFO was the header of the following burst
+    if (u_fec.header_cuts[param(10)] != 1 || u_fec.header_cut_burst[param(10)] != int'(param(11))) begin
+      fail($sformatf("port %0d: %0d cut headers, last of burst %0d, expected burst %0d", param(10),
+                     u_fec.header_cuts[param(10)], u_fec.header_cut_burst[param(10)], param(11)));
     end
     check_regs(1);
   endtask
@@ -830,6 +853,14 @@ module brx_tb;
     for (int i = 0; i < 6; i++) begin
       reg_write(4'(port), REC_DATA0 + 8'(i), 32'd0);
     end
+
+    // the same ONU on other ports, each record its own
+    for (int other = 0; other < 8; other++) begin
+      index = find_record(1, other, int'(param(0)));
+      if (other != port && index >= 0) begin
+        record_write(4'(other), 8'(param(0)), recs[index][191:0]);
+      end
+    end
     check_records(1);
     record_write(4'(port), 8'h55, ~written);
     record_read(4'(port), 8'h55, record, valid);
@@ -880,11 +911,126 @@ module brx_tb;
     check_records(2);
   endtask
 
+  // Counter events against clearing writes. A read of DROP_TYPE and a
+  // clearing write started in the same phase of the two clocks execute in the
+  // same clk cycle after their start, which a read of TIME measures. A type 11
+  // descriptor swept across that cycle must be seen by the read or kept by the
+  // write, never both and never neither.
+  task automatic clear_race();
+    logic [31:0] value;
+    logic [31:0] start;
+    logic [31:0] offset;
+    logic [31:0] check_offset;
+    logic [31:0] taken;
+    logic        error;
+    logic        ok;
+    int          slot;
+    int          seen;
+    int          kept;
+    int          seen_total;
+    int          kept_total;
+
+    slot = u_ring.ring_cycle + 4;
+    ring_slot(slot, start);
+    reg_read(TOP, TIME, value);
+    offset = value - start;
+    seen_total = 0;
+    kept_total = 0;
+    for (int shift = -6; shift <= 1; shift++) begin
+      reg_write(TOP, DROP_TYPE, 32'd0);
+
+      // read
+      slot += PHASE_SLOT;
+      ring_slot(slot, start);
+      fork
+        u_ring.access(1'b0, TOP, DROP_TYPE, 32'd0, value, error, ok);
+        u_grant.offer_at(start + offset + 32'(shift), {2'b11, 62'd0}, taken);
+      join
+      seen = int'(value);
+      if (!ok || error || value > 1 || taken != start + offset + 32'(shift)) begin
+        fail($sformatf("DROP_TYPE read against a drop: response %0d error %0d value %h taken %h",
+                       ok, error, value, taken));
+      end
+      reg_write(TOP, DROP_TYPE, 32'd0);
+
+      // clearing write
+      slot += PHASE_SLOT;
+      ring_slot(slot, start);
+      fork
+        u_ring.access(1'b1, TOP, DROP_TYPE, 32'd0, value, error, ok);
+        u_grant.offer_at(start + offset + 32'(shift), {2'b11, 62'd0}, taken);
+      join
+      reg_read(TOP, DROP_TYPE, value);
+      kept = int'(value);
+      if (seen + kept != 1) begin
+        fail($sformatf("drop %0d cycles from the access: seen by the read %0d, kept by the clear %0d",
+                       shift, seen, kept));
+      end
+      seen_total += seen;
+      kept_total += kept;
+    end
+    $display("clear race: %0d drops seen by the read, %0d kept by the clearing write",
+             seen_total, kept_total);
+    if (seen_total == 0 || kept_total == 0) begin
+      fail("the drops did not straddle the access cycle");
+    end
+
+    // the phase still holds
+    slot += PHASE_SLOT;
+    ring_slot(slot, start);
+    reg_read(TOP, TIME, value);
+    check_offset = value - start;
+    if (check_offset != offset) begin
+      fail($sformatf("access cycle moved from %0d to %0d after its start", offset, check_offset));
+    end
+  endtask
+
+  // Wait for a ring_clk period and note the counter there
+  task automatic ring_slot(input int slot, output logic [31:0] start);
+    if (u_ring.ring_cycle >= slot) begin
+      fail($sformatf("ring slot %0d missed at %0d", slot, u_ring.ring_cycle));
+    end
+    while (u_ring.ring_cycle < slot) begin
+      @(negedge ring_clk);
+    end
+    start = now;
+  endtask
+
+  task automatic run_counters();
+    logic [3:0] port;
+    fork
+      u_grant.play();
+    join_none
+    drain();
+    check_regs(1);
+
+    // BURSTS, PASSES and FAILS cleared by a write of any value
+    for (int k = 0; k < 2; k++) begin
+      port = 4'(param(k));
+      for (int a = BURSTS; a <= FAILS; a++) begin
+        reg_write(port, 8'(a), 32'h0000a5a5);
+        expect_reg(port, 8'(a), 32'd0, "port counter after a write");
+      end
+    end
+
+    clear_race();
+
+    // DROP_TYPE counts every drop to 0xFFFF and holds there
+    reg_write(TOP, DROP_TYPE, 32'd0);
+    u_grant.flood({2'b11, 62'd0}, COUNT_MAX - 1);
+    expect_reg(TOP, DROP_TYPE, 32'(COUNT_MAX - 1), "DROP_TYPE one short of saturation");
+    u_grant.flood({2'b10, 62'd0}, 3);
+    expect_reg(TOP, DROP_TYPE, 32'(COUNT_MAX), "DROP_TYPE saturated");
+    reg_write(TOP, DROP_TYPE, 32'd0);
+    expect_reg(TOP, DROP_TYPE, 32'd0, "DROP_TYPE cleared from saturation");
+  endtask
+
   // ----------------------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------------------
 
   initial begin
+    $assertoff;
     errors        = 0;
     printed       = 0;
     access_cycles = 600;
@@ -919,6 +1065,7 @@ module brx_tb;
       "reset_both":  run_reset_both();
       "registers":   run_registers();
       "silent_onu":  run_silent_onu();
+      "counters":    run_counters();
       default:       fail({"unknown test ", test});
     endcase
     finish_run();

@@ -52,6 +52,15 @@ module brx_tb_fec (
   int           stall_low = 0;
   logic [31:0]  long_from = 32'd0;
   int           long_length = 0;
+
+  // A second long stall, started by the transfer of one payload beat
+  int           trigger_burst = -1;
+  int           trigger_beat = 0;
+  int           trigger_length = 0;
+  logic [31:0]  late_from = 32'd0;
+  int           late_length = 0;
+  int           header_cuts [8] = '{default: 0};
+  int           header_cut_burst [8] = '{default: -1};
   int           low_total = 0;
   int           low_history [HISTORY] = '{default: 0};
 
@@ -106,6 +115,9 @@ module brx_tb_fec (
   function automatic logic ready_at(input logic [31:0] time_now);
     logic [31:0] since;
     if (long_length > 0 && (time_now - long_from) < long_length) begin
+      return 1'b0;
+    end
+    if (late_length > 0 && (time_now - late_from) < late_length) begin
       return 1'b0;
     end
     if (stall_on && $signed(time_now - stall_from) >= 0 && $signed(time_now - stall_to) < 0) begin
@@ -180,6 +192,8 @@ module brx_tb_fec (
     if ((flags & BEAT_HEADER) != 0 && fec_tuser && fec_tlast && (flags & BEAT_CUT) != 0) begin
       cuts[k]++;
       cut_time[k] = now;
+      header_cuts[k]++;
+      header_cut_burst[k] = burst;
       skip_burst(k, burst);
       current_burst[k] = -1;
       return;
@@ -265,6 +279,10 @@ module brx_tb_fec (
     // throughput window
     if (window_length > 0 && (now - window_start) < window_length) begin
       window_symbols += symbols;
+    end
+    if (burst == trigger_burst && payload_beat[k] == trigger_beat) begin
+      late_from   = now + 32'd1;
+      late_length = trigger_length;
     end
     payload_beat[k]++;
     if ((flags & BEAT_LAST) != 0 || (fec_tlast && fec_tuser)) begin

@@ -47,6 +47,36 @@ module brx_tb_grant (
     grant_valid = 1'b0;
   endtask
 
+  // One descriptor, driven in the cycle in which the counter reads time_value
+  task automatic offer_at(input logic [31:0] time_value, input logic [63:0] data,
+                          output logic [31:0] taken);
+    while ($signed(now - time_value) < 0) begin
+      @(negedge clk);
+    end
+    grant_valid = 1'b1;
+    grant_data  = data;
+    while (!grant_ready) begin
+      @(negedge clk);
+    end
+    taken = now;
+    @(negedge clk);
+    grant_valid = 1'b0;
+  endtask
+
+  // The same descriptor held on the stream until count have been taken
+  task automatic flood(input logic [63:0] data, input int count);
+    int taken;
+    taken = 0;
+    @(negedge clk);
+    grant_valid = 1'b1;
+    grant_data  = data;
+    while (taken < count) begin
+      taken += int'(grant_ready);
+      @(negedge clk);
+    end
+    grant_valid = 1'b0;
+  endtask
+
   // Play descriptors until a pause or the end of the list
   task automatic play();
     logic [7:0]  kind;
