@@ -47,7 +47,6 @@ module brx (
 
   localparam int PORTS         = 8;
   localparam int BURST_STAGES  = 1;
-  localparam int SYM_STAGES    = 2;
   localparam int RETURN_STAGES = 3;
 
   // ------------------------------------------------------------------------
@@ -428,45 +427,9 @@ module brx (
   // ------------------------------------------------------------------------
   // Packer
   // ------------------------------------------------------------------------
-  // The first stage sits at the partition's north edge, the rest along the
-  // channel toward the packer at the east end.
-  logic [SYM_STAGES:0][PORTS-1:0]        valid_pipe;
-  logic [SYM_STAGES:0][PORTS-1:0]        first_pipe;
-  logic [SYM_STAGES:0][PORTS-1:0]        last_pipe;
-  logic [SYM_STAGES:0][PORTS-1:0][7:0]   data_pipe;
-  logic [SYM_STAGES:0][PORTS-1:0][7:0]   sym_onu_pipe;
-  logic [SYM_STAGES:0][PORTS-1:0][15:0]  sym_length_pipe;
-  logic [SYM_STAGES:0][PORTS-1:0]        lock_pipe;
-  logic [PORTS-1:0]                      fec_drop;
-
-  assign valid_pipe[0]      = sym_valid;
-  assign first_pipe[0]      = sym_first;
-  assign last_pipe[0]       = sym_last;
-  assign data_pipe[0]       = sym_data;
-  assign sym_onu_pipe[0]    = sym_onu;
-  assign sym_length_pipe[0] = sym_length;
-  assign lock_pipe[0]       = sym_lock;
-
-  for (genvar s = 1; s <= SYM_STAGES; s++) begin : gen_sym_stage
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        valid_pipe[s] <= '0;
-        first_pipe[s] <= '0;
-        last_pipe[s]  <= '0;
-      end else begin
-        valid_pipe[s] <= valid_pipe[s-1];
-        first_pipe[s] <= first_pipe[s-1];
-        last_pipe[s]  <= last_pipe[s-1];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      data_pipe[s]       <= data_pipe[s-1];
-      sym_onu_pipe[s]    <= sym_onu_pipe[s-1];
-      sym_length_pipe[s] <= sym_length_pipe[s-1];
-      lock_pipe[s]       <= lock_pipe[s-1];
-    end
-  end
+  // Each port's lane of the packer, with its input register, sits in the
+  // north channel above the port, so the decisions need no channel pipeline.
+  logic [PORTS-1:0] fec_drop;
 
   brx_packer #(
     .PORTS (PORTS)
@@ -474,13 +437,13 @@ module brx (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .sym_valid  (valid_pipe[SYM_STAGES]),
-    .sym_first  (first_pipe[SYM_STAGES]),
-    .sym_last   (last_pipe[SYM_STAGES]),
-    .sym_data   (data_pipe[SYM_STAGES]),
-    .sym_onu    (sym_onu_pipe[SYM_STAGES]),
-    .sym_length (sym_length_pipe[SYM_STAGES]),
-    .sym_lock   (lock_pipe[SYM_STAGES]),
+    .sym_valid  (sym_valid),
+    .sym_first  (sym_first),
+    .sym_last   (sym_last),
+    .sym_data   (sym_data),
+    .sym_onu    (sym_onu),
+    .sym_length (sym_length),
+    .sym_lock   (sym_lock),
     .fec_tvalid (fec_tvalid),
     .fec_tdata  (fec_tdata),
     .fec_tkeep  (fec_tkeep),

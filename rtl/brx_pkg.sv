@@ -21,6 +21,7 @@ package brx_pkg;
   localparam int REPLAY_DELAY   = 160;
   localparam int EST_LATENCY    = 24;
   localparam int LOOP_LATENCY   = 6;
+  localparam int PACK_DELAY     = 8;
 
   // ONU record, 192 bits over the two record SRAMs
   localparam int ONUS           = 256;

@@ -6,9 +6,16 @@ module tb_brx_packer;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import brx_pkg::*;
+
   localparam int PORTS        = 8;
-  localparam int LATENCY_MAX  = 37;   // 40 less the partition and channel registers
   localparam int WINDOW       = 4096;
+  localparam int STALL        = 64;
+  localparam int STALL_PERIOD = 1024;
+
+  // Input register, sixteen decisions, up to 16 cycles to the port's slot
+  // when the header took the slot before, then the bus from port 0's stage
+  localparam int LATENCY_MAX  = 34 + PACK_DELAY;
 
   logic                   clk;
   logic                   rst_n;
@@ -71,18 +78,40 @@ module tb_brx_packer;
   int burst_id;
   int beats_seen;
   int cuts;
+  int header_cuts;
   int lost_bursts;
   int drop_pulses;
   int payload_in_window;
   int window_start;
   int cut_burst [PORTS];
   int burst_latency [PORTS];
+  int latency_min;
   int latency_max;
   logic check_slots;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
+
+  // Beats that ports put into slots of others
+  int spare_takes [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_spare
+    initial spare_takes[p] = 0;
+
+    always @(posedge clk) begin
+      if (dut.gen_lane[p].u_lane.take && !dut.gen_lane[p].u_lane.own_slot) begin
+        spare_takes[p]++;
+      end
+    end
+  end
+
+  function automatic int spare_beats;
+    spare_beats = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      spare_beats += spare_takes[p];
+    end
+  endfunction
 
   // ------------------------------------------------------------------------
   // Port drivers
@@ -136,9 +165,11 @@ module tb_brx_packer;
     sym_data[port]  = 'x;
   endtask
 
-  task automatic run_port(input int port, input int bursts, input int shortest, input int longest);
+  // Bursts at least 64 symbols apart, as on the ports
+  task automatic run_port(input int port, input int bursts, input int shortest, input int longest,
+                          input int gap_most);
     for (int b = 0; b < bursts; b++) begin
-      repeat (64 + $urandom_range(0, 40)) @(negedge clk);
+      repeat (64 + $urandom_range(0, gap_most)) @(negedge clk);
       send_burst(port, $urandom_range(shortest, longest), 8'($urandom), 1'($urandom));
     end
   endtask
@@ -154,10 +185,12 @@ module tb_brx_packer;
     end
     if (rst_n && fec_tvalid && fec_tready) begin
       automatic int    port = int'(fec_tid);
+      automatic int    slot = (cycle - reset_cycle - 1 - PACK_DELAY) % 16;
       automatic beat_t want;
       automatic logic  cut;
 
       beats_seen++;
+
       // Bursts whose header found the FIFO full leave nothing
       while (expected[port].size() > 0 && expected[port][0].burst == cut_burst[port]) begin
         void'(expected[port].pop_front());
@@ -185,10 +218,17 @@ module tb_brx_packer;
         end
         if (cut) begin
           cuts++;
+          header_cuts += int'(want.user);
           cut_burst[port] = want.burst;
         end
 
-        // Latency of decision 0 of every payload beat, and its slot
+        // Without a backlog every beat leaves in its port's own slot
+        if (check_slots && slot != 2 * port) begin
+          $error("cycle %0d: port %0d beat in slot %0d", cycle, port, slot);
+          errors++;
+        end
+
+        // Latency of decision 0 of every payload beat
         if (!want.user && check_slots) begin
           automatic int latency = cycle - want.first_cycle;
           if (burst_latency[port] < 0) begin
@@ -198,13 +238,8 @@ module tb_brx_packer;
                    cycle, port, latency, burst_latency[port]);
             errors++;
           end
-          if (latency > latency_max) begin
-            latency_max = latency;
-          end
-          if ((cycle - 1 - reset_cycle) % 16 != 2 * port) begin
-            $error("cycle %0d: port %0d payload beat outside its slot", cycle, port);
-            errors++;
-          end
+          latency_min = latency < latency_min ? latency : latency_min;
+          latency_max = latency > latency_max ? latency : latency_max;
         end
         if (want.last) begin
           burst_latency[port] = -1;
@@ -247,8 +282,10 @@ module tb_brx_packer;
     burst_id    = 0;
     beats_seen  = 0;
     cuts        = 0;
+    header_cuts = 0;
     lost_bursts = 0;
     drop_pulses = 0;
+    latency_min = 1 << 30;
     latency_max = 0;
     payload_in_window = 0;
     window_start = 1 << 30;
@@ -274,13 +311,13 @@ module tb_brx_packer;
     for (int p = 0; p < PORTS; p++) begin
       automatic int port = p;
       fork
-        run_port(port, 4, 256, 700);
+        run_port(port, 4, 256, 700, 40);
       join_none
     end
     wait fork;
     drain();
     check_empty("steady");
-    $display("steady: %0d beats, largest latency %0d cycles", beats_seen, latency_max);
+    $display("steady: %0d beats, latency %0d to %0d cycles", beats_seen, latency_min, latency_max);
     if (latency_max > LATENCY_MAX) begin
       $error("latency %0d over %0d", latency_max, LATENCY_MAX);
       errors++;
@@ -301,31 +338,36 @@ module tb_brx_packer;
     drain();
     check_empty("throughput");
     $display("symbols_per_cycle %0.3f", real'(payload_in_window) / real'(WINDOW));
-    if (payload_in_window < int'(7.9 * WINDOW)) begin
-      $error("throughput below 7.9 decisions a cycle");
+    if (payload_in_window != PORTS * WINDOW) begin
+      $error("throughput: %0d decisions in %0d cycles", payload_in_window, WINDOW);
       errors++;
     end
 
-    // Stalls of 64 cycles in every 1,024 lose nothing
+    // Stalls of 64 cycles, no two within 1,024, at random phases, lose nothing
     check_slots = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       automatic int port = p;
       fork
-        run_port(port, 3, 600, 1500);
+        run_port(port, 12, 256, 1500, 8);
       join_none
     end
-    for (int i = 0; i < 5; i++) begin
-      repeat (960) @(negedge clk);
+    for (int i = 0; i < 12; i++) begin
+      repeat (STALL_PERIOD - STALL + $urandom_range(0, 100)) @(negedge clk);
       fec_tready = 1'b0;
-      repeat (64) @(negedge clk);
+      repeat (STALL) @(negedge clk);
       fec_tready = 1'b1;
     end
     wait fork;
     drain();
     check_empty("stall within limit");
-    $display("stall within limit: %0d beats in all, %0d drops", beats_seen, drop_pulses);
+    $display("stall within limit: %0d beats in all, %0d in spare slots, %0d drops", beats_seen,
+             spare_beats(), drop_pulses);
     if (drop_pulses != 0 || cuts != 0) begin
       $error("stall within limit: %0d drops", drop_pulses);
+      errors++;
+    end
+    if (spare_beats() == 0) begin
+      $error("stall within limit: no backlog drained through spare slots");
       errors++;
     end
 
@@ -333,7 +375,7 @@ module tb_brx_packer;
     for (int p = 0; p < PORTS; p++) begin
       automatic int port = p;
       fork
-        run_port(port, 2, 800, 900);
+        run_port(port, 2, 800, 900, 40);
       join_none
     end
     repeat (600) @(negedge clk);
@@ -347,6 +389,24 @@ module tb_brx_packer;
     if (cuts == 0 || drop_pulses != cuts + lost_bursts) begin
       $error("overflow: %0d cuts and %0d lost bursts against %0d counted", cuts, lost_bursts,
              drop_pulses);
+      errors++;
+    end
+
+    // Port 2 fills the output queue and stops the bus. Then a burst of a
+    // header and four beats leaves one entry of port 5 free, which the next
+    // header takes, so that header carries the cut of its burst.
+    fec_tready = 1'b0;
+    send_burst(2, 64, 8'h22, 1'b1);
+    repeat (30) @(negedge clk);
+    send_burst(5, 64, 8'h5a, 1'b1);
+    repeat (64) @(negedge clk);
+    send_burst(5, 40, 8'ha5, 1'b0);
+    fec_tready = 1'b1;
+    drain();
+    check_empty("header cut");
+    $display("header cut: %0d cut headers, %0d cuts, %0d counted", header_cuts, cuts, drop_pulses);
+    if (header_cuts != 1 || drop_pulses != cuts + lost_bursts) begin
+      $error("header cut: %0d cut headers, %0d counted", header_cuts, drop_pulses);
       errors++;
     end
 
