@@ -18,6 +18,8 @@
     "rtl/brx_ifest.sv",
     "rtl/brx_onu_state.sv",
     "rtl/brx_packer.sv",
+    "rtl/brx_pk_queue.sv",
+    "rtl/brx_pk_lane.sv",
     "rtl/brx_port.sv",
     "rtl/brx_preamble.sv",
     "rtl/brx_prebuf.sv",
@@ -36,11 +38,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "brx_tb",
     "files": [
@@ -55,7 +75,9 @@
       "tb/brx_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -75,13 +97,44 @@
   "spec": "doc/specification.rst",
   "model": "model/brx_model.py",
   "macros": [
-    {"name": "brx_port", "model": ["rtl/brx_port.sv"]},
-    {"name": "fakeram_256x128", "model": ["tb/models/fakeram_256x128.sv"]},
-    {"name": "fakeram_256x64", "model": ["tb/models/fakeram_256x64.sv"]},
-    {"name": "fakeregfile_128x64", "model": ["tb/models/fakeregfile_128x64.sv"]}
+    {
+      "name": "brx_port",
+      "model": [
+        "rtl/brx_port.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": [
+        "tb/models/fakeram_256x128.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "tb/models/fakeram_256x64.sv"
+      ]
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "tb/models/fakeregfile_128x64.sv"
+      ]
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/brx/setup.tcl", "sdc": ["constraints/brx_func.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/brx/setup.tcl",
+    "sdc": [
+      "constraints/brx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -26,8 +26,18 @@
     "rtl/brx_sram_256x64.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "brx_tb",
     "files": [
@@ -35,6 +45,8 @@
       "rtl/brx_clock_reset.sv",
       "rtl/brx_grant.sv",
       "rtl/brx_packer.sv",
+      "rtl/brx_pk_queue.sv",
+      "rtl/brx_pk_lane.sv",
       "rtl/brx_reset_sync.sv",
       "rtl/brx_ring_master.sv",
       "rtl/brx_ring_node.sv",
@@ -51,7 +63,9 @@
       "tb/brx_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
@@ -72,12 +86,38 @@
   "spec": "doc/specification.rst",
   "model": "model/brx_model.py",
   "macros": [
-    {"name": "fakeram_256x128", "model": ["tb/models/fakeram_256x128.sv"]},
-    {"name": "fakeram_256x64", "model": ["tb/models/fakeram_256x64.sv"]},
-    {"name": "fakeregfile_128x64", "model": ["tb/models/fakeregfile_128x64.sv"]}
+    {
+      "name": "fakeram_256x128",
+      "model": [
+        "tb/models/fakeram_256x128.sv"
+      ]
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "tb/models/fakeram_256x64.sv"
+      ]
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "tb/models/fakeregfile_128x64.sv"
+      ]
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/brx_port/setup.tcl", "sdc": ["constraints/brx_port_func.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/brx_port/setup.tcl",
+    "sdc": [
+      "constraints/brx_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

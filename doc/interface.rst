@@ -82,9 +82,11 @@ burst occupies exactly one cycle of the bus. The cycle in which preamble symbol
 A descriptor is transferred in a cycle in which ``grant_valid`` and
 ``grant_ready`` are both high. ``grant_ready`` comes from a register, so a
 descriptor offered while it is high is taken. Transferred descriptors are
-handled in order. Every descriptor spends at least two cycles in the input
-register, so the block takes at most one descriptor every two cycles and
-``grant_ready`` falls for a cycle after each transfer. A grant for a port whose
+handled in order. A descriptor transferred while the input register is empty
+enters it, and one transferred while it is full enters the skid register, which
+then holds ``grant_ready`` low. Every descriptor spends at least two cycles in
+the input register, so the block takes two descriptors in a row at most, and one
+every two cycles on average. A grant for a port whose
 queue is full waits in the input register, before it is checked, with
 ``grant_ready`` low, which holds the stream for every port until that queue has
 room.
@@ -126,7 +128,9 @@ length.
 ---------------
 
 A grant is checked in the cycle in which it leaves the input register for its
-port's queue, against the counter value *now* of that cycle. The checks are made
+port's queue, against the counter value *now* of that cycle. That is two cycles
+after its transfer at the pins, or three when it entered through the skid
+register, unless it waits for a full queue. The checks are made
 in the order below, and the first that fails drops the grant and increments its
 counter. Differences are taken modulo 2\ :sup:`32`.
 
@@ -151,8 +155,10 @@ the last grant of the port that entered its queue since the time was last
 loaded. A grant that passes every check enters the queue, four entries a port.
 A port starts the burst at the head of its queue when the counter reads the
 start time. In that cycle preamble symbol 0 must be on ``adc<k>_data``. A
-grant whose start time is reached in the cycle in which a set descriptor loads
-the counter has started and is not dropped.
+burst leaves its queue two cycles before its start time, and a set descriptor
+loads the counter two cycles after its transfer, so a queued grant whose start
+time is at most four cycles after that transfer has already left its queue and
+runs, and one that starts later is dropped.
 
 5 FEC stream
 ============
@@ -190,16 +196,35 @@ which a full beat would have been, so the latency stays constant.
 5.2 Slots and latency
 ---------------------
 
-The packer's output is divided into slots of one cycle, numbered 0 to 15. Slot
-0 is the first cycle after the reset is released inside the block, and the slot
-number advances in every cycle. A beat is taken from its FIFO in its slot and
-appears on ``fec_tdata`` one cycle later. Port *k* owns slot
-2k. In its own slot a port sends the beat at the head of its FIFO. Any slot that
-its owner does not use, and every odd slot, goes to a port that has two or more
-beats waiting, in round-robin order. While ``fec_tready`` stays high, every beat
-of a burst is therefore sent in its port's slot, and the latency from
+The packer's output is a registered bus that runs along the north channel from
+port 0 at the west end to the FEC pins at the east end, with one stage beside
+each port. The bus carries slots, numbered 0 to 15. Port 0's stage counts
+cycles modulo 16 from 0 in the first cycle after the reset is released inside
+the block, and in every cycle in which the bus moves it issues the slot of that
+count. The slots of the cycles in which the bus stands are skipped, so the
+slots keep their phase through a stall. Each slot travels east with the bus,
+one stage a move. Port *k* owns slot 2k. When that
+slot reaches its stage empty, the port puts in the beat at the head of its FIFO.
+A port with two or more beats waiting also takes an empty odd slot, and an empty
+even slot that has already passed its owner, so the first such port on the
+slot's way east takes it. A beat that stands in port *k*'s stage in one cycle
+is on ``fec_tdata`` exactly 8 - *k* cycles later while the bus moves.
+
+While ``fec_tready`` stays high the bus moves in every cycle and every beat of a
+burst is sent in its port's own slot. The beats of one burst therefore leave 16
+cycles apart, in cycles of one phase modulo 16, and the latency from
 ``adc<k>_data`` to ``fec_tdata`` is the same for every decision of that burst,
-at most 300 cycles.
+at most 300 cycles. A beat of port *k* sent in its own slot is on
+``fec_tdata`` in a cycle 9 + 2k after a multiple of 16 cycles from that first
+cycle. A low ``fec_tready`` stops the bus, and a short output
+queue at the east end takes the beats that are in flight when it stops.
+
+The bus moves on one enable, which is computed at the east end from the
+queue's fill and registered beside every stage. The bus therefore answers the
+queue one cycle late, and the queue holds two beats besides the output
+registers. The enable is set for the next cycle while the queue is empty, or
+holds one beat and the bus stood still in the present cycle. A beat that
+finds the queue empty and the output registers free goes straight to them.
 
 A low ``fec_tready`` holds the beats in their FIFOs, six beats a port, and adds
 the stall to their latency. A backlog then drains through the spare slots. The

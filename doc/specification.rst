@@ -247,8 +247,8 @@ The top holds the shared units and the block's clock, reset and test control.
    ======================  ================================================================
    ``brx_grant``           descriptor input and skid registers, time base, checks, queues
                            and burst timers, one a port
-   ``brx_packer``          beat assembly, FIFOs of six beats a port, slot arbiter, output
-                           skid register
+   ``brx_packer``          a lane beside each port (beat assembly, FIFO of six beats, bus
+                           stage), the bus along the north channel and the output queue
    ``brx_ring_master``     chip ring node on ``ring_clk``, crossing, internal ring master
                            and the top's register stop
    ``brx_clock_reset``     reset synchronizers, partition reset registers, scan control
@@ -282,8 +282,8 @@ The latency from the ADC pins to the FEC pins is constant per burst while
    front end, from the pins                        8
    replay buffer                                   160
    shifter, equalizer and carrier loop             20
-   partition output register and packer            40
-   total, at most 300                              228
+   partition output register and packer            42
+   total, at most 300                              230
    ==============================================  ======
 
 5 Floorplan

@@ -32,9 +32,10 @@ CHECK_DELAY = 2
 LEAD_FLOOR = 3
 
 # Beats a port's FIFO holds, and beats held past the FIFOs when fec_tready
-# falls (the output register and the skid register)
+# falls (the output registers, the two entries of the output queue, and port
+# 0's beat on its way along the bus)
 FIFO_BEATS = 6
-OUTPUT_BEATS = 2
+OUTPUT_BEATS = 4
 
 # ----------------------------------------------------------------------------
 # Info words, shared with the bench

@@ -371,7 +371,8 @@ module brx_tb;
     end
     rst_n = 1'b1;
     release_time = now;
-    u_fec.slot_origin = release_time + 32'd4;
+    u_fec.slot_origin = release_time + 32'd12;
+    u_fec.slot_low    = u_fec.low_total;
     fork
       begin
         while (!grant_ready && now - release_time < 64) begin
@@ -433,7 +434,8 @@ module brx_tb;
     $asserton;
     rst_n = 1'b1;
     release_time = now;
-    u_fec.slot_origin = release_time + 32'd4;
+    u_fec.slot_origin = release_time + 32'd12;
+    u_fec.slot_low    = u_fec.low_total;
     while (!grant_ready && now - release_time < 1000) begin
       @(negedge clk);
     end

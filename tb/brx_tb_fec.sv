@@ -74,6 +74,7 @@ module brx_tb_fec (
   int           transferred = 0;
   int           printed = 0;
   logic [31:0]  slot_origin = 32'd0;
+  int           slot_low    = 0;
   int           latency_min = 1 << 30;
   int           latency_max = 0;
   logic         armed = 1'b0;
@@ -255,7 +256,8 @@ module brx_tb_fec (
     latency = int'(now - entry);
     stalled = low_since(entry - DRAIN_LOOKBACK);
     if (stalled == 0) begin
-      if ((now - slot_origin - 32'(2 * k) - 32'd1) % 16 != 0) begin
+      // Slots hold their phase only until the bus first stops
+      if (low_total == slot_low && (now - slot_origin - 32'(2 * k) - 32'd1) % 16 != 0) begin
         fail($sformatf("port %0d burst %0d beat %0d: not sent in the cycle after slot %0d", k,
                        burst, payload_beat[k], 2 * k));
       end
