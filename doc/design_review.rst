@@ -12,7 +12,11 @@ Conegliano-BRX plan review findings
 
 The plan was reviewed twice before design work, each time by reviewers who had
 no part in it and read only the requirements and the plan. The first review
-gave findings R1 to R12, the second S1 to S5. Each finding was accepted, and the
+gave findings R1 to R12, the second S1 to S5. The packer was later rebuilt as a
+lane beside each port and one bus along the north channel, because its central
+multiplexer could not be routed, and that change was reviewed in the same way
+from the requirements, the plan and the interface specification. It gave P1 to
+P5. Each finding was accepted, and the
 plan and the specifications were changed as listed. The last column names the
 bench run, script or layout run that shows the case. A run name such as
 ``grants`` is a run of the top-level testbench (``+test=grants``).
@@ -169,3 +173,54 @@ The findings of the second review are listed below.
        directions, bytes discarded until a first byte after the reset, partial
        messages never forwarded.
      - ``reset_ring`` and ``reset_both``.
+
+4 Review of the packer bus
+==========================
+
+The findings of the review of the packer's bus are listed below.
+
+.. list-table:: Packer bus review
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A port whose beats reach its FIFO head in the cycle of its own slot
+       loses that slot when the bus stands in the cycle that would have issued
+       it. With one beat waiting it never takes a spare slot, so it stays one
+       beat behind for the rest of the burst, 16 cycles late, with one FIFO
+       entry less for the next stall.
+     - medium
+     - A beat written into the FIFO in the present cycle counts toward the
+       backlog that lets a port take a spare slot.
+     - Directed case of the packer's unit bench, a one-cycle stall timed to
+       skip the slot of a port in that phase.
+   * - P2
+     - The lanes hold about 9,650 registers, so the packer and the top's own
+       logic are larger than the plan's 8,500 and 14,000 cells, and the
+       channel beside each port holds about 490 um² of packer.
+     - medium
+     - Sizes restated from synthesis in the design specification. The top's
+       placement and routing are judged on the real sizes.
+     - Synthesis counts and the top's placement record.
+   * - P3
+     - The latency was stated for every decision, but the decisions of one beat
+       leave together, so their latencies differ by up to 15.
+     - low
+     - Latency defined per beat, from the ADC cycle of its decision 0.
+     - The bench's latency check, which measures per beat.
+   * - P4
+     - The packer's latency grew from 40 to 42 cycles, so the total is 230.
+     - low
+     - Budget restated. The margin against 300 cycles is 70.
+     - The bench's latency check, 202 to 223 cycles measured.
+   * - P5
+     - The slot phase counted from a release inside the block, which cannot be
+       seen at the pins.
+     - low
+     - Stated as the fifth ``clk`` edge after ``rst_n`` rises at the pin.
+     - The bench's slot check.

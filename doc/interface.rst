@@ -212,11 +212,12 @@ is on ``fec_tdata`` exactly 8 - *k* cycles later while the bus moves.
 
 While ``fec_tready`` stays high the bus moves in every cycle and every beat of a
 burst is sent in its port's own slot. The beats of one burst therefore leave 16
-cycles apart, in cycles of one phase modulo 16, and the latency from
-``adc<k>_data`` to ``fec_tdata`` is the same for every decision of that burst,
-at most 300 cycles. A beat of port *k* sent in its own slot is on
+cycles apart, in cycles of one phase modulo 16. The latency of a beat runs from
+the cycle in which its decision 0 was on ``adc<k>_data`` to the cycle in which
+the beat is on ``fec_tdata``. It is the same for every beat of the burst and at
+most 300 cycles. A beat of port *k* sent in its own slot is on
 ``fec_tdata`` in a cycle 9 + 2k after a multiple of 16 cycles from that first
-cycle. A low ``fec_tready`` stops the bus, and a short output
+cycle, which is the fifth ``clk`` edge after ``rst_n`` rises at the pin. A low ``fec_tready`` stops the bus, and a short output
 queue at the east end takes the beats that are in flight when it stops.
 
 The bus moves on one enable, which is computed at the east end from the
