@@ -197,8 +197,10 @@ The findings of the review of the packer's bus are listed below.
      - medium
      - A beat written into the FIFO in the present cycle counts toward the
        backlog that lets a port take a spare slot.
-     - Directed case of the packer's unit bench, a one-cycle stall timed to
-       skip the slot of a port in that phase.
+     - Directed case of the packer's unit bench: for every port and every
+       phase, a stall that makes the bus stand in the cycle of the port's own
+       slot. Before the fix it failed the eight cases of that phase, and the
+       same state from burst start, with no stall. It passes after.
    * - P2
      - The lanes hold about 9,650 registers, so the packer and the top's own
        logic are larger than the plan's 8,500 and 14,000 cells, and the

@@ -205,17 +205,20 @@ count. The slots of the cycles in which the bus stands are skipped, so the
 slots keep their phase through a stall. Each slot travels east with the bus,
 one stage a move. Port *k* owns slot 2k. When that
 slot reaches its stage empty, the port puts in the beat at the head of its FIFO.
-A port with two or more beats waiting also takes an empty odd slot, and an empty
-even slot that has already passed its owner, so the first such port on the
-slot's way east takes it. A beat that stands in port *k*'s stage in one cycle
+A port with two or more beats waiting, counting a beat that is written into its
+FIFO in the same cycle, also takes an empty odd slot, and an empty even slot
+that has already passed its owner, so the first such port on the slot's way
+east takes it. A beat that stands in port *k*'s stage in one cycle
 is on ``fec_tdata`` exactly 8 - *k* cycles later while the bus moves.
 
-While ``fec_tready`` stays high the bus moves in every cycle and every beat of a
-burst is sent in its port's own slot. The beats of one burst therefore leave 16
-cycles apart, in cycles of one phase modulo 16. The latency of a beat runs from
-the cycle in which its decision 0 was on ``adc<k>_data`` to the cycle in which
-the beat is on ``fec_tdata``. It is the same for every beat of the burst and at
-most 300 cycles. A beat of port *k* sent in its own slot is on
+While ``fec_tready`` stays high the bus moves in every cycle and every payload
+beat of a burst is sent in its port's own slot. The payload beats of one burst
+therefore leave 16 cycles apart, in cycles of one phase modulo 16. The header is
+sent in the same slot, or in the odd slot just ahead of it when the first
+payload beat is written into the FIFO as that odd slot passes the port's stage.
+The latency of a beat runs from the cycle in which its decision 0 was on
+``adc<k>_data`` to the cycle in which the beat is on ``fec_tdata``. It is the
+same for every beat of the burst and at most 300 cycles. A beat of port *k* sent in its own slot is on
 ``fec_tdata`` in a cycle 9 + 2k after a multiple of 16 cycles from that first
 cycle, which is the fifth ``clk`` edge after ``rst_n`` rises at the pin. A low ``fec_tready`` stops the bus, and a short output
 queue at the east end takes the beats that are in flight when it stops.

@@ -289,10 +289,13 @@ module brx_pk_lane #(
   logic take;
   logic stage_clk;
 
+  // A beat written in this cycle counts toward the backlog. Otherwise a port
+  // whose beats reach the head as its own slot passes stays a beat behind for
+  // the rest of the burst once it loses that slot to a stand or to its header.
   assign own_slot   = west_slot == OWN_SLOT;
   assign spare_slot = SPARE_SLOTS[west_slot];
   assign has_one    = count != 3'd0;
-  assign has_two    = count >= 3'd2;
+  assign has_two    = count >= 3'd2 || (count == 3'd1 && push_req);
   assign take       = advance && !west_valid && ((own_slot && has_one) || (spare_slot && has_two));
   assign pop        = take;
 

@@ -13,9 +13,10 @@ module tb_brx_packer;
   localparam int STALL        = 64;
   localparam int STALL_PERIOD = 1024;
 
-  // Input register, sixteen decisions, up to 16 cycles to the port's slot
-  // when the header took the slot before, then the bus from port 0's stage
-  localparam int LATENCY_MAX  = 34 + PACK_DELAY;
+  // Sixteen decisions, the FIFO write, the stage register and the bus from
+  // port 0's stage, and up to 15 cycles of wait for the port's slot
+  localparam int LATENCY_MIN  = 18 + PACK_DELAY;
+  localparam int LATENCY_MAX  = LATENCY_MIN + 15;
 
   logic                   clk;
   logic                   rst_n;
@@ -92,6 +93,28 @@ module tb_brx_packer;
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
+
+  // Cycles in which the bus stands, and the slot that port 0's stage loses
+  int stand_cycles;
+  int stand_cycle;
+  int stand_slot;
+
+  initial stand_cycles = 0;
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && !dut.gen_lane[0].u_lane.advance) begin
+      stand_cycles++;
+      stand_cycle = cycle;
+      stand_slot  = int'(dut.issue_slot);
+    end
+  end
+
+  // Port under a skipped-slot case, its wait for the slot and its stall
+  int directed_port;
+  int directed_wait;
+  int directed_nominal;
+  int directed_stall;
+  int directed_errors;
 
   // Beats that ports put into slots of others
   int spare_takes [PORTS];
@@ -222,8 +245,10 @@ module tb_brx_packer;
           cut_burst[port] = want.burst;
         end
 
-        // Without a backlog every beat leaves in its port's own slot
-        if (check_slots && slot != 2 * port) begin
+        // Without a backlog every payload beat leaves in its port's own slot.
+        // A header whose first beat completes in the cycle before that slot
+        // leaves in the odd slot ahead of it.
+        if (check_slots && slot != 2 * port && !(want.user && slot == (2 * port + 15) % 16)) begin
           $error("cycle %0d: port %0d beat in slot %0d", cycle, port, slot);
           errors++;
         end
@@ -243,6 +268,29 @@ module tb_brx_packer;
         end
         if (want.last) begin
           burst_latency[port] = -1;
+        end
+
+        // Nominal before the stall and from 32 cycles after it, and in
+        // between late by no more than the stand and one round of slots.
+        // The header takes the odd slot before the port's own only when
+        // beat 1 completes in that cycle.
+        if (port == directed_port) begin
+          automatic int   latency = cycle - want.first_cycle;
+          automatic logic settled = cycle < directed_stall || cycle >= directed_stall + 32;
+          automatic int   own     = want.user && directed_wait == 0 ? 2 * port + 15 : 2 * port;
+          if (settled && slot != own % 16) begin
+            $error("cycle %0d: port %0d waiting %0d for its slot, %s in slot %0d", cycle, port,
+                   directed_wait, want.user ? "header" : "beat", slot);
+            directed_errors++;
+            errors++;
+          end
+          if (!want.user && (settled ? latency != directed_nominal
+                                     : latency < directed_nominal || latency > directed_nominal + 17)) begin
+            $error("cycle %0d: port %0d waiting %0d for its slot, latency %0d, nominal %0d, stall at %0d",
+                   cycle, port, directed_wait, latency, directed_nominal, directed_stall);
+            directed_errors++;
+            errors++;
+          end
         end
         if (!want.user && cycle >= window_start && cycle < window_start + WINDOW) begin
           payload_in_window += $countones(fec_tkeep);
@@ -276,6 +324,53 @@ module tb_brx_packer;
     end
   endtask
 
+  // A port in phase wait_cycles, whose beats reach the FIFO head that many
+  // cycles before its own slot, sends eight beats. Fec_tready falls for two
+  // cycles so that the bus stands for one, in the cycle in which port 0's
+  // stage would issue the port's slot for beat 3. With beats in even slots
+  // only, a one-cycle drop never stands the bus.
+  task automatic skipped_slot(input int port, input int wait_cycles, output logic failed);
+    int first;
+    int stall;
+    int stands_before;
+    int errors_before;
+
+    // A beat reaches the head 17 cycles after its decision 0 is driven, and
+    // port k's stage sees its own slot 3k cycles after port 0's sees slot 0
+    while ((((reset_cycle + 3 * port - cycle - 18) % 16) + 16) % 16 != wait_cycles) begin
+      @(negedge clk);
+    end
+    first = cycle + 1;
+    stall = first + 32 + 17 + wait_cycles - port;
+    directed_port    = port;
+    directed_wait    = wait_cycles;
+    directed_nominal = LATENCY_MIN - port + wait_cycles;
+    directed_stall   = stall;
+    stands_before    = stand_cycles;
+    errors_before    = directed_errors;
+
+    fork
+      send_burst(port, 128, 8'(16 * port + wait_cycles), 1'b1);
+      begin
+        while (cycle < stall - 3) begin
+          @(negedge clk);
+        end
+        fec_tready = 1'b0;
+        repeat (2) @(negedge clk);
+        fec_tready = 1'b1;
+      end
+    join
+    repeat (64) @(negedge clk);
+
+    failed = directed_errors != errors_before;
+    if (stand_cycles != stands_before + 1 || stand_cycle != stall || stand_slot != 2 * port) begin
+      $error("port %0d waiting %0d: %0d stand cycles, last in cycle %0d on slot %0d, wanted %0d on slot %0d",
+             port, wait_cycles, stand_cycles - stands_before, stand_cycle, stand_slot, stall, 2 * port);
+      errors++;
+      failed = 1'b1;
+    end
+  endtask
+
   initial begin
     cycle       = 0;
     errors      = 0;
@@ -290,6 +385,8 @@ module tb_brx_packer;
     payload_in_window = 0;
     window_start = 1 << 30;
     check_slots = 1'b1;
+    directed_port = -1;
+    directed_errors = 0;
     for (int p = 0; p < PORTS; p++) begin
       cut_burst[p]     = -1;
       burst_latency[p] = -1;
@@ -408,6 +505,38 @@ module tb_brx_packer;
     if (header_cuts != 1 || drop_pulses != cuts + lost_bursts) begin
       $error("header cut: %0d cut headers, %0d counted", header_cuts, drop_pulses);
       errors++;
+    end
+
+    // Skipped slot, every port in every phase, the other ports busy
+    begin
+      automatic int    failures = 0;
+      automatic string failed_cases = "";
+      directed_errors = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int other = 0; other < PORTS; other++) begin
+          automatic int port = other;
+          if (port != p) begin
+            fork
+              send_burst(port, 3600, 8'(port), 1'b1);
+            join_none
+          end
+        end
+        repeat (80) @(negedge clk);
+        for (int w = 0; w < 16; w++) begin
+          logic failed;
+          skipped_slot(p, w, failed);
+          if (failed) begin
+            failures++;
+            failed_cases = $sformatf("%s %0d/%0d", failed_cases, p, w);
+          end
+        end
+        directed_port = -1;
+        wait fork;
+        drain();
+      end
+      check_empty("skipped slot");
+      $display("skipped slot: %0d cases, %0d failed%s", PORTS * 16, failures,
+               failures == 0 ? "" : {" (port/wait):", failed_cases});
     end
 
     if (errors == 0) begin
