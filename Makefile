@@ -202,8 +202,12 @@ $(foreach layout,$(PARTITION) $(PARTITION)_revb,$(eval \
 $(BUILD)/$(layout)/views.sdc: constraints/$(PARTITION)_func.sdc ; \
 	grep -Ev '^(set_driving_cell|set_case_analysis|set_false_path)' $$< > $$@))
 
-$(PARTITION)-views: $(BUILD)/$(PARTITION)/$(PARTITION).lef $(call PARTITION_VIEWS,$(PARTITION))
-.PHONY: $(PARTITION)-views
+# Hand-off views of each revision: abstract, timing models with the SDC and
+# parasitics that they were written from, GDS and netlist
+$(foreach layout,$(PARTITION) $(PARTITION)_revb,$(eval \
+$(layout)-views: $(BUILD)/$(layout)/$(PARTITION).lef $(call PARTITION_VIEWS,$(layout)) \
+                 $(BUILD)/$(layout)/final.gds $(BUILD)/$(layout)/final.v))
+.PHONY: $(PARTITION)-views $(PARTITION)_revb-views
 
 # The top's stages from placement on time the partition by these views
 TIMED_STAGES := place clock route eco
@@ -234,10 +238,13 @@ signoff: $(foreach layout,$(LAYOUTS),$(BUILD)/$(layout)/final.gds) \
 validate:
 	$(foreach config,$(CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)
 
-# Sources, bench and the lock of each level
+# Sources, bench, coverage and the lock of each level. Mutants are drawn
+# over every module at the top, which holds the partition's RTL too.
+CHECK_GROUPS_$(PARTITION) := lock,design,bench,coverage
+CHECK_GROUPS_$(TOP)       := lock,design,bench,coverage,mutants
 check: $(foreach level,$(LEVELS),check-$(level))
 check-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.check
+	$(SIGNOFF) run signoff/$*.toml --only $(CHECK_GROUPS_$*) -j $(THREADS) --out $(BUILD)/signoff/$*.check
 
 # Constraints and taps before routing: the placed partition, the top by its
 # netlist
@@ -251,7 +258,12 @@ $(BUILD)/$(PARTITION)/place.def: $(BUILD)/$(PARTITION)/place.odb
 
 # =================================================================== CI =====
 
-ci: validate unit reset-x check synth $(PARTITION)-place equiv-place early floorplan-check
+# The top's mutants take the longest, so they run beside the rest
+ci: validate unit reset-x
+	$(MAKE) -j 2 check-$(TOP) ci-rest
+
+ci-rest: check-$(PARTITION) synth $(PARTITION)-place equiv-place early floorplan-check
+.PHONY: ci-rest
 
 # Floorplan and scan targets held against the placed partition
 floorplan-check: $(BUILD)/$(PARTITION)/place.odb
