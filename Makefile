@@ -200,7 +200,7 @@ $(BUILD)/$(layout)/$(PARTITION)_$(corner).lib: $(BUILD)/$(layout)/final.def $(BU
 # its chains through the partition in shift mode
 $(foreach layout,$(PARTITION) $(PARTITION)_revb,$(eval \
 $(BUILD)/$(layout)/views.sdc: constraints/$(PARTITION)_func.sdc ; \
-	grep -Ev '^(set_driving_cell|set_case_analysis|set_false_path)' $$< > $$@))
+	mkdir -p $$(@D) && grep -Ev '^(set_driving_cell|set_case_analysis|set_false_path)' $$< > $$@))
 
 # Hand-off views of each revision: abstract, timing models with the SDC and
 # parasitics that they were written from, GDS and netlist

@@ -148,7 +148,9 @@ counter. Differences are taken modulo 2\ :sup:`32`.
           previous accepted grant plus 64
    =====  ================================================  ================
 
-A lead below 3 cycles is late whatever ``LEAD_MIN`` holds. The overlap check
+A lead below 4 cycles is late whatever ``LEAD_MIN`` holds: a grant enters its
+queue in the cycle after its checks, and must still be ahead of the counter
+in the cycle after that. The overlap check
 fails when start - end, taken as a signed number, is below 64. The end of a
 grant is its start plus its length. The previous accepted grant is
 the last grant of the port that entered its queue since the time was last

@@ -474,6 +474,9 @@ class PortModel:
 
 QUEUE_DEPTH = 4
 LEAD_MIN_RESET = 0x20
+# A lead below this is late whatever LEAD_MIN holds (interface
+# specification, section Grant rules)
+LEAD_FLOOR = 4
 WINDOW_RESET = 0x01000000
 
 COUNTERS = ("DROP_LATE", "DROP_WINDOW", "DROP_OVERLAP", "DROP_LENGTH", "DROP_NOTIME",
@@ -549,7 +552,7 @@ class GrantModel:
             self._count("DROP_LENGTH")
             return "DROP_LENGTH"
         lead = wrap(start - now)
-        if lead < max(self.lead_min, 3) or lead >= 1 << 31:
+        if lead < max(self.lead_min, LEAD_FLOOR) or lead >= 1 << 31:
             self._count("DROP_LATE")
             return "DROP_LATE"
         if lead >= self.window:

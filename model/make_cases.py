@@ -29,7 +29,7 @@ RESET_LENGTH = 64
 # A descriptor that finds the input register empty is checked two cycles after
 # its transfer, against the counter of that cycle
 CHECK_DELAY = 2
-LEAD_FLOOR = 3
+LEAD_FLOOR = bm.LEAD_FLOOR
 
 # Beats a port's FIFO holds, and beats held past the FIFOs when fec_tready
 # falls (the output registers, the two entries of the output queue, and port
@@ -477,7 +477,7 @@ def grants():
     case.expect_reg(2, TOP, 0x04, 1)
     case.expect_counters(2, ("DROP_NOTIME", "DROP_FLUSH", "DROP_LATE"))
 
-    # a lead below 3 is late with LEAD_MIN at 0
+    # a lead below the floor is late with LEAD_MIN at 0
     d = release + 3600
     case.params[9] = case.t(d - 20)
     case.grants.lead_min = 0

@@ -35,7 +35,9 @@ module brx_grant
 );
 
   localparam int DEPTH      = 4;
-  localparam int LEAD_FLOOR = START_AHEAD + 1;
+  // A grant is decided in one cycle and written into its queue in the next,
+  // and must still be ahead of the counter in the cycle after that
+  localparam int LEAD_FLOOR = START_AHEAD + 2;
 
   localparam logic [1:0] TYPE_GRANT = 2'b00;
   localparam logic [1:0] TYPE_SET   = 2'b01;
@@ -230,11 +232,41 @@ module brx_grant
   end
 
   // ------------------------------------------------------------------------
+  // Push stage
+  // ------------------------------------------------------------------------
+  // An accepted grant is written into its queue one cycle after the
+  // decision, so that the checks and the way along the north channel to the
+  // queue above each port take a cycle each. The next decision comes two
+  // cycles after this one at the earliest, and a set never meets a push.
+  logic [PORTS-1:0] push_port;
+  logic [31:0]      push_fire;
+  logic [15:0]      push_length;
+  logic [7:0]       push_onu;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_port <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        push_port[p] <= enqueue && in_port == 3'(p);
+      end
+    end
+  end
+
+  // Read only in the cycle after an enqueue, so loaded in every cycle
+  always_ff @(posedge clk) begin
+    push_fire   <= fire;
+    push_length <= in_length;
+    push_onu    <= in_onu;
+  end
+
+  // ------------------------------------------------------------------------
   // Queues and burst timers
   // ------------------------------------------------------------------------
   logic [PORTS-1:0]      start_match;
   logic [PORTS-1:0][2:0] flush_part;
   logic [5:0]            flush_sum;
+  logic                  flush_load;
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_queue
     logic [1:0]           wr_ptr;
@@ -248,11 +280,15 @@ module brx_grant
     logic [DEPTH-1:0][7:0]  entry_onu;
     logic                 match;
 
-    assign push       = enqueue && in_port == 3'(p);
+    assign push       = push_port[p];
     assign queue_full[p] = count[2];
     assign match      = count != 3'd0 && entry_fire[rd_ptr] == now;
     assign start_match[p] = match;
-    assign flush_part[p]  = count - {2'd0, match};
+
+    // Grants that a set in this cycle drops, registered beside the queue
+    always_ff @(posedge clk) begin
+      flush_part[p] <= count - {2'd0, match};
+    end
 
     // Entry registers
     for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
@@ -270,9 +306,9 @@ module brx_grant
       logic [7:0]  stored_onu;
 
       always_ff @(posedge entry_clk[e]) begin
-        stored_fire   <= fire;
-        stored_length <= in_length;
-        stored_onu    <= in_onu;
+        stored_fire   <= push_fire;
+        stored_length <= push_length;
+        stored_onu    <= push_onu;
       end
 
       assign entry_fire[e]   = stored_fire;
@@ -318,7 +354,7 @@ module brx_grant
       count <= 3'(DEPTH));
   end
 
-  // Grants dropped by a set
+  // Grants dropped by a set, counted one cycle after it
   always_comb begin
     flush_sum = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -328,9 +364,11 @@ module brx_grant
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      flush_load <= 1'b0;
       drop_flush <= '0;
     end else begin
-      drop_flush <= load_time ? flush_sum : 6'd0;
+      flush_load <= load_time;
+      drop_flush <= flush_load ? flush_sum : 6'd0;
     end
   end
 
@@ -342,6 +380,11 @@ module brx_grant
 
   a_enqueue_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !enqueue || !queue_full[in_port]);
+
+  // The push stage never meets a decision, so the queue that a decision
+  // reads is up to date
+  a_push_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    push_port == '0 || !decide);
 
   a_starts_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (burst_start & start_match) == '0);
