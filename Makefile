@@ -230,10 +230,51 @@ $(BUILD)/$(layout)/final.v: $(BUILD)/$(layout)/$(call last_stage,$(layout)).odb 
 CONFIGS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
 LEVELS      := $(PARTITION) $(TOP)
 
-# One whole run at a time, partitions first
-signoff: $(foreach layout,$(LAYOUTS),$(BUILD)/$(layout)/final.gds) \
+# One whole run at a time, partitions first, then the project's own checks.
+# Each run writes its own folder; a failing run stops the target.
+signoff: $(foreach layout,$(LAYOUTS),$(BUILD)/$(layout)/final.gds $(BUILD)/$(layout)/final.v) \
          $(call PARTITION_VIEWS,$(PARTITION)) $(call PARTITION_VIEWS,$(PARTITION)_revb)
-	$(foreach config,$(CONFIGS),$(SIGNOFF) run signoff/$(config).toml;)
+	$(foreach config,$(CONFIGS),$(SIGNOFF) run signoff/$(config).toml -j $(THREADS) --out $(BUILD)/signoff/$(config);)
+	$(MAKE) own-checks
+
+# ============================================================ Own checks =====
+
+# The project's own checks on the final layouts of both revisions (see the
+# checks document). The last stage's SPEF serves both corners, since the kit
+# has one set of extraction rules.
+OWN_DIR     := $(BUILD)/own
+spef_of      = $(BUILD)/$(1)/$(call last_stage,$(1)).spef
+own_revision = $(if $(filter B,$(1)),_revb)
+
+.PHONY: own-checks $(foreach rev,A B,own-$(rev))
+own-checks: own-A own-B
+	python3 scripts/revb_pins.py $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)_revb/final.def
+
+own-%: $$(foreach level,$(PARTITION) $(TOP),$(BUILD)/$$(level)$$(call own_revision,$$*)/final.v)
+	@mkdir -p $(OWN_DIR)/$*
+	$(MAKE) reset-x SIM_BUILD=$(OWN_DIR)/$*/sim \
+	  RESET_X_NETLIST="$(BUILD)/$(TOP)$(call own_revision,$*)/final.v $(BUILD)/$(PARTITION)$(call own_revision,$*)/final.v"
+	python3 scripts/slvt_share.py $(BUILD)/$(PARTITION)$(call own_revision,$*)/final.v \
+	  $(BUILD)/$(TOP)$(call own_revision,$*)/final.v
+	CLOCK_SCOPE=partition DESIGN=$(PARTITION) SDC=constraints/$(PARTITION)_func.sdc \
+	  NETLIST=$(BUILD)/$(PARTITION)$(call own_revision,$*)/final.v \
+	  SPEF=$(call spef_of,$(PARTITION)$(call own_revision,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_splash -exit scripts/clock_tree.tcl
+	CLOCK_SCOPE=block DESIGN=$(TOP) PARTITION=$(PARTITION) SDC=constraints/$(TOP)_func.sdc \
+	  NETLIST="$(BUILD)/$(TOP)$(call own_revision,$*)/final.v $(BUILD)/$(PARTITION)$(call own_revision,$*)/final.v" \
+	  SPEF=$(call spef_of,$(TOP)$(call own_revision,$*)) \
+	  PARTITION_SPEF=$(call spef_of,$(PARTITION)$(call own_revision,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_splash -exit scripts/clock_tree.tcl
+	DESIGN=$(TOP) PARTITION=$(PARTITION) OUT_DIR=$(OWN_DIR)/$*/flat_timing \
+	  NETLIST="$(BUILD)/$(TOP)$(call own_revision,$*)/final.v $(BUILD)/$(PARTITION)$(call own_revision,$*)/final.v" \
+	  TOP_SPEF_SLOW=$(call spef_of,$(TOP)$(call own_revision,$*)) \
+	  TOP_SPEF_FAST=$(call spef_of,$(TOP)$(call own_revision,$*)) \
+	  PARTITION_SPEF_SLOW=$(call spef_of,$(PARTITION)$(call own_revision,$*)) \
+	  PARTITION_SPEF_FAST=$(call spef_of,$(PARTITION)$(call own_revision,$*)) \
+	  FUNC_SDC=constraints/$(TOP)_func.sdc SHIFT_SDC=constraints/$(TOP)_shift.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/flat_timing.tcl
+	$(foreach level,$(PARTITION) $(TOP),$(call FLOW_ENV,$(level)$(call own_revision,$*)) \
+	  python3 scripts/check_floorplan.py $(level) --revision $* --def $(BUILD)/$(level)$(call own_revision,$*)/final.def;)
 
 validate:
 	$(foreach config,$(CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)

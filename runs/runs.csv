@@ -1,3 +1,7 @@
 run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cell area um2,cells
 brx_port_first_route,2026-12-25,f9ea6c9,brx_port,sign-off,18.5,0,11.7,0,0,4533.2,29860
 brx_port_sram_clock,2026-12-25,7e87357,brx_port,sign-off,37.0,0,10.1,0,0,4549.9,29636
+brx_placement,2026-12-25,f9ea6c9,brx,global route,-260.2,-8317.9,,18434,,6723.5,35188
+brx_clock,2026-12-25,f9ea6c9,brx,clock tree,34.1,0,-15.0,,,7751.9,44354
+brx_first_route,2026-12-25,f9ea6c9,brx,ECO,-90.5,-1894.9,-63.9,339172,673864,7875.1,45850
+brx_grant_push,2026-12-25,f3b22f6,brx,ECO,-72.5,-72.5,8.5,1477,0,,

@@ -5,9 +5,37 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 
+use_partition_views
 open_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# ----------------------------------------------------------------------------
+# Free scan ports
+# ----------------------------------------------------------------------------
+
+# Found before placement, whose repair buffers the long scan nets to the
+# western partitions, which would then read as free.
+set scan_in_free  [free_scan_ports scan_in*  $partition_master]
+set scan_out_free [free_scan_ports scan_out* $partition_master]
+if {[llength $scan_in_free] != [llength $chain_clocks]
+    || [llength $scan_out_free] != [llength $chain_clocks]} {
+  error "scan: [llength $chain_clocks] chains planned, free ports $scan_in_free / $scan_out_free"
+}
+
+# ----------------------------------------------------------------------------
+# South channel
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+lassign [ord::get_core_area] core_llx core_lly core_urx core_ury
+
+# Soft, since the row ends there hold fixed taps
+if {$south_keepout} {
+  set keepout [odb::dbBlockage_create $block [dbu $core_llx] [dbu $core_lly] [dbu $core_urx] \
+                 [dbu $south_channel]]
+  $keepout setSoft
+}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -18,13 +46,6 @@ global_placement -timing_driven -density $place_density
 # ----------------------------------------------------------------------------
 # Scan chains by location, one clock each
 # ----------------------------------------------------------------------------
-
-set scan_in_free  [free_scan_ports scan_in*  $partition_master]
-set scan_out_free [free_scan_ports scan_out* $partition_master]
-if {[llength $scan_in_free] != [llength $chain_clocks]
-    || [llength $scan_out_free] != [llength $chain_clocks]} {
-  error "scan: [llength $chain_clocks] chains planned, free ports $scan_in_free / $scan_out_free"
-}
 
 set chain_lines {}
 foreach clock [lsort -unique $chain_clocks] {
@@ -42,11 +63,24 @@ foreach clock [lsort -unique $chain_clocks] {
 write_scan_report $out_dir/scan_chains.rpt $chain_lines
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# After the stitching, which joins the scan ports' own nets, so that every
+# port that switches meets a buffer, the ADC ports in front of the partitions
+# too.
+buffer_ports
+
+# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_design
+# Setup on ideal clocks, so that the placement is judged behind buffers fit
+# for the long nets of the channels rather than behind the slew repair's
+# chains of small buffers
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -24,6 +24,90 @@ set pin_plan_a  [env_or PIN_PLAN_A build/brx/pin_plan.txt]
 set partition_master brx_port
 lappend extra_lefs $port_lef
 
+# Its timing views, which the stages from placement on read
+set port_lib_dir [env_or PORT_LIB_DIR [file dirname $port_lef]]
+
+proc use_partition_views {} {
+  foreach corner $::corner_names {
+    dict lappend ::extra_libs $corner $::port_lib_dir/${::partition_master}_$corner.lib
+  }
+}
+
+proc partition_clock_pins {} {
+  set pins {}
+  foreach inst [insts_of_master $::partition_master] {
+    lappend pins [$inst getName]/clk
+  }
+  return [lsort -dictionary $pins]
+}
+
+# Latest arrival at each partition clock pin, the spread between them, the
+# latency that they don't share, and the arrival at the top's own registers
+proc write_clock_report {file_name partition_pins} {
+  set report [open $file_name w]
+  set chains {}
+  set latest -1e30
+  set earliest 1e30
+  foreach pin $partition_pins {
+    set latency [get_property [get_pins $pin] arrival_max_rise]
+    set latest   [expr {max($latest, $latency)}]
+    set earliest [expr {min($earliest, $latency)}]
+    puts $report [format "%-28s %8.1f" "latency $pin" $latency]
+    set chain {}
+    set driver [driver_of [[[ord::get_db_block] findITerm $pin] getNet]]
+    while {$driver ne "" && [[$driver getMaster] getType] eq "CORE"} {
+      set chain [linsert $chain 0 $driver]
+      set input [lindex [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == input"] 0]
+      set driver [driver_of [[[ord::get_db_block] findITerm [get_full_name $input]] getNet]]
+    }
+    lappend chains $chain
+  }
+  set shared {}
+  foreach inst [lindex $chains 0] {
+    set everywhere 1
+    foreach chain $chains {
+      if {[lsearch -exact $chain $inst] < 0} {
+        set everywhere 0
+      }
+    }
+    if {$everywhere} {
+      set shared $inst
+    }
+  }
+  set split 0.0
+  if {$shared ne ""} {
+    set output [lindex [get_pins -of_objects [get_cells [$shared getName]] -filter "direction == output"] 0]
+    set split [get_property $output arrival_max_rise]
+  }
+  puts $report [format "%-28s %8.1f" branch_mismatch [expr {$latest - $earliest}]]
+  puts $report [format "%-28s %8.1f" unshared_latency [expr {$latest - $split}]]
+
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/CLK]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] == 1 && [get_full_name $clocks] eq $name} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $report [format "%-28s %8d" "registers $name" [llength $arrivals]]
+    puts $report [format "%-28s %8.1f %8.1f %8.1f" "latency $name min mean max" \
+      [lindex $arrivals 0] $mean [lindex $arrivals end]]
+  }
+  close $report
+  report_clock_latency -include_internal_latency >> $file_name
+}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -70,10 +154,62 @@ set upper_cut_pitch   0.114
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
-set layer_adjustment  0.25
-set place_density     0.45
+set layer_adjustment  0.10
+set place_density     0.60
 set scan_band_height  4.0
+
+# The south channel is left to the ADC buses and revision B's jogs.
+set south_keepout     1
 
 # Clock of each of the top's own chains, which take the scan ports that no
 # partition uses
 set chain_clocks      {clk clk clk ring_clk}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer   BUFx24_ASAP7_75t_L
+set cts_buffers       {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_max_skew      40
+
+# Each partition's clock pin is brought to the latest of them within this
+# tolerance, by one buffer in front of the pin or a new size of its driver.
+set branch_tolerance  4
+set balance_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                       BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                       BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set setup_margin      0.0
+set hold_margin       5.0
+
+# Scan neighbours under different leaves of the tree need hold buffers, more
+# than the repair's default share of the cells.
+set hold_buffer_percent 50
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_bottom      M2
+set route_top         M7
+
+# A few hundred tracks of overflow stay after placement, at the mouths of the
+# channels, so global routing goes on with them and leaves them to the
+# detailed router, within a time limit.
+set allow_overflow    1
+set route_time_limit  1200
+
+# Repair against the global routes; with heavy overflow their detours are
+# worthless, and repair is then left to the ECO stage's extracted wires.
+set repair_at_global_route 1
+
+set fill_cells        {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+set extraction_rules  $platform_dir/rcx_patterns.rules
+set eco_time_limit    600
+set eco_rounds        2
+set shift_sdc_file    [env_or SDC_SHIFT constraints/brx_shift.sdc]

@@ -27,6 +27,16 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span
 attach_to_register_tree $detached
 
+# A twin of a small leaf buffer clocked an SRAM 17 ps after the latest flop,
+# because the SRAM's clock pin loads 25 fF. Every SRAM buffer therefore takes
+# the strongest leaf size.
+set strongest [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_macro_* [$inst getName]] && [$inst getMaster] ne $strongest} {
+    $inst swapMaster $strongest
+  }
+}
+
 # Port budgets count from the mean register arrival once the tree is built.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

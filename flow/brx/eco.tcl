@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : brx repair on extracted wires, route.odb to eco.odb
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $threads
+
+# Each scene below names its corner's libraries, so they are read without
+# corners of their own.
+set timing_corners {slow fast}
+use_partition_views
+foreach corner $timing_corners {
+  foreach lib [concat [kit_libs $corner] [dict get $extra_libs $corner]] {
+    read_liberty $lib
+  }
+}
+set_dont_use $dont_use_cells
+read_db $out_dir/route.odb
+set_kit_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# ----------------------------------------------------------------------------
+# Parasitics and modes
+# ----------------------------------------------------------------------------
+
+# A route that has not closed has shorts, which stop the extraction unless
+# the overflow is accepted.
+proc extract_routed {name} {
+  set fault_options {}
+  if {$::allow_overflow} {
+    set fault_options -allow_connection_faults
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules {*}$fault_options
+  write_spef $::out_dir/$name.spef
+  read_spef -name routed $::out_dir/$name.spef
+}
+
+extract_routed route
+
+# The scan chains' hold is timed in the shift mode only, where the scan
+# inputs are not cut, so both modes are repaired together.
+set ::clock_tree_built 1
+foreach {mode file} [list func $sdc_file shift $shift_sdc_file] {
+  set_mode $mode
+  read_sdc $file
+  set_propagated_clock [all_clocks]
+  foreach corner $timing_corners {
+    define_scene ${mode}_$corner -mode $mode \
+      -liberty [concat [kit_libs $corner] [dict get $extra_libs $corner]] -spef routed
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Each round repairs on the wires of the last extraction and routes its
+# changes. Long nets in the channels come out of extraction far slower than
+# their estimates, so the first round also repairs slew and load.
+set overflow_options {}
+if {$allow_overflow} {
+  set overflow_options -allow_congestion
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental {*}$overflow_options
+
+  detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
+    -droute_time_limit $eco_time_limit -output_drc $out_dir/eco_drc.rpt
+  filler_placement [in_every_flavor $fill_cells]
+  global_connect
+  check_placement
+
+  extract_routed eco
+  puts "eco round $round"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_clock_report $out_dir/eco_clock_tree.rpt [partition_clock_pins]
+
+save_stage eco
