@@ -51,7 +51,13 @@ set scan_step         0.384
 # ----------------------------------------------------------------------------
 
 set rail_width        0.018
-set strap_m5          {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+# Revision B's straps stand closer: at 5.4 um the row above the preamble
+# buffer's corner lay between straps, and its supply dropped 0.85% there
+# against the partition's 0.8% (runs/brx_port_revb_ir.rst)
+set strap_m5          [dict get {
+  A {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+  B {width 0.12  spacing 0.072 pitch 4.32 offset 0.3}
+} $revision]
 set strap_m6          {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set sram_strap_m5     {width 0.12  spacing 0.072 pitch 2.16 offset 0.6}
 set grid_pin_layer    M6
