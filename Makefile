@@ -146,8 +146,13 @@ FLOW_ENV     = REVISION=$(call revision_of,$(1)) \
                THREADS=$(THREADS) \
                PLATFORM_DIR=$(PLATFORM_DIR)
 
+# Layouts repeat exactly only at a fixed thread count, so each level's is
+# pinned: the top routes with eight, the partition with four
+layout_threads = $(if $(filter $(TOP) $(TOP)_revb,$(1)),8,4)
+
 # $(1) layout, $(2) stage, $(3) previous stage or - for the first
 define layout_stage
+$(BUILD)/$(1)/$(2).odb: override THREADS := $(call layout_threads,$(1))
 $(BUILD)/$(1)/$(2).key: KEY_FILES = flow/$(call level_of,$(1))/$(2).tcl \
     $(wildcard flow/$(call level_of,$(1))/setup.tcl flow/common/*.tcl) \
     constraints/$(call level_of,$(1))_func.sdc constraints/$(call level_of,$(1))_shift.sdc \

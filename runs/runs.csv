@@ -5,3 +5,5 @@ brx_placement,2026-12-25,f9ea6c9,brx,global route,-260.2,-8317.9,,18434,,6723.5,
 brx_clock,2026-12-25,f9ea6c9,brx,clock tree,34.1,0,-15.0,,,7751.9,44354
 brx_first_route,2026-12-25,f9ea6c9,brx,ECO,-90.5,-1894.9,-63.9,339172,673864,7875.1,45850
 brx_grant_push,2026-12-25,f3b22f6,brx,ECO,-72.5,-72.5,8.5,1477,0,,
+brx_revb_route,2026-12-25,f3b22f6,brx_revb,route,3.8,0,6.9,2012,30655,,
+brx_route_repair,2026-12-25,f3b22f6,brx,ECO,0.3,0,6.5,991,0,,

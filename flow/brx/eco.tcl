@@ -59,25 +59,45 @@ report_tns
 # Repair
 # ----------------------------------------------------------------------------
 
-# Each round repairs on the wires of the last extraction and routes its
-# changes. Long nets in the channels come out of extraction far slower than
-# their estimates, so the first round also repairs slew and load.
+# Extraction reads the channel nets slower than the global router's
+# estimate, and its repair adds a few thousand buffers, which an incremental
+# route can't fit into the routed channels. The first round therefore routes
+# every net again on the repaired placement; later rounds route their changes
+# alone.
 set overflow_options {}
 if {$allow_overflow} {
   set overflow_options -allow_congestion
 }
+
+proc route_again {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
-  global_route -start_incremental
+  if {$round > 1} {
+    global_route -start_incremental
+  }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental {*}$overflow_options
+  if {$round == 1} {
+    route_again
+    global_route -congestion_iterations 100 {*}$overflow_options
+    set time_limit $route_time_limit
+  } else {
+    global_route -end_incremental {*}$overflow_options
+    set time_limit $eco_time_limit
+  }
 
   detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
-    -droute_time_limit $eco_time_limit -output_drc $out_dir/eco_drc.rpt
+    -droute_time_limit $time_limit -output_drc $out_dir/eco_drc.rpt
   filler_placement [in_every_flavor $fill_cells]
   global_connect
   check_placement

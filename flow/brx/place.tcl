@@ -41,7 +41,14 @@ if {$south_keepout} {
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+# The grant scheduler's shared logic meets its pins over the channel between
+# ports 3 and 4, where the router left most of its violations once the ECO's
+# buffers came in; padding spreads it during placement.
+set_placement_padding -instances [get_cells $grant_padded_cells] \
+  -left $grant_padding -right $grant_padding
+
+global_placement -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}] \
+  -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains by location, one clock each
@@ -76,7 +83,8 @@ buffer_ports
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $repair_wire_length -slew_margin $repair_slew_margin \
+  -cap_margin $repair_cap_margin
 # Setup on ideal clocks, so that the placement is judged behind buffers fit
 # for the long nets of the channels rather than behind the slew repair's
 # chains of small buffers

@@ -156,7 +156,24 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set layer_adjustment  0.10
 set place_density     0.60
+
+# Revision B's channels hold the same cells in less room (54% against 43%),
+# so its placement also looks at the global routes.
+set routability_driven [dict get {A 0 B 1} $revision]
+
+# Extraction reads the long channel nets much slower than the estimates that
+# repair goes by (runs/brx_grant_push.rst), so the repair after placement cuts
+# them shorter and keeps a margin on slew and load. The same margins on the
+# global routes added 7,798 buffers, and detailed routing then left 8,086
+# violations (runs/brx_route_repair.rst).
+set repair_wire_length 80
+set repair_slew_margin 40
+set repair_cap_margin  20
 set scan_band_height  4.0
+
+# Sites kept free beside each cell of the grant scheduler in placement
+set grant_padded_cells u_grant.*
+set grant_padding     2
 
 # The south channel is left to the ADC buses and revision B's jogs.
 set south_keepout     1
@@ -210,6 +227,6 @@ set fill_cells        {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 # ----------------------------------------------------------------------------
 
 set extraction_rules  $platform_dir/rcx_patterns.rules
-set eco_time_limit    600
+set eco_time_limit    1200
 set eco_rounds        2
 set shift_sdc_file    [env_or SDC_SHIFT constraints/brx_shift.sdc]
