@@ -30,11 +30,19 @@ and their limits are listed below.
    flat timing               ``scripts/flat_timing.tcl``   top and partition netlists and    no negative slack
                                                            SPEFs, both SDCs
    revision B outline, pins  ``scripts/revb_pins.py``      DEFs of revisions A and B         see section 7
+   floorplan and scan        ``check_floorplan.py``        a placed or final DEF and the     see the description of
+                                                           layout settings                   the layout scripts
    lint                      ``make lint``                 RTL and benches                   no warning
    ========================  ============================  ================================  =========================
 
 The make targets are defined in ``tools/sim.mk``. The two Tcl scripts run in
 ``sta`` or ``openroad``, and take their inputs from the environment.
+``make own-checks`` runs every check above but the unit benches and lint on
+the final layouts of both revisions (``own-A``, ``own-B``): the four-state
+reset simulation of both final netlists, the SLVT share of each level, clock
+insertion and skew of the partition and of the block, flat timing, the
+floorplan check of each level and the revision B pin check. ``make signoff``
+runs it after the sign-off runs. A target stops at its first failing check.
 
 2 Unit benches
 ==============

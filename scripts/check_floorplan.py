@@ -276,6 +276,23 @@ def nets_of(design):
     return pin_net
 
 
+def partition_loads(design, pin_net, net, partitions, hops=4):
+    """Partition pins that a net reaches, directly or through the port's
+    buffers (a net whose one other load is a buffer is followed through it)."""
+    for _ in range(hops + 1):
+        connections = design["nets"].get(net, [])
+        loads = [(inst, pin) for inst, pin in connections if inst in partitions]
+        if loads:
+            return loads
+        cells = [(inst, pin) for inst, pin in connections
+                 if inst != "PIN" and design["components"].get(inst, ("",))[0].startswith("BUF")
+                 and pin == "A"]
+        if len(cells) != 1:
+            return []
+        net = pin_net.get((cells[0][0], "Y"))
+    return []
+
+
 def trace_chain(design, macros, pin_net, start_net):
     """Flops from a scan input net to the scan output port that ends it."""
     components = design["components"]
@@ -468,8 +485,7 @@ def check_top(report, design, macros, settings, revision, width_a):
         match = re.match(r"^adc(\d)_data(\[\d+\])$", name)
         if not match or pin["at"] is None:
             continue
-        targets = [(inst, p) for inst, p in design["nets"].get(pin_net.get(("PIN", name)), [])
-                   if inst in order]
+        targets = partition_loads(design, pin_net, pin_net.get(("PIN", name)), order)
         if len(targets) != 1 or order[targets[0][0]] != int(match.group(1)):
             misplaced.append(name)
             continue

@@ -104,11 +104,35 @@ from   = ["u_ring_master.u_node.msg"]
 to     = ["u_ring_master.cmd_*"]
 reason = "the message stands while the request is high, and the core loads it only once the synchronized request has risen"
 
+# In the functional mode every flop takes its functional input, so a chain's
+# data reaches only the unselected scan inputs and the scan output ports,
+# whose data no one reads
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_port*.scan_in"]
+modes  = ["func"]
+reason = "with scan_en at 0 the scan inputs reach only the unselected scan inputs of the partitions' chains"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_clock_reset.ring_stage2"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "the ring_clk chain's last flop drives its scan output port, which carries no functional data and has a false path in the functional mode"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_master.resp_data", "u_ring_master.resp_error"]
 to     = ["u_ring_master.u_node.msg"]
 reason = "the response stands while the acknowledge is high, and the ring node loads it only once the synchronized acknowledge has risen"
+
+# ============================================================ Structure =====
+
+[[allow]]
+what   = "unread_input"
+names  = ["grant_data[59]", "grant_data[60]", "grant_data[61]"]
+reason = "bits 61 to 59 of a grant descriptor are reserved and ignored (interface specification, grant descriptor)"
 
 # ================================================================= Scan =====
 
