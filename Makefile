@@ -114,7 +114,7 @@ $(foreach level,$(PARTITION) $(TOP),$(eval $(call revision_b,$(level))))
 # opens the previous stage's database in OUT_DIR, saves OUT_DIR/STAGE.odb
 # and OUT_DIR/STAGE.def, and takes its inputs from the variables below.
 # Stages without a script are left out.
-STAGES      := floorplan pins pdn place clock route eco
+STAGES      := floorplan pins pdn place clock route repair eco
 
 # Layout folders: the level's name, and NAME_revb for revision B
 LAYOUTS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
@@ -215,7 +215,10 @@ $(layout)-views: $(BUILD)/$(layout)/$(PARTITION).lef $(call PARTITION_VIEWS,$(la
 .PHONY: $(PARTITION)-views $(PARTITION)_revb-views
 
 # The top's stages from placement on time the partition by these views
-TIMED_STAGES := place clock route eco
+TIMED_STAGES := place clock route repair eco
+
+# The repair stage runs the ECO stage's script
+$(BUILD)/$(TOP)/repair.key $(BUILD)/$(TOP)_revb/repair.key: KEY_FILES += flow/$(TOP)/eco.tcl
 $(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(TIMED_STAGES),$(eval \
 $(BUILD)/$(layout)/$(stage).key: KEY_FILES += $(call PARTITION_VIEWS,$(call block_of,$(layout))))))
 $(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(TIMED_STAGES),$(eval \
@@ -255,31 +258,35 @@ own_revision = $(if $(filter B,$(1)),_revb)
 own-checks: own-A own-B
 	python3 scripts/revb_pins.py $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)_revb/final.def
 
-own-%: $$(foreach level,$(PARTITION) $(TOP),$(BUILD)/$$(level)$$(call own_revision,$$*)/final.v)
-	@mkdir -p $(OWN_DIR)/$*
-	$(MAKE) reset-x SIM_BUILD=$(OWN_DIR)/$*/sim \
-	  RESET_X_NETLIST="$(BUILD)/$(TOP)$(call own_revision,$*)/final.v $(BUILD)/$(PARTITION)$(call own_revision,$*)/final.v"
-	python3 scripts/slvt_share.py $(BUILD)/$(PARTITION)$(call own_revision,$*)/final.v \
-	  $(BUILD)/$(TOP)$(call own_revision,$*)/final.v
+# $(1) revision, A or B
+define own_checks
+own-$(1): $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)$(call own_revision,$(1))/final.v)
+	@mkdir -p $(OWN_DIR)/$(1)
+	$(MAKE) reset-x SIM_BUILD=$(OWN_DIR)/$(1)/sim \
+	  RESET_X_NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v"
+	python3 scripts/slvt_share.py $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v \
+	  $(BUILD)/$(TOP)$(call own_revision,$(1))/final.v
 	CLOCK_SCOPE=partition DESIGN=$(PARTITION) SDC=constraints/$(PARTITION)_func.sdc \
-	  NETLIST=$(BUILD)/$(PARTITION)$(call own_revision,$*)/final.v \
-	  SPEF=$(call spef_of,$(PARTITION)$(call own_revision,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  NETLIST=$(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v \
+	  SPEF=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  sta -no_splash -exit scripts/clock_tree.tcl
 	CLOCK_SCOPE=block DESIGN=$(TOP) PARTITION=$(PARTITION) SDC=constraints/$(TOP)_func.sdc \
-	  NETLIST="$(BUILD)/$(TOP)$(call own_revision,$*)/final.v $(BUILD)/$(PARTITION)$(call own_revision,$*)/final.v" \
-	  SPEF=$(call spef_of,$(TOP)$(call own_revision,$*)) \
-	  PARTITION_SPEF=$(call spef_of,$(PARTITION)$(call own_revision,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v" \
+	  SPEF=$(call spef_of,$(TOP)$(call own_revision,$(1))) \
+	  PARTITION_SPEF=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  sta -no_splash -exit scripts/clock_tree.tcl
-	DESIGN=$(TOP) PARTITION=$(PARTITION) OUT_DIR=$(OWN_DIR)/$*/flat_timing \
-	  NETLIST="$(BUILD)/$(TOP)$(call own_revision,$*)/final.v $(BUILD)/$(PARTITION)$(call own_revision,$*)/final.v" \
-	  TOP_SPEF_SLOW=$(call spef_of,$(TOP)$(call own_revision,$*)) \
-	  TOP_SPEF_FAST=$(call spef_of,$(TOP)$(call own_revision,$*)) \
-	  PARTITION_SPEF_SLOW=$(call spef_of,$(PARTITION)$(call own_revision,$*)) \
-	  PARTITION_SPEF_FAST=$(call spef_of,$(PARTITION)$(call own_revision,$*)) \
+	DESIGN=$(TOP) PARTITION=$(PARTITION) OUT_DIR=$(OWN_DIR)/$(1)/flat_timing \
+	  NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v" \
+	  TOP_SPEF_SLOW=$(call spef_of,$(TOP)$(call own_revision,$(1))) \
+	  TOP_SPEF_FAST=$(call spef_of,$(TOP)$(call own_revision,$(1))) \
+	  PARTITION_SPEF_SLOW=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) \
+	  PARTITION_SPEF_FAST=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) \
 	  FUNC_SDC=constraints/$(TOP)_func.sdc SHIFT_SDC=constraints/$(TOP)_shift.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/flat_timing.tcl
-	$(foreach level,$(PARTITION) $(TOP),$(call FLOW_ENV,$(level)$(call own_revision,$*)) \
-	  python3 scripts/check_floorplan.py $(level) --revision $* --def $(BUILD)/$(level)$(call own_revision,$*)/final.def;)
+	$(foreach level,$(PARTITION) $(TOP),$(call FLOW_ENV,$(level)$(call own_revision,$(1))) \
+	  python3 scripts/check_floorplan.py $(level) --revision $(1) --def $(BUILD)/$(level)$(call own_revision,$(1))/final.def;)
+endef
+$(foreach rev,A B,$(eval $(call own_checks,$(rev))))
 
 validate:
 	$(foreach config,$(CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)
