@@ -239,11 +239,16 @@ CONFIGS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
 LEVELS      := $(PARTITION) $(TOP)
 
 # One whole run at a time, partitions first, then the project's own checks.
-# Each run writes its own folder; a failing run stops the target.
+# Each run writes its own folder; every run and check goes on after a
+# failure, and the target fails at the end if any failed.
 signoff: $(foreach layout,$(LAYOUTS),$(BUILD)/$(layout)/final.gds $(BUILD)/$(layout)/final.v) \
          $(call PARTITION_VIEWS,$(PARTITION)) $(call PARTITION_VIEWS,$(PARTITION)_revb)
-	$(foreach config,$(CONFIGS),$(SIGNOFF) run signoff/$(config).toml -j $(THREADS) --out $(BUILD)/signoff/$(config);)
-	$(MAKE) own-checks
+	@status=0; \
+	for config in $(CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # ============================================================ Own checks =====
 

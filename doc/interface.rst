@@ -303,23 +303,23 @@ The top's registers are listed below.
 
 .. table:: Top registers
 
-   =======  ==============  ====  =========  ======================================
-   Address  Name            Type  Reset      Function
-   =======  ==============  ====  =========  ======================================
-   0x00     ``TOP_ID``      RO    0x42525801 block identifier
-   0x01     ``TIME``        RO    0          counter value when read
-   0x02     ``LEAD_MIN``    RW    0x20       minimum lead of a start time, cycles
-   0x03     ``WINDOW``      RW    0x01000000 look-ahead window, cycles
-   0x04     ``TIME_SET``    RO    0          bit 0: the time was loaded since ``rst_n``
-   0x08     ``DROP_LATE``   CNT   0          grants dropped as late
-   0x09     ``DROP_WINDOW`` CNT   0          grants outside the window
-   0x0a     ``DROP_OVERLAP``CNT   0          grants that overlap the port's previous one
-   0x0b     ``DROP_LENGTH`` CNT   0          grants shorter than 512 symbols
-   0x0c     ``DROP_NOTIME`` CNT   0          grants before the time was loaded
-   0x0d     ``DROP_FLUSH``  CNT   0          queued grants dropped by a set descriptor
-   0x0e     ``DROP_TYPE``   CNT   0          descriptors of an unknown type
-   0x10+k   ``FEC_DROP<k>`` CNT   0          bursts of port k cut by a full FIFO
-   =======  ==============  ====  =========  ======================================
+   =======  ================  ====  ==========  ======================================
+   Address  Name              Type  Reset       Function
+   =======  ================  ====  ==========  ======================================
+   0x00     ``TOP_ID``        RO    0x42525801  block identifier
+   0x01     ``TIME``          RO    0           counter value when read
+   0x02     ``LEAD_MIN``      RW    0x20        minimum lead of a start time, cycles
+   0x03     ``WINDOW``        RW    0x01000000  look-ahead window, cycles
+   0x04     ``TIME_SET``      RO    0           bit 0: the time was loaded since ``rst_n``
+   0x08     ``DROP_LATE``     CNT   0           grants dropped as late
+   0x09     ``DROP_WINDOW``   CNT   0           grants outside the window
+   0x0a     ``DROP_OVERLAP``  CNT   0           grants that overlap the port's previous one
+   0x0b     ``DROP_LENGTH``   CNT   0           grants shorter than 512 symbols
+   0x0c     ``DROP_NOTIME``   CNT   0           grants before the time was loaded
+   0x0d     ``DROP_FLUSH``    CNT   0           queued grants dropped by a set descriptor
+   0x0e     ``DROP_TYPE``     CNT   0           descriptors of an unknown type
+   0x10+k   ``FEC_DROP<k>``   CNT   0           bursts of port k cut by a full FIFO
+   =======  ================  ====  ==========  ======================================
 
 7.2 Port k, unit k
 ------------------

@@ -23,14 +23,22 @@ datapath specification.
 
 .. table:: Levels
 
-   =========  =============  ==========================  =========================
-   Level      Module         Configurations              Cells, first estimate
-   =========  =============  ==========================  =========================
-   Partition  ``brx_port``   ``brx_port``, ``brx_port_revb``   27,000
-   Top        ``brx``        ``brx``, ``brx_revb``             14,000 own
-   =========  =============  ==========================  =========================
+   =========  =============  =================================  =========================
+   Level      Module         Configurations                     Cells, first estimate
+   =========  =============  =================================  =========================
+   Partition  ``brx_port``   ``brx_port``, ``brx_port_revb``    27,000
+   Top        ``brx``        ``brx``, ``brx_revb``              14,000 own
+   =========  =============  =================================  =========================
 
 Revision B is the same netlist in an outline 7% narrower.
+
+1.1 RTL freeze
+--------------
+
+The RTL is frozen at commit f3b22f6, the last change that the first full pass
+of both levels called for (the grant scheduler's push stage). From then on an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit message.
 
 2 Clocks, resets and modes
 ==========================
@@ -188,7 +196,8 @@ complement, with ``s0`` the earlier.
    ``seed_drift[15:0]``        control, carrier     drift loaded at the carrier's ``first``
    ``eq_taps[153:0]``          equalizer, control   current taps, zero above ``TAPS``
    ``eq_done``                 equalizer, control   final taps of the burst stand
-   ``cr_tag``, ``cr_soft[7:0]``  carrier, control   decision and its tag
+   ``cr_tag``,                 carrier, control     decision and its tag
+   ``cr_soft[7:0]``
    ``cr_lock``                 carrier, control     pass flag, valid from the first payload
                                                     symbol to the end of the burst
    ``cr_drift[15:0]``          carrier, control     current drift

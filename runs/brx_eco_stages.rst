@@ -46,17 +46,16 @@ moved no figure here. The layout is saved before the last extraction.
 
 .. table:: Stage figures, slow corner for setup, fast for hold
 
-   ========================  =======  =======  ============  =====================
-   Stage                     WNS ps   Hold ps  Violations    Buffers added
-   ========================  =======  =======  ============  =====================
-   repair, on extraction     -533.5   -8.9     ..            3,243 and 1,510 hold
-   repair, new route         ..       ..       1,951         ..
-   eco, on extraction        -348.9   +0.6     ..            838 and 522 hold
-                             (133 slew failures)
-   eco, its route            ..       ..       1,037         ..
-   eco, extracted afresh     -219.8   ..       ..            ..
-                             (38 slew failures, 50 endpoints miss)
-   ========================  =======  =======  ============  =====================
+   ========================  =======  =======  ======  ==========  ====================
+   Stage                     WNS ps   Hold ps  Slew    Violations  Buffers added
+                                               misses
+   ========================  =======  =======  ======  ==========  ====================
+   repair, on extraction     -533.5   -8.9     ..      ..          3,243, hold 1,510
+   repair, new route         ..       ..       ..      1,951       ..
+   eco, on extraction        -348.9   +0.6     133     ..          838, hold 522
+   eco, its route            ..       ..       ..      1,037       ..
+   eco, extracted afresh     -219.8   ..       38      ..          ..
+   ========================  =======  =======  ======  ==========  ====================
 
 The last line was read in a session of its own from the ECO stage's database
 and SPEF. Its worst paths run from the burst pipeline registers in the north

@@ -8,3 +8,4 @@ brx_grant_push,2026-12-25,f3b22f6,brx,ECO,-72.5,-72.5,8.5,1477,0,,
 brx_revb_route,2026-12-25,f3b22f6,brx_revb,route,3.8,0,6.9,2012,30655,,
 brx_route_repair,2026-12-25,f3b22f6,brx,ECO,0.3,0,6.5,991,0,,
 brx_eco_stages,2026-12-25,f3b22f6,brx,ECO,-219.8,,0.6,,1037,,
+brx_signoff,2026-12-25,ba773dd,brx,sign-off,-237.9,-5354,5.2,,1297,9094.7,58698
