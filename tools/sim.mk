@@ -2,7 +2,7 @@
 # sim.mk : simulator and linter runs for the benches
 # ----------------------------------------------------------------------------
 
-.PHONY: unit reset-x lint lint-rtl lint-unit
+.PHONY: unit reset-x scan-shift lint lint-rtl lint-unit
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIM          ?= poppy
@@ -111,6 +111,51 @@ reset-x: $(if $(RESET_X_NETLIST),$(RESET_X_CELLS)/done $(RESET_X_NETLIST))
 	$(call sim_run,$(SIM_BUILD)/reset_x.log,reset_x_tb,$(RESET_X_FILES)); \
 	grep '^ *reset_x\|unknown in' $(SIM_BUILD)/reset_x.log; \
 	printf 'reset_x took %.1f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc)
+
+# ------------------------------------------------------------ Scan shift -----
+
+# The top's and the partition's netlists; the chains expected of them are
+# traced from the same files
+SCAN_SHIFT_NETLIST ?=
+SCAN_SHIFT_CELLS   := $(SIM_BUILD)/shift_cells
+SCAN_SHIFT_CHAINS  := $(SIM_BUILD)/scan_chains.txt
+SCAN_SHIFT_DELAY   := 0.02
+
+# Every register and latch of the kit gets a clock-to-output delay, so that a
+# flop late on the clock tree still samples its neighbour's old value, in
+# whatever order a simulator takes zero-delay events. Clock gates keep none,
+# and every other module of the file must be changed exactly once.
+$(SCAN_SHIFT_CELLS)/done: $(RESET_X_CELLS)/done
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@for vt in R L SL; do \
+	  source=$(RESET_X_CELLS)/$${vt}_SEQ_RVT_TT_220101.v; \
+	  target=$(@D)/$${vt}_SEQ_RVT_TT_220101.v; \
+	  sed 's/^\([[:space:]]*buf\) (\(QN\?\), \(int_fwire_IQN\?\));/\1 #$(SCAN_SHIFT_DELAY) (\2, \3);/' $$source > $$target; \
+	  registers=$$(grep -c '^module' $$source); gates=$$(grep -c '^module ICG' $$source); \
+	  delayed=$$(grep -c '^[[:space:]]*buf #$(SCAN_SHIFT_DELAY) ' $$target || true); \
+	  [ $$delayed -eq $$((registers - gates)) ] || \
+	    { echo "$$target: $$delayed delayed outputs for $$((registers - gates)) registers"; exit 1; }; \
+	done
+	@touch $@
+
+SCAN_SHIFT_FILES = -nospecify $(SCAN_SHIFT_NETLIST) \
+                   $(foreach vt,R L SL,$(foreach name,$(STDCELL_FILES) empty,\
+                     $(if $(filter SEQ_%,$(name)),$(SCAN_SHIFT_CELLS),$(RESET_X_CELLS))/$(vt)_$(name).v)) \
+                   $(SIM_SRAMS) tb/scan_shift_tb.sv
+
+# The netlists are no prerequisites, so that a missing one fails in the
+# tracing script instead of starting a layout
+scan-shift: $(RESET_X_CELLS)/done $(SCAN_SHIFT_CELLS)/done
+	@[ -n "$(SCAN_SHIFT_NETLIST)" ] || { echo "scan-shift: SCAN_SHIFT_NETLIST is empty"; exit 1; }
+	@mkdir -p $(SIM_BUILD)
+	@echo "scan shift simulation of $(SCAN_SHIFT_NETLIST)"
+	@start=$$(date +%s.%N); rm -f $(SCAN_SHIFT_CHAINS); \
+	python3 scripts/scan_chains.py $(SCAN_SHIFT_NETLIST) --out $(SCAN_SHIFT_CHAINS) > $(SIM_BUILD)/scan_chains.log 2>&1 \
+	  || { cat $(SIM_BUILD)/scan_chains.log; exit 1; }; \
+	tail -1 $(SIM_BUILD)/scan_chains.log; \
+	$(call sim_run,$(SIM_BUILD)/scan_shift.log,scan_shift_tb,$(SCAN_SHIFT_FILES) +chains=$(SCAN_SHIFT_CHAINS)); \
+	grep '^ *scan_shift' $(SIM_BUILD)/scan_shift.log; \
+	printf 'scan_shift took %.1f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc)
 
 # ----------------------------------------------------------------- Lint -----
 
