@@ -269,6 +269,8 @@ own-$(1): $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)$(call own_revisi
 	@mkdir -p $(OWN_DIR)/$(1)
 	$(MAKE) reset-x SIM_BUILD=$(OWN_DIR)/$(1)/sim \
 	  RESET_X_NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v"
+	$(MAKE) scan-shift SIM_BUILD=$(OWN_DIR)/$(1)/sim \
+	  SCAN_SHIFT_NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v"
 	python3 scripts/slvt_share.py $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v \
 	  $(BUILD)/$(TOP)$(call own_revision,$(1))/final.v
 	CLOCK_SCOPE=partition DESIGN=$(PARTITION) SDC=constraints/$(PARTITION)_func.sdc \
