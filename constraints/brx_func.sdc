@@ -62,11 +62,24 @@ set_output_delay {*}$ring -min 0 $ring_out
 
 # ================================================================= Scan =====
 
-# Scan ports keep the shift budget of the block in every mode
-set_input_delay {*}$core -max 2500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 2500 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan ports keep the shift budget of the block in every mode, each on the
+# clock of its chain: chains 0 to 34 on clk, chain 35, through the top's ring
+# registers, on ring_clk
+set scan_core_in [get_ports scan_in*]
+set scan_core_out [get_ports scan_out*]
+set scan_ring_in [get_ports {scan_in[35]}]
+set scan_ring_out [get_ports {scan_out[35]}]
+set scan_core_in [delete_from_list $scan_core_in $scan_ring_in]
+set scan_core_out [delete_from_list $scan_core_out $scan_ring_out]
+
+set_input_delay {*}$core -max 2500 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 2500 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$ring -max 2500 $scan_ring_in
+set_input_delay {*}$ring -min 0 $scan_ring_in
+set_output_delay {*}$ring -max 2500 $scan_ring_out
+set_output_delay {*}$ring -min 0 $scan_ring_out
 
 # The chains carry no functional data, and shift mode times them
 set_false_path -from [get_ports scan_in*]
