@@ -114,7 +114,7 @@ $(foreach level,$(PARTITION) $(TOP),$(eval $(call revision_b,$(level))))
 # opens the previous stage's database in OUT_DIR, saves OUT_DIR/STAGE.odb
 # and OUT_DIR/STAGE.def, and takes its inputs from the variables below.
 # Stages without a script are left out.
-STAGES      := floorplan pins pdn place clock route repair eco
+STAGES      := floorplan pins pdn place clock route eco
 
 # Layout folders: the level's name, and NAME_revb for revision B
 LAYOUTS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
@@ -215,10 +215,14 @@ $(layout)-views: $(BUILD)/$(layout)/$(PARTITION).lef $(call PARTITION_VIEWS,$(la
 .PHONY: $(PARTITION)-views $(PARTITION)_revb-views
 
 # The top's stages from placement on time the partition by these views
-TIMED_STAGES := place clock route repair eco
+TIMED_STAGES := place clock route eco
 
-# The repair stage runs the ECO stage's script
-$(BUILD)/$(TOP)/repair.key $(BUILD)/$(TOP)_revb/repair.key: KEY_FILES += flow/$(TOP)/eco.tcl
+# The top's stages apply the layout tool's hooks, and its eco stage the
+# tool's routed repair
+$(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(call stages_of,$(layout)),$(eval \
+$(BUILD)/$(layout)/$(stage).key: KEY_FILES += tools/layout_hooks.tcl)))
+$(BUILD)/$(TOP)/eco.key $(BUILD)/$(TOP)_revb/eco.key: KEY_FILES += tools/layout_repair.tcl
+
 $(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(TIMED_STAGES),$(eval \
 $(BUILD)/$(layout)/$(stage).key: KEY_FILES += $(call PARTITION_VIEWS,$(call block_of,$(layout))))))
 $(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(TIMED_STAGES),$(eval \

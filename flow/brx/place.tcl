@@ -7,6 +7,7 @@ set_thread_count $threads
 
 use_partition_views
 open_stage pdn
+apply_layout_hooks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
@@ -37,6 +38,59 @@ if {$south_keepout} {
   $keepout setSoft
 }
 
+# Global routing overflowed in the north channel under the grant pins, where
+# the grant data turns west over the packer, in both revisions. The band under
+# the pins is kept free of cells.
+set grant_x {}
+foreach port [ports_matching $grant_pin_ports] {
+  lappend grant_x [um [[[$block findBTerm $port] getBBox] xMin]]
+}
+set grant_x [lsort -real $grant_x]
+set partition_top [expr {$south_channel + $partition_height}]
+set keepout [odb::dbBlockage_create $block [dbu [expr {[lindex $grant_x 0] - $grant_keepout_margin}]] \
+               [dbu $partition_top] [dbu [expr {[lindex $grant_x end] + $grant_keepout_margin}]] \
+               [dbu $core_ury]]
+$keepout setSoft
+
+# ----------------------------------------------------------------------------
+# Burst registers
+# ----------------------------------------------------------------------------
+
+# Each port's last burst stage goes just north of its partition's burst pins,
+# with the inverters between, and stays there through global placement. Both
+# its nets are point to point, so the placer left it anywhere on the way from
+# the scheduler, up to 400 um from the eastern ports, whose burst pins then
+# missed setup by 240 ps.
+set carried {}
+foreach inst [insts_of_master $partition_master] {
+  set north [[$inst getBBox] yMax]
+  foreach iterm [$inst getITerms] {
+    if {![string match $carried_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "" || [llength [signal_loads $net]] != 1} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(SDF|DFF|INV|BUF)} $master]} {
+        break
+      }
+      $driver setLocation $x [expr {$north + [dbu $carried_offset]}]
+      $driver setPlacementStatus FIRM
+      lappend carried $driver
+      if {[regexp {^(SDF|DFF)} $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+puts "place: [llength $carried] cells carried to the partitions' burst pins"
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -49,6 +103,9 @@ set_placement_padding -instances [get_cells $grant_padded_cells] \
 
 global_placement -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}] \
   -density $place_density
+foreach inst $carried {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains by location, one clock each

@@ -8,6 +8,7 @@ set_thread_count $threads
 set timing_corners {slow fast}
 use_partition_views
 open_stage clock
+apply_layout_hooks
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $sdc_file

@@ -8,6 +8,13 @@ source $flow_dir/common/kit.tcl
 source $flow_dir/common/outline.tcl
 source $flow_dir/common/scan.tcl
 
+# Steps that only the layout tool's own commands make stand in the tools'
+# hooks: settings once the design is read, and the repair of a routed layout
+source [file join [file dirname $flow_dir] tools layout_hooks.tcl]
+proc apply_layout_hooks {} {
+  layout_settings_hook
+}
+
 set design_name brx
 set revision    [env_or REVISION   A]
 set netlist     [env_or NETLIST    build/brx/synth.v]
@@ -31,6 +38,16 @@ proc use_partition_views {} {
   foreach corner $::corner_names {
     dict lappend ::extra_libs $corner $::port_lib_dir/${::partition_master}_$corner.lib
   }
+}
+
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
 
 proc partition_clock_pins {} {
@@ -175,6 +192,14 @@ set scan_band_height  4.0
 set grant_padded_cells u_grant.*
 set grant_padding     2
 
+# Partition pins whose drivers are placed beside them, this far north
+set carried_pins      burst_*
+set carried_offset    1.0
+
+# Free band of the north channel under the grant pins, this far either side
+set grant_pin_ports     {grant_*}
+set grant_keepout_margin 15.0
+
 # The south channel is left to the ADC buses and revision B's jogs.
 set south_keepout     1
 
@@ -227,6 +252,6 @@ set fill_cells        {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 # ----------------------------------------------------------------------------
 
 set extraction_rules  $platform_dir/rcx_patterns.rules
-set eco_time_limit    1200
-set eco_rounds        2
+set eco_setup_margin  0.0
+set eco_time_limit    2400
 set shift_sdc_file    [env_or SDC_SHIFT constraints/brx_shift.sdc]
