@@ -242,16 +242,27 @@ $(BUILD)/$(layout)/final.v: $(BUILD)/$(layout)/$(call last_stage,$(layout)).odb 
 CONFIGS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
 LEVELS      := $(PARTITION) $(TOP)
 
-# One whole run at a time, partitions first, then the project's own checks.
-# Each run writes its own folder; every run and check goes on after a
-# failure, and the target fails at the end if any failed.
-signoff: $(foreach layout,$(LAYOUTS),$(BUILD)/$(layout)/final.gds $(BUILD)/$(layout)/final.v) \
-         $(call PARTITION_VIEWS,$(PARTITION)) $(call PARTITION_VIEWS,$(PARTITION)_revb)
-	@status=0; \
-	for config in $(CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config || status=1; \
-	done; \
+# Whole runs, each on its layout and its partition's views, into a folder of
+# its own. With make -j the runs go beside the layouts, but the tops' runs
+# take turns, since two at once would not fit in memory. Every run and check
+# goes on after a failure, and the target fails at the end if any failed.
+signoff_jobs   = $(if $(filter $(TOP) $(TOP)_revb,$(1)),6,4)
+signoff_inputs = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v \
+                 $(call PARTITION_VIEWS,$(PARTITION)$(if $(filter %_revb,$(1)),_revb))
+$(foreach config,$(CONFIGS),$(eval \
+$(BUILD)/signoff/$(config).status: $(call signoff_inputs,$(config)) FORCE ; \
+	@mkdir -p $$(@D) && rm -f $$@; \
+	$(SIGNOFF) run signoff/$(config).toml -j $(call signoff_jobs,$(config)) --out $(BUILD)/signoff/$(config); \
+	echo $$$$? > $$@))
+$(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(TOP).status
+
+signoff:
+	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
+	for config in $(CONFIGS); do \
+	  [ "$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null)" = 0 ] \
+	    || { echo "signoff: $$config did not pass"; status=1; }; \
+	done; \
 	exit $$status
 
 # ============================================================ Own checks =====

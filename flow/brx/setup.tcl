@@ -237,9 +237,11 @@ set route_top         M7
 
 # A few hundred tracks of overflow stay after placement, at the mouths of the
 # channels, so global routing goes on with them and leaves them to the
-# detailed router, within a time limit.
+# detailed router, within a time limit. Revision A's route closes in about
+# 900 s on eight threads, so the limit is twice that: a route that stops on
+# the clock would differ from run to run with the machine's load.
 set allow_overflow    1
-set route_time_limit  1200
+set route_time_limit  2400
 
 # Repair against the global routes; with heavy overflow their detours are
 # worthless, and repair is then left to the ECO stage's extracted wires.
