@@ -276,9 +276,10 @@ def nets_of(design):
     return pin_net
 
 
-def partition_loads(design, pin_net, net, partitions, hops=4):
+def partition_loads(design, pin_net, net, partitions, hops=16):
     """Partition pins that a net reaches, directly or through the port's
-    buffers (a net whose one other load is a buffer is followed through it)."""
+    buffers and the hold buffers behind them (a net whose one other load is a
+    buffer is followed through it)."""
     for _ in range(hops + 1):
         connections = design["nets"].get(net, [])
         loads = [(inst, pin) for inst, pin in connections if inst in partitions]
