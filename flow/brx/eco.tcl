@@ -47,11 +47,20 @@ if {$allow_overflow} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Sign-off holds the nets of the scan enables to the slew limit, and the shift
+# mode times the paths from the scan inputs, which the functional SDC leaves
+# out. The repair sees both with the enables free and those paths timed.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_path_exceptions -from [get_ports scan_in*]
+
 # Extraction reads the channel nets far slower than the global routes did, so
-# the route is repaired in rounds on extracted wires, each routed again. The
-# functional SDC leaves scan_en free, so the chains' hold is repaired too.
+# the route is repaired in rounds on extracted wires, each routed again. A
+# first pass has no setup margin, since a margin of 10 ps at once brought
+# router violations that undid every round; the second keeps its rounds only
+# where they gain, and leaves sign-off's extraction the margin.
 remove_fillers
 source [file join [file dirname $flow_dir] tools layout_repair.tcl]
+layout_routed_repair_hook $extract_options 0.0 $hold_margin $eco_time_limit
 layout_routed_repair_hook $extract_options $eco_setup_margin $hold_margin $eco_time_limit
 
 filler_placement [in_every_flavor $fill_cells]
