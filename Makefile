@@ -251,9 +251,10 @@ signoff_inputs = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v \
                  $(call PARTITION_VIEWS,$(PARTITION)$(if $(filter %_revb,$(1)),_revb))
 $(foreach config,$(CONFIGS),$(eval \
 $(BUILD)/signoff/$(config).status: $(call signoff_inputs,$(config)) FORCE ; \
-	@mkdir -p $$(@D) && rm -f $$@; \
-	$(SIGNOFF) run signoff/$(config).toml -j $(call signoff_jobs,$(config)) --out $(BUILD)/signoff/$(config); \
-	echo $$$$? > $$@))
+	@mkdir -p $$(@D) && rm -f $$@; status=0; \
+	$(SIGNOFF) run signoff/$(config).toml -j $(call signoff_jobs,$(config)) --out $(BUILD)/signoff/$(config) \
+	  || status=$$$$?; \
+	echo $$$$status > $$@))
 $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(TOP).status
 
 signoff:
