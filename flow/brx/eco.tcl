@@ -35,6 +35,8 @@ if {$via_count == 0} {
   error "eco: no via resistance in $platform_dir/setRC.tcl"
 }
 define_process_corner -ext_model_index 0 X
+set signoff_setup_margin 10.0
+set port_buffer_cell     BUFx4_ASAP7_75t_R
 
 # A route that has not closed has shorts, which stop the extraction unless
 # the overflow is accepted.
@@ -47,21 +49,49 @@ if {$allow_overflow} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Sign-off holds the nets of the scan enables to the slew limit, and the shift
-# mode times the paths from the scan inputs, which the functional SDC leaves
-# out. The repair sees both with the enables free and those paths timed.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# Sign-off holds the scan enable's nets to the slew limit, and the shift mode
+# times the paths from the scan inputs, which the functional SDC leaves out.
+# The repair sees both with scan_en free and those paths timed for hold. Their
+# setup budget is the shift clock's, and timed on the functional clock they
+# read -3.3 ns, so their false path stays for setup.
+unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
+
+# Every input that switches meets a buffer of its own, which the placement's
+# repairs took out of grant_valid.
+remove_fillers
+set port_buffers 0
+foreach port [get_ports -quiet * -filter "direction == input"] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL" || [get_property $port is_clock]} {
+    continue
+  }
+  set loads [signal_loads $net]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first_master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [regexp {^BUF} [$first_master getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name input_buffer
+  puts "eco: buffer for [get_full_name $port]"
+  incr port_buffers
+}
+if {$port_buffers > 0} {
+  detailed_placement
+}
 
 # Extraction reads the channel nets far slower than the global routes did, so
-# the route is repaired in rounds on extracted wires, each routed again. A
-# first pass has no setup margin, since a margin of 10 ps at once brought
-# router violations that undid every round; the second keeps its rounds only
-# where they gain, and leaves sign-off's extraction the margin.
-remove_fillers
+# the route is repaired in rounds on extracted wires, each routed again. The
+# first pass has no setup margin, since 10 ps at once brought router
+# violations that undid every round. The second keeps a round only where it
+# gains, and leaves sign-off's extraction, which read setup 10 ps below the
+# router's, that margin.
 source [file join [file dirname $flow_dir] tools layout_repair.tcl]
-layout_routed_repair_hook $extract_options 0.0 $hold_margin $eco_time_limit
 layout_routed_repair_hook $extract_options $eco_setup_margin $hold_margin $eco_time_limit
+layout_routed_repair_hook $extract_options $signoff_setup_margin $hold_margin $eco_time_limit
 
 filler_placement [in_every_flavor $fill_cells]
 global_connect

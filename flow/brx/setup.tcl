@@ -254,7 +254,6 @@ set fill_cells        {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 # ----------------------------------------------------------------------------
 
 set extraction_rules  $platform_dir/rcx_patterns.rules
-# Sign-off read setup 10 ps below the router's extraction
-set eco_setup_margin  10.0
+set eco_setup_margin  0.0
 set eco_time_limit    2400
 set shift_sdc_file    [env_or SDC_SHIFT constraints/brx_shift.sdc]
