@@ -36,6 +36,7 @@ if {$via_count == 0} {
 }
 define_process_corner -ext_model_index 0 X
 set signoff_setup_margin 10.0
+set repair_slew_limit    240
 set port_buffer_cell     BUFx4_ASAP7_75t_R
 
 # A route that has not closed has shorts, which stop the extraction unless
@@ -91,6 +92,13 @@ if {$port_buffers > 0} {
 # router's, that margin.
 source [file join [file dirname $flow_dir] tools layout_repair.tcl]
 layout_routed_repair_hook $extract_options $eco_setup_margin $hold_margin $eco_time_limit
+layout_routed_repair_hook $extract_options $signoff_setup_margin $hold_margin $eco_time_limit
+
+# The router's timer reads the slew at the end of a long resistive net at 70
+# to 75% of sign-off's (250 ps against 342 ps on 190 um of wire from a
+# CKINVDCx20), so a last pass aims 80 ps below the limit of 320 ps. Asked of
+# the first pass, that aim undid every round.
+set_max_transition $repair_slew_limit [current_design]
 layout_routed_repair_hook $extract_options $signoff_setup_margin $hold_margin $eco_time_limit
 
 filler_placement [in_every_flavor $fill_cells]
