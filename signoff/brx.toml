@@ -115,13 +115,6 @@ modes  = ["func"]
 reason = "with scan_en at 0 the scan inputs reach only the unselected scan inputs of the partitions' chains"
 
 [[crossing]]
-scheme = "static"
-from   = ["u_clock_reset.ring_stage2"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "the ring_clk chain's last flop drives its scan output port, which carries no functional data and has a false path in the functional mode"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["u_ring_master.resp_data", "u_ring_master.resp_error"]
 to     = ["u_ring_master.u_node.msg"]
