@@ -280,24 +280,28 @@ own-checks: own-A own-B
 	python3 scripts/revb_pins.py $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)_revb/final.def
 
 # $(1) revision, A or B
+# Each check runs after a failure of another, and the target fails at the end
+# if any failed
 define own_checks
 own-$(1): $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)$(call own_revision,$(1))/final.v)
-	@mkdir -p $(OWN_DIR)/$(1)
+	@mkdir -p $(OWN_DIR)/$(1); status=0; \
 	$(MAKE) reset-x SIM_BUILD=$(OWN_DIR)/$(1)/sim \
-	  RESET_X_NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v"
+	  RESET_X_NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v" \
+	  || status=1; \
 	$(MAKE) scan-shift SIM_BUILD=$(OWN_DIR)/$(1)/sim \
-	  SCAN_SHIFT_NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v"
+	  SCAN_SHIFT_NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v" \
+	  || status=1; \
 	python3 scripts/slvt_share.py $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v \
-	  $(BUILD)/$(TOP)$(call own_revision,$(1))/final.v
+	  $(BUILD)/$(TOP)$(call own_revision,$(1))/final.v || status=1; \
 	CLOCK_SCOPE=partition DESIGN=$(PARTITION) SDC=constraints/$(PARTITION)_func.sdc \
 	  NETLIST=$(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v \
 	  SPEF=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  sta -no_splash -exit scripts/clock_tree.tcl
+	  sta -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	CLOCK_SCOPE=block DESIGN=$(TOP) PARTITION=$(PARTITION) SDC=constraints/$(TOP)_func.sdc \
 	  NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v" \
 	  SPEF=$(call spef_of,$(TOP)$(call own_revision,$(1))) \
 	  PARTITION_SPEF=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  sta -no_splash -exit scripts/clock_tree.tcl
+	  sta -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	DESIGN=$(TOP) PARTITION=$(PARTITION) OUT_DIR=$(OWN_DIR)/$(1)/flat_timing \
 	  NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v" \
 	  TOP_SPEF_SLOW=$(call spef_of,$(TOP)$(call own_revision,$(1))) \
@@ -305,9 +309,11 @@ own-$(1): $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)$(call own_revisi
 	  PARTITION_SPEF_SLOW=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) \
 	  PARTITION_SPEF_FAST=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) \
 	  FUNC_SDC=constraints/$(TOP)_func.sdc SHIFT_SDC=constraints/$(TOP)_shift.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/flat_timing.tcl
+	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	$(foreach level,$(PARTITION) $(TOP),$(call FLOW_ENV,$(level)$(call own_revision,$(1))) \
-	  python3 scripts/check_floorplan.py $(level) --revision $(1) --def $(BUILD)/$(level)$(call own_revision,$(1))/final.def;)
+	  python3 scripts/check_floorplan.py $(level) --revision $(1) --def $(BUILD)/$(level)$(call own_revision,$(1))/final.def \
+	  || status=1;) \
+	exit $$$$status
 endef
 $(foreach rev,A B,$(eval $(call own_checks,$(rev))))
 
