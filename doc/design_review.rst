@@ -43,8 +43,9 @@ The findings of the first review are listed below.
      - 4 um south channel in both revisions, straight drops in revision A, jogs
        of at most 23 um in revision B under each port, partition ADC pins within
        about 26 um of its west edge.
-     - Revision B pin-coordinate script and a global route of the revision B top
-       with no overflow in the south channel (not run yet).
+     - Revision B pin-coordinate script. The global route of the revision B
+       top ran and left 254 tracks of overflow in the south channel, all at
+       its west end, and the top does not route yet (``runs/brx_eco_rounds.rst``).
    * - R2
      - After ``rst_n`` alone the 32-bit counter restarts at 0 while the MAC's
        time is near 2·10^9, so every queue fills and ``grant_ready`` falls for
@@ -66,8 +67,8 @@ The findings of the first review are listed below.
      - medium
      - 60 ps of skew inside a partition, at most 200 ps of unshared top latency
        and 10 ps of branch mismatch. The specification defines the measurement.
-     - Skew and insertion script on the routed partition and the flat block
-       (not run yet).
+     - Skew and insertion script: the routed partition passes (41.2 ps), the
+       flat block fails (148.1 ps, ``runs/brx_eco_rounds.rst``).
    * - R5
      - 22-bit taps in the 128-bit SRAM hold only 5 taps, so 6 or 7 taps would be
        cut.

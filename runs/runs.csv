@@ -9,3 +9,6 @@ brx_revb_route,2026-12-25,f3b22f6,brx_revb,route,3.8,0,6.9,2012,30655,,
 brx_route_repair,2026-12-25,f3b22f6,brx,ECO,0.3,0,6.5,991,0,,
 brx_eco_stages,2026-12-25,f3b22f6,brx,ECO,-219.8,,0.6,,1037,,
 brx_signoff,2026-12-25,ba773dd,brx,sign-off,-237.9,-5354,5.2,,1297,9094.7,58698
+brx_eco_rounds,2026-12-25,ed492be,brx,ECO,4.3,0,5.1,1636,0,,
+brx_eco_rounds,2026-12-25,512af25,brx,sign-off,3.9,0,5.9,1636,4959,7520.0,41155
+brx_eco_rounds,2026-12-25,ac9e4b5,brx_revb,ECO,-51.0,,-61.8,1579,31967,,
