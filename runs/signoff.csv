@@ -1,18 +1,18 @@
 name,figure,value
 brx,bench_symbols_per_cycle,8
-brx,cell_area_um2,9094.65
+brx,cell_area_um2,7519.96
 brx,core_area_um2,128249
 brx,die_area_um2,129440
-brx,excepted_endpoints,428
+brx,excepted_endpoints,424
 brx,exceptions,18
-brx,hold_slack_ns,0.00523
+brx,hold_slack_ns,0.005859
 brx,max_delays_ns,1
 brx,period_ns,1
 brx,power_mw,289.258
-brx,setup_slack_ns,-0.237933
+brx,setup_slack_ns,0.003867
 brx,synth_cells,27193
 brx,timed_endpoints,54108
-brx,wire_length_um,641609
+brx,wire_length_um,635862
 brx_port,bench_symbols_per_cycle,8
 brx_port,cell_area_um2,4549.86
 brx_port,core_area_um2,13335.7
