@@ -186,7 +186,8 @@ threads. 28 checks passed, drc and record failed:
    ====================  ==============  ==============
 
 The record check failed because the figures moved from the first pass, and
-they were recorded afresh with ``--record`` on slack, size and exceptions.
+they were recorded afresh with ``--record`` on slack, size, exceptions,
+placement and routing.
 The drc markers lie in the power grid, not in the routed wires. The core
 grid's M5 to M8 stacks and the partition grid's M6 to M9 stacks pass through
 M6 and M7 pads as wide as the 1.6 um M8 and M9 straps, over the 640 nm that
@@ -207,12 +208,26 @@ against 10) stay over their budgets.
 7 Clean checkout and revision B
 ===============================
 
-``make -j3 signoff`` ran on a clean clone of commit ac9e4b5 with an empty
-build folder. It synthesized both levels and laid out all four layouts; both
-partitions passed their whole runs (SIGNOFF PASS), and the top of revision A
-reproduced this record's route and first two eco passes to the figure. The
+``make -j3 signoff`` ran twice on a clean clone with an empty build folder.
+
+.. table:: Runs of make signoff on a clean checkout
+
+   ==========  =============================================  ==================================
+   Commit      Reached                                        Stopped
+   ==========  =============================================  ==================================
+   ed492be     both levels synthesized, GDS of brx_port,      during the top's sign-off run,
+               brx_port_revb and brx; brx_port and            which a stray command ended with
+               brx_port_revb SIGNOFF PASS; the top's route    a duplicate run; brx_revb in its
+               and eco figures equal to the working tree's    route stage
+               (0 router violations, +4.25 / +5.08 ps)
+   ac9e4b5     brx_port and brx_port_revb SIGNOFF PASS;       the top's eco stage, ended by a
+               brx routed with 0 violations; brx_revb to      stray command; make then stopped
+               GDS                                            with an error
+   ==========  =============================================  ==================================
+
+Both levels of revision A thus reached GDS from a clean checkout at commit
+ed492be; the eco stage has changed since (commits e05833e to 512af25), and
+its layout was built by make in the working tree from committed files. The
 top of revision B routed globally with 1,579 tracks of overflow (254 in the
 south channel, at its west end) and its detailed route left 31,967
-violations after 13 rounds, so its eco stage repaired nothing. The earlier
-clean run, of commit ed492be, was stopped during the top's sign-off, which a
-stray command ended together with a duplicate run.
+violations after 13 rounds, so its eco stage repaired nothing.
