@@ -257,6 +257,11 @@ $(BUILD)/signoff/$(config).status: $(call signoff_inputs,$(config)) FORCE ; \
 	echo $$$$status > $$@))
 $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(TOP).status
 
+# A top's run reads its partition's finished run (levels, macro power), and a
+# run empties its folder when it starts, so the partition's run goes first
+$(BUILD)/signoff/$(TOP).status: | $(BUILD)/signoff/$(PARTITION).status
+$(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(PARTITION)_revb.status
+
 signoff:
 	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
