@@ -225,6 +225,15 @@ against 10) stay over their budgets.
                GDS                                            with an error
    ==========  =============================================  ==================================
 
+The clone of the second run was then brought to commit 7440c16 and ``make
+-j3 signoff`` went on in it: make redid only the top's eco stage, and every
+sign-off run. Both partitions passed again. The top's run read the figures of
+section 6 to the picosecond (setup +3.9 ps, hold +5.9 ps) and the same drc
+markers, but its levels and record checks failed: it started beside the
+partitions' runs, which empty their folders as they start, so it found no
+judged partition GDS and read 17.1 mW of power without the partitions'
+271 mW. The tops' runs now wait for their partitions' (commit 3ee4720).
+
 Both levels of revision A thus reached GDS from a clean checkout at commit
 ed492be; the eco stage has changed since (commits e05833e to 512af25), and
 its layout was built by make in the working tree from committed files. The
