@@ -240,3 +240,9 @@ its layout was built by make in the working tree from committed files. The
 top of revision B routed globally with 1,579 tracks of overflow (254 in the
 south channel, at its west end) and its detailed route left 31,967
 violations after 13 rounds, so its eco stage repaired nothing.
+
+The same continued run gave revision B's top its first whole sign-off run, on
+its unfinished route: SIGNOFF FAIL with routing, lvs (160 shorts), drc,
+slack (setup -42.6 ps, hold -1.8 ps), electrical (77 slew misses), clocks,
+ir and record open, and its other checks passing. Its pending rows now give
+these figures, and the rows of the checks that pass were removed.
