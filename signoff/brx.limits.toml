@@ -59,3 +59,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"  # soft decisions per cycle on the FEC stream, all eight ports busy
 min = 7.9
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 779.760 x 166.000 um
+max = 129440.2

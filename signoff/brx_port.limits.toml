@@ -24,3 +24,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 90.720 x 150.000 um, 50% starting utilization
+max = 13608.1

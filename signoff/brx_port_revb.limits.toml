@@ -24,3 +24,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"             # at most the outline at RTL freeze, 85.968 x 150.000 um; narrower up to 54% starting utilization
+max = 12895.3

@@ -59,3 +59,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"  # soft decisions per cycle on the FEC stream, all eight ports busy
 min = 7.9
+
+[[goal]]
+figure = "die_area_um2"             # 166 um high and at most 0.93 x 779.760 = 725.1768 um wide, so the east neighbor gets its full 7%
+max = 120379.3
