@@ -39,10 +39,11 @@ make_kit_tracks
 # One row on the south channel, port 0 at the west. Each copy is found by the
 # ADC bus that it takes.
 set port_width [um [[[ord::get_db] findMaster $partition_master] getWidth]]
+set grid       [track_grid $track_layers]
 for {set k 0} {$k < $ports_in_row} {incr k} {
   set inst [inst_on_port [lindex [ports_matching adc${k}_data*] 0] $partition_master]
   place_macro -macro_name [$inst getName] -orientation R0 -exact \
-    -location [partition_origin $revision $port_width $k]
+    -location [partition_origin $revision $port_width $width_a $k $grid]
   $inst setPlacementStatus FIRM
 }
 
@@ -60,6 +61,8 @@ puts $report [format "%-22s %s"   revision          $revision]
 puts $report [format "%-22s %.3f" die_width_um      $width]
 puts $report [format "%-22s %.3f" die_height_um     $height]
 puts $report [format "%-22s %.3f" partition_width_um $port_width]
+puts $report [format "%-22s %.3f" track_grid_um $grid]
+puts $report [format "%-22s %.3f" partition_pitch_um [partition_pitch $revision $port_width $width_a $grid]]
 puts $report [format "%-22s %.3f" revision_a_partition_width_um $width_a]
 close $report
 puts [format "floorplan: %.3f x %.3f um, partitions %.3f um wide" $width $height $port_width]

@@ -30,10 +30,10 @@ add_pdn_stripe  -grid core -layer M9 {*}[options_of $strap_m9]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# pdngen's default cuts above M6 break the kit's via spacing rules, so the
-# upper connections get a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
+# The default cuts above M6 break the kit's via spacing rules, so the upper
+# connections get a wider cut pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch -dont_use_vias $pdn_dont_use_vias
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch -dont_use_vias $pdn_dont_use_vias
 
 # ----------------------------------------------------------------------------
 # Partition grid
@@ -42,7 +42,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 # The M9 straps cross each partition's M6 pins and drop onto them.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master \
   -grid_over_boundary
-add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch $upper_cut_pitch \
+  -dont_use_vias $pdn_dont_use_vias
 
 pdngen
 check_power_grid -net VDD

@@ -158,12 +158,20 @@ set scan_start        12.0
 # Power grid
 # ----------------------------------------------------------------------------
 
+# The via stacks from M5 and from the partitions' M6 pins take the width of
+# the M8 and M9 straps on M6 and M7, whose metal may be at most 0.64 um wide.
+# The straps are therefore 0.6 um wide (no multiple of the M6 and M7 width
+# steps) at a pitch that keeps the metal of 1.6 um straps every 12 um.
 set rail_width        0.018
 set strap_m5          {width 0.12  spacing 0.072 pitch 10.8 offset 1.0}
-set strap_m8          {width 1.6   spacing 1.0   pitch 12.0 offset 2.0}
-set strap_m9          {width 1.6   spacing 1.0   pitch 12.0 offset 3.0}
+set strap_m8          {width 0.6   spacing 1.65  pitch 4.5  offset 2.0}
+set strap_m9          {width 0.6   spacing 1.65  pitch 4.5  offset 3.0}
 set grid_pin_layer    M9
 set upper_cut_pitch   0.114
+
+# The kit's wide-power via rules set V6 cuts 34 nm apart, against a spacing
+# rule of 45 nm.
+set pdn_dont_use_vias {.*widePWR.*}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -23,7 +23,8 @@ scan_swap {}
 # ----------------------------------------------------------------------------
 
 # The core is as tall as the top's partition row allows and as wide as the
-# starting utilization asks. Revision B takes its width from revision A's.
+# starting utilization asks. Revision B takes the width at its utilization
+# limit, which leaves the top's channels the room that its outline lost.
 set record_taps  [lindex [insts_of_master fakeram_256x128] 0]
 set record_misc  [lindex [insts_of_master fakeram_256x64] 0]
 set prebuf       [lindex [insts_of_master fakeregfile_128x64] 0]
@@ -34,7 +35,9 @@ set cell_area    [expr {[area_of [[ord::get_db_block] getInsts]] - $macro_area}]
 set core_height  [snap_down [expr {$partition_height - 2 * $core_margin}] $row_height]
 set width_a      [snap_up [expr {($cell_area + $macro_area) / $start_utilization / $core_height
                                  + 2 * $core_margin}] $outline_grid]
-set width        [partition_width $revision $width_a]
+set width_b      [snap_up [expr {($cell_area + $macro_area) / $revision_b_utilization / $core_height
+                                 + 2 * $core_margin}] $outline_grid]
+set width        [partition_width $revision $width_a $width_b]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $width $partition_height] \
@@ -93,7 +96,9 @@ puts $report [format "%-22s %.1f"   macro_area_um2   $macro_area]
 puts $report [format "%-22s %.1f"   core_area_um2    $core_area]
 puts $report [format "%-22s %.2f"   utilization_pct  $utilization]
 puts $report [format "%-22s %.3f"   width_a_um       $width_a]
-puts $report [format "%-22s %.3f"   adc_offset_um    [adc_pin_offset $revision $width_a]]
+puts $report [format "%-22s %.3f"   track_grid_um    [track_grid $track_layers]]
+puts $report [format "%-22s %.3f"   adc_offset_um \
+                [adc_pin_offset $revision $width $width_a [track_grid $track_layers]]]
 close $report
 puts [format "floorplan: %.3f x %.3f um, starting utilization %.2f%%" $width $partition_height $utilization]
 
