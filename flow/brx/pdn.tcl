@@ -25,8 +25,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe  -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe  -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe  -grid core -layer M5 {*}[options_of $strap_m5]
-add_pdn_stripe  -grid core -layer M8 {*}[options_of $strap_m8]
-add_pdn_stripe  -grid core -layer M9 {*}[options_of $strap_m9]
+add_pdn_stripe  -grid core -layer M8 {*}[options_of $strap_m8] -nets $strap_nets
+add_pdn_stripe  -grid core -layer M9 {*}[options_of $strap_m9] -nets $strap_nets
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -160,12 +160,15 @@ set scan_start        12.0
 
 # The via stacks from M5 and from the partitions' M6 pins take the width of
 # the M8 and M9 straps on M6 and M7, whose metal may be at most 0.64 um wide.
-# The straps are therefore 0.6 um wide (no multiple of the M6 and M7 width
-# steps) at a pitch that keeps the metal of 1.6 um straps every 12 um.
+# Each supply therefore has three 0.6 um straps, 0.5 um apart, every 12 um.
+# Kept together, their stacks leave the channels' M6 and M7 tracks as free as
+# one wide strap does, where straps spread at a finer pitch left the north
+# channel with 7,558 router violations.
 set rail_width        0.018
 set strap_m5          {width 0.12  spacing 0.072 pitch 10.8 offset 1.0}
-set strap_m8          {width 0.6   spacing 1.65  pitch 4.5  offset 2.0}
-set strap_m9          {width 0.6   spacing 1.65  pitch 4.5  offset 3.0}
+set strap_m8          {width 0.6   spacing 0.5   pitch 12.0 offset 2.0}
+set strap_m9          {width 0.6   spacing 0.5   pitch 12.0 offset 3.0}
+set strap_nets        {VDD VDD VDD VSS VSS VSS}
 set grid_pin_layer    M9
 set upper_cut_pitch   0.114
 
