@@ -25,14 +25,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe  -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe  -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe  -grid core -layer M5 {*}[options_of $strap_m5]
-add_pdn_stripe  -grid core -layer M8 {*}[options_of $strap_m8] -nets $strap_nets
-add_pdn_stripe  -grid core -layer M9 {*}[options_of $strap_m9] -nets $strap_nets
+add_pdn_stripe  -grid core -layer M8 {*}[options_of $strap_m8]
+add_pdn_stripe  -grid core -layer M9 {*}[options_of $strap_m9]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The default cuts above M6 break the kit's via spacing rules, so the upper
 # connections get a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch -dont_use_vias $pdn_dont_use_vias
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch -dont_use_vias $pdn_dont_use_vias \
+  -max_rows $stack_cuts -max_columns $stack_cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch -dont_use_vias $pdn_dont_use_vias
 
 # ----------------------------------------------------------------------------
@@ -43,7 +44,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch -dont_use
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master \
   -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch $upper_cut_pitch \
-  -dont_use_vias $pdn_dont_use_vias
+  -dont_use_vias $pdn_dont_use_vias -max_rows $stack_cuts -max_columns $stack_cuts
 
 pdngen
 check_power_grid -net VDD

@@ -158,17 +158,14 @@ set scan_start        12.0
 # Power grid
 # ----------------------------------------------------------------------------
 
-# The via stacks from M5 and from the partitions' M6 pins take the width of
-# the M8 and M9 straps on M6 and M7, whose metal may be at most 0.64 um wide.
-# Each supply therefore has three 0.6 um straps, 0.5 um apart, every 12 um.
-# Kept together, their stacks leave the channels' M6 and M7 tracks as free as
-# one wide strap does, where straps spread at a finer pitch left the north
-# channel with 7,558 router violations.
+# The via stacks from M5 and from the partitions' M6 pins would take the
+# width of the 1.6 um M8 and M9 straps on M6 and M7, whose metal may be at most
+# 0.64 um wide, so their cut arrays are kept to five rows and columns.
 set rail_width        0.018
 set strap_m5          {width 0.12  spacing 0.072 pitch 10.8 offset 1.0}
-set strap_m8          {width 0.6   spacing 0.5   pitch 12.0 offset 2.0}
-set strap_m9          {width 0.6   spacing 0.5   pitch 12.0 offset 3.0}
-set strap_nets        {VDD VDD VDD VSS VSS VSS}
+set strap_m8          {width 1.6   spacing 1.0   pitch 12.0 offset 2.0}
+set strap_m9          {width 1.6   spacing 1.0   pitch 12.0 offset 3.0}
+set stack_cuts        5
 set grid_pin_layer    M9
 set upper_cut_pitch   0.114
 
