@@ -10,6 +10,7 @@ SHELL       := /bin/bash
 .SECONDEXPANSION:
 
 include tools/tools.mk
+include handoff.mk
 include tools/sim.mk
 
 .PHONY: all synth equiv equiv-place equiv-revb layout signoff validate early check ci floorplan-check clean FORCE
@@ -69,44 +70,80 @@ CLOCKS_$(TOP)       := clk ring_clk
 BOXES_$(PARTITION)  :=
 BOXES_$(TOP)        := $(PARTITION)
 
+.PHONY: equiv-final equiv-selftest
 equiv: equiv-$(PARTITION) equiv-$(TOP)
 equiv-$(PARTITION): $(BUILD)/$(PARTITION)/eq_synth/pass
 equiv-$(TOP): $(BUILD)/$(TOP)/eq_synth/pass
 equiv-place: $(BUILD)/$(PARTITION)/eq_place/pass
+equiv-final: $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)/eq_final/pass \
+               $(BUILD)/$(level)_revb/eq_final/pass $(BUILD)/$(level)_revb/eq_revb/pass)
 
 $(BUILD)/%/ref.key: KEY_FILES = $(RTL) tools/tools.mk
 $(BUILD)/%/ref.v: $(BUILD)/%/ref.key
 	@echo "reference of $*"; $(call run_ref,$*,$(RTL),$@,$(BOXES_$*),$(SCAN_OUTPUTS)) > $(@D)/ref.log 2>&1 \
 	  || { tail -20 $(@D)/ref.log; exit 1; }
 
-# $(1) level, $(2) job name, $(3) netlist
+# Both revisions are laid out from the level's synthesized netlist, so a job
+# of either takes the level's reference and the stages of its synthesis. The
+# stages only guide the checker, which believes nothing in them.
+# $(call rtl_inputs,job folder,level,netlist)
+rtl_inputs = rm -rf $(1) && mkdir -p $(1)/in \
+             && cp $(BUILD)/$(2)/ref.v $(BUILD)/$(2)/ref.v.boxes $(1)/in/ \
+             && tclsh tools/strip_ports.tcl $(3) $(1)/in/net.v $(SCAN_OUTPUTS) \
+             && if [ -d $(BUILD)/$(2)/stages ]; then cp -r $(BUILD)/$(2)/stages $(1)/in/; fi
+
+# $(1) level, $(2) layout folder, $(3) job name, $(4) netlist
 define equivalence
-$(BUILD)/$(1)/$(2)/pass: $(BUILD)/$(1)/ref.v $(3)
-	rm -rf $(REAL_BUILD)/$(1)/$(2) && mkdir -p $(REAL_BUILD)/$(1)/$(2)/in
-	cp $(BUILD)/$(1)/ref.v $(BUILD)/$(1)/ref.v.boxes $(REAL_BUILD)/$(1)/$(2)/in/
-	tclsh tools/strip_ports.tcl $(3) $(REAL_BUILD)/$(1)/$(2)/in/net.v $(SCAN_OUTPUTS)
-	if [ -d $(BUILD)/$(1)/stages ]; then cp -r $(BUILD)/$(1)/stages $(REAL_BUILD)/$(1)/$(2)/in/; fi
-	$$(call run_equiv,$(REAL_BUILD)/$(1)/$(2),$(1),$(CLOCKS_$(1)),$(FUNC_HOLD))
+$(BUILD)/$(2)/$(3)/pass: $(BUILD)/$(1)/ref.v $(4)
+	$$(call rtl_inputs,$(REAL_BUILD)/$(2)/$(3),$(1),$(4))
+	$$(call run_equiv,$(REAL_BUILD)/$(2)/$(3),$(1),$(CLOCKS_$(1)),$(FUNC_HOLD))
 	touch $$@
 endef
-$(eval $(call equivalence,$(PARTITION),eq_synth,$(BUILD)/$(PARTITION)/synth.v))
-$(eval $(call equivalence,$(TOP),eq_synth,$(BUILD)/$(TOP)/synth.v))
-$(eval $(call equivalence,$(PARTITION),eq_place,$(BUILD)/$(PARTITION)/place.v))
+$(eval $(call equivalence,$(PARTITION),$(PARTITION),eq_synth,$(BUILD)/$(PARTITION)/synth.v))
+$(eval $(call equivalence,$(TOP),$(TOP),eq_synth,$(BUILD)/$(TOP)/synth.v))
+$(eval $(call equivalence,$(PARTITION),$(PARTITION),eq_place,$(BUILD)/$(PARTITION)/place.v))
+$(foreach level,$(PARTITION) $(TOP),$(foreach folder,$(level) $(level)_revb,$(eval \
+  $(call equivalence,$(level),$(folder),eq_final,$(BUILD)/$(folder)/final.v))))
 
 # Revision B's final netlist against revision A's, each without its chains,
 # which the layouts stitch by location
 equiv-revb: $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)_revb/eq_revb/pass)
 
+# $(call revision_inputs,job folder,level,netlist)
+revision_inputs = rm -rf $(1) && mkdir -p $(1)/in \
+                  && cp $(BUILD)/$(2)/ref.v.boxes $(1)/in/ \
+                  && tclsh tools/strip_ports.tcl $(BUILD)/$(2)/final.v $(1)/in/golden.v $(SCAN_OUTPUTS) \
+                  && tclsh tools/strip_ports.tcl $(3) $(1)/in/net.v $(SCAN_OUTPUTS)
+
 define revision_b
 $(BUILD)/$(1)_revb/eq_revb/pass: $(BUILD)/$(1)/final.v $(BUILD)/$(1)_revb/final.v $(BUILD)/$(1)/ref.v
-	rm -rf $(REAL_BUILD)/$(1)_revb/eq_revb && mkdir -p $(REAL_BUILD)/$(1)_revb/eq_revb/in
-	cp $(BUILD)/$(1)/ref.v.boxes $(REAL_BUILD)/$(1)_revb/eq_revb/in/
-	tclsh tools/strip_ports.tcl $(BUILD)/$(1)/final.v $(REAL_BUILD)/$(1)_revb/eq_revb/in/golden.v $(SCAN_OUTPUTS)
-	tclsh tools/strip_ports.tcl $(BUILD)/$(1)_revb/final.v $(REAL_BUILD)/$(1)_revb/eq_revb/in/net.v $(SCAN_OUTPUTS)
+	$$(call revision_inputs,$(REAL_BUILD)/$(1)_revb/eq_revb,$(1),$(BUILD)/$(1)_revb/final.v)
 	$$(call run_equiv,$(REAL_BUILD)/$(1)_revb/eq_revb,$(1),$(CLOCKS_$(1)),$(FUNC_HOLD))
 	touch $$@
 endef
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call revision_b,$(level))))
+
+# Revision B's partition with one gate inverted must be proved unequal both
+# to the RTL and to revision A. A proof that ends without an answer fails the
+# test as well, since it shows nothing.
+SELFTEST    := $(PARTITION)_revb/eq_selftest
+
+$(BUILD)/$(SELFTEST)/mutant.v: $(BUILD)/$(PARTITION)_revb/final.v scripts/invert_gate.py
+	mkdir -p $(@D) && python3 scripts/invert_gate.py $< $@ | tee $(@D)/mutation.txt
+
+# $(call expect_unequal,job folder)
+expect_unequal = if ( $(call run_equiv,$(1),$(PARTITION),$(CLOCKS_$(PARTITION)),$(FUNC_HOLD)) ); then \
+                   echo "$(1): proved equal"; status=1; \
+                 else tclsh tools/eqcheck_verdict.tcl $(1) unequal || status=1; fi
+
+equiv-selftest: $(BUILD)/$(SELFTEST)/mutant.v $(BUILD)/$(PARTITION)/ref.v $(BUILD)/$(PARTITION)/final.v
+	@status=0; \
+	$(call rtl_inputs,$(REAL_BUILD)/$(SELFTEST)/rtl,$(PARTITION),$<); \
+	$(call expect_unequal,$(REAL_BUILD)/$(SELFTEST)/rtl); \
+	$(call revision_inputs,$(REAL_BUILD)/$(SELFTEST)/revision_a,$(PARTITION),$<); \
+	$(call expect_unequal,$(REAL_BUILD)/$(SELFTEST)/revision_a); \
+	if [ $$status = 0 ]; then echo "equiv-selftest: PASS"; else echo "equiv-selftest: FAIL"; fi; \
+	exit $$status
 
 # ================================================================ Layout =====
 
@@ -265,6 +302,8 @@ $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(PARTITION)_revb.status
 signoff:
 	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k equiv-final equiv-selftest revb-pins-test || status=1; \
+	$(MAKE) -k handoff handoff-test || status=1; \
 	for config in $(CONFIGS); do \
 	  [ "$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null)" = 0 ] \
 	    || { echo "signoff: $$config did not pass"; status=1; }; \
@@ -274,15 +313,44 @@ signoff:
 # ============================================================ Own checks =====
 
 # The project's own checks on the final layouts of both revisions (see the
-# checks document). The last stage's SPEF serves both corners, since the kit
-# has one set of extraction rules.
+# checks document). The timing checks read the netlists and the parasitics
+# that the sign-off runs extracted at each corner, so they run after them.
 OWN_DIR     := $(BUILD)/own
-spef_of      = $(BUILD)/$(1)/$(call last_stage,$(1)).spef
+signoff_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+signoff_spef    = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 own_revision = $(if $(filter B,$(1)),_revb)
 
 .PHONY: own-checks $(foreach rev,A B,own-$(rev))
 own-checks: own-A own-B
 	python3 scripts/revb_pins.py $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)_revb/final.def
+
+# Revision B pin check on its cases: the good pair must pass and every bad
+# case must fail with the faults named, and no others
+# case : revision A : revision B : fault kinds, sorted
+REVB_PIN_DIR   := tests/cases/revb_pins
+REVB_PIN_CASES := good:rev_a:rev_b: \
+                  north_moved:rev_a:rev_b_north_moved:north \
+                  too_wide:rev_a:rev_b_too_wide:width \
+                  east_unmoved:rev_a:rev_b_east_unmoved:east \
+                  strip:rev_a_strip:rev_b_strip:strip \
+                  several:rev_a:rev_b_bad:east,north,south,width
+
+.PHONY: revb-pins-test
+revb-pins-test:
+	@mkdir -p $(OWN_DIR)/revb_pins; status=0; \
+	for entry in $(REVB_PIN_CASES); do \
+	  IFS=: read -r name rev_a rev_b wanted <<< "$$entry"; \
+	  log=$(OWN_DIR)/revb_pins/$$name.log; code=0; \
+	  python3 scripts/revb_pins.py $(REVB_PIN_DIR)/$$rev_a.def $(REVB_PIN_DIR)/$$rev_b.def > $$log 2>&1 || code=$$?; \
+	  found=$$(sed -n 's/^  \([a-z]*\): .*/\1/p' $$log | sort -u | paste -sd, -); \
+	  if [ "$$found" = "$$wanted" ] && [ $$code = $$([ -n "$$wanted" ] && echo 1 || echo 0) ]; then \
+	    printf '%-14s PASS  exit %s  faults: %s\n' $$name $$code "$${found:-none}"; \
+	  else \
+	    printf '%-14s FAIL  exit %s  faults: %s, wanted %s\n' $$name $$code "$${found:-none}" "$${wanted:-none}"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # $(1) revision, A or B
 # Each check runs after a failure of another, and the target fails at the end
@@ -299,20 +367,20 @@ own-$(1): $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)$(call own_revisi
 	python3 scripts/slvt_share.py $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v \
 	  $(BUILD)/$(TOP)$(call own_revision,$(1))/final.v || status=1; \
 	CLOCK_SCOPE=partition DESIGN=$(PARTITION) SDC=constraints/$(PARTITION)_func.sdc \
-	  NETLIST=$(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v \
-	  SPEF=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  NETLIST=$(call signoff_netlist,$(PARTITION)$(call own_revision,$(1))) \
+	  SPEF=$(call signoff_spef,$(PARTITION)$(call own_revision,$(1)),SS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  sta -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	CLOCK_SCOPE=block DESIGN=$(TOP) PARTITION=$(PARTITION) SDC=constraints/$(TOP)_func.sdc \
-	  NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v" \
-	  SPEF=$(call spef_of,$(TOP)$(call own_revision,$(1))) \
-	  PARTITION_SPEF=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  NETLIST="$(call signoff_netlist,$(TOP)$(call own_revision,$(1))) $(call signoff_netlist,$(PARTITION)$(call own_revision,$(1)))" \
+	  SPEF=$(call signoff_spef,$(TOP)$(call own_revision,$(1)),SS) \
+	  PARTITION_SPEF=$(call signoff_spef,$(PARTITION)$(call own_revision,$(1)),SS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  sta -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	DESIGN=$(TOP) PARTITION=$(PARTITION) OUT_DIR=$(OWN_DIR)/$(1)/flat_timing \
-	  NETLIST="$(BUILD)/$(TOP)$(call own_revision,$(1))/final.v $(BUILD)/$(PARTITION)$(call own_revision,$(1))/final.v" \
-	  TOP_SPEF_SLOW=$(call spef_of,$(TOP)$(call own_revision,$(1))) \
-	  TOP_SPEF_FAST=$(call spef_of,$(TOP)$(call own_revision,$(1))) \
-	  PARTITION_SPEF_SLOW=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) \
-	  PARTITION_SPEF_FAST=$(call spef_of,$(PARTITION)$(call own_revision,$(1))) \
+	  NETLIST="$(call signoff_netlist,$(TOP)$(call own_revision,$(1))) $(call signoff_netlist,$(PARTITION)$(call own_revision,$(1)))" \
+	  TOP_SPEF_SLOW=$(call signoff_spef,$(TOP)$(call own_revision,$(1)),SS) \
+	  TOP_SPEF_FAST=$(call signoff_spef,$(TOP)$(call own_revision,$(1)),FF) \
+	  PARTITION_SPEF_SLOW=$(call signoff_spef,$(PARTITION)$(call own_revision,$(1)),SS) \
+	  PARTITION_SPEF_FAST=$(call signoff_spef,$(PARTITION)$(call own_revision,$(1)),FF) \
 	  FUNC_SDC=constraints/$(TOP)_func.sdc SHIFT_SDC=constraints/$(TOP)_shift.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	$(foreach level,$(PARTITION) $(TOP),$(call FLOW_ENV,$(level)$(call own_revision,$(1))) \

@@ -254,28 +254,147 @@ slack fails. The 20 worst paths of each go to ``OUT_DIR``
 =============================
 
 ``scripts/revb_pins.py`` reads the DEFs of revisions A and B of one level. Its
-rules are listed below.
+rules are listed below. Coordinates are compared in database units, without a
+tolerance.
 
 .. table:: Revision B rules
 
    ================================  ===========================================
    Item                              Rule
    ================================  ===========================================
-   die width                         B is 0.93 of A within one placement grid
-                                     step (the row step)
+   die width                         B at most 0.93 of A (100 B <= 93 A)
    die height, south-west corner     unchanged
-   north, south and west pins        same coordinates, layer and orientation
-   east pins                         moved west by exactly the width change
-   north and south pins              whole shape west of the eastern 7% of the
+   north, south and west pins        every port at A's origin and orientation,
+                                     with A's layers and shapes
+   east pins                         as A's, moved west by exactly the width
+                                     change
+   north and south pins              whole shape west of the eastern 7% of A's
                                      edge, in both revisions
-   pin set                           the same signal pins in both, each on the
-                                     same edge
+   pin set                           the same signal pins in both
    ================================  ===========================================
 
-Supply pins are left out. A pin belongs to the die edge nearest its shape.
+Supply pins are left out. A pin belongs to the edge of A's die nearest its
+shape. A DEF without units, die area or signal pins, a pin without a placed
+shape and a pin with a polygon or a via stop the check with a failure. Every
+fault is printed on a line of its own, headed by its kind: ``width``,
+``height``, ``corner``, ``pins``, ``north``, ``south``, ``west``, ``east`` or
+``strip``.
 
-9 Proof
-=======
+``make revb-pins-test`` runs the check on the cases in
+``tests/cases/revb_pins/`` listed below. The good pair must pass, and every bad
+case must fail with the faults of the kinds given and no others.
+``make_cases.py`` in the same folder writes the single-fault cases from the good
+pair, one edit each.
+
+.. table:: Revision B check cases
+
+   ==============  ====================================  =============================================  ================
+   Case            Files                                 Edit from the good pair                        Faults
+   ==============  ====================================  =============================================  ================
+   good            ``rev_a.def``, ``rev_b.def``          none (100 um wide, B 93 um)                    none
+   north_moved     ``rev_b_north_moved.def``             ``grant_valid`` one row step (54 nm) east      north
+   too_wide        ``rev_b_too_wide.def``                die one database unit wider, east pins with    width
+                                                         it
+   east_unmoved    ``rev_b_east_unmoved.def``            ``ring_in_valid`` left at A's coordinates      east
+   strip           ``rev_a_strip.def``,                  ``fec_tvalid`` at 95 um in both, inside the    strip, twice
+                   ``rev_b_strip.def``                   eastern 7% of A
+   several         ``rev_b_bad.def``                     width 0.935 of A, one north, one south and     width, north,
+                                                         both east pins moved                           south, east
+   ==============  ====================================  =============================================  ================
+
+The run of 2026-12-25 passed all six cases. The script as it stood before
+accepted ``rev_b_too_wide.def``, since it allowed one row step either side of
+0.93, and reported ``rev_b_east_unmoved.def`` as a pin moved to the south edge.
+
+On the same day the top's pin plan passed: ``build/brx/pins.def`` against
+``build/brx_revb/pins.def`` and against ``build/brx_revb/final.def``. B is
+725.136 um wide against 779.760 um, 0.92995 of A and 0.041 um under the limit,
+with 219 north, 256 south and 98 east pins and an east shift of 54.624 um.
+
+9 Equivalence of final netlists
+===============================
+
+The final netlist of every level and revision is proved equal to the RTL, and
+revision B's to revision A's. All proofs compare in functional mode, with
+``scan_en`` and ``scan_mode`` held at 0 and ``scan_out`` taken off the
+reference and off a copy of the netlist, since the layouts stitch the chains by
+location. Registers need not pair one to one. The outputs and the pins of the
+boxes are compared, which are the SRAMs in the partition and the eight
+partitions at the top. The checker drops fill, tap and decap cells, and in
+every run below the count dropped equals the count of those cells in the
+netlist. Only a verdict of equal passes, and a proof that ends without an
+answer within its wall budget (3,000 s) fails. At the top, where two clocks
+meet, glitches and crossings are left to the crossing check of sign-off. The
+checker's settings are given in Conegliano-BRX tools, section Equivalence.
+
+The proofs are listed below. ``make equiv-final`` runs all six, and
+``make equiv-revb`` the two of revision B against revision A.
+
+.. table:: Proofs of the final netlists
+
+   ==================================  ==========================  ==================================
+   Job folder                          Reference                   Netlist
+   ==================================  ==========================  ==================================
+   ``build/brx_port/eq_final``         RTL of ``brx_port``         ``build/brx_port/final.v``
+   ``build/brx_port_revb/eq_final``    RTL of ``brx_port``         ``build/brx_port_revb/final.v``
+   ``build/brx_port_revb/eq_revb``     ``build/brx_port/final.v``  ``build/brx_port_revb/final.v``
+   ``build/brx/eq_final``              RTL of ``brx``              ``build/brx/final.v``
+   ``build/brx_revb/eq_final``         RTL of ``brx``              ``build/brx_revb/final.v``
+   ``build/brx_revb/eq_revb``          ``build/brx/final.v``       ``build/brx_revb/final.v``
+   ==================================  ==========================  ==================================
+
+A proof passes when its folder gets the file ``pass``.
+
+Both revisions are laid out from the level's synthesized netlist, so the proofs
+of either revision read the level's reference (``build/LEVEL/ref.v``) and take
+the inner stages of the level's synthesis (``build/LEVEL/stages``) as hints.
+The revision B folders hold no stages of their own. The checker believes
+nothing in the hints, so stages of a later synthesis can slow a proof but never
+pass it. On the partition's final netlist the hints took the proof from 32 s to
+14 s. The proofs of
+revision B against revision A compare two netlists and take no hints.
+
+``make equiv-selftest`` shows that the proofs fail on a bad netlist.
+``scripts/invert_gate.py`` copies revision B's final partition netlist with one
+gate inverted: the first two-input AND or OR gate or buffer that drives the
+data pin of a register becomes a NAND, NOR or inverter of the same pins. In the
+runs below this was ``_2193_``, an ``OR2x2`` turned ``NOR2x1`` in front of the
+``reg_out_resp`` register. The copy is proved against the RTL and against
+revision A's netlist, and the target passes only when both proofs end as not
+equal. A proof that passes, or one that ends without an answer, fails it.
+
+The runs of 2026-12-25 at two threads are listed below, with the checker's own
+wall time, or the whole target's in the last two rows. The partitions were laid
+out after commit 99e27ce and revision B's top from the working tree after it,
+while revision A's top was the layout from before it. The recipes marked by hand were run outside make, line by line,
+because layouts were being rebuilt beside them.
+
+.. table:: Equivalence runs, 2026-12-25
+
+   =================================  ====================================  ================================  =======
+   Target                             Proof                                 Verdict                           Wall
+   =================================  ====================================  ================================  =======
+   ``equiv-final``                    ``brx_port`` A against the RTL        equal                             13.6 s
+   ``equiv-final``                    ``brx_port`` B against the RTL        equal                             14.5 s
+   ``equiv-final``                    ``brx_port`` B against A              equal                             3.4 s
+   ``equiv-final``                    ``brx`` A against the RTL             equal                             9.0 s
+   ``equiv-final``, by hand           ``brx`` B against the RTL             equal                             6.5 s
+   ``equiv-final``, by hand           ``brx`` B against A                   equal                             6.0 s
+   ``equiv-selftest``, by hand        inverted copy against the RTL         not equal at ``reg_out_hop[0]``   50.2 s
+                                                                            in frame 4
+   ``equiv-selftest``, by hand        inverted copy against revision A      not equal, ``_2193_`` named       4.7 s
+   ``equiv-selftest EQCHECK_WALL=1``  both proofs with a 1 s budget         no answer, target fails           4 s
+   ``equiv-selftest``                 both proofs on an unchanged copy      equal, target fails               19 s
+   =================================  ====================================  ================================  =======
+
+A proof needed under 1 GB. The last two rows check the self-test itself. Before
+the layouts of commit 99e27ce the self-test passed through make on the previous
+revision B partition, and the partitions' previous final netlists and two
+netlists of revision B's unfinished top route were proved equal as well, the
+latter in a scratch build folder.
+
+10 Proof
+========
 
 No routed layout of either level existed when the checks were written. The two
 Tcl scripts were proven on a small hierarchy built for the purpose outside the
@@ -289,7 +408,7 @@ reader within 0.3 ps. The revision B check was proven on two DEFs of the
 front end, whose revision B outline and pins were placed by OpenROAD's
 commands from revision A's pin plan.
 
-10 Failures seen
+11 Failures seen
 ================
 
 Each check was seen to fail once on a bad input, as listed below. The inputs
@@ -310,8 +429,8 @@ that the project keeps are in ``tests/cases/``, named by check.
    clock insertion, skew   the proof top without its clock tree                 skew 296.4 ps against 100 ps, fails
    clock insertion, skew   ``clock_tree/reset_as_clock.sdc``                    no register on ``clk``, fails
    flat timing             ``flat_timing/short_period.sdc`` as ``FUNC_SDC``     negative setup and hold in ``func``, fails
-   revision B              ``revb_pins/rev_b_bad.def`` against ``rev_a.def``    width 0.935 of A, four pins moved, one
-                                                                                pin in the eastern strip
+   revision B              the bad cases of ``make revb-pins-test``             each fails with its own faults, see
+                                                                                section 8
    revision B              the front end's DEFs                                 pins in the eastern 7%, fails
    scan shift              ``moved_si.v`` of ``scan_shift/break_netlist.py``,   one scan flop on no chain, fails before
                            one ``SI`` moved to the ``SI`` net of the flop       the simulation
@@ -320,6 +439,8 @@ that the project keeps are in ``tests/cases/``, named by check.
                            gate's ``SE`` joined to its ``ENA``                  comparisons, fails
    scan shift              an expectation file without chain 17                 the bench stops before the shift
    scan shift              revision B, whose top has no final netlist           no such file, fails in the tracing script
+   equivalence             ``make equiv-selftest``, one gate inverted           not equal against the RTL and revision A,
+                                                                                see section 9
    ======================  ===================================================  ===========================================
 
 ``revb_pins/rev_b.def`` against ``rev_a.def`` passes.

@@ -7,8 +7,9 @@ import argparse
 import re
 import sys
 
-WIDTH_RATIO = 0.93
-EAST_STRIP = 0.07
+# Width of B at most 93/100 of A, north and south pins west of A's eastern 7/100
+WIDTH_PERCENT = 93
+STRIP_PERCENT = 7
 
 # Pin shape corners under each DEF orientation
 ORIENT = {
@@ -45,13 +46,6 @@ class Layout:
         xs, ys = [x for x, _ in points], [y for _, y in points]
         self.die = (min(xs), min(ys), max(xs), max(ys))
 
-        steps = {int(step) for step in re.findall(
-            r"^\s*ROW\s+\S+\s+\S+\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+(\d+)\s+\d+",
-            text, re.M)}
-        if not steps:
-            raise ValueError(f"{path}: no ROW with a STEP, so no placement grid")
-        self.step = max(steps)
-
         pins = re.search(r"^\s*PINS\s+\d+\s*;(.*?)^\s*END\s+PINS", text, re.S | re.M)
         if not pins:
             raise ValueError(f"{path}: no PINS section")
@@ -63,21 +57,33 @@ class Layout:
             name = entry.split()[1]
             if re.search(r"\+\s*USE\s+(POWER|GROUND)", entry):
                 continue
-            layer = re.search(r"\+\s*LAYER\s+(\S+)(?:\s+MASK\s+\d+)?(?:\s+SPACING\s+\d+)?\s*"
-                              r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-            place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", entry)
-            if not layer or not place:
-                raise ValueError(f"{path}: pin {name} has no placed shape")
-            origin = (int(place.group(1)), int(place.group(2)))
-            orient = place.group(3)
-            if orient not in ORIENT:
-                raise ValueError(f"{path}: pin {name} has orientation {orient}")
-            corners = [ORIENT[orient](int(layer.group(i)), int(layer.group(i + 1))) for i in (2, 4)]
-            box = (origin[0] + min(c[0] for c in corners), origin[1] + min(c[1] for c in corners),
-                   origin[0] + max(c[0] for c in corners), origin[1] + max(c[1] for c in corners))
-            self.pins[name] = {"layer": layer.group(1), "origin": origin, "orient": orient, "box": box}
+            if re.search(r"\+\s*(POLYGON|VIA)\b", entry):
+                raise ValueError(f"{path}: pin {name} has a polygon or via, which is not compared")
+            ports = [self.port(path, name, part) for part in re.split(r"\+\s*PORT\b", entry)[1:] or [entry]]
+            corners = [corner for port in ports for corner in port["boxes"]]
+            box = (min(c[0] for c in corners), min(c[1] for c in corners),
+                   max(c[2] for c in corners), max(c[3] for c in corners))
+            self.pins[name] = {"ports": ports, "box": box}
         if not self.pins:
             raise ValueError(f"{path}: no signal pin")
+
+    @staticmethod
+    def port(path, name, text):
+        shapes = re.findall(r"\+\s*LAYER\s+(\S+)(?:\s+MASK\s+\d+)?(?:\s+(?:SPACING|DESIGNRULEWIDTH)\s+\d+)?\s*"
+                            r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", text)
+        if not shapes or not place:
+            raise ValueError(f"{path}: pin {name} has no placed shape")
+        origin = (int(place.group(1)), int(place.group(2)))
+        orient = place.group(3)
+        if orient not in ORIENT:
+            raise ValueError(f"{path}: pin {name} has orientation {orient}")
+        boxes = []
+        for layer, *numbers in shapes:
+            corners = [ORIENT[orient](int(numbers[i]), int(numbers[i + 1])) for i in (0, 2)]
+            boxes.append((origin[0] + min(c[0] for c in corners), origin[1] + min(c[1] for c in corners),
+                          origin[0] + max(c[0] for c in corners), origin[1] + max(c[1] for c in corners)))
+        return {"origin": origin, "orient": orient, "shapes": sorted(shapes), "boxes": boxes}
 
     @property
     def width(self):
@@ -107,59 +113,55 @@ class Layout:
 def compare(rev_a, rev_b):
     faults = []
     if rev_a.dbu != rev_b.dbu:
-        return [f"units differ: {rev_a.dbu} and {rev_b.dbu} a micron"]
+        return [("units", f"{rev_a.dbu} and {rev_b.dbu} a micron")]
 
     # Outline
-    wanted = WIDTH_RATIO * rev_a.width
+    limit = WIDTH_PERCENT * rev_a.width
     print(f"width   A {rev_a.um(rev_a.width):10.3f} um  B {rev_b.um(rev_b.width):10.3f} um  "
-          f"0.93 A {rev_a.um(wanted):10.3f} um  grid {rev_a.um(rev_a.step):.3f} um")
+          f"0.93 A {rev_a.um(limit / 100):10.3f} um  B/A {rev_b.width / rev_a.width:.5f}")
     print(f"height  A {rev_a.um(rev_a.height):10.3f} um  B {rev_b.um(rev_b.height):10.3f} um")
-    if abs(rev_b.width - wanted) > rev_a.step:
-        faults.append(f"width of B is {rev_b.width / rev_a.width:.5f} of A, "
-                      f"{rev_a.um(abs(rev_b.width - wanted)):.3f} um from 0.93")
+    if 100 * rev_b.width > limit:
+        faults.append(("width", f"B is {rev_b.width / rev_a.width:.5f} of A, "
+                                f"{rev_a.um(100 * rev_b.width - limit) / 100:.3f} um over 0.93 of A"))
     if rev_b.height != rev_a.height:
-        faults.append("height changed")
-    if rev_b.die[0] != rev_a.die[0] or rev_b.die[1] != rev_a.die[1]:
-        faults.append("south-west corner moved")
+        faults.append(("height", f"B is {rev_b.um(rev_b.height):.3f} um high, A {rev_a.um(rev_a.height):.3f} um"))
+    if rev_b.die[:2] != rev_a.die[:2]:
+        faults.append(("corner", "the south-west corner of B moved"))
 
-    # Same pins on the same edges
+    # Same pins, the east ones moved with the edge
     shift = rev_a.width - rev_b.width
     for name in sorted(set(rev_a.pins) ^ set(rev_b.pins)):
-        faults.append(f"pin {name} only in {'A' if name in rev_a.pins else 'B'}")
+        faults.append(("pins", f"{name} only in {'A' if name in rev_a.pins else 'B'}"))
     counts = {"north": 0, "south": 0, "west": 0, "east": 0}
+    strip_start = 100 * rev_a.die[2] - STRIP_PERCENT * rev_a.width
     for name in sorted(set(rev_a.pins) & set(rev_b.pins)):
         edge = rev_a.edge(name)
         counts[edge] += 1
-        pin_a, pin_b = rev_a.pins[name], rev_b.pins[name]
-        if rev_b.edge(name) != edge:
-            faults.append(f"pin {name} moved from the {edge} edge to the {rev_b.edge(name)} edge")
-            continue
-        expected = pin_a["origin"]
-        if edge == "east":
-            expected = (expected[0] - shift, expected[1])
-        if pin_b["origin"] != expected or pin_b["layer"] != pin_a["layer"] \
-                or pin_b["orient"] != pin_a["orient"]:
-            faults.append(f"{edge} pin {name} at {fmt(rev_b, pin_b)}, expected "
-                          f"({rev_b.um(expected[0]):.3f} {rev_b.um(expected[1]):.3f}) "
-                          f"{pin_a['layer']} {pin_a['orient']}")
+        ports_a, ports_b = rev_a.pins[name]["ports"], rev_b.pins[name]["ports"]
+        expected = [dict(port, origin=(port["origin"][0] - (shift if edge == "east" else 0), port["origin"][1]))
+                    for port in ports_a]
+        if [(port["origin"], port["orient"], port["shapes"]) for port in ports_b] != \
+                [(port["origin"], port["orient"], port["shapes"]) for port in expected]:
+            faults.append((edge, f"{name} at {fmt(rev_b, ports_b)}, expected {fmt(rev_b, expected)}"))
 
-        # North and south pins stay west of the eastern strip
+        # North and south pins stay west of the eastern 7% of A's edges
         if edge in ("north", "south"):
             for label, layout in (("A", rev_a), ("B", rev_b)):
-                limit = layout.die[2] - EAST_STRIP * layout.width
-                east_end = layout.pins[name]["box"][2]
-                if east_end > limit:
-                    faults.append(f"{edge} pin {name} in the eastern 7% of {label}, "
-                                  f"{layout.um(east_end - limit):.3f} um inside")
+                east_end = 100 * layout.pins[name]["box"][2]
+                if east_end > strip_start:
+                    faults.append(("strip", f"{edge} pin {name} of {label} reaches "
+                                            f"{layout.um(east_end - strip_start) / 100:.3f} um into "
+                                            f"the eastern 7% of A"))
 
     print("pins    " + "  ".join(f"{edge} {count}" for edge, count in counts.items())
           + f"  east shift {rev_a.um(shift):.3f} um")
     return faults
 
 
-def fmt(layout, pin):
-    return f"({layout.um(pin['origin'][0]):.3f} {layout.um(pin['origin'][1]):.3f}) " \
-           f"{pin['layer']} {pin['orient']}"
+def fmt(layout, ports):
+    return ", ".join(f"({layout.um(port['origin'][0]):.3f} {layout.um(port['origin'][1]):.3f}) {port['orient']} "
+                     + " ".join(f"{shape[0]} ({' '.join(shape[1:])})" for shape in port["shapes"])
+                     for port in ports)
 
 
 def main():
@@ -176,8 +178,8 @@ def main():
         return 1
 
     faults = compare(rev_a, rev_b)
-    for fault in faults[:20]:
-        print(f"  {fault}")
+    for kind, text in faults[:20]:
+        print(f"  {kind}: {text}")
     if len(faults) > 20:
         print(f"  and {len(faults) - 20} more")
     print(f"revb_pins: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
