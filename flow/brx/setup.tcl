@@ -182,9 +182,10 @@ set clock_layers      M4-M7
 set layer_adjustment  0.10
 set place_density     0.60
 
-# Revision B's channels hold the same cells in less room (54% against 43%),
-# so its placement also looks at the global routes.
-set routability_driven [dict get {A 0 B 1} $revision]
+# Placement also looks at the global routes. Without it, revision A's north
+# channel routed with detours that extraction read 865 ps late, and the slew
+# repair's buffers were legalized in the south channel.
+set routability_driven 1
 
 # Extraction reads the long channel nets much slower than the estimates that
 # repair goes by (runs/brx_grant_push.rst), so the repair after placement cuts
