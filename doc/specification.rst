@@ -302,31 +302,115 @@ The latency from the ADC pins to the FEC pins is constant per burst while
 -----------
 
 The eight partitions stand in one row, port 0 at the west end, with their south
-edges on a 4 um south channel. Every ADC bus drops through that channel into its
-partition, and every partition's outputs enter the north channel directly.
-ASAP7's M7 runs vertically only, so the top's horizontal wiring runs in the
-channels on M2, M4 and M6. The regions of both revisions are listed below.
+edges on a south channel about 4 um tall. Every ADC bus drops through that
+channel into its partition, and every partition's outputs enter the north
+channel directly. ASAP7's M7 runs vertically only, so the top's horizontal
+wiring runs in the channels on M2, M4 and M6. The regions of both revisions as
+built are listed below. They were measured by the floorplan stages of the four
+layouts of commit 99e27ce, and section 5.2 derives them.
 
 .. table:: Outline regions, um
 
-   ===========================================  ==============  ==============
-   Region                                       Revision A      Revision B
-   ===========================================  ==============  ==============
-   partition core, width x height               92 x 150        87.3375 x 150
-   west margin                                  2               2
-   channel between partitions                   6               4
-   east channel, ring and scan pins             10              6
-   south channel, ADC jogs                      4               4
-   north channel, shared units and clock trunk  12              12
-   die, width x height                          790 x 166       734.7 x 166
-   ===========================================  ==============  ==============
+   ===========================================  ==================  ==================
+   Region                                       Revision A          Revision B
+   ===========================================  ==================  ==================
+   partition, width x height                    90.720 x 150.000    83.808 x 150.000
+   partition core, width x height               89.640 x 148.770    82.728 x 148.770
+   starting utilization                         49.80%              53.96%
+   west margin                                  2.112               2.112
+   partition pitch                              96.768              90.432
+   channel between partitions                   6.048               6.624
+   east channel, ring and scan pins             9.552               6.192
+   south channel, ADC jogs                      4.032               4.032
+   north channel, shared units and clock trunk  11.968              11.968
+   die, width x height                          779.760 x 166.000   725.136 x 166.000
+   ===========================================  ==================  ==================
 
-The die width is 2 + 8 W + 7 c + e for partition width W, channel c and east
-channel e. Revision B's die is 0.93 times revision A's, and its partition width
-is (734.7 - 7 x 4 - 6 - 2) / 8 = 87.3375 um. Every channel is measured to the die
-edge and is at most 12 um wide.
+Every channel is measured to the die edge and is at most 12 um wide. The
+floorplan check measures the channels again on each placed top, and for
+revision B that comes with its next placement.
 
-5.2 Partition
+5.2 Derivation
+--------------
+
+The outline is derived from the first synthesis, at four equalizer taps. Once
+scan registers replace the plain ones, the partition holds 4,253.5 um2 of
+standard cells and 2,387.6 um2 of SRAMs, 6,641.1 um2 in all. Its core is the
+150 um partition height less a margin of 0.54 um at each side, rounded down to
+551 rows of 0.270 um, which gives 148.770 um. The partition width for a
+starting utilization u is
+
+   W = 6,641.1 / (u x 148.770) + 2 x 0.54
+
+rounded up onto 0.432 um, the common multiple of the 0.054 um site and the
+0.048 um M5 pitch. Revision A takes u = 50% and gets 90.360 um, so 90.720 um
+and 49.80%. Revision B takes its limit of 54% and gets 83.747 um, so 83.808 um
+and 53.96%.
+
+Revision A's die is 2 + 8 x 90.720 + 7 x 6 + 10 = 779.760 um wide, on the
+0.048 um placement grid, and 4 + 150 + 12 = 166 um tall. Revision B's die may
+be at most 0.93 x 779.760 = 725.1768 um wide, so that the east neighbour gets
+its whole strip. It is rounded down onto the placement grid to 725.136 um,
+which leaves the neighbour 54.624 um. Rounding up would give 725.184 um and
+take 7 nm of the strip.
+
+Each partition stands on a grid of 0.192 um, the least common multiple of the
+track pitches of M4 and M5 (0.048 um) and of M6 and M7 (0.064 um), so every
+copy finds the top's tracks at the same offsets over its pins. The west margin
+and the south channel are rounded up onto this grid, to 2.112 and 4.032 um,
+and the north channel keeps the remaining 11.968 um. Revision A's pitch is the
+partition width and the planned 6 um channel, rounded up onto the grid to
+96.768 um. Revision B's pitch shares among the seven gaps what the west margin,
+a 6 um east channel and the last partition leave, rounded down onto the grid:
+
+   (725.136 - 2.112 - 6 - 83.808) / 7 = 90.459, so 90.432 um
+
+A channel between partitions is the pitch less the partition width, and the
+east channel is the width left at the east end.
+
+Revision B's pitch is 6.336 um shorter, so port k's partition stands 6.336 k
+um further west than in revision A while the block's ADC pins keep their
+places. Revision B's partition therefore has its ADC pins 22.176 um further
+east, half of 7 x 6.336 um on the placement grid, and the jogs in the south
+channel run from 22.176 um east under port 0 to 22.176 um west under port 7.
+
+5.3 Size
+--------
+
+The sizes measured at each level are listed below against the plan's first
+estimates. Counts are of standard cells, with the SRAMs and the partition
+instances aside.
+
+.. table:: Size by level and unit, cells
+
+   ==========================  ==========  ==========  ===========================
+   Level or unit               Estimate    Measured    Run, commit
+   ==========================  ==========  ==========  ===========================
+   ``brx_port``, ``TAPS`` = 4  27,000      26,586      partition sign-off, c154e87
+   ``brx_grant``               3,500       6,873       top synthesis, f3b22f6
+   ``brx_packer``              8,500       16,758      top synthesis, f3b22f6
+   ``brx_ring_master``         1,500       856         top synthesis, f3b22f6
+   ``brx_top_regs``            ..          1,618       top synthesis, f3b22f6
+   ``brx_clock_reset``         500         26          top synthesis, f3b22f6
+   ``brx``, its own cells      ..          1,062       top synthesis, f3b22f6
+   top, in all                 14,000      27,193      top sign-off, 512af25
+   block, synthesized          230,000     239,881     eight partitions and the
+                                                       top, as above
+   block, placed, revision A   230,000     278,243     sign-off runs, c154e87
+                                                       and 512af25
+   ==========================  ==========  ==========  ===========================
+
+The partition's count by unit is given in the run record *First synthesis and
+TAPS*, section 2. The packer's lanes keep six beats of 128 bits for each of the
+eight ports in registers, 6,144 bits, so the packer is twice its estimate and
+the top's own logic holds 27,193 cells against 14,000, within its ceiling of
+28,000. The block holds 8 x 26,586 + 27,193 = 239,881 synthesized cells and 24
+SRAMs. Placement, the clock trees and repair add buffers, and revision A
+places 29,636 cells in each partition and 41,155 in the top, 278,243 in all,
+tap and filler cells aside. Revision B's placed counts come from its next
+layouts.
+
+5.4 Partition
 -------------
 
 The two record SRAMs are stacked on the west edge, mirrored so that their pins
