@@ -182,10 +182,10 @@ set clock_layers      M4-M7
 set layer_adjustment  0.10
 set place_density     0.60
 
-# Placement also looks at the global routes. Without it, revision A's north
-# channel routed with detours that extraction read 865 ps late, and the slew
-# repair's buffers were legalized in the south channel.
-set routability_driven 1
+# Revision B's channels hold the same cells in less room, so its placement
+# also looks at the global routes. Revision A's detailed route did not close
+# with it (10,821 violations after 13 rounds).
+set routability_driven [dict get {A 0 B 1} $revision]
 
 # Extraction reads the long channel nets much slower than the estimates that
 # repair goes by (runs/brx_grant_push.rst), so the repair after placement cuts

@@ -22,9 +22,9 @@ set outline_grid      0.432
 set placement_grid    0.048
 
 # Each copy stands on a grid common to the tracks of the layers that carry
-# its pins (M4, M5) and the top's wires over it (M6, M7), so that every copy
-# sees its own tracks on the top's.
-set track_layers      {M4 M5 M6 M7}
+# its pins, M4 and M5. The partition's abstract ends at M6, which it covers,
+# so the top's own tracks over it (M7) meet none of its shapes.
+set track_layers      {M4 M5}
 
 proc gcd {a b} {
   while {$b != 0} {
