@@ -192,7 +192,8 @@ is in bits ``8j+7:8j``, with the I soft bit in the low four bits and the Q soft
 bit in the high four. A soft bit is a 4-bit two's complement number, positive
 for a transmitted +1 (bit 0) and negative for -1 (bit 1). ``fec_tkeep`` bit *j*
 is set for each decision present. Only the last payload beat of a burst can be
-partial, and it carries ``fec_tlast``. A partial beat is sent in the cycle in
+partial, and it carries ``fec_tlast``. The bytes of a partial beat outside
+``fec_tkeep`` are zero. A partial beat is sent in the cycle in
 which a full beat would have been, so the latency stays constant.
 
 5.2 Slots and latency

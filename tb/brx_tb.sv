@@ -9,6 +9,7 @@ module brx_tb;
   localparam int INFO_M0           = 0;
   localparam int INFO_SEGMENTS     = 1;
   localparam int INFO_BEATS        = 2;
+  localparam int INFO_BURSTS       = 3;
   localparam int INFO_DESCS        = 4;
   localparam int INFO_REGS         = 5;
   localparam int INFO_RECS         = 6;
@@ -36,6 +37,7 @@ module brx_tb;
   localparam logic [7:0] CTRL        = 8'h01;
   localparam logic [7:0] BURSTS      = 8'h02;
   localparam logic [7:0] FAILS       = 8'h04;
+  localparam logic [7:0] LAST        = 8'h05;
   localparam logic [7:0] REC_CMD     = 8'h08;
   localparam logic [7:0] REC_DATA0   = 8'h10;
 
@@ -50,6 +52,11 @@ module brx_tb;
   // far apart meet the same phase between the two clocks
   localparam int PHASE_SLOT = 200;
   localparam int COUNT_MAX  = 16'hffff;
+
+  localparam logic [7:0] BEAT_CUT = 8'h08;
+
+  // atan(2^-i) in units of 2^-16 turn
+  localparam int CORDIC_ANGLE [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
 
   // ----------------------------------------------------------------------------
   // Clocks, resets and the design
@@ -222,7 +229,7 @@ module brx_tb;
     m0 = info[INFO_M0];
     u_adc.load(stem, int'(info[INFO_SEGMENTS]));
     u_grant.load(stem, int'(info[INFO_DESCS]));
-    u_fec.load(stem, int'(info[INFO_BEATS]));
+    u_fec.load(stem, int'(info[INFO_BEATS]), int'(info[INFO_BURSTS]));
     u_fec.window_start  = info[INFO_WINDOW_START];
     u_fec.window_length = int'(info[INFO_WINDOW_LEN]);
     if ((info[INFO_FLAGS] & 32'd1) == 0 && info[INFO_BEATS] != 0) begin
@@ -349,6 +356,103 @@ module brx_tb;
         end
       end
     end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Bursts made by the bench
+  // ----------------------------------------------------------------------------
+
+  function automatic logic [63:0] grant_word(input int port, input logic [7:0] onu,
+                                             input logic [15:0] length, input logic [31:0] start);
+    return {2'b00, 3'd0, 3'(port), onu, length, start};
+  endfunction
+
+  // IF estimate of a burst whose odd samples are all zero. The Hilbert filter
+  // then gives 0, so s0 of symbol n is its first sample, and the estimate
+  // follows from the correlation, normalization and CORDIC alone.
+  function automatic logic [15:0] if_estimate(input logic signed [7:0] s0 [128],
+                                              input logic [15:0] seed);
+    logic [255:0] bits;
+    logic [1:0]   quadrant [128];
+    int           x;
+    int           y;
+    int           z;
+    int           x_next;
+    int           ones;
+    int           top;
+    int           shift;
+    logic [13:0]  residual;
+
+    // preamble quadrants
+    bits = '1;
+    for (int i = 9; i < 256; i++) begin
+      bits[i] = bits[i - 9] ^ bits[i - 5];
+    end
+    for (int n = 0; n < 128; n++) begin
+      quadrant[n] = {bits[2 * n + 1], bits[2 * n] ^ bits[2 * n + 1]};
+    end
+
+    // lag-4 correlation
+    x = 0;
+    y = 0;
+    for (int n = 4; n < 128; n++) begin
+      case (2'(quadrant[n - 4] - quadrant[n]))
+        2'd0: x += int'(s0[n]) * int'(s0[n - 4]);
+        2'd1: y += int'(s0[n]) * int'(s0[n - 4]);
+        2'd2: x -= int'(s0[n]) * int'(s0[n - 4]);
+        default: y -= int'(s0[n]) * int'(s0[n - 4]);
+      endcase
+    end
+
+    // normalization and fold
+    ones = (x ^ (x >>> 31)) | (y ^ (y >>> 31));
+    top  = 0;
+    for (int i = 0; i < 32; i++) begin
+      if (ones[i]) begin
+        top = i;
+      end
+    end
+    shift = top > 12 ? top - 12 : 0;
+    x = x >>> shift;
+    y = y >>> shift;
+    z = 2;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = 32'h8002;
+    end
+
+    // CORDIC
+    for (int i = 0; i < 14; i++) begin
+      if (y >= 0) begin
+        x_next = x + (y >>> i);
+        y      = y - (x >>> i);
+        z      = z + CORDIC_ANGLE[i];
+      end else begin
+        x_next = x - (y >>> i);
+        y      = y + (x >>> i);
+        z      = z - CORDIC_ANGLE[i];
+      end
+      x = x_next;
+    end
+
+    residual = 14'((z & 32'hffff) >> 2) - 14'(seed);
+    return seed + 16'(signed'(residual));
+  endfunction
+
+  // A burst of a new ONU, seeded with offset 0, whose first 128 symbols carry
+  // the samples s0
+  task automatic sample_burst(input int port, input logic [7:0] onu, input logic [31:0] offer,
+                              input logic [31:0] start, input logic [15:0] length,
+                              input logic signed [7:0] s0 [128], output logic [15:0] estimate);
+    logic [31:0] words [$];
+    for (int n = 0; n < 128; n++) begin
+      words.push_back({24'd0, s0[n]});
+    end
+    u_adc.add_segment(port, start, words);
+    u_fec.add_burst(port, start, length, onu, 8'h00);
+    u_grant.insert(offer, grant_word(port, onu, length, start));
+    estimate = if_estimate(s0, 16'd0);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -500,8 +604,45 @@ module brx_tb;
     end
   endtask
 
+  // Bursts of the bench on the idle ports beside the case. In the two weak
+  // correlations, -14 - 621j and 1 - 610j, the CORDIC magnitude reaches 1024
+  // in iteration 9 with y near zero, so that one carry there decides the last
+  // four iterations. The ramp needs a normalization shift. The payloads of
+  // 257, 345 and 274 decisions end in partial beats of both fill parities.
   task automatic run_plain();
-    u_grant.play();
+    logic signed [7:0] s0 [128];
+    logic [15:0]       estimate [3];
+    int                port [3] = '{0, 6, 2};
+
+    s0 = '{default: 8'sd0};
+    s0[6]  = 8'sd1;
+    s0[10] = 8'sd14;
+    s0[15] = 8'sd9;
+    s0[19] = -8'sd69;
+    sample_burst(port[0], 8'h40, m0 + 100, m0 + 300, 16'd513, s0, estimate[0]);
+    s0[10] = -8'sd1;
+    s0[15] = 8'sd5;
+    s0[19] = -8'sd122;
+    sample_burst(port[1], 8'h46, m0 + 102, m0 + 310, 16'd601, s0, estimate[1]);
+    for (int n = 0; n < 128; n++) begin
+      s0[n] = 8'(37 * n);
+    end
+    sample_burst(port[2], 8'h42, m0 + 104, m0 + 320, 16'd530, s0, estimate[2]);
+
+    fork
+      u_grant.play();
+      begin
+        logic [31:0] value;
+        wait_until(m0 + 1500);
+        for (int i = 0; i < 3; i++) begin
+          reg_read(4'(port[i]), LAST, value);
+          if (value[15:0] !== estimate[i]) begin
+            fail($sformatf("port %0d: LAST holds offset %h, the estimate is %h", port[i],
+                           value[15:0], estimate[i]));
+          end
+        end
+      end
+    join
     drain();
   endtask
 
@@ -514,8 +655,16 @@ module brx_tb;
     drain();
   endtask
 
+  // A burst of 33,280 symbols on the idle port 1 is still running when rst_n
+  // cuts it, so its 16-bit length must carry it past its 512th symbol.
   task automatic run_after_reset();
+    logic [31:0] start;
+    logic [31:0] taken;
+    logic [31:0] first;
     u_grant.play();
+    start = now + 32'd60;
+    u_fec.add_burst(1, start, 16'h8200, 8'h41, BEAT_CUT);
+    u_grant.offer(grant_word(1, 8'h41, 16'h8200, start), taken, first);
     wait_until(param(0));
     core_reset();
     u_grant.play();

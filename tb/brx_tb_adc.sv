@@ -14,6 +14,7 @@ module brx_tb_adc (
   logic [31:0]  words [MAX_WORDS];
   logic [127:0] segments [MAX_SEGMENTS];
   int           segment_count = 0;
+  int           word_count = 0;
 
   initial begin
     for (int k = 0; k < 8; k++) begin
@@ -25,6 +26,26 @@ module brx_tb_adc (
     $readmemh({stem, ".seg.hex"}, segments);
     $readmemh({stem, ".adc.hex"}, words);
     segment_count = count;
+    word_count = 0;
+    for (int s = 0; s < count; s++) begin
+      if (int'(segments[s][31:0] + segments[s][63:32]) > word_count) begin
+        word_count = int'(segments[s][31:0] + segments[s][63:32]);
+      end
+    end
+  endtask
+
+  // Words made by the bench, driven from the cycle in which the counter reads first
+  task automatic add_segment(input int port, input logic [31:0] first, input logic [31:0] samples [$]);
+    if (segment_count == MAX_SEGMENTS || word_count + samples.size() > MAX_WORDS) begin
+      $error("no room for a segment of %0d words", samples.size());
+      return;
+    end
+    segments[segment_count] = {29'd0, 3'(port), first, 32'(samples.size()), 32'(word_count)};
+    for (int i = 0; i < samples.size(); i++) begin
+      words[word_count + i] = samples[i];
+    end
+    word_count += samples.size();
+    segment_count++;
   endtask
 
   // Symbol n of a burst is on the bus in the cycle in which the counter reads start + n

@@ -36,6 +36,8 @@ module brx_tb_fec (
   logic [63:0]  bursts [MAX_BURSTS];
   int           order [8][$];
   int           position [8] = '{default: 0};
+  int           beat_count = 0;
+  int           burst_count = 0;
 
   // Per port state of the burst in progress
   int           current_burst [8] = '{default: -1};
@@ -85,11 +87,42 @@ module brx_tb_fec (
     trace      = $test$plusargs("trace");
   end
 
-  task automatic load(input string stem, input int count);
+  task automatic load(input string stem, input int count, input int burst_total);
     $readmemh({stem, ".beat.hex"}, beats);
     $readmemh({stem, ".burst.hex"}, bursts);
     for (int i = 0; i < count; i++) begin
       order[beats[i][159:152]].push_back(i);
+    end
+    beat_count  = count;
+    burst_count = burst_total;
+  endtask
+
+  // Beats of a burst that the bench adds to the case; its decisions and lock
+  // are not known, so only the framing, keep and latency are checked
+  task automatic add_burst(input int k, input logic [31:0] start, input logic [15:0] length,
+                           input logic [7:0] onu, input logic [7:0] flags);
+    int           burst;
+    int           count;
+    int           chunk;
+    logic [127:0] header;
+    if (burst_count == MAX_BURSTS || beat_count + 2 + (int'(length) - 256) / 16 > MAX_BEATS) begin
+      fail($sformatf("no room for a burst of %0d symbols", length));
+      return;
+    end
+    burst = burst_count;
+    burst_count++;
+    bursts[burst] = {start, length, onu, 8'(k)};
+    header = {100'd0, 3'(k), 1'b0, length, onu};
+    beats[beat_count] = {16'(burst), 8'(k), flags | BEAT_HEADER | BEAT_USER, 16'hffff, header};
+    order[k].push_back(beat_count);
+    beat_count++;
+    count = int'(length) - 256;
+    for (int first = 0; first < count; first += 16) begin
+      chunk = count - first < 16 ? count - first : 16;
+      beats[beat_count] = {16'(burst), 8'(k), flags | (first + 16 >= count ? BEAT_LAST : 8'h00),
+                           16'((1 << chunk) - 1), 128'd0};
+      order[k].push_back(beat_count);
+      beat_count++;
     end
   endtask
 
@@ -232,6 +265,10 @@ module brx_tb_fec (
     if (fec_tkeep != keep) begin
       fail($sformatf("port %0d burst %0d beat %0d: keep %h, expected %h", k, burst,
                      payload_beat[k], fec_tkeep, keep));
+    end
+    if ((fec_tdata & ~mask) != 0) begin
+      fail($sformatf("port %0d burst %0d beat %0d: data %h outside fec_tkeep %h", k, burst,
+                     payload_beat[k], fec_tdata & ~mask, keep));
     end
     if ((flags & BEAT_DATA) != 0 && ((fec_tdata ^ data) & mask) != 0) begin
       fail($sformatf("port %0d burst %0d beat %0d: data %h, expected %h", k, burst,

@@ -32,6 +32,25 @@ module brx_tb_grant (
     next = 0;
   endtask
 
+  // A grant of the bench's own, placed among the case's descriptors by its
+  // offer time
+  task automatic insert(input logic [31:0] offer_time, input logic [63:0] data);
+    int place;
+    if (desc_count == MAX_DESCS) begin
+      $error("no room for a descriptor");
+      return;
+    end
+    place = desc_count;
+    while (place > next && $signed(descs[place - 1][95:64] - offer_time) > 0) begin
+      place--;
+    end
+    for (int i = desc_count; i > place; i--) begin
+      descs[i] = descs[i - 1];
+    end
+    descs[place] = {8'd0, 24'd0, offer_time, data};
+    desc_count++;
+  endtask
+
   // A descriptor driven at a falling edge is taken at the next rising edge if
   // grant_ready is high in that cycle, which is already known here.
   task automatic offer(input logic [63:0] data, output logic [31:0] taken, output logic [31:0] first);
