@@ -9,8 +9,13 @@ set south_channel     4.0
 set north_channel     12.0
 set west_margin       2.0
 set between_channel   6.0
-set east_channel      {A 10.0 B 6.0}
+set east_channel      10.0
 set east_strip_share  0.07
+
+# The planned channels set the die. The partitions are then spread over it,
+# leaving this much for the east channel, since revision A's top did not
+# route with 6 um channels and revision B's did with 6.6 um.
+set east_room         6.0
 
 # Revision B's partition takes the narrowest outline that the starting
 # utilization allows, and its channels take the width that is left.
@@ -59,7 +64,7 @@ proc track_grid {layers} {
 proc block_width {revision width_a} {
   set width [expr {$::west_margin + $::ports_in_row * $width_a
                    + ($::ports_in_row - 1) * $::between_channel
-                   + [dict get $::east_channel A]}]
+                   + $::east_channel}]
   if {$revision eq "B"} {
     return [snap_down [expr {(1.0 - $::east_strip_share) * [snap_up $width $::placement_grid]}] \
               $::placement_grid]
@@ -79,14 +84,11 @@ proc block_height {} {
   return [expr {$::south_channel + $::partition_height + $::north_channel}]
 }
 
-# Distance between neighbouring copies: revision A's planned channel, or
-# revision B's share of the width left by the narrower partitions
+# Distance between neighbouring copies: each revision's width less the west
+# margin, the east channel and one partition, shared by the seven channels
 proc partition_pitch {revision width width_a grid} {
-  if {$revision eq "A"} {
-    return [snap_up [expr {$width + $::between_channel}] $grid]
-  }
-  set free [expr {[block_width B $width_a] - [snap_up $::west_margin $grid]
-                  - [dict get $::east_channel B] - $width}]
+  set free [expr {[block_width $revision $width_a] - [snap_up $::west_margin $grid]
+                  - $::east_room - $width}]
   return [snap_down [expr {$free / ($::ports_in_row - 1)}] $grid]
 }
 
