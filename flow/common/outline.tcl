@@ -9,13 +9,8 @@ set south_channel     4.0
 set north_channel     12.0
 set west_margin       2.0
 set between_channel   6.0
-set east_channel      10.0
+set east_channel      {A 10.0 B 6.0}
 set east_strip_share  0.07
-
-# The planned channels set the die. The partitions are then spread over it,
-# leaving this much for the east channel, since revision A's top did not
-# route with 6 um channels and revision B's did with 6.6 um.
-set east_room         6.0
 
 # Revision B's partition takes the narrowest outline that the starting
 # utilization allows, and its channels take the width that is left.
@@ -27,9 +22,9 @@ set outline_grid      0.432
 set placement_grid    0.048
 
 # Each copy stands on a grid common to the tracks of the layers that carry
-# its pins, M4 and M5. The partition's abstract ends at M6, which it covers,
-# so the top's own tracks over it (M7) meet none of its shapes.
-set track_layers      {M4 M5}
+# its pins (M4, M5) and the top's wires over it (M6, M7), so that every copy
+# sees its own tracks on the top's.
+set track_layers      {M4 M5 M6 M7}
 
 proc gcd {a b} {
   while {$b != 0} {
@@ -64,7 +59,7 @@ proc track_grid {layers} {
 proc block_width {revision width_a} {
   set width [expr {$::west_margin + $::ports_in_row * $width_a
                    + ($::ports_in_row - 1) * $::between_channel
-                   + $::east_channel}]
+                   + [dict get $::east_channel A]}]
   if {$revision eq "B"} {
     return [snap_down [expr {(1.0 - $::east_strip_share) * [snap_up $width $::placement_grid]}] \
               $::placement_grid]
@@ -84,11 +79,14 @@ proc block_height {} {
   return [expr {$::south_channel + $::partition_height + $::north_channel}]
 }
 
-# Distance between neighbouring copies: each revision's width less the west
-# margin, the east channel and one partition, shared by the seven channels
+# Distance between neighbouring copies: revision A's planned channel, or
+# revision B's share of the width left by the narrower partitions
 proc partition_pitch {revision width width_a grid} {
-  set free [expr {[block_width $revision $width_a] - [snap_up $::west_margin $grid]
-                  - $::east_room - $width}]
+  if {$revision eq "A"} {
+    return [snap_up [expr {$width + $::between_channel}] $grid]
+  }
+  set free [expr {[block_width B $width_a] - [snap_up $::west_margin $grid]
+                  - [dict get $::east_channel B] - $width}]
   return [snap_down [expr {$free / ($::ports_in_row - 1)}] $grid]
 }
 
