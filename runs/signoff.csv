@@ -27,15 +27,15 @@ brx_port,synth_cells,26586
 brx_port,timed_endpoints,21342
 brx_port,wire_length_um,149627
 brx_port_revb,bench_symbols_per_cycle,8
-brx_port_revb,cell_area_um2,4516.32
-brx_port_revb,core_area_um2,12628.8
-brx_port_revb,die_area_um2,12895.2
+brx_port_revb,cell_area_um2,4531.62
+brx_port_revb,core_area_um2,12307.4
+brx_port_revb,die_area_um2,12571.2
 brx_port_revb,excepted_endpoints,8
 brx_port_revb,exceptions,6
-brx_port_revb,hold_slack_ns,0.010954
+brx_port_revb,hold_slack_ns,0.010581
 brx_port_revb,period_ns,1
 brx_port_revb,power_mw,33.4019
-brx_port_revb,setup_slack_ns,0.019962
+brx_port_revb,setup_slack_ns,0.031869
 brx_port_revb,synth_cells,26586
 brx_port_revb,timed_endpoints,21342
-brx_port_revb,wire_length_um,147616
+brx_port_revb,wire_length_um,146474
