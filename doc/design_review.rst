@@ -16,7 +16,8 @@ gave findings R1 to R12, the second S1 to S5. The packer was later rebuilt as a
 lane beside each port and one bus along the north channel, because its central
 multiplexer could not be routed, and that change was reviewed in the same way
 from the requirements, the plan and the interface specification. It gave P1 to
-P5. Each finding was accepted, and the
+P5. The first full pass of the layouts gave C1 to C7. Each finding was
+accepted, and the
 plan and the specifications were changed as listed. The last column names the
 bench run, script or layout run that shows the case. A run name such as
 ``grants`` is a run of the top-level testbench (``+test=grants``).
@@ -227,3 +228,75 @@ The findings of the review of the packer's bus are listed below.
      - low
      - Stated as the fifth ``clk`` edge after ``rst_n`` rises at the pin.
      - The bench's slot check.
+
+5 Review of the first full pass
+===============================
+
+The first full pass of the layouts was reviewed against the requirements and
+the sign-off reports of its runs. The findings are listed below. The last
+column names the run that covers each one, and says where a finding is still
+open.
+
+.. list-table:: Review of the first full pass
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Revision B's die was 725.184 um wide, 7 nm over 0.93 of revision A's
+       779.760 um, since the width was rounded up onto the grid.
+     - high
+     - The width is rounded down onto the 0.048 um grid, to 725.136 um. The
+       pin confirmation now fails a die one database unit over 0.93 of A.
+     - ``revb-pins-test`` (case ``too_wide``) and the pin confirmation on the
+       final DEFs in ``make signoff``.
+   * - C2
+     - The outline table of the design specification still gave the plan's
+       figures, and the top's size was the planned 14,000 cells.
+     - medium
+     - The specification gives the outlines as built and their derivation
+       from the first synthesis, and the top's size unit by unit.
+     - Design specification, section 5, against the floorplan reports of the
+       layouts of the closure record.
+   * - C3
+     - Detailed routing of the top began from 1,636 tracks of global overflow
+       in revision A and 1,579 in revision B.
+     - medium
+     - Revision B's partition at its 54% limit gives its channels 2.6 um more,
+       and its route closes. Revision A's overflow stays between 736 and 1,645
+       tracks over six runs, and its route closed in one of them.
+     - Closure record, section 4. Open: no run reached zero overflow.
+   * - C4
+     - The global-route estimate read revision A's top at +24.6 ps where
+       extraction read -535.3 ps.
+     - medium
+     - The 20 worst ends both ways are compared by a script. The worst
+       extracted ends lie on nets that the router took round the crowded north
+       channel, not on wire values, which the extraction rules move by 3 ps.
+     - ``scripts/estimate_vs_extraction.tcl``, closure record, section 5.
+       Open in revision A.
+   * - C5
+     - Block clock skew was 148.1 ps against 100 ps, and the route stage added
+       about 4,650 hold buffers.
+     - medium
+     - Not fixed. The routed tree spreads about 30 ps more than the estimate
+       that it was balanced on.
+     - Closure record, section 6, and the own clock check. Open.
+   * - C6
+     - The own flat timing used the router's extraction, and missed setup by
+       1.6 ps on ``fec_tready`` where sign-off passed.
+     - low
+     - The flat timing and the clock check now read the netlists and
+       parasitics that the sign-off runs extract.
+     - Own checks of ``make signoff``.
+   * - C7
+     - The power grid's via stacks broke M6.W.2, M7.W.2 and V6.S.1-2-3 at 4,959
+       places, and the deck judges a fifth of the windows.
+     - high
+     - Stacks of at most five rows and columns of cuts and no wide-power via
+       rule, proved on windows of the grid before the whole die.
+     - Closure record, section 2, and the drc check of the sign-off runs.

@@ -12,3 +12,16 @@ brx_signoff,2026-12-25,ba773dd,brx,sign-off,-237.9,-5354,5.2,,1297,9094.7,58698
 brx_eco_rounds,2026-12-25,ed492be,brx,ECO,4.3,0,5.1,1636,0,,
 brx_eco_rounds,2026-12-25,512af25,brx,sign-off,3.9,0,5.9,1636,4959,7520.0,41155
 brx_eco_rounds,2026-12-25,ac9e4b5,brx_revb,ECO,-51.0,,-61.8,1579,31967,,
+brx_closure,2026-12-25,99e27ce,brx,route,,,,821,7558,,
+brx_closure,2026-12-25,99e27ce,brx_revb,ECO,17.3,0,6.2,1180,0,,
+brx_closure,2026-12-25,b4ca0f9,brx,route,,,,736,6827,,
+brx_closure,2026-12-25,b4ca0f9,brx_revb,ECO,-303.2,,,919,0,,
+brx_closure,2026-12-25,df6579e,brx,ECO,-311.0,,8.4,791,0,,
+brx_closure,2026-12-25,df6579e,brx_revb,ECO,22.0,0,5.8,1645,0,,
+brx_closure,2026-12-25,89b1f37,brx,route,,,,1135,10821,,
+brx_closure,2026-12-25,88efdfb,brx,route,,,,1328,6987,,
+brx_closure,2026-12-25,88efdfb,brx_revb,ECO,29.9,0,9.1,917,0,,
+brx_closure,2026-12-25,2605251,brx,route,,,,1621,8514,,
+brx_closure,2026-12-25,2605251,brx_revb,ECO,27.4,0,7.9,791,0,,
+brx_closure,2026-12-25,c0127ce,brx,sign-off,-280.2,,2.9,791,0,7601.7,
+brx_closure,2026-12-25,c0127ce,brx_revb,sign-off,23.6,0,5.6,1645,0,7615.8,

@@ -1,18 +1,18 @@
 name,figure,value
 brx,bench_symbols_per_cycle,8
-brx,cell_area_um2,7519.96
+brx,cell_area_um2,7601.69
 brx,core_area_um2,128249
 brx,die_area_um2,129440
 brx,excepted_endpoints,424
 brx,exceptions,18
-brx,hold_slack_ns,0.005859
+brx,hold_slack_ns,0.002899
 brx,max_delays_ns,1
 brx,period_ns,1
 brx,power_mw,289.258
-brx,setup_slack_ns,0.003867
+brx,setup_slack_ns,-0.280244
 brx,synth_cells,27193
 brx,timed_endpoints,54108
-brx,wire_length_um,635862
+brx,wire_length_um,622185
 brx_port,bench_symbols_per_cycle,8
 brx_port,cell_area_um2,4549.86
 brx_port,core_area_um2,13335.7
@@ -39,3 +39,14 @@ brx_port_revb,setup_slack_ns,0.031869
 brx_port_revb,synth_cells,26586
 brx_port_revb,timed_endpoints,21342
 brx_port_revb,wire_length_um,146474
+brx_revb,cell_area_um2,7615.75
+brx_revb,core_area_um2,119248
+brx_revb,die_area_um2,120373
+brx_revb,excepted_endpoints,424
+brx_revb,exceptions,18
+brx_revb,hold_slack_ns,0.005566
+brx_revb,max_delays_ns,1
+brx_revb,period_ns,1
+brx_revb,setup_slack_ns,0.02362
+brx_revb,synth_cells,27193
+brx_revb,wire_length_um,594409
