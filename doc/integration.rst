@@ -22,7 +22,8 @@ specification. For each revision, chip integration receives the GDS, the
 abstract, the netlist, the timing models of three corners with the SDC of each
 mode, and the pin plan of both levels.
 
-Every figure below names the run that made it. The runs are listed below.
+Every figure below names the run that made it. The layouts are those that
+make builds from the scripts of commit c0127ce, and the runs are listed below.
 
 .. table:: Runs cited
 
@@ -31,20 +32,28 @@ Every figure below names the run that made it. The runs are listed below.
    ========================  ===========  ==================================================
    synthesis                 f3b22f6      run record *First synthesis and TAPS* (ba668d8),
                                           counted again by the sign-off runs below
-   partition sign-off A      c154e87      whole sign-off run of ``brx_port``, run record
-                                          *Whole sign-off runs, first pass*, section 1
-   partition sign-off B      c154e87      whole sign-off run of ``brx_port_revb`` at
-                                          85.968 um, run record *Supply drop of the
-                                          partition, revision B*
-   top sign-off A            512af25      whole sign-off run of ``brx``, run record *Scan by
-                                          leaf, burst stages, routed repair*, section 6
-   top clock report A        512af25      clock report of the eco stage of that layout, the
-                                          same record, section 6
-   own checks A              512af25      the project's own checks on that layout, the same
-                                          record, section 6
-   layouts 99e27ce           99e27ce      floorplan and pin stages of all four layouts on
-                                          the outline of section 2
+   layouts c0127ce           c0127ce      floorplan reports, pin plan and final DEFs of
+                                          the four layouts
+   partition sign-off A      c0127ce      whole sign-off run of ``brx_port`` on the
+                                          layout of that commit, SIGNOFF PASS
+   partition sign-off B      c0127ce      whole sign-off run of ``brx_port_revb`` at
+                                          83.808 um, SIGNOFF PASS, recorded at commit
+                                          a7f895e
+   top record A, B           c0127ce      sign-off runs of commit f713ad0 on ``brx`` and
+                                          ``brx_revb`` that record their figures: size,
+                                          placement, routing, slack and exceptions
+   top quick A, B            c0127ce      sign-off runs of commit f713ad0 on ``brx`` and
+                                          ``brx_revb`` of the clocks, electrical, lvs and
+                                          ir checks
+   top clock report A, B     c0127ce      clock report of the ECO stage of each top, on
+                                          the flow's extraction of the routed wires
+   own checks 512af25        512af25      the project's own checks on revision A's top of
+                                          that commit, run record *Scan by leaf, burst
+                                          stages, routed repair*, section 6
    ========================  ===========  ==================================================
+
+The runs of the tops cover only the checks named. Section 10 gives their
+figures and the checks that have not yet run on these layouts.
 
 2 Outline
 =========
@@ -53,8 +62,9 @@ Every figure below names the run that made it. The runs are listed below.
 -------------
 
 Both revisions have their south-west corner at the origin and the same height.
-The outline of each revision is listed below (layouts 99e27ce). The design
-specification derives it in its floorplan section.
+The outline of each revision is listed below (layouts c0127ce, die area from
+top record A, B). The design specification derives it in its floorplan
+section.
 
 .. table:: Outline, um
 
@@ -110,7 +120,7 @@ The east pins move with the edge, 54.624 um west, at unchanged heights.
 --------------
 
 Every signal pin is one rectangle on the die edge, on a track of its layer.
-The shapes are listed below (layouts 99e27ce).
+The shapes are listed below (layouts c0127ce).
 
 .. table:: Pin shapes
 
@@ -126,7 +136,7 @@ The shapes are listed below (layouts 99e27ce).
 ---------------------
 
 The pins of each interface are listed below by the centre coordinates of their
-shapes, in um (layouts 99e27ce). Within a row, ports follow in the order given
+shapes, in um (layouts c0127ce). Within a row, ports follow in the order given
 and buses by ascending bit, west to east on the north and south edges and
 south to north on the east edge. North and south pins have the same
 coordinates in both revisions.
@@ -205,68 +215,85 @@ block's ``clk`` pin as a sink with the insertion delay listed below, and
 balance it against the registers of those neighbours.
 Every port budget of section 5 counts from the mean arrival at the port
 registers, and a difference between the neighbours' arrival and that mean is
-taken from the setup budget or from the hold margin. The arrivals are listed
-below, from the clock pin, with the largest distance of a single register
-from the mean.
+taken from the setup budget or from the hold margin. The arrivals at the top's
+port registers are listed below, from the clock pin, as the mean and the
+largest distance of a single register from it (top quick A, B). The
+sign-off limit on that distance is 50 ps for ``clk``.
 
-.. table:: Clock arrival at the port registers, revision A, ps
+.. table:: Clock arrival at the top's port registers, ps
 
-   =================================  ============  ===============  =============  =============  ====================
-   Registers                          Clock         SS               TT             FF             Run
-   =================================  ============  ===============  =============  =============  ====================
-   grant and FEC ports of the top     ``clk``       400.4, 16.1      309.7, 15.8    258.4, 15.8    top sign-off A
-   (280 registers)
-   ring ports (76 registers)          ``ring_clk``  473.6, 9.9       377.6, 7.9     321.9, 7.9     top sign-off A
-   ADC ports, inside the partitions   ``clk``       403.8 to 432.6,  ..             ..             top clock report A,
-                                                    3.4                                            partition sign-off A
-   =================================  ============  ===============  =============  =============  ====================
+   ===============================  ============  ==========  =============  =============  =============
+   Registers                        Clock         Revision    SS             TT             FF
+   ===============================  ============  ==========  =============  =============  =============
+   grant and FEC ports              ``clk``       A           396.9, 23.6    303.9, 20.7    251.2, 20.0
+   (280 registers)                                B           388.1, 18.3    298.8, 12.8    247.8, 10.6
+   ring ports (76 registers)        ``ring_clk``  A           460.4, 5.1     375.8, 5.7     325.4, 5.9
+                                                  B           442.9, 2.9     357.0, 2.7     306.2, 2.2
+   ===============================  ============  ==========  =============  =============  =============
 
-The ADC registers of port k are clocked through the partition's clock pin. Their
-arrival is the sum of the top's latency to that pin and the partition's own
-arrival at its port registers (156.3 ps mean at SS, at most 159.7 ps at
-``adc_q``), so it is an estimate from two reports. It is listed below by port.
+The ADC registers of port k are clocked through the partition's clock pin.
+Their arrival is the sum of the top's latency to that pin (top clock report A,
+B, slow corner with the late derate) and the partition's own mean arrival at
+its port registers at SS (partition sign-off A, B), so it is an estimate from
+two reports. The partition adds 156.3 ps in revision A and 157.6 ps in
+revision B, and no port register of a partition lies more than 3.7 ps from
+that mean. The arrivals are listed below by port.
 
 .. table:: Arrival at the ADC registers, SS, ps
 
-   ======  ====================  ================
-   Port    Partition clock pin   ADC registers
-   ======  ====================  ================
-   0       248.3                 404.6
-   1       247.5                 403.8
-   2       273.1                 429.4
-   3       276.3                 432.6
-   4       275.1                 431.4
-   5       266.0                 422.3
-   6       259.5                 415.8
-   7       257.4                 413.7
-   ======  ====================  ================
+   ======  ==============  ==============  ==============  ==============
+   Port    Clock pin, A    Registers, A    Clock pin, B    Registers, B
+   ======  ==============  ==============  ==============  ==============
+   0       257.3           413.6           262.8           420.4
+   1       255.0           411.3           266.3           423.9
+   2       248.9           405.2           262.3           419.9
+   3       256.2           412.5           271.8           429.4
+   4       268.2           424.5           249.3           406.9
+   5       250.8           407.1           241.4           399.0
+   6       246.1           402.4           239.6           397.2
+   7       249.3           405.6           239.8           397.4
+   ======  ==============  ==============  ==============  ==============
 
-The fast and typical corners of the ADC registers are not measured. Revision B
-has no routed top yet, and its arrivals come from the whole sign-off run of
-its next layout.
+The fast and typical corners of the ADC registers are not measured.
 
 4.3 Insertion delay and skew inside the block
 ---------------------------------------------
 
-The figures of the block's own tree are listed below against the limits of the
-design specification, clock tree section, at the slow corner with 5% OCV.
+The figures of the block's own tree are listed below against the limits of
+the design specification, clock tree section, and the budgets that it derives
+from them. They are late arrivals at the slow corner with 5% OCV, from the
+block's clock pin, except the slew.
 
-.. table:: Clock tree, revision A
+.. table:: Clock tree
 
-   =========================================  ========  ==========  ======================
-   Quantity                                   Limit     Measured    Run
-   =========================================  ========  ==========  ======================
-   insertion inside a partition               350 ps    180.0 ps    partition sign-off A,
-                                                                    own clock check
-   skew inside a partition                    80 ps     41.2 ps     the same
-   insertion from the block pin to any        595 ps    474.6 ps    own checks A
-   register
-   skew across the block                      100 ps    148.1 ps    own checks A
-   clock pin slew, TT                         60 ps     38.0 ps     top sign-off A
-   =========================================  ========  ==========  ======================
+   ==================================  ==========  ==================  ==================  ======================
+   Quantity                            Limit       Revision A          Revision B          Run
+   ==================================  ==========  ==================  ==================  ======================
+   partition clock pins                ..          246.1 to 268.2 ps   239.6 to 271.8 ps   top clock report
+   mismatch between the top's          10 ps       22.2 ps             32.2 ps             top clock report
+   branches                            (budget)
+   top latency that partitions do      200 ps      231.4 ps            229.8 ps            top clock report
+   not share                           (budget)
+   top's registers on ``clk``          595 ps      380.8 to 478.4 ps   377.8 to 443.6 ps   top clock report
+   (12,881)
+   top's registers on ``ring_clk``     ..          447.6 to 457.4 ps   433.0 to 452.4 ps   top clock report
+   (85)
+   clock pin slew, TT, top             60 ps       42.0 ps             40.4 ps             top quick
+   clock pin slew, TT, partition       60 ps       37.8 ps             26.9 ps             partition sign-off
+   insertion and skew inside a         350 ps,     not measured        not measured        ..
+   partition                           80 ps
+   insertion to any register and       595 ps,     not measured        not measured        ..
+   skew across the block               100 ps
+   ==================================  ==========  ==================  ==================  ======================
 
-The block's skew misses its limit (section 10). It lies inside the block and
-is not seen at the ports, whose spread is given in section 4.2.
+Insertion and skew counted over every register, the partitions' included,
+are measured by the project's clock check, which has not run on these
+layouts. Its last figure, a block skew of 148.1 ps on revision A's layout of
+commit 512af25, is an open item (section 10). The branch mismatch and the
+unshared latency are over their budgets in both revisions. Those budgets are
+shares of the block skew limit, which the clock check judges. The block's skew
+lies inside the block and is not seen at the ports, whose spread is given in
+section 4.2.
 
 4.4 Resets
 ----------
@@ -275,8 +302,9 @@ is not seen at the ports, whose spread is given in section 4.2.
 a two-stage synchronizer of their own clock inside the block. Their minimum
 lengths and what each clears are given in the interface specification, section
 8. The path from each reset pin to its synchronizer is bounded at 1,000 ps and
-has no hold check, and the recovery slack of the synchronizers is +873.0 ps at
-SS (top sign-off A). With ``scan_mode`` high the synchronizers are bypassed.
+has no hold check. The recovery slack of the synchronizers is +969.7 ps at SS
+in revision A and +980.4 ps in revision B (top record A, B). With
+``scan_mode`` high the synchronizers are bypassed.
 
 5 Port budgets
 ==============
@@ -308,23 +336,25 @@ listed below. The functional ports keep their budgets in the shift mode.
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. In the functional mode
 ``scan_en`` and ``scan_mode`` are held at 0, and the scan ports carry no
-functional data and are not timed. The worst port paths of revision A are
-listed below (top sign-off A).
+functional data and are not timed. The worst functional port paths of both
+revisions are listed below (top record A, B). The ADC inputs end at the
+partitions' pins, where the top is timed by the partition's timing model.
 
-.. table:: Worst port paths, revision A
+.. table:: Worst port paths, functional mode
 
-   =================================  ======  =========  ===============================
-   Check                              Corner  Slack      Path
-   =================================  ======  =========  ===============================
-   setup from an input                SS      +3.9 ps    ``fec_tready`` to
-                                                         ``u_packer.u_queue.count[1]``
-   setup to an output                 SS      +189.7 ps  ``grant_ready``
-   hold to an output                  SS      +152.3 ps  ``fec_tdata[6]``
-   hold to an output                  FF      +72.5 ps   ``fec_tid[2]``
-   =================================  ======  =========  ===============================
+   =====================  ======  ================================  ================================
+   Check                  Corner  Revision A                        Revision B
+   =====================  ======  ================================  ================================
+   setup from an input    SS      +76.4 ps, ``grant_data[58]``      +23.6 ps, ``grant_data[16]``
+   setup to an output     SS      +205.2 ps, ``grant_ready``        +170.1 ps, ``grant_ready``
+   hold from an input     FF      +10.9 ps, ``adc1_data[13]``       +6.8 ps, ``adc2_data[1]``
+   hold to an output      SS      +151.5 ps, ``fec_tdata[109]``     +168.0 ps, ``fec_tdata[21]``
+   hold to an output      FF      +63.2 ps, ``fec_tdata[109]``      +74.1 ps, ``fec_tdata[116]``
+   =====================  ======  ================================  ================================
 
-The path from ``fec_tready`` is also the block's worst setup path. The flat
-timing of the whole block reads it at -1.6 ps (section 10).
+Every port path meets its budget in both revisions. Revision A's worst setup
+path lies inside the packer, not at a port (section 10). Flat timing across
+both levels has not run on these layouts.
 
 6 Power
 =======
@@ -332,13 +362,14 @@ timing of the whole block reads it at -1.6 ps (section 10).
 6.1 Connection
 --------------
 
-The block has one supply, ``VDD`` with ``VSS``, and its supply pins are the
-full-height M9 straps of its top grid. The top's grid runs M1 and M2 rails
-along the rows, M5 straps for the channel cells, and M8 and M9 straps over the
-whole die. Where an M9 strap crosses a partition it drops onto the partition's
-M6 straps, which are the partition's supply pins, through a via stack. The
-layers of the grid are listed below, as the layout scripts of commit b4ca0f9
-build it.
+The block has one supply, ``VDD`` with ``VSS``, and its supply pins are the M9
+straps of its top grid, 71 shapes of ``VDD`` and 67 of ``VSS`` in revision A
+and 64 of each in revision B (top quick A, B). The top's grid runs M1 and M2
+rails along the rows, M5 straps for the channel cells, which stop at the
+partitions, and M8 and M9 straps. Where an M9 strap crosses a partition it
+drops onto the partition's M6 straps, which are the partition's supply pins,
+through a via stack. The layers of the grid are listed below, as the layout
+scripts of commit c0127ce build it.
 
 .. table:: Power grid
 
@@ -346,24 +377,26 @@ build it.
    Layer   Direction    Width       Pitch                           Use
    ======  ===========  ==========  ==============================  ===================
    M1, M2  horizontal   0.018 um    each row                        cell rails
-   M5      vertical     0.12 um     10.8 um a net, VSS 0.072 um     channel cells
-                                    beside VDD
-   M6      horizontal   0.288 um    5.4 um a net, VSS 0.096 um      partition pins
-                                    beside VDD
-   M8      horizontal   0.6 um      three straps a net, 0.5 um      top grid
-                                    apart, every 12 um
-   M9      vertical     0.6 um      three straps a net, 0.5 um      top grid, block
-                                    apart, every 12 um              pins
+   M5      vertical     0.12 um     a pair every 10.8 um, VDD and   channel cells
+                                    VSS 0.072 um apart
+   M6      horizontal   0.288 um    a pair every 5.4 um, 0.096 um   partition pins
+                                    apart
+   M8      horizontal   1.6 um      a pair every 12 um, 1.0 um      top grid
+                                    apart
+   M9      vertical     1.6 um      a pair every 12 um, 1.0 um      top grid, block
+                                    apart                           pins
    ======  ===========  ==========  ==============================  ===================
 
-The M8 and M9 straps are 0.6 um wide, so that the pads of the via stacks
-beneath them stay within the 0.64 um that M6 and M7 allow. Each net has its
-three straps side by side in every 12 um, three of ``VDD`` and then three of
-``VSS``, so that their stacks stand together and leave the channels' M6 and M7
-tracks as free as one wide strap would. The chip's grid must connect to every
-M9 strap of both nets from the layer above, because the block's supply drop is
-computed with an ideal supply on each of them. The chip's own drop down to
-those straps is outside the block's share.
+Each via stack under the M8 and M9 straps has at most five rows and five
+columns of cuts, and the kit's wide-power via rules are left out, so that the
+stacks' pads stay within the 0.64 um width that M6 and M7 allow and the V6
+cuts keep their 45 nm spacing (run record *Power grid vias, outlines and
+routes of both tops*, section 2). In the final DEFs of both revisions the M8
+straps cross the whole die only in the north channel. Between the partitions
+M8 has short pieces in some channels only. The chip's grid must connect to
+every M9 strap of both nets from the layer above, because the block's supply
+drop is computed with an ideal supply on each of them. The chip's own drop
+down to those straps is outside the block's share.
 
 6.2 Supply drop and power
 -------------------------
@@ -372,24 +405,32 @@ The static drop is at most 2% per rail with each SRAM at 2.0 mW, shared out as
 0.8% inside a partition and 1.2% at the top, because the drops of the two
 levels add. The measured drops are listed below.
 
-.. table:: Static supply drop, worst rail
+.. table:: Static supply drop
 
-   ======================  ======  ======================  =====================
-   Level                   Share   Measured                Run
-   ======================  ======  ======================  =====================
-   partition, revision A   0.8%    0.67% (``VSS``)         partition sign-off A
-   partition, revision B   0.8%    0.40% at 85.968 um      partition sign-off B
-   top, revision A         1.2%    1.14% (``VDD``) on      top sign-off A
-                                   1.6 um straps
-   top, revision B         1.2%    not measured            ..
-   ======================  ======  ======================  =====================
+   ======================  ======  =================================  =====================
+   Level                   Share   Measured, ``VDD`` and ``VSS``      Run
+   ======================  ======  =================================  =====================
+   partition, revision A   0.8%    0.39%, 0.67%                       partition sign-off A
+   partition, revision B   0.8%    0.39%, 0.56%                       partition sign-off B
+   top, revision A         1.2%    1.2056% (missed), 1.10%, without   top quick A
+                                   the partitions' current
+   top, revision B         1.2%    18.0%, 17.6% (both missed)         top quick B
+   ======================  ======  =================================  =====================
 
-Revision A's drops add to 1.81%. The top's figure was made on the grid of
-1.6 um straps that the groups of 0.6 um straps replaced, and the partition of
-revision B has since been narrowed to 83.808 um, so both are measured again by
-the whole sign-off runs of the next layouts. The block draws 288.2 mW at the typical
-corner on the testbench's workload, of which each partition draws 33.89 mW
-(top sign-off A).
+Revision A's top drops most at a packer clock buffer in the north channel,
+(438.1, 155.3) um, and revision B's in the middle of the channel between
+ports 3 and 4, x = 362 um (section 10). Revision A's drops add to 1.60% on
+``VDD`` and 1.78% on ``VSS``, but its top figure is a lower bound. Its run
+took each partition at 0 mW and loaded 17.7 mW in all, the top's own cells
+alone, where revision B's run loaded 287 mW with each partition at 33.71 mW.
+Revision A's partition GDS was written again from the same DEF at commit
+c0127ce, after the partition's run, so the top's run found no partition run
+judged on that GDS.
+
+Each partition draws 33.89 mW in revision A and 33.71 mW in revision B at the
+typical corner on the testbench's workload (partition sign-off A, B). The
+power of the whole block has not been measured on these layouts, because the
+runs of the tops left out the power check.
 
 7 Register ring
 ===============
@@ -402,8 +443,9 @@ the ports lie on x = 779.760 um. In revision B the east edge and the ports
 with it stand 54.624 um further west, at x = 725.136 um and the same heights,
 and the neighbour's ring ports must meet them at its own edge beside the
 strip. The ring's ports have 4 ns budgets both ways on ``ring_clk`` (section 5)
-and their registers are clocked at 473.6 ps at SS (section 4.2). The bytes,
-messages and handshake are given in the interface specification, section 6.
+and their registers are clocked at 460.4 ps in revision A and 442.9 ps in
+revision B at SS (section 4.2). The bytes, messages and handshake are given in
+the interface specification, section 6.
 
 8 Test
 ======
@@ -432,7 +474,7 @@ first stages are kept off the chains.
 ---------------
 
 The block has 36 chains, which never mix clocks. They are listed below with
-their lengths, which are the same in both revisions.
+their lengths, which are the same in both revisions (layouts c0127ce).
 
 .. table:: Scan chains
 
@@ -450,9 +492,12 @@ and whether a chain inverts, therefore differ between the revisions, and the
 test program must take them from the final netlist of the revision under
 test. Chain 0 of a partition, for example, starts at
 ``u_frontend.u_hilbert1.product[3][16]`` in revision A and at ``ring_data_q[9]``
-in revision B (layouts 99e27ce). The scan shift simulation passed all 36
-chains of revision A (own checks A). The chain ports have a budget of a
-quarter of the 10 ns shift cycle (section 5).
+in revision B (layouts c0127ce). The chain ports have a budget of a quarter of
+the 10 ns shift cycle (section 5), and the shift mode's worst hold path runs
+from ``scan_in[32]``, +2.9 ps in revision A and +5.6 ps in revision B at FF
+(top record A, B). The scan shift simulation has not run on these layouts. On
+revision A's layout of commit 512af25 it passed all 36 chains (own checks
+512af25).
 
 9 Estimates
 ===========
@@ -468,40 +513,101 @@ layout. The figures that rest on them are estimates:
   abstract's pins. The partition's GDS holds no SRAM layout.
 
 The arrival at the ADC registers (section 4.2) is also an estimate, made from
-two reports.
+two reports, and revision A's top supply drop leaves out the partitions'
+current (section 6.2).
 
-10 Open items
-=============
+10 Sign-off state
+=================
 
-The design is not signed off. The open items are listed below with their last
-figure and the run that will measure them again.
+10.1 Figures of the tops
+------------------------
+
+The design is not signed off. Both partitions pass their whole sign-off runs,
+revision A's with setup +37.0 ps at SS and hold +10.1 ps at FF and revision
+B's with +31.9 ps and +10.6 ps (partition sign-off A, B). The figures of the
+tops are listed below (top record A, B and top quick A, B).
+
+.. table:: Sign-off figures of the tops
+
+   ================================  ===============  ======================  ======================
+   Figure                            Limit            Revision A              Revision B
+   ================================  ===============  ======================  ======================
+   top cells, synthesized, placed    ..               27,193, 42,332          27,193, 41,603
+   cell area                         ..               7,601.7 um2             7,615.7 um2
+   signal nets, wire length          ..               43,502, 622,185 um      42,773, 594,409 um
+   router violations, opens, shorts  0                0, 0, 0                 0, 0, 0
+   setup, func, SS, 5% OCV           >= 0 ps          -280.2 ps (missed)      +23.6 ps
+   setup, func, TT and FF            >= 0 ps          +49.2, +230.9 ps        +136.4, +191.0 ps
+   setup, shift, SS                  >= 0 ps          +282.3 ps               +173.2 ps
+   hold, func, SS and FF             >= 0 ps          +27.0, +3.8 ps          +22.0, +6.8 ps
+   hold, shift, FF                   >= 0 ps          +2.9 ps                 +5.6 ps
+   timing exceptions, ends covered   ..               18, 424                 18, 424
+   slew at SS                        <= 320 ps        355.7 ps, 6 pins over   279.0 ps
+                                                      (missed)
+   capacitance                       <= 23.04 fF      7.6 fF                  12.2 fF
+   clock pin slew at TT              <= 60 ps         42.0 ps                 40.4 ps
+   port register spread, ``clk``     <= 50 ps         23.6 ps                 18.3 ps
+   LVS, opens and shorts             0                0, 0 of 43,504 nets     0, 0 of 42,775 nets
+   supply drop, ``VDD`` and ``VSS``  <= 1.2%          1.2056% (missed),       18.0%, 17.6% (missed)
+                                                      1.10%
+   ================================  ===============  ======================  ======================
+
+The tops are timed with the partitions' timing models, so their slack leaves
+out the paths inside the partitions, which the partitions' own runs time.
+Because the kit has no LVS deck, LVS traces the GDS's metal and vias to the
+cells' pins and takes each partition at its pins. The partitions' DRC judged
+36 of the 150 windows of revision A's partition and 36 of the 135 of revision
+B's, which the sign-off command draws.
+
+10.2 Checks not run on these layouts
+------------------------------------
+
+The runs of the tops left out every other check of the sign-off command,
+among them drc, grid, power, macros, parasitics, corners, sdc, constrained,
+crossings and levels, and the testbench, coverage, mutant, gate-level
+simulation and equivalence checks. No die-wide DRC has therefore run on
+either top of commit c0127ce. The via stacks of the power grid were checked on
+windows of the layout of commit df6579e, which has the same grid and outline,
+and were clean (run record *Power grid vias, outlines and routes of both
+tops*, section 2). The project's own checks (clock tree, flat timing, scan shift, floorplan, SLVT
+share, the pin check of revision B and the equivalence of the final netlists)
+have not run on these layouts either. Every one of them is part of
+``make signoff``.
+
+10.3 Open items
+---------------
+
+The open items are listed below with their last figure and the run that made
+it. Of the checks that ran on revision B's top, only the supply drop fails.
 
 .. table:: Open items
 
-   ===============================  ==========================================  ==============================
-   Item                             Last figure and run                         Next run
-   ===============================  ==========================================  ==============================
-   top A, DRC in the power grid     4,959 markers in 3 rules at the via stacks  whole sign-off run of ``brx``
-                                    under the 1.6 um M8 and M9 straps (top      on its layout with the 0.6 um
-                                    sign-off A). The straps are now 0.6 um      straps
-                                    wide.
-   block clock skew                 148.1 ps against 100 ps (own checks A)      own checks on that layout
-   flat setup at SS                 -1.6 ps from ``fec_tready`` (own checks A)  the same
-   top latency that partitions do   239.0 ps against 200 ps, branch mismatch    the clock report of that
-   not share                        28.8 ps against 10 ps (top clock report A)  layout
-   top A on the track grid          every figure of the top above is from the   whole sign-off run and own
-                                    layout of commit 512af25, before its        checks of that layout
-                                    partitions moved onto the grid of commit
-                                    99e27ce and its ADC pins with them
-   partition B at 83.808 um         laid out on commit 99e27ce, last signed     whole sign-off run of
-                                    off at 85.968 um (partition sign-off B)     ``brx_port_revb``
-   top B                            never routed, 31,967 router violations at   layout and whole sign-off run
-                                    725.184 um (run record *Scan by leaf,       of ``brx_revb`` on the
-                                    burst stages, routed repair*, section 7),   outline of commit 99e27ce
-                                    every sign-off check open
-   revision B, own checks           clock tree, flat timing, scan shift, the    own checks on the layouts of
-                                    outline and pin check and the proof of      revision B
-                                    revision B against A at the top, not run
-   top views                        the top's abstract and timing models are    hand-off of both revisions
-                                    not yet built
-   ===============================  ==========================================  ==============================
+   =======================  ==========  ===========================================================
+   Item                     Revision    Last figure and run
+   =======================  ==========  ===========================================================
+   top setup                A           -280.2 ps at SS on 64 of 26,853 ends, lane 3's
+                                        ``east_data`` from ``rd_sel[1]``. Two nets of the path
+                                        were routed round the crowded north channel over port 4
+                                        (74.7 and 72.6 fF for 54 and 66 um), and their slew repair
+                                        buffers went to the south channel (top record A, run
+                                        record *Power grid vias, outlines and routes of both
+                                        tops*, sections 4 and 5).
+   top slew                 A           6 pins over the 320 ps limit at SS, worst 355.7 ps at
+                                        ``load_slew19653/A``, a buffer of the same path (top
+                                        quick A).
+   top supply drop          A           ``VDD`` 1.2056% against 1.2% at a packer clock buffer in
+                                        the north channel, (438.1, 155.3) um, without the
+                                        partitions' current (top quick A, section 6.2).
+   top supply drop          B           ``VDD`` 18.0% and ``VSS`` 17.6% against 1.2% in the middle
+                                        of the channel between ports 3 and 4 (x = 362 um), which
+                                        holds an M5 strap of one supply and no M8 strap that
+                                        reaches M9 (top quick B).
+   block clock skew         A           148.1 ps against 100 ps, the packer lanes' gated entry
+                                        registers at 474.6 ps late and their input registers at
+                                        326.5 ps early (own checks 512af25). Not yet measured on
+                                        the layouts of commit c0127ce.
+   flat setup at SS         A           -1.6 ps on 2 ends from ``fec_tready`` to
+                                        ``u_packer.u_queue.count[1]``, on the router's extraction
+                                        (own checks 512af25). Not yet measured on the layouts of
+                                        commit c0127ce.
+   =======================  ==========  ===========================================================

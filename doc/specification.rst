@@ -306,8 +306,8 @@ edges on a south channel about 4 um tall. Every ADC bus drops through that
 channel into its partition, and every partition's outputs enter the north
 channel directly. ASAP7's M7 runs vertically only, so the top's horizontal
 wiring runs in the channels on M2, M4 and M6. The regions of both revisions as
-built are listed below. They were measured by the floorplan stages of the four
-layouts of commit 99e27ce, and section 5.2 derives them.
+built are listed below. They were measured on the floorplan reports and final
+DEFs of the four layouts of commit c0127ce, and section 5.2 derives them.
 
 .. table:: Outline regions, um
 
@@ -327,8 +327,8 @@ layouts of commit 99e27ce, and section 5.2 derives them.
    ===========================================  ==================  ==================
 
 Every channel is measured to the die edge and is at most 12 um wide. The
-floorplan check measures the channels again on each placed top, and for
-revision B that comes with its next placement.
+floorplan check measures the channels again on each placed top. It has not
+yet run on the layouts of commit c0127ce.
 
 5.2 Derivation
 --------------
@@ -386,18 +386,19 @@ instances aside.
    ==========================  ==========  ==========  ===========================
    Level or unit               Estimate    Measured    Run, commit
    ==========================  ==========  ==========  ===========================
-   ``brx_port``, ``TAPS`` = 4  27,000      26,586      partition sign-off, c154e87
+   ``brx_port``, ``TAPS`` = 4  27,000      26,586      partition sign-off, c0127ce
    ``brx_grant``               3,500       6,873       top synthesis, f3b22f6
    ``brx_packer``              8,500       16,758      top synthesis, f3b22f6
    ``brx_ring_master``         1,500       856         top synthesis, f3b22f6
    ``brx_top_regs``            ..          1,618       top synthesis, f3b22f6
    ``brx_clock_reset``         500         26          top synthesis, f3b22f6
    ``brx``, its own cells      ..          1,062       top synthesis, f3b22f6
-   top, in all                 14,000      27,193      top sign-off, 512af25
+   top, in all                 14,000      27,193      top sign-off runs, f713ad0
    block, synthesized          230,000     239,881     eight partitions and the
                                                        top, as above
-   block, placed, revision A   230,000     278,243     sign-off runs, c154e87
-                                                       and 512af25
+   block, placed, revision A   230,000     279,420     sign-off runs of the
+                                                       layouts of c0127ce
+   block, placed, revision B   230,000     278,091     the same
    ==========================  ==========  ==========  ===========================
 
 The partition's count by unit is given in the run record *First synthesis and
@@ -405,10 +406,9 @@ TAPS*, section 2. The packer's lanes keep six beats of 128 bits for each of the
 eight ports in registers, 6,144 bits, so the packer is twice its estimate and
 the top's own logic holds 27,193 cells against 14,000, within its ceiling of
 28,000. The block holds 8 x 26,586 + 27,193 = 239,881 synthesized cells and 24
-SRAMs. Placement, the clock trees and repair add buffers, and revision A
-places 29,636 cells in each partition and 41,155 in the top, 278,243 in all,
-tap and filler cells aside. Revision B's placed counts come from its next
-layouts.
+SRAMs. Placement, the clock trees and repair add buffers. Revision A places
+29,636 cells in each partition and 42,332 in the top, 279,420 in all, and
+revision B 29,561 and 41,603, 278,091 in all, tap and filler cells aside.
 
 5.4 Partition
 -------------
@@ -416,11 +416,13 @@ layouts.
 The two record SRAMs are stacked on the west edge, mirrored so that their pins
 face east, beside the equalizer and carrier loop that use the records. The
 preamble buffer sits on the east edge near the south, pins facing west, between
-the front end and the shifter. The partition's ADC pins lie within 26 um of its
-west edge, so that port 7's block pins stay west of the eastern 7% keep-out in
-revision B. Starting utilization is the synthesized standard-cell area plus the
-macro area over the partition core, 50% in revision A and at most 54% in
-revision B.
+the front end and the shifter. Revision A's partition has its ADC pins between
+3.996 and 21.852 um from its west edge, straight above the block's ADC pins,
+so that port 7's block pins end at x = 701.340 um, west of the eastern 7%
+keep-out, in both revisions. Revision B's partition has them 22.176 um further
+east (section 5.2). Starting utilization is the synthesized standard-cell area
+plus the macro area over the partition core, 50% in revision A and at most 54%
+in revision B.
 
 6 Clock tree
 ============
