@@ -101,10 +101,11 @@ proc check_annotation {} {
   foreach name [lrange [split [string trim $text] \n] 2 end] {
     set name [string trim $name]
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       lappend bare $name
     }
