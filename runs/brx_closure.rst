@@ -157,5 +157,8 @@ No change to the clock tree was made in this record.
 7 Sign-off runs
 ===============
 
-The runs of the final layouts are given in the README's table and in
-``runs/runs.csv``.
+The final layouts are those of commit c0127ce. Their whole sign-off runs were
+made by the release run of ``make signoff`` on a clean clone of commit f713ad0
+(``runs/brx_release.rst``). The drc check passed on both tops, on its own draw
+of windows and again with ``--seed 7``, so the grid's markers are gone. The
+figures are in the README's table and in ``runs/runs.csv``.

@@ -39,6 +39,7 @@ brx_port_revb,setup_slack_ns,0.031869
 brx_port_revb,synth_cells,26586
 brx_port_revb,timed_endpoints,21342
 brx_port_revb,wire_length_um,146474
+brx_revb,bench_symbols_per_cycle,8
 brx_revb,cell_area_um2,7615.75
 brx_revb,core_area_um2,119248
 brx_revb,die_area_um2,120373
@@ -47,6 +48,8 @@ brx_revb,exceptions,18
 brx_revb,hold_slack_ns,0.005566
 brx_revb,max_delays_ns,1
 brx_revb,period_ns,1
+brx_revb,power_mw,286.753
 brx_revb,setup_slack_ns,0.02362
 brx_revb,synth_cells,27193
+brx_revb,timed_endpoints,54108
 brx_revb,wire_length_um,594409
