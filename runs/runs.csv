@@ -25,3 +25,7 @@ brx_closure,2026-12-25,2605251,brx,route,,,,1621,8514,,
 brx_closure,2026-12-25,2605251,brx_revb,ECO,27.4,0,7.9,791,0,,
 brx_closure,2026-12-25,c0127ce,brx,sign-off,-280.2,,2.9,791,0,7601.7,
 brx_closure,2026-12-25,c0127ce,brx_revb,sign-off,23.6,0,5.6,1645,0,7615.8,
+brx_release,2026-12-25,f713ad0,brx_port,sign-off,37.0,0,10.1,0,0,4549.9,29636
+brx_release,2026-12-25,f713ad0,brx_port_revb,sign-off,31.9,0,10.6,0,0,4531.6,29561
+brx_release,2026-12-25,f713ad0,brx,sign-off,-280.2,-3208.2,2.9,791,0,7601.7,42332
+brx_release,2026-12-25,f713ad0,brx_revb,sign-off,23.6,0,5.6,1645,0,7615.8,41603
