@@ -35,9 +35,19 @@ and their limits are listed below.
    floorplan and scan        ``check_floorplan.py``        a placed or final DEF and the     see the description of
                                                            layout settings                   the layout scripts
    lint                      ``make lint``                 RTL and benches                   no warning
+   grid DRC of a window      ``scripts/drc_window.py``     a GDS and a window                no marker of the V5 to V8
+                                                                                             spacing and M5 to M9 width
+                                                                                             rules
+   estimate and extraction   ``scripts/estimate_vs_        the top's route stage             a comparison, no limit
+                             extraction.tcl``
    ========================  ============================  ================================  =========================
 
-The make targets are defined in ``tools/sim.mk``. The two Tcl scripts run in
+The window check runs the kit's own DRC deck on a clipped window of a GDS.
+It was seen to fail on the power grid of commit 512af25 (32 markers in the
+north channel window) and passes on the present grid (run record of the
+closure, section 2). The comparison of estimate and extraction is a
+diagnostic and judges nothing. The make targets are defined in
+``tools/sim.mk``. The two Tcl scripts run in
 ``sta`` or ``openroad``, and take their inputs from the environment.
 ``make own-checks`` runs every check above but the unit benches and lint on
 the final layouts of both revisions (``own-A``, ``own-B``): the four-state

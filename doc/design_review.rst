@@ -267,7 +267,7 @@ open.
        in revision A and 1,579 in revision B.
      - medium
      - Revision B's partition at its 54% limit gives its channels 2.6 um more,
-       and its route closes. Revision A's overflow stays between 736 and 1,645
+       and its route closes. Revision A's overflow stays between 736 and 1,621
        tracks over six runs, and its route closed in one of them.
      - Closure record, section 4. Open: no run reached zero overflow.
    * - C4
@@ -285,18 +285,22 @@ open.
      - medium
      - Not fixed. The routed tree spreads about 30 ps more than the estimate
        that it was balanced on.
-     - Closure record, section 6, and the own clock check. Open.
+     - Closure record, section 6, and the own clock check on the release
+       run's parasitics: 149.2 ps in revision A and 120.6 ps in revision B.
+       Open.
    * - C6
      - The own flat timing used the router's extraction, and missed setup by
        1.6 ps on ``fec_tready`` where sign-off passed.
      - low
      - The flat timing and the clock check now read the netlists and
        parasitics that the sign-off runs extract.
-     - Own checks of ``make signoff``.
+     - Own checks on the release run's files: revision A -280.2 ps on the
+       path of its sign-off miss, revision B +21.0 ps.
    * - C7
      - The power grid's via stacks broke M6.W.2, M7.W.2 and V6.S.1-2-3 at 4,959
        places, and the deck judges a fifth of the windows.
      - high
      - Stacks of at most five rows and columns of cuts and no wide-power via
        rule, proved on windows of the grid before the whole die.
-     - Closure record, section 2, and the drc check of the sign-off runs.
+     - Closure record, section 2, and the drc check of both tops in the
+       release run and again with another seed (release record, section 3).
