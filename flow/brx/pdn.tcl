@@ -20,13 +20,42 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
+# Pitch and first channel centre from the placed partitions, in database
+# units so that the pitch divides exactly
+set partitions [lsort -command {apply {{a b} {
+  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [insts_of_master $partition_master]]
+if {[llength $partitions] < 2} {
+  error "pdn: fewer than two partitions placed"
+}
+set first_box  [[lindex $partitions 0] getBBox]
+set second_box [[lindex $partitions 1] getBBox]
+set channel_pitch  [expr {[$second_box xMin] - [$first_box xMin]}]
+set channel_centre [expr {([$first_box xMax] + [$second_box xMin]) / 2}]
+set core_x_min     [[[ord::get_db_block] getCoreArea] xMin]
+
+# Straps with a pair centred on every channel. The grid starts with ground, so
+# the offset places the VSS strap's centre half a pair west of the channel's.
+proc channel_straps {settings layer} {
+  set pairs [dict get $::pairs_per_pitch $layer]
+  if {$::channel_pitch % $pairs != 0} {
+    error "pdn: $layer pitch [um $::channel_pitch] does not divide into $pairs pairs"
+  }
+  set pitch [expr {$::channel_pitch / $pairs}]
+  set pair  [dbu [expr {[dict get $settings width] + [dict get $settings spacing]}]]
+  set vss   [expr {$::channel_centre - $pair / 2}]
+  set offset [expr {($vss - $::core_x_min) % $pitch}]
+  puts [format "pdn: %s pitch %.3f offset %.3f (channel centre %.3f)" $layer \
+          [um $pitch] [um $offset] [um $::channel_centre]]
+  return [concat [options_of $settings] -pitch [um $pitch] -offset [um $offset]]
+}
+
 # The M5 straps serve the channel cells only, and stop at the partitions.
-define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer -starts_with GROUND
 add_pdn_stripe  -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe  -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe  -grid core -layer M5 {*}[options_of $strap_m5]
+add_pdn_stripe  -grid core -layer M5 {*}[channel_straps $strap_m5 M5]
 add_pdn_stripe  -grid core -layer M8 {*}[options_of $strap_m8]
-add_pdn_stripe  -grid core -layer M9 {*}[options_of $strap_m9]
+add_pdn_stripe  -grid core -layer M9 {*}[channel_straps $strap_m9 M9]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -161,10 +161,21 @@ set scan_start        12.0
 # The via stacks from M5 and from the partitions' M6 pins would take the
 # width of the 1.6 um M8 and M9 straps on M6 and M7, whose metal may be at most
 # 0.64 um wide, so their cut arrays are kept to five rows and columns.
+#
+# The partition grid's connection from the M6 pins to M9 claims M7 and M8
+# over each partition, so the M8 straps reach the channels' cells only where
+# an M9 strap crosses the channel. With fixed pitches some channels got no M9
+# strap, and their cells hung on M5 straps from the north strip (revision B:
+# 18% drop). The M5 and M9 straps therefore repeat with the partition pitch:
+# each takes a whole number of pairs per pitch, and one pair stands at the
+# centre of every channel (pdn.tcl derives the offsets from the placed
+# partitions). The finer M5 pitch also shortens the rail runs in the north
+# strip, where revision A's drop peaked.
 set rail_width        0.018
-set strap_m5          {width 0.12  spacing 0.072 pitch 10.8 offset 1.0}
+set strap_m5          {width 0.12  spacing 0.072}
 set strap_m8          {width 1.6   spacing 1.0   pitch 12.0 offset 2.0}
-set strap_m9          {width 1.6   spacing 1.0   pitch 12.0 offset 3.0}
+set strap_m9          {width 1.6   spacing 1.0}
+set pairs_per_pitch   {M5 16 M9 8}
 set stack_cuts        5
 set grid_pin_layer    M9
 set upper_cut_pitch   0.114
