@@ -151,7 +151,7 @@ equiv-selftest: $(BUILD)/$(SELFTEST)/mutant.v $(BUILD)/$(PARTITION)/ref.v $(BUIL
 # opens the previous stage's database in OUT_DIR, saves OUT_DIR/STAGE.odb
 # and OUT_DIR/STAGE.def, and takes its inputs from the variables below.
 # Stages without a script are left out.
-STAGES      := floorplan pins pdn place clock route eco
+STAGES      := floorplan pins pdn place clock route eco patch
 
 # Layout folders: the level's name, and NAME_revb for revision B
 LAYOUTS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
@@ -252,13 +252,13 @@ $(layout)-views: $(BUILD)/$(layout)/$(PARTITION).lef $(call PARTITION_VIEWS,$(la
 .PHONY: $(PARTITION)-views $(PARTITION)_revb-views
 
 # The top's stages from placement on time the partition by these views
-TIMED_STAGES := place clock route eco
+TIMED_STAGES := place clock route eco patch
 
 # The top's stages apply the layout tool's hooks, and its eco stage the
 # tool's routed repair
 $(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(call stages_of,$(layout)),$(eval \
 $(BUILD)/$(layout)/$(stage).key: KEY_FILES += tools/layout_hooks.tcl)))
-$(BUILD)/$(TOP)/eco.key $(BUILD)/$(TOP)_revb/eco.key: KEY_FILES += tools/layout_repair.tcl
+$(foreach stage,eco patch,$(BUILD)/$(TOP)/$(stage).key $(BUILD)/$(TOP)_revb/$(stage).key): KEY_FILES += tools/layout_repair.tcl
 
 $(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(TIMED_STAGES),$(eval \
 $(BUILD)/$(layout)/$(stage).key: KEY_FILES += $(call PARTITION_VIEWS,$(call block_of,$(layout))))))

@@ -8,7 +8,7 @@ set_thread_count $threads
 # Without CORNER the abstract is written, with it (slow, typical or fast)
 # that corner's timing model
 set corner   [env_or CORNER ""]
-set db_file  [env_or DB_IN    $out_dir/eco.odb]
+set db_file  [env_or DB_IN    $out_dir/patch.odb]
 set view_dir [env_or VIEW_DIR $out_dir]
 file mkdir $view_dir
 
@@ -28,7 +28,7 @@ if {$corner eq ""} {
 # ----------------------------------------------------------------------------
 
 set view_sdc  [env_or VIEW_SDC  $out_dir/views.sdc]
-set view_spef [env_or VIEW_SPEF $out_dir/eco.spef]
+set view_spef [env_or VIEW_SPEF $out_dir/patch.spef]
 
 # The partitions are timed by their own model of the same corner
 dict set corner_suffix typical TT

@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# patch.tcl : brx last fixes on the routed layout, eco.odb to patch.odb
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $threads
+
+set timing_corners {slow fast}
+use_partition_views
+open_stage eco
+apply_layout_hooks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# The same view of the scan paths as the ECO stage: scan_en free, and the
+# scan inputs timed for hold only
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# Clock nets whose slowest load reads more than this are listed before and
+# after the patch. They are not mended here: a buffer in front of the far
+# loads of three such nets in revision A's lane 2 (353 ps at sign-off against
+# 320 ps) had to be routed through the north channel, and the router then
+# ended with 2,277 violations, or 2,652 when the routed repair wired it. The
+# same buffers placed before routing, on every load over 80 um from its
+# driver, left revision A's route at 4,822.
+set clock_slew_aim     220.0
+
+# Sign-off's extraction read setup 12 ps and hold 4 ps worse than the ECO
+# stage's margins allowed for (revision B of the grid of channel straps), so
+# a last round of the routed repair keeps wider margins.
+set patch_setup_margin 25.0
+set patch_hold_margin  10.0
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The technology LEF gives the cuts no resistance; each cut layer takes the
+# platform's, in kilohms, the libraries' unit.
+proc set_cut_resistance {} {
+  set channel [open $::platform_dir/setRC.tcl]
+  set rc_text [read $channel]
+  close $channel
+  set count 0
+  foreach {line via kilohms} [regexp -all -inline -line \
+      {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $rc_text] {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "patch: no via resistance in $::platform_dir/setRC.tcl"
+  }
+}
+set_cut_resistance
+define_process_corner -ext_model_index 0 X
+set extract_options [list -ext_model_file $extraction_rules]
+if {$allow_overflow} {
+  lappend extract_options -allow_connection_faults
+}
+
+proc extract_and_read {} {
+  extract_parasitics {*}$::extract_options
+  write_spef $::out_dir/patch.spef
+  read_spef $::out_dir/patch.spef
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets with slow far loads
+# ----------------------------------------------------------------------------
+
+proc pin_slew {pin} {
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value]} {
+      set slew [expr {max($slew, $value)}]
+    }
+  }
+  return $slew
+}
+
+# Nets of the clock tree whose slowest load reads over the aim, with those
+# loads. The tree's nets are those that its buffers drive.
+proc slow_clock_nets {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf* [$inst getName]] && ![string match balance_* [$inst getName]]
+        && ![string match ICG* $master]} {
+      continue
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[pin_slew $pin] > $::clock_slew_aim} {
+        lappend slow $iterm
+      }
+    }
+    if {[llength $slow] > 0} {
+      lappend found [list $inst $net $slow]
+    }
+  }
+  return $found
+}
+
+extract_and_read
+set slow_nets [slow_clock_nets]
+puts "patch: [llength $slow_nets] clock nets with loads over $clock_slew_aim ps"
+foreach entry $slow_nets {
+  lassign $entry driver net loads
+  foreach iterm $loads {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "patch: %-50s %7.1f ps at %s" [$net getName] [pin_slew [get_pins $name]] $name]
+  }
+}
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname $flow_dir] tools layout_repair.tcl]
+layout_routed_repair_hook $extract_options $patch_setup_margin $patch_hold_margin $eco_time_limit
+filler_placement [in_every_flavor $fill_cells]
+global_connect
+check_placement
+
+save_stage patch
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_and_read
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set remaining [slow_clock_nets]
+puts "patch: [llength $remaining] clock nets with loads over $clock_slew_aim ps after the patch"
+write_clock_report $out_dir/patch_clock_tree.rpt [partition_clock_pins]
