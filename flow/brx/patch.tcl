@@ -21,6 +21,21 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
 set_false_path -setup -from [get_ports scan_in*]
 
+# Hold from the scan inputs. Sign-off's extraction read the clock branch to
+# a chain's first register 12 ps later than the router's does (revision B,
+# scan_in[32]: -4.7 ps in shift mode at FF against +12.3 ps here), and the
+# input's budget starts at a register of another branch, so the difference
+# does not cancel. The repair sees the scan inputs arrive this much earlier
+# than the SDC's minimum; the SDC itself is unchanged.
+set scan_hold_extra 20.0
+foreach name {core ring scan_core_in scan_ring_in} {
+  if {![info exists $name]} {
+    error "patch: the SDC no longer sets $name"
+  }
+}
+set_input_delay {*}$core -min [expr {-$scan_hold_extra}] $scan_core_in
+set_input_delay {*}$ring -min [expr {-$scan_hold_extra}] $scan_ring_in
+
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
