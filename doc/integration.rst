@@ -368,8 +368,11 @@ and 64 of each in revision B (top quick A, B). The top's grid runs M1 and M2
 rails along the rows, M5 straps for the channel cells, which stop at the
 partitions, and M8 and M9 straps. Where an M9 strap crosses a partition it
 drops onto the partition's M6 straps, which are the partition's supply pins,
-through a via stack. The layers of the grid are listed below, as the layout
-scripts of commit c0127ce build it.
+through a via stack. The M5 and M9 straps repeat with the partition pitch,
+so that a pair of each stands at the centre of every channel and of the east
+strip; the layout derives their offsets from the placed partitions. The
+layers of the grid are listed below, as the layout scripts of commit 89c4b45
+build it.
 
 .. table:: Power grid
 
@@ -377,26 +380,30 @@ scripts of commit c0127ce build it.
    Layer   Direction    Width       Pitch                           Use
    ======  ===========  ==========  ==============================  ===================
    M1, M2  horizontal   0.018 um    each row                        cell rails
-   M5      vertical     0.12 um     a pair every 10.8 um, VDD and   channel cells
-                                    VSS 0.072 um apart
+   M5      vertical     0.12 um     16 pairs per partition pitch    channel cells
+                                    (6.048 um in A, 5.652 um in
+                                    B), VDD and VSS 0.072 um apart
    M6      horizontal   0.288 um    a pair every 5.4 um, 0.096 um   partition pins
                                     apart
    M8      horizontal   1.6 um      a pair every 12 um, 1.0 um      top grid
                                     apart
-   M9      vertical     1.6 um      a pair every 12 um, 1.0 um      top grid, block
-                                    apart                           pins
+   M9      vertical     1.6 um      8 pairs per partition pitch     top grid, block
+                                    (12.096 um in A, 11.304 um in   pins
+                                    B), 1.0 um apart
    ======  ===========  ==========  ==============================  ===================
 
 Each via stack under the M8 and M9 straps has at most five rows and five
 columns of cuts, and the kit's wide-power via rules are left out, so that the
 stacks' pads stay within the 0.64 um width that M6 and M7 allow and the V6
 cuts keep their 45 nm spacing (run record *Power grid vias, outlines and
-routes of both tops*, section 2). In the final DEFs of both revisions the M8
-straps cross the whole die only in the north channel. Between the partitions
-M8 has short pieces in some channels only. The chip's grid must connect to
-every M9 strap of both nets from the layer above, because the block's supply
-drop is computed with an ideal supply on each of them. The chip's own drop
-down to those straps is outside the block's share.
+routes of both tops*, section 2). The M8 straps cross the whole die only in
+the north channel; over the partitions the grid tool leaves M8 to the
+partition grid's via stacks. Every channel and the east strip hold 13 M8
+pieces of each supply, each reaching the channel's M9 pair (same record,
+section 8). The chip's grid must connect to every M9 strap of both nets from
+the layer above, because the block's supply drop is computed with an ideal
+supply on each of them. The chip's own drop down to those straps is outside
+the block's share.
 
 6.2 Supply drop and power
 -------------------------

@@ -162,3 +162,88 @@ made by the release run of ``make signoff`` on a clean clone of commit f713ad0
 (``runs/brx_release.rst``). The drc check passed on both tops, on its own draw
 of windows and again with ``--seed 7``, so the grid's markers are gone. The
 figures are in the README's table and in ``runs/runs.csv``.
+
+8 Channel straps and the patch stage
+====================================
+
+Revision B's drop of 18.0% stood in the channel between ports 3 and 4
+(x = 357.216 to 363.840 um). The partition grid joins each partition's M6
+pins to M9 through M7 and M8, so the grid tool keeps the core grid's M8
+straps off the partitions, and the channels' cells reach M9 only through the
+M8 pieces inside their channel. Those pieces stand only where an M9 strap
+crosses the channel. With the fixed pitches of 10.8 um (M5) and 12 um (M9)
+that channel held neither: the pdn database of that layout lists no M8 piece
+of either supply between x = 357.2 and 363.8 um, and its cells hung on M5
+straps 150 um long from the north channel.
+
+The M5 and M9 straps now repeat with the partition pitch, a whole number of
+pairs per pitch, and ``pdn.tcl`` derives their offsets from the placed
+partitions so that one pair stands at the centre of every channel and of the
+east strip:
+
+.. table:: Strap pitches by revision
+
+   ========  ================  ==============  ==============
+   Revision  Partition pitch   M5, 16 pairs    M9, 8 pairs
+   ========  ================  ==============  ==============
+   A         96.768 um         6.048 um        12.096 um
+   B         90.432 um         5.652 um        11.304 um
+   ========  ================  ==============  ==============
+
+Every channel of both revisions then holds 13 M8 pieces of each supply. Whole
+and partial sign-off runs of the layouts made from commit 89c4b45 read:
+
+.. table:: Supply drop before and after the channel straps
+
+   ========  ===================  ====================  =================================
+   Level     Before (release)     After (commit         Run
+                                  89c4b45)
+   ========  ===================  ====================  =================================
+   brx       1.2056% / 1.1034%    0.731% / 0.707%       ir of a partial run, brx
+   brx_revb  18.0% / 17.6%        0.834% / 0.844%       whole run, brx_revb
+   ========  ===================  ====================  =================================
+
+(VDD / VSS, ideal supplies on the M9 pin shapes.) The whole run of revision
+B passed drc, lvs, routing and electrical, and missed setup by 11.9 ps
+(``u_grant.gen_queue[1].count[2]`` to ``u_grant.drop_length``) and hold in
+shift mode at FF by 3.9 ps (``scan_in[32]`` to
+``u_packer.gen_lane[7].u_lane.east_data[62]``). Revision A's route closed
+with no violation, its slack passed, and two clock pins stayed over the slew
+limit (353.1 and 329.7 ps). Global-route overflow before detailed routing:
+976 tracks in A (791 in the release run) and 708 in B (1,645).
+
+A patch stage after the ECO stage runs one more round of the routed repair
+with 25 ps of setup and 10 ps of hold in hand. Sign-off's extraction read the
+clock branch to the failing chain's first register 12 ps later than the
+router's (the router's view of the same path: +12.3 ps), and the input's
+budget starts at a register of another branch, so the patch stage's repair
+sees the scan inputs 20 ps earlier than the SDC's minimum. The router's view
+of that path then reads +35.8 ps.
+
+Four attempts were made on revision A's two slow clock pins. Each put a
+BUFx12f in front of the far loads of the slow nets of lane 2's gated clock,
+where the route turns from the north channel into the channel between ports
+2 and 3:
+
+.. table:: Attempts on revision A's clock slew
+
+   ===================================================  ===============================
+   Attempt                                              Result
+   ===================================================  ===============================
+   three buffers on the routed layout, incremental      2,277 router violations,
+   global route and a detailed route                    setup -72.8 ps
+   the same buffers, wired by the routed repair         6 violations, setup -50.4 ps,
+                                                        hold -14.5 ps
+   the same, with an incremental global route first     rising past 2,652 violations,
+                                                        stopped
+   a buffer before every tree load over 80 um from      global overflow 68 tracks (from
+   its driver, at the clock stage (199 in A, 142 in B)  544), 4,822 router violations;
+                                                        revision B routed clean
+   ===================================================  ===============================
+
+The crowded north channel over ports 3 and 4 takes no new wire without the
+router's rounds spreading through it. The two pins stay open in
+``signoff/pending``. The same nets make lane 2's leaves late: on the partial
+run's parasitics they read up to 586.7 ps (late, derated) against 344.3 ps
+for the earliest register, so revision A's block skew is 242 ps, and
+revision B's 124.0 ps (own clock check's definition).
