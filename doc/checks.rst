@@ -207,9 +207,13 @@ derate of 0.95 early and 1.05 late. For every edge-triggered register on the
 clock, the latency of its active edge is the arrival at its clock pin less the
 arrival at the clock port. Insertion delay is the largest late latency, and
 skew is the largest late latency less the smallest early one, as the design
-specification defines it in its clock tree section. SRAM clock pins are macro
-pins and are left out, as sign-off leaves them out. The limits are listed
-below.
+specification defines it in its clock tree section. The script means to
+leave the SRAMs' clock pins out, as sign-off does, by the cells' macro
+property. Weakness: read from netlists in sta, which reads no LEF, the SRAMs
+are not known as macros, and every run so far printed "0 macro pins left
+out", so their clock pins are counted as registers. The check is the stricter
+for it; which pins set the figures is printed with them. The limits are
+listed below.
 
 .. table:: Clock limits, slow corner
 

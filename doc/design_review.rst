@@ -16,8 +16,8 @@ gave findings R1 to R12, the second S1 to S5. The packer was later rebuilt as a
 lane beside each port and one bus along the north channel, because its central
 multiplexer could not be routed, and that change was reviewed in the same way
 from the requirements, the plan and the interface specification. It gave P1 to
-P5. The first full pass of the layouts gave C1 to C7. Each finding was
-accepted, and the
+P5. The first full pass of the layouts gave C1 to C7, and the supply drop of
+its tops C8. Each finding was accepted, and the
 plan and the specifications were changed as listed. The last column names the
 bench run, script or layout run that shows the case. A run name such as
 ``grants`` is a run of the top-level testbench (``+test=grants``).
@@ -269,7 +269,9 @@ open.
      - Revision B's partition at its 54% limit gives its channels 2.6 um more,
        and its route closes. Revision A's overflow stays between 736 and 1,621
        tracks over six runs, and its route closed in one of them.
-     - Closure record, section 4. Open: no run reached zero overflow.
+     - Closure record, sections 4 and 8. Open: no run reached zero overflow;
+       the release 1.1 run's routes start from 976 tracks in revision A and
+       708 in revision B, and both close with no violation.
    * - C4
      - The global-route estimate read revision A's top at +24.6 ps where
        extraction read -535.3 ps.
@@ -278,24 +280,25 @@ open.
        extracted ends lie on nets that the router took round the crowded north
        channel, not on wire values, which the extraction rules move by 3 ps.
      - ``scripts/estimate_vs_extraction.tcl``, closure record, section 5.
-       Open in revision A.
+       In the release 1.1 run revision A's top meets setup (+14.6 ps); the
+       estimate itself was not changed.
    * - C5
      - Block clock skew was 148.1 ps against 100 ps, and the route stage added
        about 4,650 hold buffers.
      - medium
      - Not fixed. The routed tree spreads about 30 ps more than the estimate
        that it was balanced on.
-     - Closure record, section 6, and the own clock check on the release
-       run's parasitics: 149.2 ps in revision A and 120.6 ps in revision B.
-       Open.
+     - Closure record, sections 6 and 8, and the own clock check of the
+       release 1.1 run: 242.3 ps in revision A, where lane 2's leaves sit
+       behind the two slow clock nets, and 124.0 ps in revision B. Open.
    * - C6
      - The own flat timing used the router's extraction, and missed setup by
        1.6 ps on ``fec_tready`` where sign-off passed.
      - low
      - The flat timing and the clock check now read the netlists and
        parasitics that the sign-off runs extract.
-     - Own checks on the release run's files: revision A -280.2 ps on the
-       path of its sign-off miss, revision B +21.0 ps.
+     - Own checks of the release 1.1 run: both revisions pass in both modes
+       at both corners (setup at SS +14.6 ps in A, +13.9 ps in B).
    * - C7
      - The power grid's via stacks broke M6.W.2, M7.W.2 and V6.S.1-2-3 at 4,959
        places, and the deck judges a fifth of the windows.
@@ -303,4 +306,14 @@ open.
      - Stacks of at most five rows and columns of cuts and no wide-power via
        rule, proved on windows of the grid before the whole die.
      - Closure record, section 2, and the drc check of both tops in the
-       release run and again with another seed (release record, section 3).
+       release run and again with another seed (release record, section 3);
+       on the grid of channel straps, the drc check of both tops in the
+       release 1.1 run and again with ``--seed 7`` (release 1.1 record).
+   * - C8
+     - Revision B's top dropped 18.0% in the channel between ports 3 and 4,
+       which held no M8 piece reaching M9, and revision A's 1.2056%.
+     - high
+     - The M5 and M9 straps repeat with the partition pitch and centre a pair
+       on every channel, with offsets taken from the placed partitions.
+     - Closure record, section 8, and the ir check of both tops in the
+       release 1.1 run: 0.73% in revision A and 0.84% in revision B.

@@ -23,7 +23,7 @@ abstract, the netlist, the timing models of three corners with the SDC of each
 mode, and the pin plan of both levels.
 
 Every figure below names the run that made it. The layouts are those that
-make builds from the scripts of commit c0127ce, and the runs are listed below.
+make builds from the scripts of commit fe24911, and the runs are listed below.
 
 .. table:: Runs cited
 
@@ -32,28 +32,28 @@ make builds from the scripts of commit c0127ce, and the runs are listed below.
    ========================  ===========  ==================================================
    synthesis                 f3b22f6      run record *First synthesis and TAPS* (ba668d8),
                                           counted again by the sign-off runs below
-   layouts c0127ce           c0127ce      floorplan reports, pin plan and final DEFs of
-                                          the four layouts
-   partition sign-off A      c0127ce      whole sign-off run of ``brx_port`` on the
-                                          layout of that commit, SIGNOFF PASS
-   partition sign-off B      c0127ce      whole sign-off run of ``brx_port_revb`` at
-                                          83.808 um, SIGNOFF PASS, recorded at commit
-                                          a7f895e
-   top record A, B           c0127ce      sign-off runs of commit f713ad0 on ``brx`` and
-                                          ``brx_revb`` that record their figures: size,
-                                          placement, routing, slack and exceptions
-   top quick A, B            c0127ce      sign-off runs of commit f713ad0 on ``brx`` and
-                                          ``brx_revb`` of the clocks, electrical, lvs and
-                                          ir checks
-   top clock report A, B     c0127ce      clock report of the ECO stage of each top, on
+   layouts fe24911           fe24911      floorplan reports, pin plan and final DEFs of
+                                          the four layouts, built by the release 1.1 run
+   partition sign-off A, B   fe24911      whole sign-off runs of ``brx_port`` and
+                                          ``brx_port_revb`` in the release 1.1 run,
+                                          SIGNOFF PASS
+   top sign-off A, B         fe24911      whole sign-off runs of ``brx`` (SIGNOFF OPEN)
+                                          and ``brx_revb`` (SIGNOFF PASS) in the release
+                                          1.1 run
+   top clock report A, B     fe24911      clock report of the patch stage of each top, on
                                           the flow's extraction of the routed wires
-   own checks 512af25        512af25      the project's own checks on revision A's top of
-                                          that commit, run record *Scan by leaf, burst
-                                          stages, routed repair*, section 6
+   own checks 1.1            fe24911      the project's own checks in the release 1.1 run
+   release 1.0 record A, B   c0127ce      sign-off runs of commit f713ad0 on ``brx`` and
+                                          ``brx_revb`` as laid out by commit c0127ce, for
+                                          the figures below that were not measured again
    ========================  ===========  ==================================================
 
-The runs of the tops cover only the checks named. Section 10 gives their
-figures and the checks that have not yet run on these layouts.
+The release 1.1 run is ``make -j3 signoff`` on a clean clone of commit
+fe24911 (run record *Release 1.1*). Section 10 gives the figures of the tops.
+The outline, the pins and the chains are the same in both sets of layouts.
+The recovery slack and the worst port paths (sections 4.4 and 5) were read
+from the release 1.0 runs and have not been read again from the layouts of
+fe24911, whose top grid and last repair differ.
 
 2 Outline
 =========
@@ -62,8 +62,8 @@ figures and the checks that have not yet run on these layouts.
 -------------
 
 Both revisions have their south-west corner at the origin and the same height.
-The outline of each revision is listed below (layouts c0127ce, die area from
-top record A, B). The design specification derives it in its floorplan
+The outline of each revision is listed below (layouts fe24911, die area from
+top sign-off A, B). The design specification derives it in its floorplan
 section.
 
 .. table:: Outline, um
@@ -120,7 +120,7 @@ The east pins move with the edge, 54.624 um west, at unchanged heights.
 --------------
 
 Every signal pin is one rectangle on the die edge, on a track of its layer.
-The shapes are listed below (layouts c0127ce).
+The shapes are listed below (layouts fe24911).
 
 .. table:: Pin shapes
 
@@ -136,7 +136,7 @@ The shapes are listed below (layouts c0127ce).
 ---------------------
 
 The pins of each interface are listed below by the centre coordinates of their
-shapes, in um (layouts c0127ce). Within a row, ports follow in the order given
+shapes, in um (layouts fe24911). Within a row, ports follow in the order given
 and buses by ascending bit, west to east on the north and south edges and
 south to north on the east edge. North and south pins have the same
 coordinates in both revisions.
@@ -217,7 +217,7 @@ Every port budget of section 5 counts from the mean arrival at the port
 registers, and a difference between the neighbours' arrival and that mean is
 taken from the setup budget or from the hold margin. The arrivals at the top's
 port registers are listed below, from the clock pin, as the mean and the
-largest distance of a single register from it (top quick A, B). The
+largest distance of a single register from it (top sign-off A, B). The
 sign-off limit on that distance is 50 ps for ``clk``.
 
 .. table:: Clock arrival at the top's port registers, ps
@@ -225,10 +225,10 @@ sign-off limit on that distance is 50 ps for ``clk``.
    ===============================  ============  ==========  =============  =============  =============
    Registers                        Clock         Revision    SS             TT             FF
    ===============================  ============  ==========  =============  =============  =============
-   grant and FEC ports              ``clk``       A           396.9, 23.6    303.9, 20.7    251.2, 20.0
-   (280 registers)                                B           388.1, 18.3    298.8, 12.8    247.8, 10.6
-   ring ports (76 registers)        ``ring_clk``  A           460.4, 5.1     375.8, 5.7     325.4, 5.9
-                                                  B           442.9, 2.9     357.0, 2.7     306.2, 2.2
+   grant and FEC ports              ``clk``       A           399.1, 22.6    306.0, 20.6    253.1, 19.0
+   (280 registers)                                B           411.1, 21.7    320.4, 19.7    268.6, 19.0
+   ring ports (76 registers)        ``ring_clk``  A           470.4, 1.4     385.4, 1.1     334.8, 1.7
+                                                  B           425.4, 5.4     339.9, 9.5     290.2, 11.4
    ===============================  ============  ==========  =============  =============  =============
 
 The ADC registers of port k are clocked through the partition's clock pin.
@@ -244,14 +244,14 @@ that mean. The arrivals are listed below by port.
    ======  ==============  ==============  ==============  ==============
    Port    Clock pin, A    Registers, A    Clock pin, B    Registers, B
    ======  ==============  ==============  ==============  ==============
-   0       257.3           413.6           262.8           420.4
-   1       255.0           411.3           266.3           423.9
-   2       248.9           405.2           262.3           419.9
-   3       256.2           412.5           271.8           429.4
-   4       268.2           424.5           249.3           406.9
-   5       250.8           407.1           241.4           399.0
-   6       246.1           402.4           239.6           397.2
-   7       249.3           405.6           239.8           397.4
+   0       255.2           411.5           266.2           423.8
+   1       254.7           411.0           265.7           423.3
+   2       248.1           404.4           260.4           418.0
+   3       266.9           423.2           282.9           440.5
+   4       275.1           431.4           278.8           436.4
+   5       257.1           413.4           272.9           430.5
+   6       246.2           402.5           267.9           425.5
+   7       249.0           405.3           268.5           426.1
    ======  ==============  ==============  ==============  ==============
 
 The fast and typical corners of the ADC registers are not measured.
@@ -269,30 +269,34 @@ block's clock pin, except the slew.
    ==================================  ==========  ==================  ==================  ======================
    Quantity                            Limit       Revision A          Revision B          Run
    ==================================  ==========  ==================  ==================  ======================
-   partition clock pins                ..          246.1 to 268.2 ps   239.6 to 271.8 ps   top clock report
-   mismatch between the top's          10 ps       22.2 ps             32.2 ps             top clock report
+   partition clock pins                ..          246.2 to 275.1 ps   260.4 to 282.9 ps   top clock report
+   mismatch between the top's          10 ps       28.9 ps             22.6 ps             top clock report
    branches                            (budget)
-   top latency that partitions do      200 ps      231.4 ps            229.8 ps            top clock report
+   top latency that partitions do      200 ps      238.0 ps            233.7 ps            top clock report
    not share                           (budget)
-   top's registers on ``clk``          595 ps      380.8 to 478.4 ps   377.8 to 443.6 ps   top clock report
+   top's registers on ``clk``          595 ps      384.8 to 584.5 ps   400.1 to 470.3 ps   top clock report
    (12,881)
-   top's registers on ``ring_clk``     ..          447.6 to 457.4 ps   433.0 to 452.4 ps   top clock report
+   top's registers on ``ring_clk``     ..          465.7 to 483.0 ps   424.6 to 434.9 ps   top clock report
    (85)
-   clock pin slew, TT, top             60 ps       42.0 ps             40.4 ps             top quick
+   clock pin slew, TT, top             60 ps       52.9 ps             30.4 ps             top sign-off
    clock pin slew, TT, partition       60 ps       37.8 ps             26.9 ps             partition sign-off
-   insertion and skew inside a         350 ps,     not measured        not measured        ..
-   partition                           80 ps
-   insertion to any register and       595 ps,     not measured        not measured        ..
-   skew across the block               100 ps
+   insertion and skew inside a         350 ps,     179.0 ps,           182.3 ps,           own checks 1.1
+   partition                           80 ps       41.9 ps             43.3 ps
+   insertion to any register and       595 ps,     586.7 ps,           479.6 ps,           own checks 1.1
+   skew across the block               100 ps      242.3 ps (missed)   124.0 ps (missed)
    ==================================  ==========  ==================  ==================  ======================
 
-Insertion and skew counted over every register, the partitions' included,
-are measured by the project's clock check, which has not run on these
-layouts. Its last figure, a block skew of 148.1 ps on revision A's layout of
-commit 512af25, is an open item (section 10). The branch mismatch and the
-unshared latency are over their budgets in both revisions. Those budgets are
-shares of the block skew limit, which the clock check judges. The block's skew
-lies inside the block and is not seen at the ports, whose spread is given in
+The project's clock check counts insertion and skew over every register,
+the partitions' included, as the late arrival with the 5% derate against the
+early arrival with its derate, over the whole path from the clock pin; the
+derates alone take about 40 ps of the 100 ps limit. Block skew misses in
+both revisions. In revision A the latest registers are lane 2's gated
+registers behind the two clock nets whose slew is open (section 10), and
+their insertion of 586.7 ps comes within 9 ps of its limit. In revision B the
+latest are gated registers of the grant queues and the packer lanes, 479.6 ps
+against 355.6 ps for the earliest. The branch mismatch and the unshared
+latency are over their budgets in both revisions. The block's skew lies
+inside the block and is not seen at the ports, whose spread is given in
 section 4.2.
 
 4.4 Resets
@@ -303,7 +307,7 @@ a two-stage synchronizer of their own clock inside the block. Their minimum
 lengths and what each clears are given in the interface specification, section
 8. The path from each reset pin to its synchronizer is bounded at 1,000 ps and
 has no hold check. The recovery slack of the synchronizers is +969.7 ps at SS
-in revision A and +980.4 ps in revision B (top record A, B). With
+in revision A and +980.4 ps in revision B (release 1.0 record A, B). With
 ``scan_mode`` high the synchronizers are bypassed.
 
 5 Port budgets
@@ -337,7 +341,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. In the functional mode
 ``scan_en`` and ``scan_mode`` are held at 0, and the scan ports carry no
 functional data and are not timed. The worst functional port paths of both
-revisions are listed below (top record A, B). The ADC inputs end at the
+revisions are listed below (release 1.0 record A, B). The ADC inputs end at the
 partitions' pins, where the top is timed by the partition's timing model.
 
 .. table:: Worst port paths, functional mode
@@ -363,8 +367,8 @@ both levels has not run on these layouts.
 --------------
 
 The block has one supply, ``VDD`` with ``VSS``, and its supply pins are the M9
-straps of its top grid, 71 shapes of ``VDD`` and 67 of ``VSS`` in revision A
-and 64 of each in revision B (top quick A, B). The top's grid runs M1 and M2
+straps of its top grid, 65 shapes of each net in each revision (top
+sign-off A, B). The top's grid runs M1 and M2
 rails along the rows, M5 straps for the channel cells, which stop at the
 partitions, and M8 and M9 straps. Where an M9 strap crosses a partition it
 drops onto the partition's M6 straps, which are the partition's supply pins,
@@ -419,25 +423,25 @@ levels add. The measured drops are listed below.
    ======================  ======  =================================  =====================
    partition, revision A   0.8%    0.39%, 0.67%                       partition sign-off A
    partition, revision B   0.8%    0.39%, 0.56%                       partition sign-off B
-   top, revision A         1.2%    1.2056% (missed), 1.10%, without   top quick A
-                                   the partitions' current
-   top, revision B         1.2%    18.0%, 17.6% (both missed)         top quick B
+   top, revision A         1.2%    0.73%, 0.71%                       top sign-off A
+   top, revision B         1.2%    0.83%, 0.84%                       top sign-off B
    ======================  ======  =================================  =====================
 
 Revision A's top drops most at a packer clock buffer in the north channel,
-(438.1, 155.3) um, and revision B's in the middle of the channel between
-ports 3 and 4, x = 362 um (section 10). Revision A's drops add to 1.60% on
-``VDD`` and 1.78% on ``VSS``, but its top figure is a lower bound. Its run
-took each partition at 0 mW and loaded 17.7 mW in all, the top's own cells
-alone, where revision B's run loaded 287 mW with each partition at 33.71 mW.
-Revision A's partition GDS was written again from the same DEF at commit
-c0127ce, after the partition's run, so the top's run found no partition run
-judged on that GDS.
+(438.1, 155.3) um, on ``VDD``, and revision B's in the channel after port 5,
+(539.8, 129.9) um. The drops of the two levels add to 1.38% in revision A and
+1.40% in revision B on ``VSS``, the worse rail, within the 2% of the
+specification.
+Before the M5 and M9 straps were set to the partition pitch, revision B's top
+dropped 18.0% in the channel between ports 3 and 4, which held no M8 piece
+reaching M9 (run record *Power grid vias, outlines and routes of both tops*,
+section 8).
 
 Each partition draws 33.89 mW in revision A and 33.71 mW in revision B at the
 typical corner on the testbench's workload (partition sign-off A, B). The
-power of the whole block has not been measured on these layouts, because the
-runs of the tops left out the power check.
+whole block draws 288.7 mW in revision A and 287.0 mW in revision B, each
+partition counted with its own run's figure (top sign-off A, B). Activity
+comes from a simulation without cell delays, so glitch power is left out.
 
 7 Register ring
 ===============
@@ -450,7 +454,7 @@ the ports lie on x = 779.760 um. In revision B the east edge and the ports
 with it stand 54.624 um further west, at x = 725.136 um and the same heights,
 and the neighbour's ring ports must meet them at its own edge beside the
 strip. The ring's ports have 4 ns budgets both ways on ``ring_clk`` (section 5)
-and their registers are clocked at 460.4 ps in revision A and 442.9 ps in
+and their registers are clocked at 470.4 ps in revision A and 425.4 ps in
 revision B at SS (section 4.2). The bytes, messages and handshake are given in
 the interface specification, section 6.
 
@@ -481,7 +485,7 @@ first stages are kept off the chains.
 ---------------
 
 The block has 36 chains, which never mix clocks. They are listed below with
-their lengths, which are the same in both revisions (layouts c0127ce).
+their lengths, which are the same in both revisions (layouts fe24911).
 
 .. table:: Scan chains
 
@@ -499,12 +503,12 @@ and whether a chain inverts, therefore differ between the revisions, and the
 test program must take them from the final netlist of the revision under
 test. Chain 0 of a partition, for example, starts at
 ``u_frontend.u_hilbert1.product[3][16]`` in revision A and at ``ring_data_q[9]``
-in revision B (layouts c0127ce). The chain ports have a budget of a quarter of
-the 10 ns shift cycle (section 5), and the shift mode's worst hold path runs
-from ``scan_in[32]``, +2.9 ps in revision A and +5.6 ps in revision B at FF
-(top record A, B). The scan shift simulation has not run on these layouts. On
-revision A's layout of commit 512af25 it passed all 36 chains (own checks
-512af25).
+in revision B (layouts fe24911). The chain ports have a budget of a quarter of
+the 10 ns shift cycle (section 5). The shift mode's worst hold path at FF is
++6.6 ps in revision A and +9.0 ps in revision B, both inside packer lane 0
+from a ``shift`` register to a ``gen_entry`` register (top sign-off A, B). The
+scan shift simulation of the own checks shifts a pattern through every chain
+of the final netlists of both revisions (own checks 1.1).
 
 9 Estimates
 ===========
@@ -520,8 +524,7 @@ layout. The figures that rest on them are estimates:
   abstract's pins. The partition's GDS holds no SRAM layout.
 
 The arrival at the ADC registers (section 4.2) is also an estimate, made from
-two reports, and revision A's top supply drop leaves out the partitions'
-current (section 6.2).
+two reports.
 
 10 Sign-off state
 =================
@@ -529,92 +532,72 @@ current (section 6.2).
 10.1 Figures of the tops
 ------------------------
 
-The design is not signed off. Both partitions pass their whole sign-off runs,
-revision A's with setup +37.0 ps at SS and hold +10.1 ps at FF and revision
-B's with +31.9 ps and +10.6 ps (partition sign-off A, B). The figures of the
-tops are listed below (top record A, B and top quick A, B).
+Both partitions pass their whole sign-off runs, revision A's with setup
++37.0 ps at SS and hold +10.1 ps at FF and revision B's with +31.9 ps and
++10.6 ps (partition sign-off A, B). Revision B's top passes its whole run
+(SIGNOFF PASS). Revision A's top passes every check but one: two clock pins
+are over the slew limit, and its run is SIGNOFF OPEN. The figures of the tops
+are listed below (top sign-off A, B).
 
 .. table:: Sign-off figures of the tops
 
    ================================  ===============  ======================  ======================
    Figure                            Limit            Revision A              Revision B
    ================================  ===============  ======================  ======================
-   top cells, synthesized, placed    ..               27,193, 42,332          27,193, 41,603
-   cell area                         ..               7,601.7 um2             7,615.7 um2
-   signal nets, wire length          ..               43,502, 622,185 um      42,773, 594,409 um
+   top cells, synthesized, placed    ..               27,193, 41,053          27,193, 43,673
+   cell area                         ..               7,517.1 um2             7,760.2 um2
+   signal nets, wire length          ..               42,223, 626,200 um      44,842, 597,831 um
    router violations, opens, shorts  0                0, 0, 0                 0, 0, 0
-   setup, func, SS, 5% OCV           >= 0 ps          -280.2 ps (missed)      +23.6 ps
-   setup, func, TT and FF            >= 0 ps          +49.2, +230.9 ps        +136.4, +191.0 ps
-   setup, shift, SS                  >= 0 ps          +282.3 ps               +173.2 ps
-   hold, func, SS and FF             >= 0 ps          +27.0, +3.8 ps          +22.0, +6.8 ps
-   hold, shift, FF                   >= 0 ps          +2.9 ps                 +5.6 ps
+   DRC markers, judged windows       0                0                       0
+   setup, func, SS, 5% OCV           >= 0 ps          +14.6 ps                +13.9 ps
+   setup, func, TT and FF            >= 0 ps          +198.5, +249.9 ps       +108.3, +146.9 ps
+   setup, shift, SS                  >= 0 ps          +296.5 ps               +237.2 ps
+   hold, func, SS and FF             >= 0 ps          +28.8, +6.6 ps          +11.1, +9.0 ps
+   hold, shift, FF                   >= 0 ps          +6.6 ps                 +9.0 ps
    timing exceptions, ends covered   ..               18, 424                 18, 424
-   slew at SS                        <= 320 ps        355.7 ps, 6 pins over   279.0 ps
-                                                      (missed)
-   capacitance                       <= 23.04 fF      7.6 fF                  12.2 fF
-   clock pin slew at TT              <= 60 ps         42.0 ps                 40.4 ps
-   port register spread, ``clk``     <= 50 ps         23.6 ps                 18.3 ps
-   LVS, opens and shorts             0                0, 0 of 43,504 nets     0, 0 of 42,775 nets
-   supply drop, ``VDD`` and ``VSS``  <= 1.2%          1.2056% (missed),       18.0%, 17.6% (missed)
-                                                      1.10%
+   slew at SS                        <= 320 ps        353.1 ps, 2 pins over   259.5 ps
+                                                      (open)
+   capacitance                       <= 23.04 fF      6.3 fF                  7.2 fF
+   clock pin slew at TT              <= 60 ps         52.9 ps                 30.4 ps
+   port register spread, ``clk``     <= 50 ps         22.6 ps                 21.7 ps
+   LVS, opens and shorts             0                0, 0 of 42,225 nets     0, 0 of 44,844 nets
+   supply drop, ``VDD`` and ``VSS``  <= 1.2%          0.73%, 0.71%            0.83%, 0.84%
+   power, whole block, workload      ..               288.7 mW                287.0 mW
    ================================  ===============  ======================  ======================
 
 The tops are timed with the partitions' timing models, so their slack leaves
-out the paths inside the partitions, which the partitions' own runs time.
-Because the kit has no LVS deck, LVS traces the GDS's metal and vias to the
-cells' pins and takes each partition at its pins. The partitions' DRC judged
-36 of the 150 windows of revision A's partition and 36 of the 135 of revision
-B's, which the sign-off command draws.
+out the paths inside the partitions, which the partitions' own runs and the
+project's flat timing cover. Because the kit has no LVS deck, LVS traces the
+GDS's metal and vias to the cells' pins and takes each partition at its pins.
+The DRC deck judges a sample of the windows, which the sign-off command draws.
 
-10.2 Checks not run on these layouts
-------------------------------------
+10.2 Checks
+-----------
 
-The runs of the tops left out every other check of the sign-off command,
-among them drc, grid, power, macros, parasitics, corners, sdc, constrained,
-crossings and levels, and the testbench, coverage, mutant, gate-level
-simulation and equivalence checks. No die-wide DRC has therefore run on
-either top of commit c0127ce. The via stacks of the power grid were checked on
-windows of the layout of commit df6579e, which has the same grid and outline,
-and were clean (run record *Power grid vias, outlines and routes of both
-tops*, section 2). The project's own checks (clock tree, flat timing, scan shift, floorplan, SLVT
-share, the pin check of revision B and the equivalence of the final netlists)
-have not run on these layouts either. Every one of them is part of
-``make signoff``.
+The release 1.1 run ran every check of the sign-off command on all four
+levels and the project's own checks on both revisions. The own checks'
+figures are in the README's table of targets. The DRC deck's second draw of
+windows (``--seed 7``) is listed in the run record *Release 1.1*.
 
 10.3 Open items
 ---------------
 
 The open items are listed below with their last figure and the run that made
-it. Of the checks that ran on revision B's top, only the supply drop fails.
+it.
 
 .. table:: Open items
 
    =======================  ==========  ===========================================================
    Item                     Revision    Last figure and run
    =======================  ==========  ===========================================================
-   top setup                A           -280.2 ps at SS on 64 of 26,853 ends, lane 3's
-                                        ``east_data`` from ``rd_sel[1]``. Two nets of the path
-                                        were routed round the crowded north channel over port 4
-                                        (74.7 and 72.6 fF for 54 and 66 um), and their slew repair
-                                        buffers went to the south channel (top record A, run
-                                        record *Power grid vias, outlines and routes of both
-                                        tops*, sections 4 and 5).
-   top slew                 A           6 pins over the 320 ps limit at SS, worst 355.7 ps at
-                                        ``load_slew19653/A``, a buffer of the same path (top
-                                        quick A).
-   top supply drop          A           ``VDD`` 1.2056% against 1.2% at a packer clock buffer in
-                                        the north channel, (438.1, 155.3) um, without the
-                                        partitions' current (top quick A, section 6.2).
-   top supply drop          B           ``VDD`` 18.0% and ``VSS`` 17.6% against 1.2% in the middle
-                                        of the channel between ports 3 and 4 (x = 362 um), which
-                                        holds an M5 strap of one supply and no M8 strap that
-                                        reaches M9 (top quick B).
-   block clock skew         A           148.1 ps against 100 ps, the packer lanes' gated entry
-                                        registers at 474.6 ps late and their input registers at
-                                        326.5 ps early (own checks 512af25). Not yet measured on
-                                        the layouts of commit c0127ce.
-   flat setup at SS         A           -1.6 ps on 2 ends from ``fec_tready`` to
-                                        ``u_packer.u_queue.count[1]``, on the router's extraction
-                                        (own checks 512af25). Not yet measured on the layouts of
-                                        commit c0127ce.
+   top slew                 A           2 pins over the 320 ps limit at SS, worst 353.1 ps at
+                                        ``clkbuf_leaf_3_u_packer_gen_lane_2__u_lane__0967_/A``:
+                                        a net of lane 2's gated clock reaches 110 um from its
+                                        driver on 53 fF of routed wire. Four attempts to buffer it
+                                        broke the route (top sign-off A, run record *Power grid
+                                        vias, outlines and routes of both tops*, section 8).
+   block clock skew         A, B        242.3 ps and 124.0 ps against 100 ps (own checks 1.1),
+                                        section 4.3.
+   global-route overflow    A, B        976 and 708 tracks before detailed routing, against 0;
+                                        both routes close with no violation (layouts fe24911).
    =======================  ==========  ===========================================================

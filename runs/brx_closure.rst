@@ -190,8 +190,10 @@ east strip:
    B         90.432 um         5.652 um        11.304 um
    ========  ================  ==============  ==============
 
-Every channel of both revisions then holds 13 M8 pieces of each supply. Whole
-and partial sign-off runs of the layouts made from commit 89c4b45 read:
+Every channel of both revisions then holds 13 M8 pieces of each supply (the
+pdn databases of both revisions, counted by a query of their M8 shapes). A whole run of
+revision B and a run of revision A's parasitics, slack, electrical, power, ir
+and clocks checks, on the layouts made from commit 89c4b45, read:
 
 .. table:: Supply drop before and after the channel straps
 
@@ -199,7 +201,7 @@ and partial sign-off runs of the layouts made from commit 89c4b45 read:
    Level     Before (release)     After (commit         Run
                                   89c4b45)
    ========  ===================  ====================  =================================
-   brx       1.2056% / 1.1034%    0.731% / 0.707%       ir of a partial run, brx
+   brx       1.2056% / 1.1034%    0.731% / 0.707%       partial run, brx
    brx_revb  18.0% / 17.6%        0.834% / 0.844%       whole run, brx_revb
    ========  ===================  ====================  =================================
 
@@ -243,7 +245,7 @@ where the route turns from the north channel into the channel between ports
 
 The crowded north channel over ports 3 and 4 takes no new wire without the
 router's rounds spreading through it. The two pins stay open in
-``signoff/pending``. The same nets make lane 2's leaves late: on the partial
-run's parasitics they read up to 586.7 ps (late, derated) against 344.3 ps
-for the earliest register, so revision A's block skew is 242 ps, and
-revision B's 124.0 ps (own clock check's definition).
+``signoff/pending``. The same nets make lane 2's leaves late: the own clock
+check of the release 1.1 run reads them up to 586.7 ps (late, derated)
+against 344.3 ps for the earliest register, a block skew of 242.3 ps in
+revision A; revision B's is 124.0 ps (run record *Release 1.1*).

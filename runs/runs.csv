@@ -29,3 +29,9 @@ brx_release,2026-12-25,f713ad0,brx_port,sign-off,37.0,0,10.1,0,0,4549.9,29636
 brx_release,2026-12-25,f713ad0,brx_port_revb,sign-off,31.9,0,10.6,0,0,4531.6,29561
 brx_release,2026-12-25,f713ad0,brx,sign-off,-280.2,-3208.2,2.9,791,0,7601.7,42332
 brx_release,2026-12-25,f713ad0,brx_revb,sign-off,23.6,0,5.6,1645,0,7615.8,41603
+brx_grid_straps,2026-12-25,89c4b45,brx_revb,sign-off,-11.9,-11.9,-3.9,708,0,7758.0,43648
+brx_grid_straps,2026-12-25,89c4b45,brx,sign-off (partial),14.2,0,3.6,976,,,
+brx_release_1_1,2026-12-26,fe24911,brx_port,sign-off,37.0,0,10.1,0,0,4549.9,29636
+brx_release_1_1,2026-12-26,fe24911,brx_port_revb,sign-off,31.9,0,10.6,0,0,4531.6,29561
+brx_release_1_1,2026-12-26,fe24911,brx,sign-off,14.6,0,6.6,976,0,7517.1,41053
+brx_release_1_1,2026-12-26,fe24911,brx_revb,sign-off,13.9,0,9.0,708,0,7760.2,43673
