@@ -249,3 +249,41 @@ router's rounds spreading through it. The two pins stay open in
 check of the release 1.1 run reads them up to 586.7 ps (late, derated)
 against 344.3 ps for the earliest register, a block skew of 242.3 ps in
 revision A; revision B's is 124.0 ps (run record *Release 1.1*).
+
+9 Block clock skew, three attempts on revision B
+================================================
+
+Revision B's block skew is 124.0 ps in the release 1.1 run (own clock check
+on sign-off's parasitics). Its latest and earliest registers are both in the
+grant queues, behind different entry gates (``gen_queue[6].gen_entry[1]``
+late, ``gen_queue[7].gen_entry[2]`` early); the partitions' clock pins spread
+22.6 ps after routing against the 4 ps they were balanced to on estimates,
+and the check's 5% derates on the whole path take about 40 ps of the limit.
+Three changes to the clock stage were laid out from revision B's placement
+of commit fe24911 in scratch folders, at eight threads, through the route,
+ECO and patch stages. Each was judged by the own clock check on the router's
+extraction of the patch stage, which reads the release layout at 123.3 ps,
+within 1 ps of sign-off's parasitics. None was adopted.
+
+.. table:: Clock-stage attempts on revision B's block skew
+
+   ======================================  ========  =========  ==========  ==========  ========
+   Change                                  Skew      Insertion  Pin         Top regs    Overflow
+   ======================================  ========  =========  ==========  ==========  ========
+   none (release 1.1 layout)               123.3 ps  470.3 ps   22.6 ps     400 to 470  708
+   tree builder's skew target 10 ps,       174.3 ps  544.2 ps   52.4 ps     428 to 544  857
+   against 40
+   sink clusters at most 30 um across      136.6 ps  460.0 ps   50.2 ps     376 to 442  787
+   a buffer before every tree load over    143.5 ps  496.0 ps   18.5 ps     402 to 496  992
+   80 um from its driver (142 buffers)
+   ======================================  ========  =========  ==========  ==========  ========
+
+(Pin: spread of the partitions' clock pins; top regs: the top's registers on
+``clk``, late, in ps, both from the patch stage's clock report.) All three
+routed with no violation and met timing in the flow (setup +25.8 to +31.8 ps,
+hold +10.1 to +10.2 ps). A tighter target made the builder add delay that the
+routes did not keep balanced; smaller clusters made the top's registers
+earlier but left one partition pin 40 ps late; the far-load buffers spread
+the top's registers further. The next step that the figures point to is a
+balance of the partitions' pins and the gated branches on the routed
+layout's extraction, which the layout does not yet do.
