@@ -288,9 +288,10 @@ open.
      - medium
      - Not fixed. The routed tree spreads about 30 ps more than the estimate
        that it was balanced on.
-     - Closure record, sections 6 and 8, and the own clock check of the
+     - Closure record, sections 6, 8 and 9, and the own clock check of the
        release 1.1 run: 242.3 ps in revision A, where lane 2's leaves sit
-       behind the two slow clock nets, and 124.0 ps in revision B. Open.
+       behind the two slow clock nets, and 124.0 ps in revision B. Three
+       clock-stage attempts on revision B read 136.6 to 174.3 ps. Open.
    * - C6
      - The own flat timing used the router's extraction, and missed setup by
        1.6 ps on ``fec_tready`` where sign-off passed.
