@@ -302,7 +302,7 @@ $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(PARTITION)_revb.status
 signoff:
 	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k equiv-final equiv-selftest revb-pins-test || status=1; \
+	$(MAKE) -k equiv-final equiv-selftest revb-pins-test clock-tree-test || status=1; \
 	$(MAKE) -k handoff handoff-test || status=1; \
 	for config in $(CONFIGS); do \
 	  [ "$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null)" = 0 ] \
@@ -347,6 +347,33 @@ revb-pins-test:
 	    printf '%-14s PASS  exit %s  faults: %s\n' $$name $$code "$${found:-none}"; \
 	  else \
 	    printf '%-14s FAIL  exit %s  faults: %s, wanted %s\n' $$name $$code "$${found:-none}" "$${wanted:-none}"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Clock tree check on its cases: each case must end with its exit code and
+# print its line (dots stand for spaces)
+# case : netlist : parasitics : exit code : line
+CLOCK_TREE_DIR   := tests/cases/clock_tree
+CLOCK_TREE_CASES := tree:tree:tree:0:3.registers,.1.SRAM.clock.pin.left.out \
+                    untraced:untraced:untraced:1:no.clock.reaches.1.of.4.register.clock.pins \
+                    bare:tree:bare:1:1.drivers.without.parasitics
+
+.PHONY: clock-tree-test
+clock-tree-test:
+	@mkdir -p $(OWN_DIR)/clock_tree; status=0; \
+	for entry in $(CLOCK_TREE_CASES); do \
+	  IFS=: read -r name netlist parasitics wanted_code wanted_line <<< "$$entry"; \
+	  log=$(OWN_DIR)/clock_tree/$$name.log; code=0; \
+	  CLOCK_SCOPE=partition DESIGN=clock_tree_case SDC=$(CLOCK_TREE_DIR)/tree.sdc \
+	    NETLIST=$(CLOCK_TREE_DIR)/$$netlist.v SPEF=$(CLOCK_TREE_DIR)/$$parasitics.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    sta -no_splash -exit scripts/clock_tree.tcl > $$log 2>&1 || code=$$?; \
+	  line=$$(grep -m 1 "$$wanted_line" $$log || true); \
+	  if [ $$code = $$wanted_code ] && [ -n "$$line" ]; then \
+	    printf '%-9s PASS  exit %s  %s\n' $$name $$code "$$line"; \
+	  else \
+	    printf '%-9s FAIL  exit %s, wanted %s and the line %s, see %s\n' $$name $$code $$wanted_code "$$wanted_line" $$log; \
 	    status=1; \
 	  fi; \
 	done; \

@@ -98,20 +98,31 @@ if {$spef_file ne ""} {
 proc check_annotation {} {
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   set bare {}
-  foreach name [lrange [split [string trim $text] \n] 2 end] {
-    set name [string trim $name]
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
+      # An output left open is on no net, and the query returns the string
+      # NULL for it rather than an empty list
       set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "NULL"} {
+        continue
+      }
     } else {
       set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        error "clock_tree: unannotated driver $name is neither a pin nor a net"
+      }
     }
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       lappend bare $name
     }
   }
   if {[llength $bare] > 0} {
-    error "[llength $bare] drivers without parasitics, such as [lrange $bare 0 4]"
+    error "clock_tree: [llength $bare] drivers without parasitics, such as [join [lrange $bare 0 4] {, }]"
   }
 }
 if {$spef_file ne ""} {
@@ -173,9 +184,32 @@ proc active_transition {pin} {
   return ""
 }
 
-# ========================================================== Measurement =====
+# ============================================================= Coverage =====
 
 set failed 0
+
+# all_registers -clock leaves out a register that no clock reaches, so such
+# a register fails the check rather than go unmeasured
+set clocked {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock [get_name $clock] -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
+  }
+}
+set unclocked {}
+set all_pins [all_registers -edge_triggered -clock_pins]
+foreach pin $all_pins {
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked] > 0} {
+  puts "clock_tree: FAIL, no clock reaches [llength $unclocked] of [llength $all_pins] register clock pins, such as [join [lrange $unclocked 0 4] {, }]"
+  set failed 1
+}
+
+# ========================================================== Measurement =====
+
 set limit [dict get $limits $scope]
 
 foreach clock_name [env_or CLOCKS clk] {
@@ -192,19 +226,17 @@ foreach clock_name [env_or CLOCKS clk] {
   }
   lassign $port_latency port_early port_late
 
-  # Flops only; SRAM clock pins are macro pins and stay out, as in sign-off
+  # An SRAM is not a register of the scope. Its Liberty cell is a memory,
+  # which sta knows without the LEF that would make it a macro.
   set registers 0
-  set macros 0
+  set memories 0
   set latest {-1e30 ""}
   set earliest {1e30 ""}
+  set memory_latest {-1e30 ""}
   foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
-      incr macros
-      continue
-    }
     set transition [active_transition $pin]
     if {$transition eq ""} {
-      continue
+      error "clock_tree: no clock-to-output arc at [get_full_name $pin]"
     }
     set latency [clock_latency $pin $clock $transition]
     if {$latency eq ""} {
@@ -213,6 +245,15 @@ foreach clock_name [env_or CLOCKS clk] {
     lassign $latency early late
     set early [expr {$early - $port_early}]
     set late  [expr {$late - $port_late}]
+
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+      if {$late > [lindex $memory_latest 0]} {
+        set memory_latest [list $late [get_full_name $pin]]
+      }
+      incr memories
+      continue
+    }
+
     if {$late > [lindex $latest 0]} {
       set latest [list $late [get_full_name $pin]]
     }
@@ -233,14 +274,18 @@ foreach clock_name [env_or CLOCKS clk] {
     set failed 1
   }
 
-  puts [format "clock_tree %-8s %s, %d registers (%d macro pins left out)" \
-    $clock_name $scope $registers $macros]
+  puts [format "clock_tree %-8s %s, %d registers, %d SRAM clock %s left out" \
+    $clock_name $scope $registers $memories [expr {$memories == 1 ? "pin" : "pins"}]]
   puts [format "  insertion %7.1f ps  limit %4d ps  latest   %s" \
     $insertion [dict get $limit insertion] [lindex $latest 1]]
   puts [format "  skew      %7.1f ps  limit %4d ps  earliest %s (%.1f ps)" \
     $skew [dict get $limit skew] [lindex $earliest 1] [lindex $earliest 0]]
   if {$skew > [dict get $limit skew_budget] && $skew <= [dict get $limit skew]} {
     puts [format "  note: skew over the budget of %d ps" [dict get $limit skew_budget]]
+  }
+  if {$memories > 0} {
+    puts [format "  SRAM      %7.1f ps  left out       latest   %s" \
+      [lindex $memory_latest 0] [lindex $memory_latest 1]]
   }
   puts "  $result"
 }
