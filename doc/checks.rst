@@ -207,13 +207,8 @@ derate of 0.95 early and 1.05 late. For every edge-triggered register on the
 clock, the latency of its active edge is the arrival at its clock pin less the
 arrival at the clock port. Insertion delay is the largest late latency, and
 skew is the largest late latency less the smallest early one, as the design
-specification defines it in its clock tree section. The script means to
-leave the SRAMs' clock pins out, as sign-off does, by the cells' macro
-property. Weakness: read from netlists in sta, which reads no LEF, the SRAMs
-are not known as macros, and every run so far printed "0 macro pins left
-out", so their clock pins are counted as registers. The check is the stricter
-for it; which pins set the figures is printed with them. The limits are
-listed below.
+specification defines it in its clock tree section. The limits are listed
+below.
 
 .. table:: Clock limits, slow corner
 
@@ -224,8 +219,21 @@ listed below.
    ``block``            595 ps       100 ps     100 ps
    ===================  ===========  =========  =============
 
-A skew over the budget and within the limit is printed as a note. The inputs
-are listed below.
+A skew over the budget and within the limit is printed as a note. The
+specification takes the spread over every register pin of the scope, and
+bounds the insertion to any register. The registers are the flip-flops. An
+SRAM is a macro with its own setup, hold and access times, which the timing
+runs check with its clock arrival, so its clock pin is not a register pin and
+the SRAMs are left out of both figures. They are known by their Liberty cell,
+which is a memory, because ``sta`` reads no LEF and knows no macro. The output
+gives the number of SRAM clock pins left out and the latest arrival among
+them.
+
+Every edge-triggered register of the design must be reached by a clock of the
+SDC. A register that no clock reaches would drop out of the measurement
+unseen, so the check names it and fails. A register on the clock without a
+clock-to-output arc or without an arrival stops the check with an error. The
+inputs are listed below.
 
 .. table:: Inputs of the clock tree check
 
@@ -247,8 +255,31 @@ are listed below.
 A DEF without a SPEF, such as a tree before routing, is timed on wires
 estimated from the placement, and the output says so. Every driver with a load
 must have parasitics, because a SPEF of another layout leaves nets bare with
-warnings only. In ``openroad`` a flat block leaves nets of the partition copies
-bare, so the check refuses it, and a flat block is measured in ``sta``.
+warnings only. An output pin left open is on no net and is passed over. In
+``openroad`` a flat block leaves nets of the partition copies bare, so the
+check refuses it, and a flat block is measured in ``sta``.
+
+``make clock-tree-test`` runs the check at the partition scope on three small
+cases in ``tests/cases/clock_tree/`` with ``tree.sdc``. The netlist
+``tree.v`` holds a buffer at the root, three flops and one SRAM behind a
+second buffer, so the SRAM would set the insertion if it were counted. Each
+case must end with the exit code and print the line listed below.
+
+.. table:: Cases of the clock tree check
+
+   ==========  =================================  ====  =========================================================
+   Case        Netlist, parasitics                Exit  Line printed
+   ==========  =================================  ====  =========================================================
+   tree        ``tree.v``, ``tree.spef``          0     ``3 registers, 1 SRAM clock pin left out``
+   untraced    ``untraced.v``, ``untraced.spef``  1     ``no clock reaches 1 of 4 register clock pins``, such as
+                                                        ``third/CLK``
+   bare        ``tree.v``, ``bare.spef``          1     ``1 drivers without parasitics``, such as ``second/QN``
+   ==========  =================================  ====  =========================================================
+
+In ``untraced.v`` the clock pin of the flop ``third`` is on an undriven net,
+and ``bare.spef`` lacks the net ``n1``. The previous version of the script
+counted the SRAM in the first case as the latest register (237.9 ps) and
+measured the second case on two flops without a word.
 
 7 Flat timing
 =============
