@@ -417,6 +417,31 @@ own-$(1): $(foreach level,$(PARTITION) $(TOP),$(BUILD)/$(level)$(call own_revisi
 endef
 $(foreach rev,A B,$(eval $(call own_checks,$(rev))))
 
+# ========================================================== Hold buffers =====
+
+# Hold buffers of each top layout by stage and by the path they serve. The
+# targets read the stage DEFs already in the build folder and never lay out.
+HOLD_STAGES := place clock route eco patch
+HOLD_CASE   := tests/cases/hold_classes/undriven_hold.def
+
+.PHONY: hold-classes hold-classes-test
+hold-classes: hold-classes-$(TOP) hold-classes-$(TOP)_revb
+
+hold-classes-%:
+	python3 scripts/hold_classes.py --label $* $(CELL_LEFS:%=--lef %) \
+	  --lef $(BUILD)/$(call block_of,$*)/$(PARTITION).lef $(HOLD_STAGES:%=$(BUILD)/$*/%.def)
+
+# The case leaves the input of hold3 undriven, and the script must stop there
+hold-classes-test:
+	@mkdir -p $(OWN_DIR); log=$(OWN_DIR)/hold_classes_test.log; \
+	if python3 scripts/hold_classes.py $(CELL_LEFS:%=--lef %) $(HOLD_CASE) > $$log 2>&1; then \
+	  echo "hold-classes-test FAIL: the undriven hold buffer was accepted"; exit 1; \
+	elif grep -q "no driver for hold3/A" $$log; then \
+	  echo "hold-classes-test PASS: $$(tail -n 1 $$log)"; \
+	else \
+	  echo "hold-classes-test FAIL: $$(tail -n 1 $$log)"; exit 1; \
+	fi
+
 validate:
 	$(foreach config,$(CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)
 
