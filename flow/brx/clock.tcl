@@ -205,7 +205,8 @@ proc own_chain_ports {} {
 
 # The partitions' views give the insertion delay behind each clock pin, so
 # the tree builder balances the top's registers against the partitions'.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+  -sink_clustering_max_diameter $cts_cluster_diameter
 
 # ----------------------------------------------------------------------------
 # Scan chains by leaf

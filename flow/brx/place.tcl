@@ -38,20 +38,6 @@ if {$south_keepout} {
   $keepout setSoft
 }
 
-# Global routing overflowed in the north channel under the grant pins, where
-# the grant data turns west over the packer, in both revisions. The band under
-# the pins is kept free of cells.
-set grant_x {}
-foreach port [ports_matching $grant_pin_ports] {
-  lappend grant_x [um [[[$block findBTerm $port] getBBox] xMin]]
-}
-set grant_x [lsort -real $grant_x]
-set partition_top [expr {$south_channel + $partition_height}]
-set keepout [odb::dbBlockage_create $block [dbu [expr {[lindex $grant_x 0] - $grant_keepout_margin}]] \
-               [dbu $partition_top] [dbu [expr {[lindex $grant_x end] + $grant_keepout_margin}]] \
-               [dbu $core_ury]]
-$keepout setSoft
-
 # ----------------------------------------------------------------------------
 # Burst registers
 # ----------------------------------------------------------------------------
@@ -92,19 +78,241 @@ foreach inst [insts_of_master $partition_master] {
 puts "place: [llength $carried] cells carried to the partitions' burst pins"
 
 # ----------------------------------------------------------------------------
-# Global placement
+# Regions by data flow
 # ----------------------------------------------------------------------------
 
-# The grant scheduler's shared logic meets its pins over the channel between
-# ports 3 and 4, where the router left most of its violations once the ECO's
-# buffers came in; padding spreads it during placement.
-set_placement_padding -instances [get_cells $grant_padded_cells] \
-  -left $grant_padding -right $grant_padding
+# Each port's packer lane takes the channel east of its port, whose upright
+# layers carry its wiring, and the strip of the north channel over that
+# channel's mouth. Its grant queue and burst registers take the strip over the
+# port's burst pins. Each region is sized from its cells' area at its
+# density. The regions bind global placement only and are taken off before
+# repair, so that the buffers of the later stages find room anywhere.
+proc region_of {name} {
+  set name [string map {\\ {}} $name]
+  foreach {pattern kind} $::region_patterns {
+    if {[regexp $pattern $name -> index]} {
+      return $kind$index
+    }
+  }
+  foreach {prefix width} $::region_port_vectors {
+    if {[regexp "^[string map {. \\.} $prefix]\\\[(\\d+)\\\]" $name -> bit]} {
+      return queue[expr {$bit / $width}]
+    }
+  }
+  return ""
+}
+
+set members [dict create]
+set member_area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set region [region_of [$inst getName]]
+  if {$region eq ""} {
+    continue
+  }
+  if {![dict exists $member_area $region]} {
+    dict set member_area $region 0.0
+  }
+  dict lappend members $region $inst
+  dict set member_area $region [expr {[dict get $member_area $region] + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# The grant unit's logic is flattened, so a queue's read mux and match logic
+# carry only the unit's name. Each such cell joins the region of the
+# registers that most of its neighbours belong to; left free, they drew some
+# 230 nets of each queue across the strip.
+proc net_neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::follower_fanout} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+set group_of [dict create]
+dict for {region insts} $members {
+  foreach inst $insts {
+    dict set group_of $inst $region
+  }
+}
+for {set pass 0} {$pass < $follower_passes} {incr pass} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $group_of $inst] || ![regexp $follower_pattern [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set votes [dict create]
+    set total 0
+    foreach other [net_neighbours $inst] {
+      if {[dict exists $group_of $other]} {
+        dict incr votes [dict get $group_of $other]
+      }
+      incr total
+    }
+    if {$total == 0} {
+      continue
+    }
+    dict for {region count} $votes {
+      if {[string match $follower_regions $region] && $count >= $follower_share * $total} {
+        dict set group_of $inst $region
+        dict lappend members $region $inst
+        set master [$inst getMaster]
+        dict set member_area $region [expr {[dict get $member_area $region] + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr joined
+        break
+      }
+    }
+  }
+  puts "place: pass $pass, $joined cells join the region of the registers they serve"
+}
+
+set partitions [lsort -command {apply {{a b} {
+  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [insts_of_master $partition_master]]
+set halo         [lindex $partition_halo 0]
+set strip_south  [expr {[um [[[lindex $partitions 0] getBBox] yMax]] + $halo}]
+set strip_north  $core_ury
+set strip_height [expr {$strip_north - $strip_south}]
+set channel_top    [expr {$strip_south - $halo}]
+set channel_bottom [um [[[lindex $partitions 0] getBBox] yMin]]
+
+proc inst_pin_span {inst pattern} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [um $x]
+    }
+  }
+  set xs [lsort -real $xs]
+  return [list [lindex $xs 0] [lindex $xs end]]
+}
+
+# Free spans of the strip, handed out nearest first to an anchor
+set strip_free [list [list $core_llx $core_urx]]
+
+proc claim_strip {west east} {
+  set free {}
+  foreach span $::strip_free {
+    lassign $span free_west free_east
+    if {$east <= $free_west || $west >= $free_east} {
+      lappend free $span
+      continue
+    }
+    if {$west > $free_west} {
+      lappend free [list $free_west $west]
+    }
+    if {$east < $free_east} {
+      lappend free [list $east $free_east]
+    }
+  }
+  set ::strip_free $free
+  return [list $west $::strip_south $east $::strip_north]
+}
+
+proc claim_strip_near {anchor area} {
+  set boxes {}
+  while {$area > 1.0 && [llength $::strip_free] > 0} {
+    set best {}
+    set best_distance 1e30
+    foreach span $::strip_free {
+      lassign $span west east
+      set distance [expr {$anchor < $west ? $west - $anchor : ($anchor > $east ? $anchor - $east : 0.0)}]
+      if {$distance < $best_distance} {
+        set best $span
+        set best_distance $distance
+      }
+    }
+    lassign $best west east
+    set width [expr {min($east - $west, $area / $::strip_height)}]
+    if {$anchor <= $west} {
+      set take [list $west [expr {$west + $width}]]
+    } elseif {$anchor >= $east} {
+      set take [list [expr {$east - $width}] $east]
+    } else {
+      set take_west [expr {max($west, min($anchor - $width / 2.0, $east - $width))}]
+      set take [list $take_west [expr {$take_west + $width}]]
+    }
+    lappend boxes [claim_strip {*}$take]
+    set area [expr {$area - $width * $::strip_height}]
+  }
+  return $boxes
+}
+
+# Lanes first, each in the channel east of its port. Where the channel is too
+# short, the lane also takes the strip over the channel's mouth and, east of
+# it, the area that the channel lacks.
+set region_boxes [dict create]
+set count [llength $partitions]
+for {set index 0} {$index < $count} {incr index} {
+  set west [expr {[um [[[lindex $partitions $index] getBBox] xMax]] + $halo}]
+  set east [expr {$index == $count - 1 ? $core_urx
+                  : [um [[[lindex $partitions [expr {$index + 1}]] getBBox] xMin]] - $halo}]
+  set needed [expr {[dict get $member_area lane$index] / $lane_density}]
+  set depth  [expr {min($channel_top - $channel_bottom, $needed / ($east - $west))}]
+  set boxes  [list [list $west [expr {$channel_top - $depth}] $east $channel_top]]
+  set needed [expr {$needed - $depth * ($east - $west)}]
+  if {$needed > 1.0} {
+    set width [expr {$needed / $strip_height + ($east - $west)}]
+    set strip_east [expr {min($core_urx, $west + $width)}]
+    lappend boxes [claim_strip [expr {$strip_east - $width}] $strip_east]
+  }
+  dict set region_boxes lane$index $boxes
+}
+
+# Then each port's grant queue over its burst pins
+for {set index 0} {$index < $count} {incr index} {
+  lassign [inst_pin_span [lindex $partitions $index] $queue_anchor_pins] west east
+  dict set region_boxes queue$index [claim_strip_near [expr {($west + $east) / 2.0}] \
+    [expr {[dict get $member_area queue$index] / $region_density}]]
+}
+
+set region_lines {}
+dict for {kind boxes} $region_boxes {
+  set region [odb::dbRegion_create $block region_$kind]
+  $region setRegionType EXCLUSIVE
+  set area 0.0
+  foreach box $boxes {
+    lassign $box llx lly urx ury
+    odb::dbBox_create $region [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
+    set area [expr {$area + ($urx - $llx) * ($ury - $lly)}]
+  }
+  set group [odb::dbGroup_create $region group_$kind]
+  foreach inst [dict get $members $kind] {
+    $group addInst $inst
+  }
+  lappend region_lines [format "%-12s %6d cells %8.1f um2 in %8.1f um2, %5.1f%%  %s" $kind \
+    [llength [dict get $members $kind]] [dict get $member_area $kind] $area \
+    [expr {100.0 * [dict get $member_area $kind] / $area}] $boxes]
+}
+set report [open $out_dir/regions.rpt w]
+puts $report [join $region_lines \n]
+close $report
+puts [join $region_lines \n]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
 
 global_placement -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}] \
   -density $place_density
 foreach inst $carried {
   $inst setPlacementStatus PLACED
+}
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
 }
 
 # ----------------------------------------------------------------------------

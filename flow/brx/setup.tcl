@@ -193,10 +193,10 @@ set clock_layers      M4-M7
 set layer_adjustment  0.10
 set place_density     0.60
 
-# Revision B's channels hold the same cells in less room, so its placement
-# also looks at the global routes. Revision A's detailed route did not close
-# with it (10,821 violations after 13 rounds).
-set routability_driven [dict get {A 0 B 1} $revision]
+# The regions of placement bound each unit's spread, and the placer's
+# inflation of cells for routability overfilled them: revision B's placement
+# read 2,239 tracks of global-route overflow with it and 85 without.
+set routability_driven 0
 
 # Extraction reads the long channel nets much slower than the estimates that
 # repair goes by (runs/brx_grant_push.rst), so the repair after placement cuts
@@ -208,17 +208,34 @@ set repair_slew_margin 40
 set repair_cap_margin  20
 set scan_band_height  4.0
 
-# Sites kept free beside each cell of the grant scheduler in placement
-set grant_padded_cells u_grant.*
-set grant_padding     2
-
 # Partition pins whose drivers are placed beside them, this far north
 set carried_pins      burst_*
 set carried_offset    1.0
 
-# Free band of the north channel under the grant pins, this far either side
-set grant_pin_ports     {grant_*}
-set grant_keepout_margin 15.0
+# Regions of global placement by data flow. A lane and a grant queue are
+# found by their generate index, a burst register by its bit of a per-port
+# vector over its width, and the grant unit's flattened logic by its
+# neighbours: it joins a queue's region when at least this share of the
+# cells on its nets of low fanout belong to that queue.
+set lane_density      0.60
+set region_density    0.40
+set region_patterns {
+  {^u_packer\.gen_lane\[(\d)\]\.}   lane
+  {^u_grant\.gen_queue\[(\d)\]\.}   queue
+}
+set region_port_vectors {
+  u_grant.burst_length 16
+  u_grant.burst_onu    8
+  u_grant.burst_start  1
+  u_grant.flush_part   3
+  u_grant.start_match  1
+}
+set queue_anchor_pins burst_*
+set follower_pattern  {^u_grant\._}
+set follower_regions  queue*
+set follower_fanout   16
+set follower_share    0.5
+set follower_passes   3
 
 # The south channel is left to the ADC buses and revision B's jogs.
 set south_keepout     1
@@ -234,6 +251,9 @@ set chain_clocks      {clk clk clk ring_clk}
 set cts_root_buffer   BUFx24_ASAP7_75t_L
 set cts_buffers       {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_max_skew      40
+
+# Largest span of a leaf cluster of the tree
+set cts_cluster_diameter 50
 
 # Each partition's clock pin is brought to the latest of them within this
 # tolerance, by one buffer in front of the pin or a new size of its driver.
