@@ -15,14 +15,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Restitching once the tree is built
 # ----------------------------------------------------------------------------
 
+# Repair buffers a scan port's net with buffers or with pairs of inverters.
 proc is_plain_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
 }
 
 # Net that feeds a chain's first flop: the port's net, or the output of the
 # buffers that stand alone in front of it
 proc chain_head_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set inverted 0
   while {1} {
     set loads [signal_loads $net]
     if {[llength $loads] != 1} {
@@ -32,7 +38,11 @@ proc chain_head_net {port} {
     if {![is_plain_buffer $inst]} {
       break
     }
+    set inverted [expr {$inverted ^ [is_inverter $inst]}]
     set net [[$inst findITerm Y] getNet]
+  }
+  if {$inverted} {
+    error "scan: an odd number of inverters stands alone behind $port"
   }
   return $net
 }
@@ -42,14 +52,19 @@ proc chain_head_net {port} {
 proc chain_tail_term {port} {
   set tail [[ord::get_db_block] findBTerm $port]
   set net  [$tail getNet]
+  set inverted 0
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "" || ![is_plain_buffer $driver]
         || [llength [signal_loads $net]] + [llength [$net getBTerms]] != 1} {
       break
     }
+    set inverted [expr {$inverted ^ [is_inverter $driver]}]
     set tail [$driver findITerm A]
     set net  [$tail getNet]
+  }
+  if {$inverted} {
+    error "scan: an odd number of inverters stands alone in front of $port"
   }
   return $tail
 }

@@ -264,9 +264,10 @@ set balance_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 set setup_margin      0.0
 set hold_margin       5.0
 
-# Scan neighbours under different leaves of the tree need hold buffers, more
-# than the repair's default share of the cells.
-set hold_buffer_percent 50
+# Hold buffers may take this share of the top's cells at each repair. The
+# route stage adds most, 4.4% of the cells in revision A (hold classes of
+# the layouts of commit 415bf34).
+set hold_buffer_percent 10
 
 # ----------------------------------------------------------------------------
 # Routing
