@@ -424,13 +424,52 @@ east (section 5.2). Starting utilization is the synthesized standard-cell area
 plus the macro area over the partition core, 50% in revision A and at most 54%
 in revision B.
 
+5.5 Top placement
+-----------------
+
+The top's units are placed by the data flow of section 4.1. Each packer lane
+stands in the channel east of its own port, whose upright layers carry the
+lane's wiring, and takes its bus stage to the next lane one partition pitch
+east (96.768 um in revision A, 90.432 um in revision B). Each port's grant
+queue and burst registers stand in the north channel over the port's burst
+pins. The descriptor logic, the output queue, the ring master and the top's
+register stop are left to the placer, which puts them near their pins. The
+regions are derived from the placed partition instances and are sized from
+each unit's cell area at the densities listed below. They bind global
+placement only, so that the clock tree and the repairs find room anywhere.
+
+.. table:: Placement regions of the top
+
+   =============================  ===========================================  =======
+   Unit                           Region                                       Density
+   =============================  ===========================================  =======
+   packer lane of port k          channel east of port k, from its north end,  60%
+                                  and the north channel over its mouth where
+                                  the channel is too short
+   grant queue and burst          north channel centred on port k's burst      40%
+   registers of port k            pins
+   =============================  ===========================================  =======
+
+The north channel is 11.968 um tall, 10.7 um of it in placement rows, and carries every horizontal wire that
+crosses a partition, since the partitions leave the top only M7, which runs
+upright. A lane laid along it closed the horizontal tracks there, and so did
+a queue whose read logic was left outside its region. The grant unit's logic
+is flattened in synthesis, so the queue's read and match cells join its
+region by their connections.
+
 6 Clock tree
 ============
 
-``clk`` enters at the middle of the north edge. The top builds a balanced tree
+``clk`` enters at the middle of the north edge in revision A, at x = 389.676 um.
+Revision B keeps the pin at that x, 27.1 um east of its narrower outline's
+middle. The top builds a balanced tree
 along the north channel to each partition's clock pin and to the top's own
-registers, whose latency is matched to the partition registers. The budgets are
-listed below.
+registers, whose latency is matched to the partition registers. The tree
+builder counts the insertion delay that each partition's timing view gives
+behind its clock pin, and leaf clusters span at most 50 um, so that no leaf
+net runs far along a channel. Each partition clock pin is then brought within
+4 ps of the latest of them on the estimates, by one buffer in front of the pin
+or a new size of its driver. The budgets are listed below.
 
 .. table:: Clock budgets, slow corner
 
