@@ -445,6 +445,47 @@ hold-classes-test:
 validate:
 	$(foreach config,$(CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)
 
+# ======================================================== Mutant proofs =====
+
+# Survivors of the mutant draw that no stimulus at the ports can tell from
+# the design are proved equal to it at the ports of their unit, each beside
+# a mutant of the same unit that must be found unequal. The proofs of the
+# neighbouring units give burst control its environment, and the order
+# proof its replay order, each with a case that must fail.
+# name : model in tb/proofs : task : mutant in tests/cases/mutants :
+# holds, fails (a counterexample) or unproved (the induction does not close)
+MUTANT_PROOFS := \
+  wclk_inverted:prebuf:-:wclk_inverted:holds \
+  rdata_bit0:prebuf:-:rdata_bit0:fails \
+  replay_index_bit4:burst_ctrl:unconstrained:replay_index_bit4:holds \
+  replay_index_bit7:burst_ctrl:unconstrained:replay_index_bit7:fails \
+  forward_wait_kept:burst_ctrl:environment:forward_wait_kept:holds \
+  forward_wait_kept_free:burst_ctrl:unconstrained:forward_wait_kept:fails \
+  forward_wait_always:burst_ctrl:environment:forward_wait_always:fails \
+  cr_done_stuck:burst_ctrl:environment:cr_done_stuck:holds \
+  cr_done_stuck_free:burst_ctrl:unconstrained:cr_done_stuck:fails \
+  eq_done_stuck:burst_ctrl:environment:eq_done_stuck:fails \
+  replay_order:burst_order:rules:-:holds \
+  replay_order_short_gap:burst_order:short_gap:-:unproved \
+  shifter_tags:tag_pipeline:shifter:-:holds \
+  equalizer_tags:tag_pipeline:equalizer:-:holds \
+  carrier_tags:tag_pipeline:carrier:-:holds \
+  carrier_tags_early:tag_pipeline:carrier:cr_done_early:fails \
+  records_read:tag_pipeline:records:-:holds
+PROOF_DIR   := $(BUILD)/proofs
+PROOF_JOBS  ?= 6
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@mkdir -p $(PROOF_DIR); \
+	printf '%s\n' $(MUTANT_PROOFS) | tr ':' ' ' | xargs -P $(PROOF_JOBS) -L 1 sh -c \
+	  'python3 scripts/mutant_proof.py "$$0" tb/proofs/$$1.sby "$$2" \
+	     $$([ "$$3" = - ] && echo - || echo tests/cases/mutants/$$3.patch) "$$4" --out $(PROOF_DIR)' \
+	  | tee $(PROOF_DIR)/summary.txt; \
+	passed=$$(grep -c ' PASS ' $(PROOF_DIR)/summary.txt || true); \
+	echo "mutant proofs: $$passed of $(words $(MUTANT_PROOFS)) passed"; \
+	[ "$$passed" = $(words $(MUTANT_PROOFS)) ]
+
 # Sources, bench, coverage and the lock of each level. Mutants are drawn
 # over every module at the top, which holds the partition's RTL too.
 CHECK_GROUPS_$(PARTITION) := lock,design,bench,coverage

@@ -1,0 +1,338 @@
+// ----------------------------------------------------------------------------
+// burst_ctrl_miter.sv : burst control against a mutant, same inputs
+// ----------------------------------------------------------------------------
+module burst_ctrl_miter #(
+  parameter ENVIRONMENT = 0,
+  parameter GAP         = 64
+) (
+  input  wire         rst_n_in,
+  input  wire         burst_start_in,
+  input  wire [7:0]   burst_onu_in,
+  input  wire [15:0]  burst_length_in,
+  input  wire         rec_rd_done_in,
+  input  wire         rec_found_in,
+  input  wire [153:0] rec_taps_in,
+  input  wire [15:0]  rec_offset_in,
+  input  wire [15:0]  rec_drift_in,
+  input  wire         est_done_in,
+  input  wire [15:0]  est_offset_in,
+  input  wire [153:0] eq_taps_in,
+  input  wire         eq_done_in,
+  input  wire [5:0]   cr_tag_in,
+  input  wire [7:0]   cr_soft_in,
+  input  wire         cr_lock_in,
+  input  wire [15:0]  cr_drift_in,
+  input  wire         cr_done_in
+);
+
+  localparam VALID = 5;
+  localparam FIRST = 4;
+  localparam LAST  = 0;
+
+  // ================================================================ Clock =====
+
+  // clk toggles in every step of the solver, so that the prover can fold
+  // each clock period into one step
+  (* gclk *) wire step;
+  reg clk = 1'b0;
+
+  always @(posedge step) begin
+    clk <= !clk;
+  end
+
+  // ==================================================== Registered inputs =====
+
+  // Every input of the unit leaves a register on clk inside the partition
+  reg         rst_n;
+  reg         burst_start;
+  reg [7:0]   burst_onu;
+  reg [15:0]  burst_length;
+  reg         rec_rd_done_free;
+  reg         rec_found;
+  reg [153:0] rec_taps;
+  reg [15:0]  rec_offset;
+  reg [15:0]  rec_drift;
+  reg         est_done;
+  reg [15:0]  est_offset;
+  reg [153:0] eq_taps;
+  reg         eq_done_free;
+  reg [5:0]   cr_tag_free;
+  reg [7:0]   cr_soft;
+  reg         cr_lock;
+  reg [15:0]  cr_drift;
+  reg         cr_done_free;
+
+  // Outputs of both units
+  localparam WIDTH = 484;
+
+  wire [WIDTH-1:0] gold_out;
+  wire [WIDTH-1:0] gate_out;
+
+  // Tag trail: stage k holds pb_tag of k cycles ago, cleared by the reset
+  // as the shifter, equalizer and carrier clear their tag registers
+  wire [5:0]      pb_tag = gold_out[226:221];
+  reg  [6*17-1:0] trail;
+
+  wire [5:0] tag_4  = trail[6*3  +: 6];
+  wire [5:0] tag_10 = trail[6*9  +: 6];
+  wire [5:0] tag_13 = trail[6*12 +: 6];
+  wire [5:0] tag_14 = trail[6*13 +: 6];
+  wire [5:0] tag_16 = trail[6*15 +: 6];
+  wire [5:0] tag_17 = trail[6*16 +: 6];
+
+  // Taps change only after the equalizer's load (sh_tag.first, pb_tag of 4
+  // cycles before) and update (16 cycles before), the drift only after the
+  // carrier's load (eq_tag.first, 10) and loop step (cr_tag.valid, 13)
+  wire taps_move  = (ENVIRONMENT == 0) || tag_16[VALID] || tag_4[FIRST];
+  wire drift_move = (ENVIRONMENT == 0) || tag_13[VALID] || tag_10[FIRST];
+
+  always @(posedge clk) begin
+    rst_n            <= rst_n_in;
+    burst_start      <= burst_start_in;
+    burst_onu        <= burst_onu_in;
+    burst_length     <= burst_length_in;
+    rec_rd_done_free <= rec_rd_done_in;
+    rec_found        <= rec_found_in;
+    rec_taps         <= rec_taps_in;
+    rec_offset       <= rec_offset_in;
+    rec_drift        <= rec_drift_in;
+    est_done         <= est_done_in;
+    est_offset       <= est_offset_in;
+    eq_done_free     <= eq_done_in;
+    cr_tag_free      <= cr_tag_in;
+    cr_soft          <= cr_soft_in;
+    cr_lock          <= cr_lock_in;
+    cr_done_free     <= cr_done_in;
+    if (taps_move) begin
+      eq_taps <= eq_taps_in;
+    end
+    if (drift_move) begin
+      cr_drift <= cr_drift_in;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      trail <= 0;
+    end else begin
+      trail <= {trail[6*16-1:0], pb_tag};
+    end
+  end
+
+  // The record read answers in the cycle after its request
+  reg rec_rd_next;
+
+  always @(posedge clk) begin
+    rec_rd_next <= rst_n && gold_out[0];
+  end
+
+  wire rec_rd_done = (ENVIRONMENT != 0) ? rec_rd_next : rec_rd_done_free;
+
+  // The carrier returns the tag 13 cycles after pb_tag, cr_done follows it
+  // by one cycle and eq_done by four
+  wire [5:0] cr_tag  = (ENVIRONMENT != 0) ? tag_13 : cr_tag_free;
+  wire       cr_done = (ENVIRONMENT != 0) ? (tag_14[VALID] && tag_14[LAST]) : cr_done_free;
+  wire       eq_done = (ENVIRONMENT != 0) ? (tag_17[VALID] && tag_17[LAST]) : eq_done_free;
+
+  // ========================================================== Grant rules =====
+
+  // A burst is at least 512 symbols long, and the next one starts no
+  // earlier than GAP cycles after its end
+  reg [16:0] quiet;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      quiet <= 0;
+    end else if (burst_start) begin
+      quiet <= {1'b0, burst_length} + GAP - 1;
+    end else if (quiet != 0) begin
+      quiet <= quiet - 17'd1;
+    end
+  end
+
+  always @* begin
+    if (ENVIRONMENT == 2 && burst_start) begin
+      assume (quiet == 0 && burst_length >= 16'd512);
+    end
+  end
+
+  // A burst takes the replay set only after the previous one has finished.
+  // Burst control asserts this itself, and the order task proves it from
+  // the rules above, which the equality tasks then need only in this form.
+  // The proof scripts expose these registers of the gold unit as ports.
+  wire        gold_move;
+  wire        gold_busy;
+  wire        enter_busy;
+  wire [15:0] enter_count;
+  wire [15:0] enter_length;
+  wire [15:0] replay_left;
+  wire [15:0] replay_length;
+  wire        eq_seen;
+  wire        cr_seen;
+  wire        replay_order = !(gold_move && gold_busy);
+
+  always @* begin
+    if (ENVIRONMENT == 1) begin
+      assume (replay_order);
+    end
+  end
+
+  // ============================================================ Both units =====
+
+  brx_burst_ctrl u_gold (
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
+    .burst_start (burst_start), .burst_onu (burst_onu), .burst_length (burst_length),
+    .rec_rd_req (gold_out[0]), .rec_rd_onu (gold_out[8:1]),
+    .rec_rd_done (rec_rd_done), .rec_found (rec_found), .rec_taps (rec_taps),
+    .rec_offset (rec_offset), .rec_drift (rec_drift),
+    .rec_wb_req (gold_out[9]), .rec_wb_onu (gold_out[17:10]), .rec_wb_taps (gold_out[171:18]),
+    .rec_wb_offset (gold_out[187:172]), .rec_wb_drift (gold_out[203:188]),
+    .est_start (gold_out[204]), .est_seed (gold_out[220:205]),
+    .est_done (est_done), .est_offset (est_offset),
+    .pb_tag (gold_out[226:221]), .sh_offset (gold_out[242:227]),
+    .seed_taps (gold_out[396:243]), .seed_drift (gold_out[412:397]),
+    .eq_taps (eq_taps), .eq_done (eq_done),
+    .cr_tag (cr_tag), .cr_soft (cr_soft), .cr_lock (cr_lock), .cr_drift (cr_drift), .cr_done (cr_done),
+    .sym_valid (gold_out[413]), .sym_first (gold_out[414]), .sym_last (gold_out[415]),
+    .sym_data (gold_out[423:416]), .sym_onu (gold_out[431:424]), .sym_length (gold_out[447:432]),
+    .sym_lock (gold_out[448]),
+    .stat_start (gold_out[449]), .stat_pass (gold_out[450]), .stat_fail (gold_out[451]),
+    .last_offset (gold_out[467:452]), .last_drift (gold_out[483:468]),
+    .move (gold_move), .replay_busy (gold_busy), .enter_busy (enter_busy),
+    .enter_count (enter_count), .enter_length (enter_length), .replay_left (replay_left),
+    .replay_length (replay_length), .eq_seen (eq_seen), .cr_seen (cr_seen)
+  );
+
+  brx_burst_ctrl_mutant u_gate (
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
+    .burst_start (burst_start), .burst_onu (burst_onu), .burst_length (burst_length),
+    .rec_rd_req (gate_out[0]), .rec_rd_onu (gate_out[8:1]),
+    .rec_rd_done (rec_rd_done), .rec_found (rec_found), .rec_taps (rec_taps),
+    .rec_offset (rec_offset), .rec_drift (rec_drift),
+    .rec_wb_req (gate_out[9]), .rec_wb_onu (gate_out[17:10]), .rec_wb_taps (gate_out[171:18]),
+    .rec_wb_offset (gate_out[187:172]), .rec_wb_drift (gate_out[203:188]),
+    .est_start (gate_out[204]), .est_seed (gate_out[220:205]),
+    .est_done (est_done), .est_offset (est_offset),
+    .pb_tag (gate_out[226:221]), .sh_offset (gate_out[242:227]),
+    .seed_taps (gate_out[396:243]), .seed_drift (gate_out[412:397]),
+    .eq_taps (eq_taps), .eq_done (eq_done),
+    .cr_tag (cr_tag), .cr_soft (cr_soft), .cr_lock (cr_lock), .cr_drift (cr_drift), .cr_done (cr_done),
+    .sym_valid (gate_out[413]), .sym_first (gate_out[414]), .sym_last (gate_out[415]),
+    .sym_data (gate_out[423:416]), .sym_onu (gate_out[431:424]), .sym_length (gate_out[447:432]),
+    .sym_lock (gate_out[448]),
+    .stat_start (gate_out[449]), .stat_pass (gate_out[450]), .stat_fail (gate_out[451]),
+    .last_offset (gate_out[467:452]), .last_drift (gate_out[483:468])
+  );
+
+  // ========================================================= Replay order =====
+
+  // The order task proves replay_order by induction, with these steps of a
+  // burst accepted in cycle a with length L as its invariants: entering
+  // from a + 1 to a + L - 1, move at a + 158, tags from a + 167 to
+  // a + 166 + L, the last tag 17 cycles in the trail, and the next accept
+  // no earlier than a + L + GAP, when the tags have LEAD cycles left
+  localparam LEAD = 167 - GAP;
+
+  wire [17:0] trail_valid;
+  wire [17:0] trail_last;
+  wire [16:0] count_sum = {1'b0, enter_count} + quiet;
+  wire [16:0] left_sum  = {1'b0, enter_count} + {1'b0, replay_left};
+  wire        emitting  = pb_tag[VALID];
+
+  genvar k;
+  generate
+    for (k = 1; k <= 17; k = k + 1) begin : g_trail
+      assign trail_valid[k] = trail[6*(k-1) + VALID];
+      assign trail_last[k]  = trail[6*(k-1) + VALID] && trail[6*(k-1) + LAST];
+    end
+  endgenerate
+  assign trail_valid[0] = 1'b0;
+  assign trail_last[0]  = 1'b0;
+
+  always @* begin
+    if (ENVIRONMENT == 2) begin
+      if (enter_busy) begin
+        assert (count_sum == {1'b0, enter_length} + GAP);
+        assert (enter_length >= 16'd512 && enter_count != 0 && enter_count < enter_length);
+      end else begin
+        assert (quiet <= GAP);
+      end
+
+      if (enter_busy && enter_count >= 16'd159 && enter_count <= 16'd166) begin
+        assert (gold_busy && !emitting && trail_valid == 0 && replay_length == enter_length);
+      end
+      if (enter_busy && enter_count >= 16'd167) begin
+        assert (emitting && left_sum == {1'b0, enter_length} + 17'd167);
+      end
+
+      if (!emitting) begin
+        assert (pb_tag == 6'd0);
+      end
+
+      if (!gold_busy) begin
+        assert (!emitting && trail_valid == 0);
+      end else begin
+        assert (!eq_seen);
+      end
+
+      if (emitting) begin
+        assert (gold_busy && trail_last == 0 && replay_left != 0);
+        assert (pb_tag[LAST] == (replay_left == 16'd1));
+        assert ({1'b0, replay_left} <= quiet + LEAD);
+        if (!enter_busy && quiet != 0) begin
+          assert ({1'b0, replay_left} == quiet + LEAD);
+        end
+        if (enter_busy) begin
+          assert ((enter_count >= 16'd167 && left_sum == {1'b0, enter_length} + 17'd167)
+                  || left_sum <= LEAD);
+        end
+      end
+
+      if (gold_busy && !emitting && trail_last == 0) begin
+        assert (trail_valid == 0 && enter_busy);
+        assert (enter_count >= 16'd159 && enter_count <= 16'd166);
+        assert (replay_length == enter_length);
+      end
+    end
+  end
+
+  generate
+    for (k = 1; k <= 17; k = k + 1) begin : g_tail
+      always @* begin
+        if (ENVIRONMENT == 2 && trail_last[k]) begin
+          assert (gold_busy && !emitting && (enter_busy || quiet == 0));
+          assert ((trail_valid & ((18'd1 << k) - 18'd1)) == 0);
+          assert (!enter_busy || enter_count <= LEAD - 1 + k);
+          if (k >= 15) begin
+            assert (cr_seen);
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // ============================================================ Property =====
+
+  // The seeds are read only where the equalizer loads its taps
+  // (sh_tag.first) and the carrier its drift (eq_tag.first), so they are
+  // compared there. Every other output is compared in every step.
+  localparam [WIDTH-1:0] SEEDS = {{(WIDTH-413){1'b0}}, {170{1'b1}}, {243{1'b0}}};
+
+  wire taps_load  = tag_4[FIRST];
+  wire drift_load = tag_10[FIRST];
+
+  always @* begin
+    if (ENVIRONMENT == 2) begin
+      assert (replay_order);
+    end else begin
+      assert ((gold_out & ~SEEDS) == (gate_out & ~SEEDS));
+      if (taps_load) begin
+        assert (gold_out[396:243] == gate_out[396:243]);
+      end
+      if (drift_load) begin
+        assert (gold_out[412:397] == gate_out[412:397]);
+      end
+    end
+  end
+
+endmodule
