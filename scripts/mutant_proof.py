@@ -55,7 +55,7 @@ def main():
     args = parser.parse_args()
 
     root = pathlib.Path.cwd()
-    work = args.out / args.name
+    work = args.out.resolve() / args.name
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     start = time.time()

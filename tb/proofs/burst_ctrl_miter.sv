@@ -249,62 +249,62 @@ module burst_ctrl_miter #(
   assign trail_valid[0] = 1'b0;
   assign trail_last[0]  = 1'b0;
 
-  always @* begin
-    if (ENVIRONMENT == 2) begin
-      if (enter_busy) begin
-        assert (count_sum == {1'b0, enter_length} + GAP);
-        assert (enter_length >= 16'd512 && enter_count != 0 && enter_count < enter_length);
-      end else begin
-        assert (quiet <= GAP);
-      end
-
-      if (enter_busy && enter_count >= 16'd159 && enter_count <= 16'd166) begin
-        assert (gold_busy && !emitting && trail_valid == 0 && replay_length == enter_length);
-      end
-      if (enter_busy && enter_count >= 16'd167) begin
-        assert (emitting && left_sum == {1'b0, enter_length} + 17'd167);
-      end
-
-      if (!emitting) begin
-        assert (pb_tag == 6'd0);
-      end
-
-      if (!gold_busy) begin
-        assert (!emitting && trail_valid == 0);
-      end else begin
-        assert (!eq_seen);
-      end
-
-      if (emitting) begin
-        assert (gold_busy && trail_last == 0 && replay_left != 0);
-        assert (pb_tag[LAST] == (replay_left == 16'd1));
-        assert ({1'b0, replay_left} <= quiet + LEAD);
-        if (!enter_busy && quiet != 0) begin
-          assert ({1'b0, replay_left} == quiet + LEAD);
-        end
-        if (enter_busy) begin
-          assert ((enter_count >= 16'd167 && left_sum == {1'b0, enter_length} + 17'd167)
-                  || left_sum <= LEAD);
-        end
-      end
-
-      if (gold_busy && !emitting && trail_last == 0) begin
-        assert (trail_valid == 0 && enter_busy);
-        assert (enter_count >= 16'd159 && enter_count <= 16'd166);
-        assert (replay_length == enter_length);
-      end
-    end
-  end
-
   generate
-    for (k = 1; k <= 17; k = k + 1) begin : g_tail
+    if (ENVIRONMENT == 2) begin : g_order
       always @* begin
-        if (ENVIRONMENT == 2 && trail_last[k]) begin
-          assert (gold_busy && !emitting && (enter_busy || quiet == 0));
-          assert ((trail_valid & ((18'd1 << k) - 18'd1)) == 0);
-          assert (!enter_busy || enter_count <= LEAD - 1 + k);
-          if (k >= 15) begin
-            assert (cr_seen);
+        if (enter_busy) begin
+          assert (count_sum == {1'b0, enter_length} + GAP);
+          assert (enter_length >= 16'd512 && enter_count != 0 && enter_count < enter_length);
+        end else begin
+          assert (quiet <= GAP);
+        end
+
+        if (enter_busy && enter_count >= 16'd159 && enter_count <= 16'd166) begin
+          assert (gold_busy && !emitting && trail_valid == 0 && replay_length == enter_length);
+        end
+        if (enter_busy && enter_count >= 16'd167) begin
+          assert (emitting && left_sum == {1'b0, enter_length} + 17'd167);
+        end
+
+        if (!emitting) begin
+          assert (pb_tag == 6'd0);
+        end
+
+        if (!gold_busy) begin
+          assert (!emitting && trail_valid == 0);
+        end else begin
+          assert (!eq_seen);
+        end
+
+        if (emitting) begin
+          assert (gold_busy && trail_last == 0 && replay_left != 0);
+          assert (pb_tag[LAST] == (replay_left == 16'd1));
+          assert ({1'b0, replay_left} <= quiet + LEAD);
+          if (!enter_busy && quiet != 0) begin
+            assert ({1'b0, replay_left} == quiet + LEAD);
+          end
+          if (enter_busy) begin
+            assert ((enter_count >= 16'd167 && left_sum == {1'b0, enter_length} + 17'd167)
+                    || left_sum <= LEAD);
+          end
+        end
+
+        if (gold_busy && !emitting && trail_last == 0) begin
+          assert (trail_valid == 0 && enter_busy);
+          assert (enter_count >= 16'd159 && enter_count <= 16'd166);
+          assert (replay_length == enter_length);
+        end
+      end
+
+      for (k = 1; k <= 17; k = k + 1) begin : g_tail
+        always @* begin
+          if (trail_last[k]) begin
+            assert (gold_busy && !emitting && (enter_busy || quiet == 0));
+            assert ((trail_valid & ((18'd1 << k) - 18'd1)) == 0);
+            assert (!enter_busy || enter_count <= LEAD - 1 + k);
+            if (k >= 15) begin
+              assert (cr_seen);
+            end
           end
         end
       end
