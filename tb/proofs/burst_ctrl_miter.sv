@@ -151,15 +151,15 @@ module burst_ctrl_miter #(
   end
 
   always @* begin
-    if (ENVIRONMENT == 2 && burst_start) begin
+    if (ENVIRONMENT != 0 && burst_start) begin
       assume (quiet == 0 && burst_length >= 16'd512);
     end
   end
 
   // A burst takes the replay set only after the previous one has finished.
   // Burst control asserts this itself, and the order task proves it from
-  // the rules above, which the equality tasks then need only in this form.
-  // The proof scripts expose these registers of the gold unit as ports.
+  // the rules above. The proof scripts expose these registers of the gold
+  // unit as ports.
   wire        gold_move;
   wire        gold_busy;
   wire        enter_busy;
@@ -170,12 +170,6 @@ module burst_ctrl_miter #(
   wire        eq_seen;
   wire        cr_seen;
   wire        replay_order = !(gold_move && gold_busy);
-
-  always @* begin
-    if (ENVIRONMENT == 1) begin
-      assume (replay_order);
-    end
-  end
 
   // ============================================================ Both units =====
 
@@ -249,67 +243,56 @@ module burst_ctrl_miter #(
   assign trail_valid[0] = 1'b0;
   assign trail_last[0]  = 1'b0;
 
+  wire [16:0] tail_facts;
+  wire [15:0] order_facts;
+
+  assign order_facts[0]  = !enter_busy || count_sum == {1'b0, enter_length} + GAP;
+  assign order_facts[1]  = !enter_busy || (enter_length >= 16'd512 && enter_count != 0
+                                           && enter_count < enter_length);
+  assign order_facts[2]  = enter_busy || quiet <= GAP;
+  assign order_facts[3]  = !(enter_busy && enter_count >= 16'd159 && enter_count <= 16'd166)
+                           || (gold_busy && !emitting && trail_valid == 0
+                               && replay_length == enter_length);
+  assign order_facts[4]  = !(enter_busy && enter_count >= 16'd167)
+                           || (emitting && left_sum == {1'b0, enter_length} + 17'd167);
+  assign order_facts[5]  = emitting || pb_tag == 6'd0;
+  assign order_facts[6]  = gold_busy || (!emitting && trail_valid == 0);
+  assign order_facts[7]  = !gold_busy || !eq_seen;
+  assign order_facts[8]  = !emitting || (gold_busy && trail_last == 0 && replay_left != 0);
+  assign order_facts[9]  = !emitting || pb_tag[LAST] == (replay_left == 16'd1);
+  assign order_facts[10] = !emitting || {1'b0, replay_left} <= quiet + LEAD;
+  assign order_facts[11] = !(emitting && !enter_busy && quiet != 0)
+                           || {1'b0, replay_left} == quiet + LEAD;
+  assign order_facts[12] = !(emitting && enter_busy)
+                           || (enter_count >= 16'd167 && left_sum == {1'b0, enter_length} + 17'd167)
+                           || left_sum <= LEAD;
+  assign order_facts[13] = !(gold_busy && !emitting && trail_last == 0)
+                           || (trail_valid == 0 && enter_busy && enter_count >= 16'd159
+                               && enter_count <= 16'd166 && replay_length == enter_length);
+  assign order_facts[14] = &tail_facts;
+  assign order_facts[15] = replay_order;
+
+  // A last tag k cycles down the trail
   generate
-    if (ENVIRONMENT == 2) begin : g_order
-      always @* begin
-        if (enter_busy) begin
-          assert (count_sum == {1'b0, enter_length} + GAP);
-          assert (enter_length >= 16'd512 && enter_count != 0 && enter_count < enter_length);
-        end else begin
-          assert (quiet <= GAP);
-        end
-
-        if (enter_busy && enter_count >= 16'd159 && enter_count <= 16'd166) begin
-          assert (gold_busy && !emitting && trail_valid == 0 && replay_length == enter_length);
-        end
-        if (enter_busy && enter_count >= 16'd167) begin
-          assert (emitting && left_sum == {1'b0, enter_length} + 17'd167);
-        end
-
-        if (!emitting) begin
-          assert (pb_tag == 6'd0);
-        end
-
-        if (!gold_busy) begin
-          assert (!emitting && trail_valid == 0);
-        end else begin
-          assert (!eq_seen);
-        end
-
-        if (emitting) begin
-          assert (gold_busy && trail_last == 0 && replay_left != 0);
-          assert (pb_tag[LAST] == (replay_left == 16'd1));
-          assert ({1'b0, replay_left} <= quiet + LEAD);
-          if (!enter_busy && quiet != 0) begin
-            assert ({1'b0, replay_left} == quiet + LEAD);
-          end
-          if (enter_busy) begin
-            assert ((enter_count >= 16'd167 && left_sum == {1'b0, enter_length} + 17'd167)
-                    || left_sum <= LEAD);
-          end
-        end
-
-        if (gold_busy && !emitting && trail_last == 0) begin
-          assert (trail_valid == 0 && enter_busy);
-          assert (enter_count >= 16'd159 && enter_count <= 16'd166);
-          assert (replay_length == enter_length);
-        end
-      end
-
-      for (k = 1; k <= 17; k = k + 1) begin : g_tail
-        always @* begin
-          if (trail_last[k]) begin
-            assert (gold_busy && !emitting && (enter_busy || quiet == 0));
-            assert ((trail_valid & ((18'd1 << k) - 18'd1)) == 0);
-            assert (!enter_busy || enter_count <= LEAD - 1 + k);
-            if (k >= 15) begin
-              assert (cr_seen);
-            end
-          end
-        end
-      end
+    for (k = 1; k <= 17; k = k + 1) begin : g_tail
+      assign tail_facts[k-1] = !trail_last[k]
+                               || (gold_busy && !emitting && (enter_busy || quiet == 0)
+                                   && (trail_valid & ((18'd1 << k) - 18'd1)) == 0
+                                   && (!enter_busy || enter_count <= LEAD - 1 + k)
+                                   && (k < 15 || cr_seen));
     end
   endgenerate
+
+  // The order task proves these facts, and the environment task takes them
+  // as given under the same rules
+  always @* begin
+    if (ENVIRONMENT == 2) begin
+      assert (&order_facts);
+    end
+    if (ENVIRONMENT == 1) begin
+      assume (&order_facts);
+    end
+  end
 
   // ============================================================ Property =====
 
