@@ -457,14 +457,16 @@ validate:
 MUTANT_PROOFS := \
   wclk_inverted:prebuf:-:wclk_inverted:holds \
   rdata_bit0:prebuf:-:rdata_bit0:fails \
-  replay_index_bit4:burst_ctrl:unconstrained:replay_index_bit4:holds \
-  replay_index_bit7:burst_ctrl:unconstrained:replay_index_bit7:fails \
-  forward_wait_kept:burst_ctrl:environment:forward_wait_kept:holds \
-  forward_wait_kept_free:burst_ctrl:unconstrained:forward_wait_kept:fails \
-  forward_wait_always:burst_ctrl:environment:forward_wait_always:fails \
-  cr_done_stuck:burst_ctrl:environment:cr_done_stuck:holds \
-  cr_done_stuck_free:burst_ctrl:unconstrained:cr_done_stuck:fails \
-  eq_done_stuck:burst_ctrl:environment:eq_done_stuck:fails \
+  replay_index_bit4:burst_ctrl:-:replay_index_bit4:holds \
+  replay_index_bit7:burst_ctrl:-:replay_index_bit7:fails \
+  forward_wait_kept:burst_induct:forward:forward_wait_kept:holds \
+  forward_wait_always:burst_induct:forward:forward_wait_always:fails \
+  est_count_forward:burst_induct:forward:est_count_late:fails \
+  forward_wait_kept_free:burst_ctrl:-:forward_wait_kept:fails \
+  cr_done_stuck:burst_induct:finish:cr_done_stuck:holds \
+  eq_done_stuck:burst_induct:finish:eq_done_stuck:fails \
+  est_count_finish:burst_induct:finish:est_count_late:fails \
+  cr_done_stuck_free:burst_ctrl:-:cr_done_stuck:fails \
   replay_order:burst_order:rules:-:holds \
   replay_order_short_gap:burst_order:short_gap:-:unproved \
   shifter_tags:tag_pipeline:shifter:-:holds \
@@ -473,7 +475,7 @@ MUTANT_PROOFS := \
   carrier_tags_early:tag_pipeline:carrier:cr_done_early:fails \
   records_read:tag_pipeline:records:-:holds
 PROOF_DIR   := $(BUILD)/proofs
-PROOF_JOBS  ?= 6
+PROOF_JOBS  ?= 4
 
 .PHONY: mutant-proofs
 mutant-proofs:

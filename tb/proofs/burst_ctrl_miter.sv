@@ -2,8 +2,9 @@
 // burst_ctrl_miter.sv : burst control against a mutant, same inputs
 // ----------------------------------------------------------------------------
 module burst_ctrl_miter #(
-  parameter ENVIRONMENT = 0,
-  parameter GAP         = 64
+  parameter ENVIRONMENT = 0,    // 0 inputs free, 1 order task, 2 induction tasks
+  parameter GAP         = 64,   // least cycles from a burst's end to the next start
+  parameter MUTANT      = 0     // 1 forward_wait kept, 2 cr_done stuck, in task 2
 ) (
   input  wire         rst_n_in,
   input  wire         burst_start_in,
@@ -82,9 +83,10 @@ module burst_ctrl_miter #(
 
   // Taps change only after the equalizer's load (sh_tag.first, pb_tag of 4
   // cycles before) and update (16 cycles before), the drift only after the
-  // carrier's load (eq_tag.first, 10) and loop step (cr_tag.valid, 13)
-  wire taps_move  = (ENVIRONMENT == 0) || tag_16[VALID] || tag_4[FIRST];
-  wire drift_move = (ENVIRONMENT == 0) || tag_13[VALID] || tag_10[FIRST];
+  // carrier's load (eq_tag.first, 10) and loop step (cr_tag.valid, 13). The
+  // taps above the equalizer's four are zero.
+  wire taps_move  = (ENVIRONMENT == 0) || tag_16[VALID] || (tag_4[VALID] && tag_4[FIRST]);
+  wire drift_move = (ENVIRONMENT == 0) || tag_13[VALID] || (tag_10[VALID] && tag_10[FIRST]);
 
   always @(posedge clk) begin
     rst_n            <= rst_n_in;
@@ -104,7 +106,7 @@ module burst_ctrl_miter #(
     cr_lock          <= cr_lock_in;
     cr_done_free     <= cr_done_in;
     if (taps_move) begin
-      eq_taps <= eq_taps_in;
+      eq_taps <= (ENVIRONMENT != 0) ? {66'd0, eq_taps_in[87:0]} : eq_taps_in;
     end
     if (drift_move) begin
       cr_drift <= cr_drift_in;
@@ -171,6 +173,25 @@ module burst_ctrl_miter #(
   wire        cr_seen;
   wire        replay_order = !(gold_move && gold_busy);
 
+  // The rest of both units' state, for the induction tasks
+  wire        gold_forward;
+  wire        gold_entered;
+  wire        gold_pass;
+  wire [43:0] gold_state;
+  wire        gate_forward;
+  wire        gate_entered;
+  wire        gate_pass;
+  wire        gate_move;
+  wire        gate_busy;
+  wire        gate_enter_busy;
+  wire [15:0] gate_enter_count;
+  wire [15:0] gate_enter_length;
+  wire [15:0] gate_replay_left;
+  wire [15:0] gate_replay_length;
+  wire        gate_eq_seen;
+  wire        gate_cr_seen;
+  wire [43:0] gate_state;
+
   // ============================================================ Both units =====
 
   brx_burst_ctrl u_gold (
@@ -194,7 +215,11 @@ module burst_ctrl_miter #(
     .last_offset (gold_out[467:452]), .last_drift (gold_out[483:468]),
     .move (gold_move), .replay_busy (gold_busy), .enter_busy (enter_busy),
     .enter_count (enter_count), .enter_length (enter_length), .replay_left (replay_left),
-    .replay_length (replay_length), .eq_seen (eq_seen), .cr_seen (cr_seen)
+    .replay_length (replay_length), .eq_seen (eq_seen), .cr_seen (cr_seen),
+    .forward_wait (gold_forward), .enter_forward (gold_entered), .pass (gold_pass),
+    .enter_onu (gold_state[7:0]), .enter_offset (gold_state[23:8]), .replay_onu (gold_state[31:24]),
+    .replay_index (gold_state[40:32]), .replay_loaded (gold_state[41]),
+    .payload_seen (gold_state[42]), .estimate_due (gold_state[43])
   );
 
   brx_burst_ctrl_mutant u_gate (
@@ -215,7 +240,15 @@ module burst_ctrl_miter #(
     .sym_data (gate_out[423:416]), .sym_onu (gate_out[431:424]), .sym_length (gate_out[447:432]),
     .sym_lock (gate_out[448]),
     .stat_start (gate_out[449]), .stat_pass (gate_out[450]), .stat_fail (gate_out[451]),
-    .last_offset (gate_out[467:452]), .last_drift (gate_out[483:468])
+    .last_offset (gate_out[467:452]), .last_drift (gate_out[483:468]),
+    .move (gate_move), .replay_busy (gate_busy), .enter_busy (gate_enter_busy),
+    .enter_count (gate_enter_count), .enter_length (gate_enter_length),
+    .replay_left (gate_replay_left), .replay_length (gate_replay_length),
+    .eq_seen (gate_eq_seen), .cr_seen (gate_cr_seen),
+    .forward_wait (gate_forward), .enter_forward (gate_entered), .pass (gate_pass),
+    .enter_onu (gate_state[7:0]), .enter_offset (gate_state[23:8]), .replay_onu (gate_state[31:24]),
+    .replay_index (gate_state[40:32]), .replay_loaded (gate_state[41]),
+    .payload_seen (gate_state[42]), .estimate_due (gate_state[43])
   );
 
   // ========================================================= Replay order =====
@@ -286,31 +319,77 @@ module burst_ctrl_miter #(
   // The order task proves these facts, and the environment task takes them
   // as given under the same rules
   always @* begin
-    if (ENVIRONMENT == 2) begin
+    if (ENVIRONMENT == 1) begin
       assert (&order_facts);
     end
-    if (ENVIRONMENT == 1) begin
+    if (ENVIRONMENT == 2) begin
       assume (&order_facts);
     end
   end
 
+  // ======================================================= Paired state =====
+
+  // The induction tasks prove a mutant equal with invariants that pair the
+  // two units' registers. Every register is equal but those that the
+  // mutant changes. With forward_wait kept high (MUTANT 1), the mutant's
+  // flag follows enter_forward, and its extra copies leave the seeds
+  // different only while no burst replays and before the next start has
+  // loaded them again. With cr_done stuck at 1 (MUTANT 2), only cr_seen
+  // differs, which the mutant no longer reads.
+  wire [103:0] gold_seeds  = {gold_out[412:397], gold_out[330:243]};
+  wire [103:0] gate_seeds  = {gate_out[412:397], gate_out[330:243]};
+  wire [103:0] final_seeds = {cr_drift, eq_taps[87:0]};
+  wire         resolving   = enter_busy
+                             && ((enter_count == 16'd1
+                                  && ((gold_forward && gold_pass) || (gold_out[0] && !gold_entered)))
+                                 || (enter_count == 16'd2 && rec_rd_done && !gold_entered));
+  wire         copied      = enter_busy && !gold_busy && gold_entered && !gold_forward && gold_pass;
+
+  generate
+    if (ENVIRONMENT == 2) begin : g_paired
+      always @* begin
+        assert (!gold_forward || gold_entered);
+        assert (gate_entered == gold_entered && gate_pass == gold_pass);
+        assert (gate_state == gold_state);
+        assert (gate_move == gold_move && gate_busy == gold_busy);
+        assert (gate_enter_busy == enter_busy && gate_enter_count == enter_count);
+        assert (gate_enter_length == enter_length && gate_replay_left == replay_left);
+        assert (gate_replay_length == replay_length && gate_eq_seen == eq_seen);
+        assert (gold_out[242:0] == gate_out[242:0] && gold_out[483:413] == gate_out[483:413]);
+        if (MUTANT == 1) begin
+          assert (gate_forward == gold_entered && gate_cr_seen == cr_seen);
+          assert (gold_seeds == gate_seeds
+                  || (!gold_busy && (gold_pass || !gold_state[41]) && (!enter_busy || resolving)));
+          if (copied) begin
+            assert (gold_seeds == final_seeds && gate_seeds == final_seeds);
+          end
+          if (enter_busy && gold_entered && gold_busy && enter_count <= 16'd158) begin
+            assert (gold_forward);
+          end
+        end else begin
+          assert (gate_forward == gold_forward && gate_out[412:243] == gold_out[412:243]);
+        end
+      end
+    end
+  endgenerate
+
   // ============================================================ Property =====
 
-  // The seeds are read only where the equalizer loads its taps
-  // (sh_tag.first) and the carrier its drift (eq_tag.first), so they are
-  // compared there. Every other output is compared in every step.
+  // The seeds are read only where the equalizer loads its four taps
+  // (sh_tag.first, bits 87:0) and the carrier its drift (eq_tag.first), so
+  // they are compared there. Every other output is compared in every step.
   localparam [WIDTH-1:0] SEEDS = {{(WIDTH-413){1'b0}}, {170{1'b1}}, {243{1'b0}}};
 
-  wire taps_load  = tag_4[FIRST];
-  wire drift_load = tag_10[FIRST];
+  wire taps_load  = tag_4[VALID] && tag_4[FIRST];
+  wire drift_load = tag_10[VALID] && tag_10[FIRST];
 
   always @* begin
-    if (ENVIRONMENT == 2) begin
+    if (ENVIRONMENT == 1) begin
       assert (replay_order);
     end else begin
       assert ((gold_out & ~SEEDS) == (gate_out & ~SEEDS));
       if (taps_load) begin
-        assert (gold_out[396:243] == gate_out[396:243]);
+        assert (gold_out[330:243] == gate_out[330:243]);
       end
       if (drift_load) begin
         assert (gold_out[412:397] == gate_out[412:397]);

@@ -89,8 +89,10 @@ module equalizer_tags (
   end
 
   // The taps load at sh_tag.first and update with the symbol 12 cycles
-  // behind it, and the burst's last update raises eq_done
+  // behind it, and the burst's last update raises eq_done. Burst control's
+  // proofs take four taps.
   always @* begin
+    assert (eq_taps[153:88] == 66'd0);
     assert (eq_tag == tag_6);
     assert (eq_done == (tag_13[VALID] && tag_13[LAST]));
     if (started && eq_taps != taps_before) begin
