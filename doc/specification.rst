@@ -209,6 +209,11 @@ complement, with ``s0`` the earlier.
 Burst control holds ``sh_offset``, ``seed_taps`` and ``seed_drift`` steady from
 8 cycles before ``pb_tag.first`` until 64 cycles after it.
 
+The replay buffer writes one SRAM word of two symbols in every other cycle and
+reads one in each cycle between, 79 words behind the write. A read and a write
+therefore never meet in one cycle, and the SRAM's result for a read and a write
+of one address in the same cycle is never used, whichever it gives.
+
 3.5 Records and seeds
 ---------------------
 
