@@ -303,6 +303,7 @@ signoff:
 	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k equiv-final equiv-selftest revb-pins-test clock-tree-test hold-classes-test || status=1; \
+	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) -k handoff handoff-test || status=1; \
 	for config in $(CONFIGS); do \
 	  [ "$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null)" = 0 ] \
