@@ -40,6 +40,8 @@ and their limits are listed below.
                                                                                              rules
    estimate and extraction   ``scripts/estimate_vs_        the top's route stage             a comparison, no limit
                              extraction.tcl``
+   mutant proofs             ``make mutant-proofs``        RTL of the proved units, the      see section 10
+                                                           mutants in ``tests/cases/``
    ========================  ============================  ================================  =========================
 
 The window check runs the kit's own DRC deck on a clipped window of a GDS.
@@ -438,7 +440,134 @@ revision B partition, and the partitions' previous final netlists and two
 netlists of revision B's unfinished top route were proved equal as well, the
 latter in a scratch build folder.
 
-10 Proof
+10 Mutant proofs
+================
+
+A survivor of the sign-off command's mutant draw that no stimulus at the ports
+can tell from the design gets no bench case. It is proved equal to the design
+at the ports of the unit that holds it, and ``make mutant-proofs`` keeps the
+proof. Each proof is a miter of two copies of the unit's RTL
+(``tb/proofs/``). The gate copy has the mutant applied as a patch from
+``tests/cases/mutants/`` and its modules renamed. Both copies take the same
+inputs, each from a register on ``clk`` as inside the partition, and every
+output is compared in every step. Both start from zeros, memories included,
+as the draw's own proofs do, and the reset input is free, so every reset
+sequence after that is covered. The concurrent assertions of the RTL are
+left out of both copies, as the draw leaves them out. ``clk`` toggles in every
+step of the solver, so the clock gates' latches and a write on the falling
+edge behave as they simulate.
+
+The replay buffer (``prebuf.sby``) and the replay tag counter of burst control
+(``burst_ctrl.sby``) are proved with every input free. SBY checks the first 80
+steps with ABC's bounded check and writes the model. ABC then folds each clock
+period into one step (phase abstraction) and proves the rest with
+``dprove``: retiming, register correspondence, induction, interpolation and
+property-directed reachability. Folding starts once a ternary simulation of
+the model has settled, after 20 steps for the replay buffer and 40 for burst
+control, and the proof fails when that is not within the steps checked first.
+
+The finish and forward logic of burst control is equal to its mutants only
+inside the partition. With every input free, ABC finds both mutants unequal
+(``cr_done_stuck_free``, ``forward_wait_kept_free``). Their proofs
+(``burst_induct.sby``) take the inputs that the neighbouring units give burst
+control, each of which a proof of its own shows at that unit's ports:
+
+.. table:: Environment of burst control
+
+   ==================================================  ===========================
+   Rule                                                Proof
+   ==================================================  ===========================
+   ``sh_tag`` is ``pb_tag`` of 4 cycles before         ``shifter_tags``
+   ``eq_tag`` is ``sh_tag`` of 6 cycles before,        ``equalizer_tags``
+   ``eq_done`` marks the last tag 13 cycles after
+   ``sh_tag``, ``eq_taps`` change only after a load
+   at ``sh_tag.first`` or an update by the tag 12
+   cycles behind it, and the taps above the fourth
+   are zero
+   ``cr_tag`` is ``eq_tag`` of 3 cycles before,        ``carrier_tags``
+   ``cr_done`` marks the last tag 4 cycles after
+   ``eq_tag``, and ``cr_drift`` changes only after a
+   load at ``eq_tag.first`` or a step by ``cr_tag``
+   the record read answers in the cycle after its      ``records_read``
+   request
+   a burst takes the replay set only once the          ``replay_order``
+   previous one has finished, with the invariants
+   that show it
+   ==================================================  ===========================
+
+Every tag register in this chain is cleared by the reset. The grant rules are
+taken as well: a burst is at least 512 symbols long, and the next starts no
+earlier than 64 cycles after its end (interface specification, section 4.4).
+``replay_order`` (``burst_order.sby``) proves the replay order on burst
+control by induction under them. Its invariants follow one burst through its
+entry, move, tags and the 17 cycles of its last tag, and with a 20-cycle gap
+the induction does not close. The induction tasks assume the same invariants,
+which hold in every state that the rules reach. The grant rules themselves
+are not proved here. The bench's ``grants`` run checks them at the block's
+ports.
+
+The seeds leave burst control only for the equalizer's load of its four taps
+at ``sh_tag.first`` and the carrier's load of the drift at ``eq_tag.first``,
+so the miter compares them in those cycles and every other output in every
+step. Both mutants are then proved by induction over invariants that pair the
+two units' registers: every register is equal but those that the mutant
+changes. With ``forward_wait`` kept high, the mutant's flag equals
+``enter_forward``, and the seeds differ only while no burst replays and before
+the next start has loaded them again. With ``cr_done`` stuck at 1, only
+``cr_seen`` differs, which the mutant no longer reads, because ``eq_done``
+comes only with a last tag 17 cycles down the trail, when ``cr_seen`` is set.
+SBY proves each by induction of 24 steps (12 clock cycles) on ``smtbmc``
+with Yices, since no sum in burst control is wider than 17 bits.
+
+``scripts/mutant_proof.py`` runs one proof and passes it only on its expected
+verdict: proved, a counterexample, or for the order proof's bad case an
+induction that does not close. A patch that does not apply without fuzz, an
+SBY error, an undecided proof and a time-out of 1,800 s fail. The proofs are
+listed below. A bad case is a mutant of the same unit, and must give a
+counterexample. ``est_count_late`` moves ``est_start`` one cycle later, so it
+changes the ports within the induction's 24 steps. The other bad cases of the
+induction tasks break a paired register first.
+
+.. table:: Mutant proofs
+
+   ==========================  =================  ==========================  ==============================  =============
+   Proof                       Model and task     Mutant                      Unit and inputs                 Expected
+   ==========================  =================  ==========================  ==============================  =============
+   ``wclk_inverted``           ``prebuf``         partition 19                replay buffer, free             proved
+   ``rdata_bit0``              ``prebuf``         read data bit 0 inverted    replay buffer, free             counterexample
+   ``replay_index_bit4``       ``burst_ctrl``     partition 94                burst control, free             proved
+   ``replay_index_bit7``       ``burst_ctrl``     bit 7 of ``replay_index``   burst control, free             counterexample
+   ``forward_wait_kept``       ``burst_induct``,  partition 109               burst control, environment      proved
+                               ``forward``
+   ``forward_wait_always``     ``burst_induct``,  ``forward_wait`` set at     burst control, environment      counterexample
+                               ``forward``        every start
+   ``est_count_forward``       ``burst_induct``,  ``est_count_late``          burst control, environment      counterexample
+                               ``forward``
+   ``forward_wait_kept_free``  ``burst_ctrl``     partition 109               burst control, free             counterexample
+   ``cr_done_stuck``           ``burst_induct``,  top 93                      burst control, environment      proved
+                               ``finish``
+   ``eq_done_stuck``           ``burst_induct``,  ``eq_done`` stuck at 1      burst control, environment      counterexample
+                               ``finish``
+   ``est_count_finish``        ``burst_induct``,  ``est_count_late``          burst control, environment      counterexample
+                               ``finish``
+   ``cr_done_stuck_free``      ``burst_ctrl``     top 93                      burst control, free             counterexample
+   ``replay_order``            ``burst_order``,   none                        burst control, grant rules      proved
+                               ``rules``
+   ``replay_order_short_gap``  ``burst_order``,   none, 20-cycle gap          burst control, grant rules      not closed
+                               ``short_gap``
+   ``shifter_tags``            ``tag_pipeline``   none                        shifter, free                   proved
+   ``equalizer_tags``          ``tag_pipeline``   none                        equalizer, free                 proved
+   ``carrier_tags``            ``tag_pipeline``   none                        carrier loop, free              proved
+   ``carrier_tags_early``      ``tag_pipeline``   ``cr_done`` a cycle early   carrier loop, free              counterexample
+   ``records_read``            ``tag_pipeline``   none                        ONU state, free                 proved
+   ==========================  =================  ==========================  ==============================  =============
+
+Note that the order proof's bad case shows only that its induction does not
+close with a 20-cycle gap, not a trace that breaks the order, because such a
+trace is longer than a burst of 512 symbols. ``make mutant-proofs`` runs
+outside CI, with four jobs, and ``make signoff`` runs it.
+
+11 Proof
 ========
 
 No routed layout of either level existed when the checks were written. The two
@@ -453,7 +582,7 @@ reader within 0.3 ps. The revision B check was proven on two DEFs of the
 front end, whose revision B outline and pins were placed by OpenROAD's
 commands from revision A's pin plan.
 
-11 Failures seen
+12 Failures seen
 ================
 
 Each check was seen to fail once on a bad input, as listed below. The inputs
@@ -486,6 +615,11 @@ that the project keeps are in ``tests/cases/``, named by check.
    scan shift              revision B, whose top has no final netlist           no such file, fails in the tracing script
    equivalence             ``make equiv-selftest``, one gate inverted           not equal against the RTL and revision A,
                                                                                 see section 9
+   mutant proofs           the bad cases of ``make mutant-proofs``              each gives a counterexample, or the order
+                                                                                proof's induction does not close, see
+                                                                                section 10
+   mutant proofs           a model that the prover could not open (a relative   every miter proof fails, none passes
+                           path, since corrected)
    ======================  ===================================================  ===========================================
 
 ``revb_pins/rev_b.def`` against ``rev_a.def`` passes.
