@@ -17,7 +17,8 @@ lane beside each port and one bus along the north channel, because its central
 multiplexer could not be routed, and that change was reviewed in the same way
 from the requirements, the plan and the interface specification. It gave P1 to
 P5. The first full pass of the layouts gave C1 to C7, and the supply drop of
-its tops C8. Each finding was accepted, and the
+its tops C8. The four mutants that survived the benches at both releases gave
+M1 to M4. Each finding was accepted, and the
 plan and the specifications were changed as listed. The last column names the
 bench run, script or layout run that shows the case. A run name such as
 ``grants`` is a run of the top-level testbench (``+test=grants``).
@@ -318,3 +319,64 @@ open.
        on every channel, with offsets taken from the placed partitions.
      - Closure record, section 8, and the ir check of both tops in the
        release 1.1 run: 0.73% in revision A and 0.84% in revision B.
+
+6 Surviving mutants
+===================
+
+Four mutants of the sign-off command's draw survived every bench run at
+releases 1.0 and 1.1, and commit 718af49 called them equivalent at the ports
+without a proof. Each was worked through against the specifications. None
+changes what the ports show, so no bench case can catch it, and each is proved
+equal to the design at the ports of its unit (checks document, section 10).
+The proofs and the mutant runs are recorded in ``runs/brx_mutants.rst``.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Partition mutant 19: the preamble buffer SRAM's write clock inverted,
+       so each word is written half a cycle early. It would show if a read and
+       a write met on one address in one cycle.
+     - low
+     - None needed. The buffer writes in one cycle and reads in the next, so
+       a read never meets a write. The design specification, section 3.4, now
+       says so.
+     - ``make mutant-proofs``: ``wclk_inverted`` equal at the ports of
+       ``brx_prebuf``, bad case ``rdata_bit0``.
+   * - M2
+     - Partition mutant 94: bit 4 of ``replay_index`` inverted, taken to make
+       a replay read the wrong half of the buffer.
+     - low
+     - None needed. The index addresses nothing. It marks the check window
+       and the payload, which only bits 8 to 6 decide, and the flipped bit
+       returns at every other symbol without reaching them.
+     - ``replay_index_bit4`` equal at the ports of ``brx_burst_ctrl`` with
+       every input free, bad case ``replay_index_bit7``.
+   * - M3
+     - Partition mutant 109: ``forward_wait`` kept high after the copy of a
+       burst's final taps and drift to the next burst of the same ONU.
+     - low
+     - None needed. The repeated copies happen only while no burst replays.
+       They copy the taps and drift that a next burst of the same ONU copies
+       anyway, and the start of another ONU loads its record over them before
+       the equalizer or the carrier loads a seed.
+     - ``forward_wait_kept`` equal by induction in the partition's
+       environment, bad cases ``forward_wait_always`` and
+       ``est_count_forward``; with free inputs ``forward_wait_kept_free``
+       finds them unequal.
+   * - M4
+     - Top mutant 93: port 2's ``cr_done`` stuck at 1, taken to let a burst
+       finish and write back before its last drift stands.
+     - low
+     - None needed. A burst finishes when both finals stand, and ``eq_done``
+       follows ``cr_done`` by three cycles in every burst, so the finish
+       waits for ``eq_done`` alone either way.
+     - ``cr_done_stuck`` equal by induction in the partition's environment,
+       bad cases ``eq_done_stuck`` and ``est_count_finish``; with free inputs
+       ``cr_done_stuck_free`` finds them unequal.
