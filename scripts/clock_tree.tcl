@@ -33,7 +33,7 @@ proc partition_copies {partition} {
 # Clock budgets of the specification, in ps
 set limits {
   partition {insertion 350 skew 80  skew_budget 60}
-  block     {insertion 595 skew 100 skew_budget 100}
+  block     {insertion 595 skew 100 skew_budget 100 branch_budget 10}
 }
 set scope [required CLOCK_SCOPE]
 if {![dict exists $limits $scope]} {
@@ -288,6 +288,39 @@ foreach clock_name [env_or CLOCKS clk] {
       [lindex $memory_latest 0] [lindex $memory_latest 1]]
   }
   puts "  $result"
+
+  # The first cell behind each partition's clock pin stands at the same
+  # place in every copy, so their spread is that of the top's branches.
+  if {$scope eq "block" && [env_or PARTITION ""] ne ""} {
+    set entries {}
+    foreach copy [partition_copies [env_or PARTITION ""]] {
+      set net [get_nets -quiet [get_full_name $copy]/clk]
+      set entry ""
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![get_property [get_cells -of_objects $pin] is_hierarchical]} {
+          set entry $pin
+          break
+        }
+      }
+      if {$entry eq ""} {
+        error "clock_tree: no cell behind the clock pin of [get_full_name $copy]"
+      }
+      set latency [clock_latency $entry $clock rise]
+      if {$latency eq ""} {
+        error "clock_tree: no arrival of $clock_name at [get_full_name $entry]"
+      }
+      lappend entries [list [expr {[lindex $latency 1] - $port_late}] [get_full_name $copy]]
+    }
+    set entries [lsort -real -index 0 $entries]
+    lassign [lindex $entries 0] first_latency first_copy
+    lassign [lindex $entries end] last_latency last_copy
+    puts [format "  branches  %7.1f ps  budget %3d ps  %s %.1f ps, %s %.1f ps" \
+      [expr {$last_latency - $first_latency}] [dict get $limit branch_budget] \
+      $first_copy $first_latency $last_copy $last_latency]
+    if {$last_latency - $first_latency > [dict get $limit branch_budget]} {
+      puts [format "  note: partition branches over the budget of %d ps" [dict get $limit branch_budget]]
+    }
+  }
 }
 
 if {$failed} {
