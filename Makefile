@@ -443,6 +443,14 @@ hold-classes-test:
 	  echo "hold-classes-test FAIL: $$(tail -n 1 $$log)"; exit 1; \
 	fi
 
+# Pictures of the routed tops, each cell coloured by its unit and the
+# placement regions outlined (doc/images, committed with this generator)
+.PHONY: unit-pictures
+unit-pictures: $(foreach layout,$(TOP) $(TOP)_revb,doc/images/$(layout)_units.png)
+doc/images/%_units.png: $(BUILD)/%/final.def $(BUILD)/%/regions.rpt
+	python3 scripts/unit_map.py --def $< --regions $(BUILD)/$*/regions.rpt $(CELL_LEFS:%=--lef %) \
+	  --lef $(BUILD)/$(call block_of,$*)/$(PARTITION).lef --out $@
+
 validate:
 	$(foreach config,$(CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)
 
