@@ -29,9 +29,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Hold is left to the ECO stage's extraction. Repaired here, on the global
+# routes, it took 2,128 buffers in revision A, where the extraction then
+# asked for 818 without them (runs/brx_data_flow.rst, section 5).
 if {$repair_at_global_route} {
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt \

@@ -264,10 +264,9 @@ set balance_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 set setup_margin      0.0
 set hold_margin       5.0
 
-# Hold buffers may take this share of the top's cells at each repair. The
-# route stage adds most, 4.4% of the cells in revision A (hold classes of
-# the layouts of commit 415bf34).
-set hold_buffer_percent 10
+# Hold buffers that the clock stage may add, as a share of the top's cells.
+# It adds 260 in revision A, 0.7% of the cells.
+set hold_buffer_percent 2
 
 # ----------------------------------------------------------------------------
 # Routing
