@@ -84,6 +84,73 @@ if {$port_buffers > 0} {
   detailed_placement
 }
 
+# ----------------------------------------------------------------------------
+# Clock balance on the extraction
+# ----------------------------------------------------------------------------
+
+# The clock stage brings the partition pins within 4 ps of each other on the
+# estimates, and the router's extraction spread them by 8 to 15 ps (layouts
+# of commit 415bf34). Each early pin gets the difference, by a buffer in front
+# of it or a new size of its driver chosen on the estimates, and the routed
+# repair below routes them.
+extract_parasitics {*}$extract_options
+write_spef $out_dir/eco_branches.spef
+read_spef $out_dir/eco_branches.spef
+set extracted [dict create]
+foreach pin [partition_clock_pins] {
+  dict set extracted $pin [get_property [get_pins $pin] arrival_max_rise]
+}
+set leaf_arrivals [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_full_name $clocks] ne $leaf_clock} {
+    continue
+  }
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  dict lappend leaf_arrivals [$driver getName] [get_property $pin arrival_max_rise]
+}
+set leaf_means {}
+dict for {driver arrivals} $leaf_arrivals {
+  lappend leaf_means [list $driver [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+set leaf_means [lsort -real -index 1 $leaf_means]
+set latest [lindex [lsort -real [dict values $extracted]] end]
+dict for {pin latency} $extracted {
+  set needed [expr {$latest - $latency}]
+  puts [format "eco: %-14s %7.1f ps extracted, %5.1f ps early" $pin $latency $needed]
+  if {$needed > $branch_tolerance} {
+    balance_pin $pin [expr {[pin_latency $pin] + $needed}]
+  }
+}
+
+# The top's registers spread further on the extraction than on the estimates
+# that the tree was built on, and their earliest and latest leaves set the
+# block's skew (own clock check of the layouts of commit 415bf34 and after).
+# Each leaf more than leaf_window from the median leaf is moved toward it.
+set leaf_median [lindex $leaf_means [expr {[llength $leaf_means] / 2}] 1]
+set moved 0
+foreach entry $leaf_means {
+  lassign $entry driver mean
+  set needed 0.0
+  if {$mean < $leaf_median - $leaf_window} {
+    set needed [expr {$leaf_median - $leaf_window - $mean}]
+  } elseif {$mean > $leaf_median + $leaf_window} {
+    set needed [expr {$leaf_median + $leaf_window - $mean}]
+  }
+  if {$needed == 0.0} {
+    continue
+  }
+  set move [tune_leaf $driver $needed]
+  puts [format "eco: leaf %-48s %7.1f ps, %+5.1f ps, %s" $driver $mean $needed $move]
+  incr moved
+}
+puts "eco: [llength $leaf_means] leaves, median [format %.1f $leaf_median] ps, $moved moved"
+detailed_placement
+
 # Extraction reads the channel nets far slower than the global routes did, so
 # the route is repaired in rounds on extracted wires, each routed again. The
 # first pass has no setup margin, since 10 ps at once brought router

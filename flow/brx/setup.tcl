@@ -58,6 +58,115 @@ proc partition_clock_pins {} {
   return [lsort -dictionary $pins]
 }
 
+# Partition clock pins brought to a latency on the estimates
+proc pin_latency {pin} {
+  estimate_parasitics -placement
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Takes back a buffer that insert_buffer put in front of some pins
+proc remove_inserted_buffer {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [signal_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Tries each size of the pin's driver and each buffer in front of the pin,
+# and keeps the one that brings the pin nearest the target.
+proc balance_pin {pin target} {
+  set iterm    [[ord::get_db_block] findITerm $pin]
+  set driver   [driver_of [$iterm getNet]]
+  set original [[$driver getMaster] getName]
+  set start    [pin_latency $pin]
+  set best     [list [expr {abs($start - $target)}] none {}]
+  foreach cell $::balance_cells {
+    replace_cell [$driver getName] $cell
+    set error [expr {abs([pin_latency $pin] - $target)}]
+    replace_cell [$driver getName] $original
+    if {$error < [lindex $best 0]} {
+      set best [list $error size $cell]
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+      -buffer_name balance_[$driver getName] -net_name balance_[$driver getName]
+    set error [expr {abs([pin_latency $pin] - $target)}]
+    remove_inserted_buffer [driver_of [$iterm getNet]]
+    if {$error < [lindex $best 0]} {
+      set best [list $error insert $cell]
+    }
+  }
+  lassign $best error move cell
+  switch $move {
+    size   { replace_cell [$driver getName] $cell }
+    insert { insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+               -buffer_name balance_[$driver getName] -net_name balance_[$driver getName] }
+  }
+  puts [format "balance: %-14s %7.1f ps to %7.1f ps (%s %s)" $pin $start [pin_latency $pin] $move $cell]
+}
+
+# Moves a leaf of the tree by about the given time, later or earlier: a new
+# size of the leaf's driver, or a buffer in front of it, whichever comes
+# nearest on the estimates at one of the leaf's registers
+proc tune_leaf {driver needed} {
+  set inst     [[ord::get_db_block] findInst $driver]
+  set original [[$inst getMaster] getName]
+  set input    [expr {[string match ICG* $original] ? "CLK" : "A"}]
+  set output   [expr {[string match ICG* $original] ? "GCLK" : "Y"}]
+  set sink     [lindex [signal_loads [[$inst findITerm $output] getNet]] 0]
+  set sink     [[$sink getInst] getName]/[[$sink getMTerm] getName]
+  set start    [pin_latency $sink]
+  set best     [list [expr {abs($needed)}] none {}]
+  if {![string match ICG* $original]} {
+    foreach cell $::balance_cells {
+      replace_cell $driver $cell
+      set error [expr {abs([pin_latency $sink] - $start - $needed)}]
+      replace_cell $driver $original
+      if {$error < [lindex $best 0]} {
+        set best [list $error size $cell]
+      }
+    }
+  }
+  if {$needed > 0} {
+    set pin $driver/$input
+    set iterm [[ord::get_db_block] findITerm $pin]
+    foreach cell $::balance_cells {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+        -buffer_name delay_$driver -net_name delay_$driver
+      set error [expr {abs([pin_latency $sink] - $start - $needed)}]
+      remove_inserted_buffer [driver_of [$iterm getNet]]
+      if {$error < [lindex $best 0]} {
+        set best [list $error insert $cell]
+      }
+    }
+  }
+  lassign $best error move cell
+  switch $move {
+    size   { replace_cell $driver $cell }
+    insert { insert_buffer -buffer_cell $cell -load_pins [get_pins $driver/$input] \
+               -buffer_name delay_$driver -net_name delay_$driver }
+  }
+  return "$move $cell"
+}
+
+# Brings every partition pin to the latest of them. A far pin may need
+# several buffers in a row.
+proc balance_partition_pins {pins} {
+  set target -1e30
+  foreach pin $pins {
+    set target [expr {max($target, [pin_latency $pin])}]
+  }
+  foreach pin $pins {
+    for {set step 0} {$step < 4 && $target - [pin_latency $pin] > $::branch_tolerance} {incr step} {
+      balance_pin $pin $target
+    }
+  }
+  detailed_placement
+}
+
 # Latest arrival at each partition clock pin, the spread between them, the
 # latency that they don't share, and the arrival at the top's own registers
 proc write_clock_report {file_name partition_pins} {
@@ -261,6 +370,10 @@ set branch_tolerance  4
 set balance_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                        BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
                        BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# Leaves of the top's tree that the ECO stage moves: those more than this
+# from the median leaf on the extraction
+set leaf_window       8.0
+set leaf_clock        clk
 set setup_margin      0.0
 set hold_margin       5.0
 
