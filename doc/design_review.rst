@@ -18,7 +18,8 @@ multiplexer could not be routed, and that change was reviewed in the same way
 from the requirements, the plan and the interface specification. It gave P1 to
 P5. The first full pass of the layouts gave C1 to C7, and the supply drop of
 its tops C8. The four mutants that survived the benches at both releases gave
-M1 to M4. Each finding was accepted, and the
+M1 to M4. The top's placement by data flow and its clock plan gave T1 to T7.
+Each finding was accepted, and the
 plan and the specifications were changed as listed. The last column names the
 bench run, script or layout run that shows the case. A run name such as
 ``grants`` is a run of the top-level testbench (``+test=grants``).
@@ -380,3 +381,99 @@ The proofs and the mutant runs are recorded in ``runs/brx_mutants.rst``.
      - ``cr_done_stuck`` equal by induction in the partition's environment,
        bad cases ``eq_done_stuck`` and ``est_count_finish``; with free inputs
        ``cr_done_stuck_free`` finds them unequal.
+
+7 Review of the top floorplan and clock plan
+============================================
+
+The top's placement by data flow (design specification, section 5.5) and its
+clock plan (section 6) were read against the requirements by a review that
+had no part in them, with the layouts of commit 415bf34 at hand. It checked
+each region's area against its cells, the packer bus stage across one
+partition pitch, pin access under the FEC and grant pins and the clock
+structure at both outlines, and tried to break each. It confirmed the bus
+stage (slack +149.9 ps in revision A and +135.9 ps in revision B at
+placement), that no top wire runs horizontally over a partition, clock slews
+of at most 79 ps on the tree's estimates and leaf nets of at most 50 um. Its
+findings are listed below.
+
+.. list-table:: Review of the top floorplan and clock plan
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The partition clock pins, balanced within 4 ps on estimates, spread
+       15.4 ps in revision B on the router's extraction, over the plan's
+       10 ps branch mismatch.
+     - medium
+     - The block clock check reports the spread of the partition branches on
+       sign-off's parasitics against the 10 ps budget. A balance of the pins
+       on the extraction in the ECO stage brought them within 5.9 and 6.4 ps
+       but left the block skew where it was, since its extremes are top
+       registers, and was not adopted.
+     - Own clock check of the release 1.2 run, line ``branches``: T1_FIGURE.
+       Open while over the budget.
+   * - T2
+     - The budgets of section 6 have no line for the top's own registers,
+       which set both the earliest and the latest arrival of the block, and
+       revision B's block skew had 3 ps of margin.
+     - medium
+     - Not fixed in the plan. The block clock check names the earliest and
+       the latest register, and the data-flow record lists which of them are
+       top registers.
+     - Own clock check of the release 1.2 run: T2_FIGURE. Open.
+   * - T3
+     - The north strip between x = 250 and 375 um holds the descriptor logic,
+       the ring master and the top registers, which no region holds, beside
+       grant queues 2 to 4, and the ring master's node stood 235 and 284 um
+       from the ring pins.
+     - medium
+     - Regions for the descriptor logic and for the ring master were laid
+       out (data-flow record, section 2): the descriptor region drew each
+       queue's flattened logic to the middle and overflowed by 110,867
+       tracks, and the ring region at the strip's west end raised revision
+       A's block skew to 104.6 ps. Neither was adopted.
+     - Data-flow record, sections 2 and 6. Open: the global-route overflow
+       of the release 1.2 run stands in this strip.
+   * - T4
+     - Revision B's lane 7 has a channel 5.1 um wide at the die's east edge,
+       under the FEC pins, and the vertical tracks of its last column
+       overflowed.
+     - medium
+     - Not fixed. A last lane at density 0.40 overflowed by 4,944 tracks at
+       placement.
+     - Data-flow record, section 6. Open.
+   * - T5
+     - The route stage repaired hold on the global routes, whose estimate
+       reads the clock about 55 ps slow at some leaves, and added 2,128 hold
+       buffers in revision A.
+     - medium
+     - Hold is repaired on the ECO stage's extraction only. Revision A's
+       hold buffers fell from 2,658 to 1,363 and revision B's from 1,653 to
+       307.
+     - Data-flow record, section 5, and the hold classes of the release 1.2
+       run.
+   * - T6
+     - The specification gave the north channel as 10.7 um tall, which is
+       its placement rows (the channel is 11.968 um), and put ``clk`` at the
+       middle of the north edge in both revisions, where revision B keeps
+       revision A's x.
+     - low
+     - Design specification, sections 5.5 and 6, give both figures.
+     - Design specification, sections 5.5 and 6, against the pin plan of
+       both revisions.
+   * - T7
+     - The requirement to keep pins out of the eastern 7% is met against
+       revision A's width, so revision B holds its FEC pins and the ADC pins
+       of port 7 inside its own eastern 7%.
+     - low
+     - The reading is stated in the design specification, section 5.4.
+       Revision B keeps its north, south and west pins at revision A's
+       coordinates, and the eastern 7% of revision A's edges is the strip
+       that revision B gives to the FEC decoder, so the keep-out is measured
+       on revision A's outline. No pin lies east of x = 725.136 um.
+     - Pin confirmation of revision B in ``make signoff``.

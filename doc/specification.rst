@@ -424,7 +424,11 @@ preamble buffer sits on the east edge near the south, pins facing west, between
 the front end and the shifter. Revision A's partition has its ADC pins between
 3.996 and 21.852 um from its west edge, straight above the block's ADC pins,
 so that port 7's block pins end at x = 701.340 um, west of the eastern 7%
-keep-out, in both revisions. Revision B's partition has them 22.176 um further
+keep-out, in both revisions. The keep-out is measured on revision A's edges.
+Revision B keeps its north, south and west pins at revision A's coordinates,
+and the eastern 7% of revision A's width is the strip that revision B gives
+to the FEC decoder, so the last FEC pin of revision B stands 2.0 um inside its own
+east edge. Revision B's partition has them 22.176 um further
 east (section 5.2). Starting utilization is the synthesized standard-cell area
 plus the macro area over the partition core, 50% in revision A and at most 54%
 in revision B.
