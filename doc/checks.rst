@@ -231,6 +231,13 @@ which is a memory, because ``sta`` reads no LEF and knows no macro. The output
 gives the number of SRAM clock pins left out and the latest arrival among
 them.
 
+At the block scope the check also prints the spread of the partitions'
+clock branches against the 10 ps branch mismatch of the specification's
+budgets. Each branch is read as the late arrival at the first cell behind the
+partition's clock pin, which stands at the same place in every copy. A
+spread over the budget is printed as a note and does not fail the check,
+since the block skew is the limit and the mismatch one of its budgets.
+
 Every edge-triggered register of the design must be reached by a clock of the
 SDC. A register that no clock reaches would drop out of the measurement
 unseen, so the check names it and fails. A register on the clock without a
