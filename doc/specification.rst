@@ -478,7 +478,10 @@ builder counts the insertion delay that each partition's timing view gives
 behind its clock pin, and leaf clusters span at most 50 um, so that no leaf
 net runs far along a channel. Each partition clock pin is then brought within
 4 ps of the latest of them on the estimates, by one buffer in front of the pin
-or a new size of its driver. The budgets are listed below.
+or a new size of its driver. Once routed, the tree is balanced again on the
+router's extraction: each partition pin is brought to the latest of them, and
+each leaf of the top's registers more than 8 ps from the median leaf is moved
+toward it. The budgets are listed below.
 
 .. table:: Clock budgets, slow corner
 
