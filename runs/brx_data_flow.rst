@@ -200,12 +200,13 @@ slow-corner parasitics, the slews, setup and hold sign-off's.
    worst pin slew at SS, ps      353.1 / 259.5    229.1 / n. r.    n. r.            230.5 / B_SLEW
    global-route overflow,        976 / 708        195 / 288        195 / 288        195 / 288
    tracks
-   hold buffers                  5,046 / 8,017    2,658 / 1,653    1,363 / 307      1,440 / 268
+   hold buffers                  5,046 / 8,022    2,658 / 1,653    1,363 / 307      1,440 / 268
    setup at SS, ps               +14.6 / +13.9    +45.9 / +52.3    +39.8 / +40.5    +43.1 / +39.8
    hold at FF, ps                +6.6 / +9.0      +12.4 / +11.4    +11.9 / +8.1     +11.9 / +5.1
    router violations             0 / 0            0 / 0            0 / 0            0 / 0
    ============================  ===============  ===============  ===============  ===============
 
+Release 1.1's hold buffers are the sums of its record's counts by stage.
 The data-flow column takes skew, insertion, slews, setup and hold from the
 slack and electrical runs of the layouts of 415bf34, and the overflow and
 hold buffers from make's layouts of 9c4d539, whose only changes to the
