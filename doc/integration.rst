@@ -23,7 +23,7 @@ abstract, the netlist, the timing models of three corners with the SDC of each
 mode, and the pin plan of both levels.
 
 Every figure below names the run that made it. The layouts are those that
-make builds from the scripts of commit fe24911, and the runs are listed below.
+make builds from the scripts of commit c4ea69f, and the runs are listed below.
 
 .. table:: Runs cited
 
@@ -32,28 +32,28 @@ make builds from the scripts of commit fe24911, and the runs are listed below.
    ========================  ===========  ==================================================
    synthesis                 f3b22f6      run record *First synthesis and TAPS* (ba668d8),
                                           counted again by the sign-off runs below
-   layouts fe24911           fe24911      floorplan reports, pin plan and final DEFs of
-                                          the four layouts, built by the release 1.1 run
-   partition sign-off A, B   fe24911      whole sign-off runs of ``brx_port`` and
-                                          ``brx_port_revb`` in the release 1.1 run,
+   layouts c4ea69f           c4ea69f      floorplan reports, pin plan, route logs and
+                                          final DEFs of the four layouts, built by the
+                                          release 1.2 run
+   partition sign-off A, B   c4ea69f      whole sign-off runs of ``brx_port`` and
+                                          ``brx_port_revb`` in the release 1.2 run,
                                           SIGNOFF PASS
-   top sign-off A, B         fe24911      whole sign-off runs of ``brx`` (SIGNOFF OPEN)
-                                          and ``brx_revb`` (SIGNOFF PASS) in the release
-                                          1.1 run
-   top clock report A, B     fe24911      clock report of the patch stage of each top, on
-                                          the flow's extraction of the routed wires
-   own checks 1.1            fe24911      the project's own checks in the release 1.1 run
-   release 1.0 record A, B   c0127ce      sign-off runs of commit f713ad0 on ``brx`` and
-                                          ``brx_revb`` as laid out by commit c0127ce, for
-                                          the figures below that were not measured again
+   top sign-off A, B         c4ea69f      whole sign-off runs of ``brx`` and
+                                          ``brx_revb`` in the release 1.2 run, both
+                                          SIGNOFF PASS
+   top clock report A, B     c4ea69f      clock report of the patch stage of each top, on
+                                          the flow's extraction of the routed wires, in
+                                          the release 1.2 run
+   own checks 1.2            c4ea69f      the project's own checks in the release 1.2 run
    ========================  ===========  ==================================================
 
-The release 1.1 run is ``make -j3 signoff`` on a clean clone of commit
-fe24911 (run record *Release 1.1*). Section 10 gives the figures of the tops.
-The outline, the pins and the chains are the same in both sets of layouts.
-The recovery slack and the worst port paths (sections 4.4 and 5) were read
-from the release 1.0 runs and have not been read again from the layouts of
-fe24911, whose top grid and last repair differ.
+The release 1.2 run is ``make -j3 signoff`` on a clean clone of commit
+c4ea69f. Section 10 gives the figures of the tops. Against release 1.1
+(commit fe24911) the tops are placed in regions by data flow, their clock
+trees are built with leaf clusters at most 50 um across, hold is repaired only
+on the ECO stage's extraction, and the ECO stage balances the clock on that
+extraction. The partitions' layouts, the outline, the pins and the scan chains'
+lengths are those of release 1.1.
 
 2 Outline
 =========
@@ -62,7 +62,7 @@ fe24911, whose top grid and last repair differ.
 -------------
 
 Both revisions have their south-west corner at the origin and the same height.
-The outline of each revision is listed below (layouts fe24911, die area from
+The outline of each revision is listed below (layouts c4ea69f, die area from
 top sign-off A, B). The design specification derives it in its floorplan
 section.
 
@@ -120,7 +120,7 @@ The east pins move with the edge, 54.624 um west, at unchanged heights.
 --------------
 
 Every signal pin is one rectangle on the die edge, on a track of its layer.
-The shapes are listed below (layouts fe24911).
+The shapes are listed below (layouts c4ea69f).
 
 .. table:: Pin shapes
 
@@ -136,7 +136,7 @@ The shapes are listed below (layouts fe24911).
 ---------------------
 
 The pins of each interface are listed below by the centre coordinates of their
-shapes, in um (layouts fe24911). Within a row, ports follow in the order given
+shapes, in um (layouts c4ea69f). Within a row, ports follow in the order given
 and buses by ascending bit, west to east on the north and south edges and
 south to north on the east edge. North and south pins have the same
 coordinates in both revisions.
@@ -225,10 +225,10 @@ sign-off limit on that distance is 50 ps for ``clk``.
    ===============================  ============  ==========  =============  =============  =============
    Registers                        Clock         Revision    SS             TT             FF
    ===============================  ============  ==========  =============  =============  =============
-   grant and FEC ports              ``clk``       A           399.1, 22.6    306.0, 20.6    253.1, 19.0
-   (280 registers)                                B           411.1, 21.7    320.4, 19.7    268.6, 19.0
-   ring ports (76 registers)        ``ring_clk``  A           470.4, 1.4     385.4, 1.1     334.8, 1.7
-                                                  B           425.4, 5.4     339.9, 9.5     290.2, 11.4
+   grant and FEC ports              ``clk``       A           388.4, 15.2    300.6, 14.3    251.3, 14.4
+   (280 registers)                                B           360.5, 11.3    277.3, 11.9    230.1, 12.2
+   ring ports (76 registers)        ``ring_clk``  A           276.1, 5.2     218.8, 4.5     185.7, 5.0
+                                                  B           241.2, 1.9     188.4, 2.0     158.4, 2.1
    ===============================  ============  ==========  =============  =============  =============
 
 The ADC registers of port k are clocked through the partition's clock pin.
@@ -244,14 +244,14 @@ that mean. The arrivals are listed below by port.
    ======  ==============  ==============  ==============  ==============
    Port    Clock pin, A    Registers, A    Clock pin, B    Registers, B
    ======  ==============  ==============  ==============  ==============
-   0       255.2           411.5           266.2           423.8
-   1       254.7           411.0           265.7           423.3
-   2       248.1           404.4           260.4           418.0
-   3       266.9           423.2           282.9           440.5
-   4       275.1           431.4           278.8           436.4
-   5       257.1           413.4           272.9           430.5
-   6       246.2           402.5           267.9           425.5
-   7       249.0           405.3           268.5           426.1
+   0       251.8           408.1           228.3           385.9
+   1       252.7           409.0           227.7           385.3
+   2       251.4           407.7           228.1           385.7
+   3       251.7           408.0           226.9           384.5
+   4       250.0           406.3           225.9           383.5
+   5       251.1           407.4           222.9           380.5
+   6       247.2           403.5           225.3           382.9
+   7       250.3           406.6           228.4           386.0
    ======  ==============  ==============  ==============  ==============
 
 The fast and typical corners of the ADC registers are not measured.
@@ -269,34 +269,45 @@ block's clock pin, except the slew.
    ==================================  ==========  ==================  ==================  ======================
    Quantity                            Limit       Revision A          Revision B          Run
    ==================================  ==========  ==================  ==================  ======================
-   partition clock pins                ..          246.2 to 275.1 ps   260.4 to 282.9 ps   top clock report
-   mismatch between the top's          10 ps       28.9 ps             22.6 ps             top clock report
+   partition clock pins                ..          247.2 to 252.7 ps   222.9 to 228.4 ps   top clock report
+   mismatch between the top's          10 ps       5.5 ps              5.5 ps              top clock report
    branches                            (budget)
-   top latency that partitions do      200 ps      238.0 ps            233.7 ps            top clock report
+   top latency that partitions do      200 ps      196.6 ps            186.0 ps            top clock report
    not share                           (budget)
-   top's registers on ``clk``          595 ps      384.8 to 584.5 ps   400.1 to 470.3 ps   top clock report
+   top's registers on ``clk``          595 ps      388.7 to 423.3 ps   351.9 to 386.3 ps   top clock report
    (12,881)
-   top's registers on ``ring_clk``     ..          465.7 to 483.0 ps   424.6 to 434.9 ps   top clock report
+   top's registers on ``ring_clk``     ..          274.5 to 282.4 ps   241.4 to 264.3 ps   top clock report
    (85)
-   clock pin slew, TT, top             60 ps       52.9 ps             30.4 ps             top sign-off
+   clock pin slew, TT, top             60 ps       55.7 ps             48.7 ps             top sign-off
    clock pin slew, TT, partition       60 ps       37.8 ps             26.9 ps             partition sign-off
-   insertion and skew inside a         350 ps,     179.0 ps,           182.3 ps,           own checks 1.1
-   partition                           80 ps       41.9 ps             43.3 ps
-   insertion to any register and       595 ps,     586.7 ps,           479.6 ps,           own checks 1.1
-   skew across the block               100 ps      242.3 ps (missed)   124.0 ps (missed)
+   insertion and skew inside a         350 ps,     177.9 ps,           178.0 ps,           own checks 1.2
+   partition                           80 ps       40.7 ps             39.0 ps
+   insertion to any register and       595 ps,     435.6 ps,           414.1 ps,           own checks 1.2
+   skew across the block               100 ps      92.2 ps             93.0 ps
+   spread of the partition clock       10 ps       10.0 ps             11.3 ps (over)      own checks 1.2
+   pins, first cell behind each        (budget)
    ==================================  ==========  ==================  ==================  ======================
 
 The project's clock check counts insertion and skew over every register,
 the partitions' included, as the late arrival with the 5% derate against the
-early arrival with its derate, over the whole path from the clock pin; the
-derates alone take about 40 ps of the 100 ps limit. Block skew misses in
-both revisions. In revision A the latest registers are lane 2's gated
-registers behind the two clock nets whose slew is open (section 10), and
-their insertion of 586.7 ps comes within 9 ps of its limit. In revision B the
-latest are gated registers of the grant queues and the packer lanes, 479.6 ps
-against 355.6 ps for the earliest. The branch mismatch and the unshared
-latency are over their budgets in both revisions. The block's skew lies
-inside the block and is not seen at the ports, whose spread is given in
+early arrival with its derate, over the whole path from the clock pin. The
+derates alone take about 40 ps of the 100 ps limit. The SRAMs' clock pins are
+left out of its figures and reported apart, at most 182.3 ps inside a
+partition and 433.7 ps across the block. Every limit of the specification is
+met in both revisions, with the block skew 7.8 ps (A) and 7.0 ps (B) under
+its limit. In revision A the latest register is a gated register of packer
+lane 6 and the earliest a register of the FEC output queue, at 343.3 ps. In
+revision B the latest is a register of port 2's register stop and the earliest
+a gated register of packer lane 6, at 321.0 ps.
+
+The ECO stage brings the partition clock pins together on the router's
+extraction, where they lie within 5.5 ps in both revisions. The clock check
+reads the same branches on sign-off's extraction at the first cell behind
+each pin, where they spread 10.0 ps in revision A and 11.3 ps in revision B.
+Revision B's spread is over the 10 ps budget, which the check reports as a
+note, because the budget is a share of the block skew, which passes. The
+unshared latency is within its budget in both revisions. The block's skew
+lies inside the block and is not seen at the ports, whose spread is given in
 section 4.2.
 
 4.4 Resets
@@ -306,9 +317,10 @@ section 4.2.
 a two-stage synchronizer of their own clock inside the block. Their minimum
 lengths and what each clears are given in the interface specification, section
 8. The path from each reset pin to its synchronizer is bounded at 1,000 ps and
-has no hold check. The recovery slack of the synchronizers is +969.7 ps at SS
-in revision A and +980.4 ps in revision B (release 1.0 record A, B). With
-``scan_mode`` high the synchronizers are bypassed.
+has no hold check. The worst recovery slack of the synchronizers at SS is
++758.5 ps in revision A, at the first stage of ``ring_rst_n``'s synchronizer,
+and +961.4 ps in revision B, at the first stage of ``rst_n``'s (top sign-off
+A, B). With ``scan_mode`` high the synchronizers are bypassed.
 
 5 Port budgets
 ==============
@@ -341,24 +353,30 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. In the functional mode
 ``scan_en`` and ``scan_mode`` are held at 0, and the scan ports carry no
 functional data and are not timed. The worst functional port paths of both
-revisions are listed below (release 1.0 record A, B). The ADC inputs end at the
-partitions' pins, where the top is timed by the partition's timing model.
+revisions are listed below, as the sign-off timing of each corner reports them
+(top sign-off A, B). The ADC inputs end at the partitions' pins, where the top
+is timed by the partition's timing model.
 
 .. table:: Worst port paths, functional mode
 
    =====================  ======  ================================  ================================
    Check                  Corner  Revision A                        Revision B
    =====================  ======  ================================  ================================
-   setup from an input    SS      +76.4 ps, ``grant_data[58]``      +23.6 ps, ``grant_data[16]``
-   setup to an output     SS      +205.2 ps, ``grant_ready``        +170.1 ps, ``grant_ready``
-   hold from an input     FF      +10.9 ps, ``adc1_data[13]``       +6.8 ps, ``adc2_data[1]``
-   hold to an output      SS      +151.5 ps, ``fec_tdata[109]``     +168.0 ps, ``fec_tdata[21]``
-   hold to an output      FF      +63.2 ps, ``fec_tdata[109]``      +74.1 ps, ``fec_tdata[116]``
+   setup from an input    SS      +43.1 ps, ``fec_tready``          +39.8 ps, ``fec_tready``
+   setup to an output     SS      +195.1 ps, ``fec_tdata[13]``      +241.2 ps, ``fec_tdata[41]``
+   hold from an input     FF      +24.7 ps, ``grant_data[15]``      +5.1 ps, ``adc0_data[29]``
+   hold to an output      SS      +121.5 ps, ``fec_tdata[91]``      +132.4 ps, ``fec_tdata[75]``
+   hold to an output      FF      +49.2 ps, ``fec_tdata[91]``       +62.7 ps, ``fec_tdata[75]``
    =====================  ======  ================================  ================================
 
-Every port path meets its budget in both revisions. Revision A's worst setup
-path lies inside the packer, not at a port (section 10). Flat timing across
-both levels has not run on these layouts.
+Every port path meets its budget in both revisions. In both revisions the
+top's worst setup path is the one from ``fec_tready`` into the packer's output
+queue, and revision B's worst hold path is its ADC input in the table
+(section 10.1). Flat timing across both levels, with every partition's netlist
+and parasitics in place of its timing model, passes in both modes at both
+corners. Its worst setup is +37.0 ps in revision A and +30.2 ps in revision B,
+both in the functional mode at SS, and its worst hold +10.1 ps and +7.9 ps at
+FF (own checks 1.2).
 
 6 Power
 =======
@@ -423,15 +441,17 @@ levels add. The measured drops are listed below.
    ======================  ======  =================================  =====================
    partition, revision A   0.8%    0.39%, 0.67%                       partition sign-off A
    partition, revision B   0.8%    0.39%, 0.56%                       partition sign-off B
-   top, revision A         1.2%    0.73%, 0.71%                       top sign-off A
-   top, revision B         1.2%    0.83%, 0.84%                       top sign-off B
+   top, revision A         1.2%    0.93%, 0.78%                       top sign-off A
+   top, revision B         1.2%    0.70%, 0.72%                       top sign-off B
    ======================  ======  =================================  =====================
 
-Revision A's top drops most at a packer clock buffer in the north channel,
-(438.1, 155.3) um, on ``VDD``, and revision B's in the channel after port 5,
-(539.8, 129.9) um. The drops of the two levels add to 1.38% in revision A and
-1.40% in revision B on ``VSS``, the worse rail, within the 2% of the
-specification.
+Revision A's top drops most in the east channel, on ``VDD`` at a cell of
+packer lane 7, (778.6, 105.0) um, and on ``VSS`` at a clock buffer beside it,
+(774.6, 104.8) um. Revision B's top drops most at clock buffers near the north
+end of two channels, on ``VDD`` between ports 4 and 5, (449.1, 152.0) um, and
+on ``VSS`` between ports 6 and 7, (634.0, 150.7) um. The drops of the two
+levels add to 1.46% in revision A and 1.28% in revision B on ``VSS``, the
+worse rail, within the 2% of the specification.
 Before the M5 and M9 straps were set to the partition pitch, revision B's top
 dropped 18.0% in the channel between ports 3 and 4, which held no M8 piece
 reaching M9 (run record *Power grid vias, outlines and routes of both tops*,
@@ -439,7 +459,7 @@ section 8).
 
 Each partition draws 33.89 mW in revision A and 33.71 mW in revision B at the
 typical corner on the testbench's workload (partition sign-off A, B). The
-whole block draws 288.7 mW in revision A and 287.0 mW in revision B, each
+whole block draws 287.2 mW in revision A and 285.2 mW in revision B, each
 partition counted with its own run's figure (top sign-off A, B). Activity
 comes from a simulation without cell delays, so glitch power is left out.
 
@@ -454,7 +474,7 @@ the ports lie on x = 779.760 um. In revision B the east edge and the ports
 with it stand 54.624 um further west, at x = 725.136 um and the same heights,
 and the neighbour's ring ports must meet them at its own edge beside the
 strip. The ring's ports have 4 ns budgets both ways on ``ring_clk`` (section 5)
-and their registers are clocked at 470.4 ps in revision A and 425.4 ps in
+and their registers are clocked at 276.1 ps in revision A and 241.2 ps in
 revision B at SS (section 4.2). The bytes, messages and handshake are given in
 the interface specification, section 6.
 
@@ -485,7 +505,7 @@ first stages are kept off the chains.
 ---------------
 
 The block has 36 chains, which never mix clocks. They are listed below with
-their lengths, which are the same in both revisions (layouts fe24911).
+their lengths, which are the same in both revisions (layouts c4ea69f).
 
 .. table:: Scan chains
 
@@ -503,12 +523,14 @@ and whether a chain inverts, therefore differ between the revisions, and the
 test program must take them from the final netlist of the revision under
 test. Chain 0 of a partition, for example, starts at
 ``u_frontend.u_hilbert1.product[3][16]`` in revision A and at ``ring_data_q[9]``
-in revision B (layouts fe24911). The chain ports have a budget of a quarter of
+in revision B (layouts c4ea69f). The chain ports have a budget of a quarter of
 the 10 ns shift cycle (section 5). The shift mode's worst hold path at FF is
-+6.6 ps in revision A and +9.0 ps in revision B, both inside packer lane 0
-from a ``shift`` register to a ``gen_entry`` register (top sign-off A, B). The
-scan shift simulation of the own checks shifts a pattern through every chain
-of the final netlists of both revisions (own checks 1.1).
++11.9 ps in revision A, inside the top's registers from ``window[23]`` to the
+scan input of ``window[21]``. In revision B it is +5.1 ps, from
+``adc0_data[29]`` to port 0's pin, the same path as in the functional mode
+(top sign-off A, B). The scan shift simulation of the own checks shifts a
+pattern through every chain of the final netlists of both revisions, and all
+36 chains pass in each (own checks 1.2).
 
 9 Estimates
 ===========
@@ -534,35 +556,34 @@ two reports.
 
 Both partitions pass their whole sign-off runs, revision A's with setup
 +37.0 ps at SS and hold +10.1 ps at FF and revision B's with +31.9 ps and
-+10.6 ps (partition sign-off A, B). Revision B's top passes its whole run
-(SIGNOFF PASS). Revision A's top passes every check but one: two clock pins
-are over the slew limit, and its run is SIGNOFF OPEN. The figures of the tops
-are listed below (top sign-off A, B).
++10.6 ps (partition sign-off A, B). Both tops pass their whole runs (SIGNOFF
+PASS), with no check open or failed. The figures of the tops are listed below
+(top sign-off A, B).
 
 .. table:: Sign-off figures of the tops
 
    ================================  ===============  ======================  ======================
    Figure                            Limit            Revision A              Revision B
    ================================  ===============  ======================  ======================
-   top cells, synthesized, placed    ..               27,193, 41,053          27,193, 43,673
-   cell area                         ..               7,517.1 um2             7,760.2 um2
-   signal nets, wire length          ..               42,223, 626,200 um      44,842, 597,831 um
+   top cells, synthesized, placed    ..               27,193, 37,472          27,193, 35,713
+   cell area                         ..               7,102.8 um2             6,977.6 um2
+   signal nets, wire length          ..               38,638, 600,516 um      36,883, 566,321 um
    router violations, opens, shorts  0                0, 0, 0                 0, 0, 0
-   DRC markers, judged windows       0                0                       0
-   setup, func, SS, 5% OCV           >= 0 ps          +14.6 ps                +13.9 ps
-   setup, func, TT and FF            >= 0 ps          +198.5, +249.9 ps       +108.3, +146.9 ps
-   setup, shift, SS                  >= 0 ps          +296.5 ps               +237.2 ps
-   hold, func, SS and FF             >= 0 ps          +28.8, +6.6 ps          +11.1, +9.0 ps
-   hold, shift, FF                   >= 0 ps          +6.6 ps                 +9.0 ps
+   DRC markers, judged windows       0                0 (266 of 1,326         0 (249 of 1,241
+                                                      windows)                windows)
+   setup, func, SS, 5% OCV           >= 0 ps          +43.1 ps                +39.8 ps
+   setup, func, TT and FF            >= 0 ps          +187.9, +262.0 ps       +186.3, +261.3 ps
+   setup, shift, SS                  >= 0 ps          +421.0 ps               +378.0 ps
+   hold, func, SS and FF             >= 0 ps          +29.3, +11.9 ps         +21.3, +5.1 ps
+   hold, shift, FF                   >= 0 ps          +11.9 ps                +5.1 ps
    timing exceptions, ends covered   ..               18, 424                 18, 424
-   slew at SS                        <= 320 ps        353.1 ps, 2 pins over   259.5 ps
-                                                      (open)
-   capacitance                       <= 23.04 fF      6.3 fF                  7.2 fF
-   clock pin slew at TT              <= 60 ps         52.9 ps                 30.4 ps
-   port register spread, ``clk``     <= 50 ps         22.6 ps                 21.7 ps
-   LVS, opens and shorts             0                0, 0 of 42,225 nets     0, 0 of 44,844 nets
-   supply drop, ``VDD`` and ``VSS``  <= 1.2%          0.73%, 0.71%            0.83%, 0.84%
-   power, whole block, workload      ..               288.7 mW                287.0 mW
+   slew at SS                        <= 320 ps        230.5 ps                226.2 ps
+   capacitance                       <= 23.04 fF      7.7 fF                  6.5 fF
+   clock pin slew at TT              <= 60 ps         55.7 ps                 48.7 ps
+   port register spread, ``clk``     <= 50 ps         15.2 ps                 12.2 ps
+   LVS, opens and shorts             0                0, 0 of 38,640 nets     0, 0 of 36,885 nets
+   supply drop, ``VDD`` and ``VSS``  <= 1.2%          0.93%, 0.78%            0.70%, 0.72%
+   power, whole block, workload      ..               287.2 mW                285.2 mW
    ================================  ===============  ======================  ======================
 
 The tops are timed with the partitions' timing models, so their slack leaves
@@ -574,10 +595,11 @@ The DRC deck judges a sample of the windows, which the sign-off command draws.
 10.2 Checks
 -----------
 
-The release 1.1 run ran every check of the sign-off command on all four
+The release 1.2 run ran every check of the sign-off command on all four
 levels and the project's own checks on both revisions. The own checks'
 figures are in the README's table of targets. The DRC deck's second draw of
-windows (``--seed 7``) is listed in the run record *Release 1.1*.
+windows (``--seed 7``) ran only on the layouts of release 1.1 (run record
+*Release 1.1*) and has not run on these.
 
 10.3 Open items
 ---------------
@@ -590,14 +612,15 @@ it.
    =======================  ==========  ===========================================================
    Item                     Revision    Last figure and run
    =======================  ==========  ===========================================================
-   top slew                 A           2 pins over the 320 ps limit at SS, worst 353.1 ps at
-                                        ``clkbuf_leaf_3_u_packer_gen_lane_2__u_lane__0967_/A``:
-                                        a net of lane 2's gated clock reaches 110 um from its
-                                        driver on 53 fF of routed wire. Four attempts to buffer it
-                                        broke the route (top sign-off A, run record *Power grid
-                                        vias, outlines and routes of both tops*, section 8).
-   block clock skew         A, B        242.3 ps and 124.0 ps against 100 ps (own checks 1.1),
-                                        section 4.3.
-   global-route overflow    A, B        976 and 708 tracks before detailed routing, against 0;
-                                        both routes close with no violation (layouts fe24911).
+   branch spread            B           11.3 ps against the 10 ps budget at the first cell behind
+                                        each partition clock pin, a note of the clock check, whose
+                                        block skew passes (own checks 1.2), section 4.3.
+   global-route overflow    A, B        195 and 288 tracks at the route stage's global route, and
+                                        216 and 364 after its repair, when detailed routing starts,
+                                        against 0. Both routes close with no violation (layouts
+                                        c4ea69f, route logs).
    =======================  ==========  ===========================================================
+
+Revision A's two clock pins over the slew limit and the block clock skew of
+both revisions, which were open at release 1.1, pass in release 1.2 (sections
+4.3 and 10.1).
