@@ -394,7 +394,9 @@ structure at both outlines, and tried to break each. It confirmed the bus
 stage (slack +149.9 ps in revision A and +135.9 ps in revision B at
 placement), that no top wire runs horizontally over a partition, clock slews
 of at most 79 ps on the tree's estimates and leaf nets of at most 50 um. Its
-findings are listed below.
+findings are listed below. The layouts tried for them are in the run record
+*Top placement by data flow, clock structure and hold* (the data-flow record
+below).
 
 .. list-table:: Review of the top floorplan and clock plan
    :header-rows: 1
@@ -415,8 +417,9 @@ findings are listed below.
        on the extraction in the ECO stage brought them within 5.9 and 6.4 ps
        but left the block skew where it was, since its extremes are top
        registers, and was not adopted.
-     - Own clock check of the release 1.2 run, line ``branches``: T1_FIGURE.
-       Open while over the budget.
+     - Own clock check of the release 1.2 run, line ``branches``: 10.0 ps in
+       revision A and 11.3 ps in revision B. Open while over the budget
+       (``signoff/pending``).
    * - T2
      - The budgets of section 6 have no line for the top's own registers,
        which set both the earliest and the latest arrival of the block, and
@@ -425,7 +428,10 @@ findings are listed below.
      - Not fixed in the plan. The block clock check names the earliest and
        the latest register, and the data-flow record lists which of them are
        top registers.
-     - Own clock check of the release 1.2 run: T2_FIGURE. Open.
+     - Own clock check of the release 1.2 run: in revision A the latest
+       register is packer lane 6's and the earliest the output queue's, in
+       revision B the latest a partition register and the earliest lane
+       6's; skew 92.2 and 93.0 ps. Open as a budget line.
    * - T3
      - The north strip between x = 250 and 375 um holds the descriptor logic,
        the ring master and the top registers, which no region holds, beside
@@ -446,7 +452,8 @@ findings are listed below.
      - medium
      - Not fixed. A last lane at density 0.40 overflowed by 4,944 tracks at
        placement.
-     - Data-flow record, section 6. Open.
+     - Data-flow record, section 6: 159 tracks of vertical overflow
+       there in the release 1.2 run. Open.
    * - T5
      - The route stage repaired hold on the global routes, whose estimate
        reads the clock about 55 ps slow at some leaves, and added 2,128 hold
@@ -455,8 +462,8 @@ findings are listed below.
      - Hold is repaired on the ECO stage's extraction only. Revision A's
        hold buffers fell from 2,658 to 1,363 and revision B's from 1,653 to
        307.
-     - Data-flow record, section 5, and the hold classes of the release 1.2
-       run.
+     - Run record *Top placement by data flow, clock structure and hold*,
+       section 5, with the hold classes of the release 1.2 run.
    * - T6
      - The specification gave the north channel as 10.7 um tall, which is
        its placement rows (the channel is 11.968 um), and put ``clk`` at the

@@ -35,3 +35,11 @@ brx_release_1_1,2026-12-26,fe24911,brx_port,sign-off,37.0,0,10.1,0,0,4549.9,2963
 brx_release_1_1,2026-12-26,fe24911,brx_port_revb,sign-off,31.9,0,10.6,0,0,4531.6,29561
 brx_release_1_1,2026-12-26,fe24911,brx,sign-off,14.6,0,6.6,976,0,7517.1,41053
 brx_release_1_1,2026-12-26,fe24911,brx_revb,sign-off,13.9,0,9.0,708,0,7760.2,43673
+brx_data_flow,2026-12-26,f89f215,brx,sign-off (partial),39.8,0,11.9,195,,,
+brx_data_flow,2026-12-26,f89f215,brx_revb,sign-off (partial),40.5,0,8.1,288,,,
+brx_data_flow,2026-12-26,27536b3,brx,sign-off (partial),43.1,0,11.9,195,,,
+brx_data_flow,2026-12-26,27536b3,brx_revb,sign-off (partial),39.8,0,5.1,288,,,
+brx_release_1_2,2026-12-26,c4ea69f,brx_port,sign-off,37.0,0,10.1,0,0,4549.9,29636
+brx_release_1_2,2026-12-26,c4ea69f,brx_port_revb,sign-off,31.9,0,10.6,0,0,4531.6,29561
+brx_release_1_2,2026-12-26,c4ea69f,brx,sign-off,43.1,0,11.9,195,0,7102.8,37472
+brx_release_1_2,2026-12-26,c4ea69f,brx_revb,sign-off,39.8,0,5.1,288,0,6977.6,35713
