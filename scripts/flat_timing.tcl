@@ -113,13 +113,24 @@ with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set bare {}
 foreach name [lrange [split [string trim $text] \n] 2 end] {
   set name [string trim $name]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
+    # An output left open is on no net, and the query returns the string
+    # NULL for it rather than an empty list
     set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "NULL"} {
+      continue
+    }
   } else {
     set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      error "flat_timing: unannotated driver $name is neither a pin nor a net"
+    }
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     lappend bare $name
   }
 }
