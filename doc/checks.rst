@@ -304,6 +304,10 @@ first call starts the four sessions and collects their lines. Any negative
 slack fails. The 20 worst paths of each go to ``OUT_DIR``
 (``build/flat_timing`` unless set), with each session's log.
 
+As in the clock check, every driver with a load must have parasitics, an
+output pin left open is on no net and is passed over, and an unannotated name
+that is neither a pin nor a net stops the session.
+
 8 Revision B outline and pins
 =============================
 
