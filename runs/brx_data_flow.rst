@@ -96,6 +96,26 @@ moved overflow from one revision to the other or raised the block skew.
 The descriptor logic, the output queue, the ring master and the top's
 register stop are left to the placer, which puts them near their pins.
 
+Each lane now stays in its channel. The middle 80% of each lane's cells at
+the release 1.2 run's placement are listed below, in um. In the layout of
+2605251 (record *Power grid vias, outlines and routes of both tops*, section
+4) lane 0's lay between x = 249 and 483 um.
+
+.. table:: Middle 80% of each lane's cells, release 1.2 placement
+
+   ======  ================  ================  ================  ================
+   Lane    x, A              y, A              x, B              y, B
+   ======  ================  ================  ================  ================
+   0       93.5 to 97.4      22.1 to 156.9     86.7 to 90.5      23.8 to 139.1
+   1       190.3 to 194.6    21.3 to 158.5     177.0 to 181.0    20.2 to 149.0
+   2       287.1 to 291.3    21.6 to 158.2     267.5 to 271.4    20.0 to 149.6
+   3       383.9 to 387.9    22.1 to 158.2     358.0 to 361.8    20.5 to 149.6
+   4       480.6 to 484.9    22.7 to 158.2     448.4 to 452.2    20.8 to 149.6
+   5       577.4 to 581.6    23.2 to 158.5     538.8 to 542.7    20.8 to 149.8
+   6       674.1 to 678.5    23.2 to 158.5     629.3 to 633.1    20.8 to 149.0
+   7       771.2 to 777.7    65.6 to 144.2     719.6 to 723.1    21.9 to 157.1
+   ======  ================  ================  ================  ================
+
 The adopted placement still ends global routing with overflow (section 6).
 Five changes aimed at it were laid out from the floorplan of commit 9c4d539
 through the route stage, at eight threads, and judged by the route stage's
