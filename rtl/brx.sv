@@ -40,9 +40,9 @@ module brx (
   input  logic         scan_en,
   input  logic         scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]  scan_in,
+  input  logic [42:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [35:0]  scan_out
+  output logic [42:0]  scan_out
 );
 
   localparam int PORTS         = 8;
@@ -70,7 +70,7 @@ module brx (
   );
 
   // The top's own chains are stitched in the layout
-  assign scan_out[35:32] = 4'b0000;
+  assign scan_out[42:32] = 11'b0;
 
   // ------------------------------------------------------------------------
   // Grant scheduler
