@@ -63,8 +63,8 @@ set_output_delay {*}$ring -min 0 $ring_out
 # ================================================================= Scan =====
 
 # Scan ports keep the shift budget of the block in every mode, each on the
-# clock of its chain: chains 0 to 34 on clk, chain 35, through the top's ring
-# registers, on ring_clk
+# clock of its chain: chains 0 to 34 and 36 to 42 on clk, chain 35, through
+# the top's ring registers, on ring_clk
 set scan_core_in [get_ports scan_in*]
 set scan_core_out [get_ports scan_out*]
 set scan_ring_in [get_ports {scan_in[35]}]

@@ -65,7 +65,8 @@ set_output_delay {*}$ring -min 0 $ring_out
 # ================================================================= Scan =====
 
 # Chains 0 to 31 run through the partitions (port k has 4k to 4k + 3), 32 to
-# 34 through the top's core registers and 35 through its ring registers
+# 34 and 36 to 42 through the top's core registers and 35 through its ring
+# registers
 set scan_core_in [get_ports scan_in*]
 set scan_core_out [get_ports scan_out*]
 set scan_ring_in [get_ports {scan_in[35]}]
