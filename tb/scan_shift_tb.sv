@@ -6,7 +6,8 @@ module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int  CHAINS      = 36;
+  localparam int  CHAINS      = 43;
+  localparam int  RING_CHAIN  = 35;
   localparam real CLK_PERIOD  = 10.0;
   localparam real RING_PERIOD = 13.0;
   localparam real RING_PHASE  = 3.3;
@@ -41,8 +42,8 @@ module scan_shift_tb;
   logic         ring_out_ready;
   logic         scan_en;
   logic         scan_mode;
-  logic [35:0]  scan_in;
-  logic [35:0]  scan_out;
+  logic [42:0]  scan_in;
+  logic [42:0]  scan_out;
 
   brx dut (
     .clk            (clk),
@@ -104,6 +105,7 @@ module scan_shift_tb;
   int    inverters [CHAINS];
   bit    on_ring   [CHAINS];
   bit    listed    [CHAINS];
+  bit    misplaced [CHAINS];
   int    window;
 
   // One line a chain: index, flops, inverters, clock
@@ -140,6 +142,14 @@ module scan_shift_tb;
       flops[index]     = flop_count;
       inverters[index] = inverter_count;
       on_ring[index]   = clock_name == "ring_clk";
+
+      // A chain on the wrong clock still shifts on the clock that it was
+      // traced on, so that its contents are checked as well
+      if (on_ring[index] != (index == RING_CHAIN)) begin
+        $error("scan_shift: chain %0d runs on %s, but only chain %0d may run on ring_clk", index,
+               clock_name, RING_CHAIN);
+        misplaced[index] = 1'b1;
+      end
     end
     $fclose(file);
 
@@ -283,7 +293,10 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       string result;
       result = "PASS";
-      if (compared[chain] < window || mismatches[chain] != 0 || unknowns[chain] != 0) begin
+      if (misplaced[chain]) begin
+        result = "FAIL, wrong clock";
+        failed++;
+      end else if (compared[chain] < window || mismatches[chain] != 0 || unknowns[chain] != 0) begin
         result = "FAIL";
         failed++;
       end else begin
