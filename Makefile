@@ -333,6 +333,8 @@ REVB_PIN_CASES := good:rev_a:rev_b: \
                   north_moved:rev_a:rev_b_north_moved:north \
                   too_wide:rev_a:rev_b_too_wide:width \
                   east_unmoved:rev_a:rev_b_east_unmoved:east \
+                  scan_moved:rev_a:rev_b_scan_moved:east \
+                  scan_missing:rev_a:rev_b_scan_missing:pins \
                   strip:rev_a_strip:rev_b_strip:strip \
                   several:rev_a:rev_b_bad:east,north,south,width
 

@@ -16,9 +16,22 @@ CASES = {
         ("DIEAREA ( 0 0 ) ( 93000 20000 )", "DIEAREA ( 0 0 ) ( 93001 20000 )"),
         ("+ PLACED ( 93000 6000 ) N", "+ PLACED ( 93001 6000 ) N"),
         ("+ PLACED ( 93000 12000 ) N", "+ PLACED ( 93001 12000 ) N"),
+        ("+ PLACED ( 93000 14000 ) N", "+ PLACED ( 93001 14000 ) N"),
+        ("+ PLACED ( 93000 16000 ) N", "+ PLACED ( 93001 16000 ) N"),
+        ("+ PLACED ( 93000 18000 ) N", "+ PLACED ( 93001 18000 ) N"),
     ]),
     "rev_b_east_unmoved.def": ("rev_b.def", "revision B, one east pin left where A has it", [
         ("+ PLACED ( 93000 6000 ) N", "+ PLACED ( 100000 6000 ) N"),
+    ]),
+    "rev_b_scan_moved.def": ("rev_b.def", "revision B, new scan input one M4 track north of A's", [
+        ("+ PLACED ( 93000 16000 ) N", "+ PLACED ( 93000 16048 ) N"),
+    ]),
+    "rev_b_scan_missing.def": ("rev_b.def", "revision B without the new scan output", [
+        ("PINS 10 ;", "PINS 9 ;"),
+        ("    - scan_out[42] + NET scan_out[42] + DIRECTION OUTPUT + USE SIGNAL\n"
+         "      + PORT\n"
+         "        + LAYER M4 ( -36 -12 ) ( 36 12 )\n"
+         "        + PLACED ( 93000 18000 ) N ;\n", ""),
     ]),
     "rev_a_strip.def": ("rev_a.def", "revision A, north pin in the eastern 7%", [
         ("+ PLACED ( 60000 20000 ) N", "+ PLACED ( 95000 20000 ) N"),

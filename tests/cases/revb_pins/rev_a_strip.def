@@ -8,7 +8,7 @@ DESIGN edge_pins ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 20000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1811 BY 1 STEP 54 0 ;
-PINS 7 ;
+PINS 10 ;
     - grant_valid + NET grant_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -36 ) ( 12 36 )
@@ -37,5 +37,17 @@ PINS 7 ;
       + PORT
         + LAYER M4 ( -36 -12 ) ( 36 12 )
         + PLACED ( 100000 12000 ) N ;
+    - scan_in[35] + NET scan_in[35] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -36 -12 ) ( 36 12 )
+        + PLACED ( 100000 14000 ) N ;
+    - scan_in[42] + NET scan_in[42] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -36 -12 ) ( 36 12 )
+        + PLACED ( 100000 16000 ) N ;
+    - scan_out[42] + NET scan_out[42] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -36 -12 ) ( 36 12 )
+        + PLACED ( 100000 18000 ) N ;
 END PINS
 END DESIGN
