@@ -345,7 +345,8 @@ listed below. The functional ports keep their budgets in the shift mode.
                      ``ring_in_data``, ``ring_out_ready``
    register ring     ``ring_in_ready``, ``ring_out_valid``,         ``ring_clk``  ..          4, 0 ns      func, shift
                      ``ring_out_first``, ``ring_out_data``
-   scan              ``scan_in[34:0]``, ``scan_out[34:0]``          ``clk``       2.5, 0 ns   2.5, 0 ns    shift
+   scan              ``scan_in[34:0]``, ``scan_in[42:36]``,         ``clk``       2.5, 0 ns   2.5, 0 ns    shift
+                     ``scan_out[34:0]``, ``scan_out[42:36]``
    scan              ``scan_in[35]``, ``scan_out[35]``              ``ring_clk``  2.5, 0 ns   2.5, 0 ns    shift
    ================  =============================================  ============  ==========  ===========  ============
 
@@ -504,18 +505,36 @@ first stages are kept off the chains.
 8.2 Scan chains
 ---------------
 
-The block has 36 chains, which never mix clocks. They are listed below with
-their lengths, which are the same in both revisions (layouts c4ea69f).
+The block has 43 chains, which never mix clocks. They are listed below with
+their lengths. The partitions' chains and the ring chain have the lengths of
+layouts c4ea69f, which are the same in both revisions. The top's 12,877
+``clk`` registers are shared out over ten chains, and their lengths are those of
+the plan until the layout's scan report confirms them.
 
 .. table:: Scan chains
 
-   ===============  ===================  ============  ==============================
-   Chains           Registers of         Clock         Registers a chain
-   ===============  ===================  ============  ==============================
-   4k to 4k + 3     port k               ``clk``       1,297, 1,297, 1,297, 1,298
-   32 to 34         the top              ``clk``       4,292, 4,292, 4,293
-   35               the top's ring node  ``ring_clk``  79
-   ===============  ===================  ============  ==============================
+   ===================  ===================  ============  ==============================
+   Chains               Registers of         Clock         Registers a chain
+   ===================  ===================  ============  ==============================
+   4k to 4k + 3         port k               ``clk``       1,297, 1,297, 1,297, 1,298
+   32 to 34, 36 to 42   the top              ``clk``       1,287 or 1,288
+   35                   the top's ring node  ``ring_clk``  79
+   ===================  ===================  ============  ==============================
+
+A pattern takes as many shift cycles as the longest chain has registers. The
+top had three ``clk`` chains in layouts c4ea69f, and its longest chain set the
+shift length, 3.3 times what the partitions need. With ten chains the
+partition's longest chain is the longest of the block, as the table below
+shows.
+
+.. table:: Shift cycles a pattern
+
+   ========================  =================  =======================  ============
+   Top chains on ``clk``     Longest top chain  Longest partition chain  Shift cycles
+   ========================  =================  =======================  ============
+   3, layouts c4ea69f        4,293              1,298                    4,293
+   10, plan                  1,288              1,298                    1,298
+   ========================  =================  =======================  ============
 
 The chains are stitched by location in each layout, those of the top again
 leaf by leaf after its clock tree. The order of the registers along a chain,
@@ -529,8 +548,10 @@ the 10 ns shift cycle (section 5). The shift mode's worst hold path at FF is
 scan input of ``window[21]``. In revision B it is +5.1 ps, from
 ``adc0_data[29]`` to port 0's pin, the same path as in the functional mode
 (top sign-off A, B). The scan shift simulation of the own checks shifts a
-pattern through every chain of the final netlists of both revisions, and all
-36 chains pass in each (own checks 1.2).
+pattern through every chain of the final netlists of both revisions. On
+layouts c4ea69f, which had 36 chains, every chain passed in each (own checks
+1.2). The simulation now expects 43 chains, with chain 35 alone on
+``ring_clk``, and has not yet run on a layout that has them.
 
 9 Estimates
 ===========

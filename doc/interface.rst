@@ -55,8 +55,8 @@ block.
    ``ring_out_ready``        in     ring_clk  neighbour ready
    ``scan_en``               in     ..        scan shift enable
    ``scan_mode``             in     ..        scan test mode, reset and clock control
-   ``scan_in[35:0]``         in     ..        scan chain inputs
-   ``scan_out[35:0]``        out    ..        scan chain outputs
+   ``scan_in[42:0]``         in     ..        scan chain inputs
+   ``scan_out[42:0]``        out    ..        scan chain outputs
    ========================  =====  ========  ====================================================
 
 Every input lands in a register and every output leaves one. No combinational
