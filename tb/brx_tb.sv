@@ -90,7 +90,7 @@ module brx_tb;
   logic         ring_out_first;
   logic [7:0]   ring_out_data;
   logic         ring_out_ready;
-  logic [35:0]  scan_out;
+  logic [42:0]  scan_out;
 
   initial begin
     real period_ns;
@@ -152,7 +152,7 @@ module brx_tb;
     .ring_out_ready (ring_out_ready),
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
-    .scan_in        (36'd0),
+    .scan_in        ('0),
     .scan_out       (scan_out)
   );
 

@@ -42,8 +42,8 @@ module reset_x_tb;
   logic         ring_out_ready;
   logic         scan_en;
   logic         scan_mode;
-  logic [35:0]  scan_in;
-  logic [35:0]  scan_out;
+  logic [42:0]  scan_in;
+  logic [42:0]  scan_out;
 
   brx dut (
     .clk            (clk),
