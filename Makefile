@@ -302,7 +302,7 @@ $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(PARTITION)_revb.status
 signoff:
 	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k equiv-final equiv-selftest revb-pins-test clock-tree-test hold-classes-test || status=1; \
+	$(MAKE) -k equiv-final equiv-selftest revb-pins-test clock-tree-test hold-classes-test spare-cells-test || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) -k handoff handoff-test || status=1; \
 	for config in $(CONFIGS); do \
@@ -322,7 +322,7 @@ signoff_spef    = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 own_revision = $(if $(filter B,$(1)),_revb)
 
 .PHONY: own-checks $(foreach rev,A B,own-$(rev))
-own-checks: own-A own-B
+own-checks: own-A own-B spare-cells
 	python3 scripts/revb_pins.py $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)_revb/final.def
 
 # Revision B pin check on its cases: the good pair must pass and every bad
@@ -350,6 +350,57 @@ revb-pins-test:
 	    printf '%-14s PASS  exit %s  faults: %s\n' $$name $$code "$${found:-none}"; \
 	  else \
 	    printf '%-14s FAIL  exit %s  faults: %s, wanted %s\n' $$name $$code "$${found:-none}" "$${wanted:-none}"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Spare cells of each final layout against the plan and the layout's own
+# report of the groups it placed
+SPARE_DIR   := $(OWN_DIR)/spare_cells
+spare_check  = python3 scripts/spare_cells.py --def $(BUILD)/$(1)/$(2).def --plan flow/spares.txt \
+               --level $(call level_of,$(1)) --report $(BUILD)/$(1)/spares.rpt --platform-dir $(PLATFORM_DIR) \
+               $(if $(call block_of,$(1)),--regions $(BUILD)/$(1)/regions.rpt \
+                 --lef $(BUILD)/$(call block_of,$(1))/$(PARTITION).lef) --out $(SPARE_DIR)/$(1)_$(2).txt
+
+.PHONY: spare-cells spare-cells-test
+spare-cells: $(LAYOUTS:%=$(BUILD)/%/final.def)
+	@mkdir -p $(SPARE_DIR); status=0; \
+	$(foreach layout,$(LAYOUTS),$(call spare_check,$(layout),final) || status=1;) \
+	exit $$status
+
+# Spare cell check on its cases: the good layouts must pass, every bad case
+# must fail with the faults named and no others, and the garbled one must
+# stop with an error
+# case : layout : report : regions or - : level : exit code : fault kinds, sorted
+SPARE_CASE_DIR := tests/cases/spares
+SPARE_CASES    := good:port:port:-:brx_port:0: \
+                  top:top:top:regions:brx:0: \
+                  missing:port_missing:port:-:brx_port:1:missing \
+                  untied:port_untied:port:-:brx_port:1:untied \
+                  output:port_output:port:-:brx_port:1:output \
+                  reach:port_reach:port:-:brx_port:1:reach \
+                  gated:port_gated:port:-:brx_port:1:gated \
+                  clock:port_clock:port:-:brx_port:1:clock \
+                  scan:port_scan:port:-:brx_port:1:mix,scan \
+                  tie:port_tie:port:-:brx_port:1:tie \
+                  region:top_region:top:regions:brx:1:region \
+                  garbled:port_garbled:port:-:brx_port:2:
+
+spare-cells-test:
+	@mkdir -p $(SPARE_DIR)/cases; status=0; \
+	for entry in $(SPARE_CASES); do \
+	  IFS=: read -r name layout report regions level wanted_code wanted <<< "$$entry"; \
+	  log=$(SPARE_DIR)/cases/$$name.log; code=0; \
+	  python3 scripts/spare_cells.py --def $(SPARE_CASE_DIR)/$$layout.def --plan $(SPARE_CASE_DIR)/plan.txt \
+	    --level $$level --report $(SPARE_CASE_DIR)/$$report.rpt --platform-dir $(PLATFORM_DIR) \
+	    $$([ $$regions = - ] || echo --regions $(SPARE_CASE_DIR)/$$regions.rpt) > $$log 2>&1 || code=$$?; \
+	  found=$$(sed -n 's/^  \([a-z]*\): .*/\1/p' $$log | sort -u | paste -sd, -); \
+	  if [ "$$found" = "$$wanted" ] && [ $$code = $$wanted_code ]; then \
+	    printf '%-8s PASS  exit %s  faults: %s\n' $$name $$code "$${found:-none}"; \
+	  else \
+	    printf '%-8s FAIL  exit %s  faults: %s, wanted exit %s and %s, see %s\n' $$name $$code "$${found:-none}" \
+	      $$wanted_code "$${wanted:-none}" $$log; \
 	    status=1; \
 	  fi; \
 	done; \
@@ -520,7 +571,7 @@ $(BUILD)/$(PARTITION)/place.def: $(BUILD)/$(PARTITION)/place.odb
 # =================================================================== CI =====
 
 # The top's mutants take the longest, so they run beside the rest
-ci: validate unit reset-x clock-tree-test hold-classes-test
+ci: validate unit reset-x clock-tree-test hold-classes-test spare-cells-test
 	$(MAKE) -j 2 check-$(TOP) ci-rest
 
 ci-rest: check-$(PARTITION) synth $(PARTITION)-place equiv-place early floorplan-check
@@ -529,6 +580,8 @@ ci-rest: check-$(PARTITION) synth $(PARTITION)-place equiv-place early floorplan
 # Floorplan and scan targets held against the placed partition
 floorplan-check: $(BUILD)/$(PARTITION)/place.odb
 	$(call FLOW_ENV,$(PARTITION)) python3 scripts/check_floorplan.py
+	@mkdir -p $(SPARE_DIR)
+	$(call spare_check,$(PARTITION),place)
 
 # ================================================================= Clean =====
 
