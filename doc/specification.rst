@@ -474,6 +474,162 @@ a queue whose read logic was left outside its region. The grant unit's logic
 is flattened in synthesis, so the queue's read and match cells join its
 region by their connections.
 
+5.6 Spare cells
+---------------
+
+Both levels carry groups of unused cells, so that a late logic fix can be
+made in the metal layers alone. A group stands among the registers of one
+unit and holds one mix of gates, registers and a buffer, with a tie cell that
+holds every input low. The plan of the groups is kept with the layout
+scripts, and the layout places them after the first global placement. The
+mixes are listed below, with the area of one group from the kit's cell views.
+
+.. table:: Spare group mixes, cells a group
+
+   ======================  =======  ========  ====
+   Cell                    control  datapath  top
+   ======================  =======  ========  ====
+   ``DFFHQNx1``            2        1         2
+   ``NAND2x1``             2        1         2
+   ``NOR2x1``              1        1         1
+   ``AND2x2``              1        1         1
+   ``OR2x2``               1        1         1
+   ``INVx1``               2        1         2
+   ``XOR2x1``              1        2         1
+   ``XNOR2x1``             1        1         1
+   ``AO22x1``              1        1         1
+   ``AOI21x1``             1        1         1
+   ``OAI21x1``             1        1         1
+   ``BUFx4``               1        1         ..
+   ``BUFx8``               ..       ..        1
+   ``TIELOx1``             1        1         1
+   cells                   16       14        16
+   area, um2               1.968    1.720     2.041
+   ======================  =======  ========  ====
+
+The control units are burst control, the preamble generators of the
+estimator and of the carrier loop, the ONU state and the register stop. They
+hold state machines, counters, enables and compares, whose fixes take a state
+bit and NAND, NOR, AOI and OAI terms, so their mix has two registers and two
+NAND gates. The datapath units hold adders, rounding and saturation, whose
+fixes are mostly a carry or sign term, so their mix has two XOR gates and one
+register. The kit has no two-input mux cell, so an AO22 with the group's
+inverter on its select serves as one. Every gate is of the smallest drive
+that synthesis may use, since the kit's xp sizes are kept out of use and AND2
+and OR2 start at x2. The partition's buffer is a ``BUFx4`` for a net inside
+a unit. The top's is a ``BUFx8``, since a fix at the top may drive a net
+along a channel, which is 150 um long, or to the next partition, one pitch
+(96.768 um in revision A) away.
+
+A unit gets ceil(N x r / m) groups, at least one, where N is its cell count
+in the layout when the groups are placed, r its rate and m the size of its
+mix without the tie (15 for control and top, 13 for datapath). The rate is 4%
+for control units, which are small and take most late fixes, 1% for datapath
+units and 1.5% at the top. A unit is found by the pattern of its instance
+names, and each packer lane and each grant queue is a unit of its own.
+Groups are then added, one at a time, to the unit with the farthest register
+until the reach below is met. The groups of the trial placements (both
+revisions of the partition and revision A of the top) are listed below. In
+those trials no unit needed a group beyond its share. Revision B's partition
+differs from revision A's by at most 26 cells a unit and gets the same
+groups.
+
+.. table:: Spare groups of the partition, trial placement of revision A
+
+   ====================  ========  ======  =========  ======  ===========
+   Unit                  Mix       Cells   Registers  Groups  Spare cells
+   ====================  ========  ======  =========  ======  ===========
+   burst control         control   699     242        2       32
+   preamble, estimator   control   20      9          1       16
+   preamble, carrier     control   31      9          1       16
+   ONU state             control   1,707   454        5       80
+   register stop         control   921     308        3       48
+   partition boundary    datapath  1,593   188        2       28
+   front end             datapath  1,203   434        1       14
+   replay buffer         datapath  254     104        1       14
+   IF estimator          datapath  5,059   651        4       56
+   shifter               datapath  2,762   436        3       42
+   equalizer             datapath  10,616  1,986      9       126
+   carrier loop          datapath  2,529   368        2       28
+   total                           27,394  5,189      34      500
+   ====================  ========  ======  =========  ======  ===========
+
+.. table:: Spare groups of the top, trial placement of revision A
+
+   ===================  ====  ===========  ===========  ======  ===========
+   Unit                 Mix   Cells        Registers    Groups  Spare cells
+   ===================  ====  ===========  ===========  ======  ===========
+   packer lane, each    top   1,839-1,979  1,106-1,110  2       32
+   grant queue, each    top   239          231          1       16
+   descriptor logic     top   4,932        917          5       80
+   output queue         top   1,035        431          2       32
+   ring master          top   842          215          1       16
+   top registers        top   1,609        351          2       32
+   total                      25,987       12,638       34      544
+   ===================  ====  ===========  ===========  ======  ===========
+
+Every functional register must lie within 25 um of a group in the partition
+and within 75 um at the top. The distance is measured from the register's
+origin to the centre of the nearest group of the level, which may belong to
+another unit. A group's centre is the mean of the centres of its cells. The
+partition's reach is a sixth of its height. The top's is half a channel's
+length, so that a group at a channel's middle serves the whole channel. At
+the top every packer lane and every grant queue also holds at least one group
+of its own inside its placement region (section 5.5). The trial placements
+reach at most 19.9 um (revision A) and 17.6 um (revision B) in the partition
+and 44.8 um at the top.
+
+The groups are placed after the first global placement and the scan
+stitching, and before the clock tree. A unit's sites are found by k-means
+clustering of its functional registers, and each site is moved to the
+nearest of those registers that lies outside the keep-out boxes. The group's
+cells are put at the site and legalized with the rest. At the top the
+keep-out boxes are the gcells that global routing of release 1.2 found full,
+each enlarged by 2 um, most of them in the north channel between x = 290 and
+360 um, so that no spare adds to the congestion there.
+
+Every input of a group's cells is tied to the group's own tie cell, so no
+input floats and every output rests at a known level. Outputs are left open.
+The gates and the tie cell are marked dont_touch, so that repair neither
+removes nor resizes them. The registers take their clock from the level's
+root net of ``clk``, so the clock tree builder gives each one the leaf of the
+registers around it, ungated. A spare register behind a clock gate would be
+clocked only while that gate's enable is high, which a fix cannot rely on.
+The registers are left free of dont_touch, since the tree builder stops at a
+dont_touch register, and their data input is held low. They are plain
+``DFFHQNx1`` cells, placed after stitching, and stay off the scan chains, so
+that the chain lengths and scan ports do not change and no scan input or
+enable needs wiring. A register that a fix takes into use is therefore not
+scanned.
+
+The starting utilization of section 5.4 stays defined on the function's cells
+and is not changed by the spares. The figures with the spares counted as well
+are listed below. The spares of a partition take 61.5 um2, which adds 0.46
+points in revision A and 0.50 points in revision B. Counted in, they would
+put revision B's partition at 54.46%, above its 54% limit. The spare area is
+1.39% of the partition's placed cell area and 1.01% of the top's.
+
+.. table:: Utilization with spare cells, trial placement
+
+   ============================================  ============  ============
+   Quantity                                      Revision A    Revision B
+   ============================================  ============  ============
+   partition spare cells                         500           500
+   partition spare area                          61.5 um2      61.5 um2
+   starting utilization, function's cells        49.80%        53.96%
+   starting utilization, with spares             50.26%        54.46%
+   partition placed cells, spares included       28,389        28,362
+   partition spare area, share of placed cells   1.39%         1.39%
+   top spare cells                               544           ..
+   top spare area                                69.4 um2      ..
+   top placed cells, spares included             37,090        ..
+   top spare area, share of placed cells         1.01%         ..
+   ============================================  ============  ============
+
+The starting utilization with spares is (4,253.5 + 2,387.6 + 61.5) um2 over
+the partition core of section 5.2. Placed cells exclude tap cells. Revision
+B's top has not yet been placed with spares.
+
 6 Clock tree
 ============
 
