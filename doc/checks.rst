@@ -42,6 +42,9 @@ and their limits are listed below.
                              extraction.tcl``
    mutant proofs             ``make mutant-proofs``        RTL of the proved units, the      see section 10
                                                            mutants in ``tests/cases/``
+   spare cells               ``scripts/spare_cells.py``    a placed or final DEF, the spare  see section 11
+                                                           plan and the layout's report of
+                                                           its groups
    ========================  ============================  ================================  =========================
 
 The window check runs the kit's own DRC deck on a clipped window of a GDS.
@@ -56,8 +59,8 @@ the final layouts of both revisions (``own-A``, ``own-B``): the four-state
 reset simulation and the scan shift simulation of both final netlists, the
 SLVT share of each level, clock
 insertion and skew of the partition and of the block, flat timing, the
-floorplan check of each level and the revision B pin check. ``make signoff``
-runs it after the sign-off runs. A target stops at its first failing check.
+floorplan check of each level, the revision B pin check and the spare cell
+check of the four layouts. ``make signoff`` runs it after the sign-off runs. A target stops at its first failing check.
 
 2 Unit benches
 ==============
@@ -578,7 +581,85 @@ close with a 20-cycle gap, not a trace that breaks the order, because such a
 trace is longer than a burst of 512 symbols. ``make mutant-proofs`` runs
 outside CI, with four jobs, and ``make signoff`` runs it.
 
-11 Proof
+11 Spare cells
+==============
+
+``scripts/spare_cells.py`` holds one level's placed or final DEF to the spare
+plan of the layout scripts and to the layout's own report of the groups it
+placed (``spares.rpt`` in the layout's build folder), and at the top also to
+the placement regions (``regions.rpt``). It lists every spare cell with its
+group, master and location, and prints by unit the registers, groups, spare
+cells, their area and the reach found. It also prints the spare area as a
+share of the placed cell area and the utilization with and without the
+spares, both over the core (the rows' bounding box, macros counted, as the
+specification defines the partition's) and as cell density over the rows.
+A fault is printed on a line of its own, headed by its kind, as listed below.
+
+.. table:: Spare cell faults
+
+   ==========  ================================================================
+   Kind        Fault
+   ==========  ================================================================
+   missing     a group of the report has no cell in the DEF, or a unit with
+               functional registers has no group
+   mix         a group's cells differ from its mix in the plan plus one tie
+               cell, or a cell is unplaced
+   unplanned   a ``spare_`` cell belongs to no group of the report
+   untied      an input of a spare is not on its group's tie net
+   tie         the tie net reaches anything but the group's spare inputs
+   output      an output of a spare reaches any other pin
+   clock       a spare register's ``CLK`` is not on a clock net, or its net
+               does not come from the clock port through buffers
+   gated       a spare register's clock passes a clock gate
+   scan        a spare register is a scan register or has ``SI`` or ``SE``
+               connected
+   reach       a functional register is beyond the level's reach from every
+               group
+   region      a lane or queue region holds no group of its own unit
+   ==========  ================================================================
+
+A clock net is one with ``USE CLOCK`` or, before the clock tree, the net of
+the clock port. Functional registers are the ``SDF`` cells of each unit,
+found by the plan's patterns once the DEF's backslash escapes are removed,
+the first matching pattern winning. The reach is measured from a register's
+origin to the mean of the cell centres of a group. A line of the plan,
+report, regions or DEF that it cannot read, a section whose count differs
+from its header, a master without a LEF view or a region that names no unit
+stops the check with exit code 2. Faults give exit code 1.
+
+``make spare-cells`` runs the check on the final DEFs of the four layouts
+and is part of ``make own-checks``. ``make floorplan-check`` in CI runs it on
+the placed partition. ``make spare-cells-test``, in CI and in ``make
+signoff``, runs it on the cases in ``tests/cases/spares/`` listed below, with
+a plan of cut-down mixes. Each case must end with its exit code and print the
+faults of the kinds given and no others. ``make_cases.py`` in the same folder
+writes the bad cases from the two good layouts, one edit each.
+
+.. table:: Spare cell check cases
+
+   ========  ======================  ==============================================  =========
+   Case      Layout                  Edit from the good layout                       Faults
+   ========  ======================  ==============================================  =========
+   good      ``port.def``            none (two groups beside a clock gate)           none
+   top       ``top.def``             none (a group in each of two lane regions)      none
+   missing   ``port_missing.def``    group ``spare_ctrl_1`` left out                 missing
+   untied    ``port_untied.def``     input B of a spare NAND left open               untied
+   output    ``port_output.def``     a spare inverter drives a state register        output
+   reach     ``port_reach.def``      a register 30.1 um from the nearest group       reach
+   gated     ``port_gated.def``      a spare register behind the clock gate          gated
+   clock     ``port_clock.def``      a spare register clocked from a data net        clock
+   scan      ``port_scan.def``       a scan register in a group, ``SE`` connected    mix, scan
+   tie       ``port_tie.def``        a tie net that also reaches a function gate     tie
+   region    ``top_region.def``      lane 1's group 15 um east of its region         region
+   garbled   ``port_garbled.def``    a placement without its y                       exit 2
+   ========  ======================  ==============================================  =========
+
+The check passed on the trial placements of the flow: on the partition of
+both revisions at placement, on revision A's partition at every later stage
+to the routed repair, and on revision A's top at placement. Their figures
+are given in the specification, section 5.6.
+
+12 Proof
 ========
 
 No routed layout of either level existed when the checks were written. The two
@@ -593,7 +674,7 @@ reader within 0.3 ps. The revision B check was proven on two DEFs of the
 front end, whose revision B outline and pins were placed by OpenROAD's
 commands from revision A's pin plan.
 
-12 Failures seen
+13 Failures seen
 ================
 
 Each check was seen to fail once on a bad input, as listed below. The inputs
@@ -631,6 +712,10 @@ that the project keeps are in ``tests/cases/``, named by check.
                                                                                 section 10
    mutant proofs           a model that the prover could not open (a relative   every miter proof fails, none passes
                            path, since corrected)
+   spare cells             the bad cases of ``make spare-cells-test``           each fails with its own faults, or stops,
+                                                                                see section 11
+   spare cells             the top's trial placement without the partition's    no LEF size for ``brx_port``, stops
+                           abstract
    ======================  ===================================================  ===========================================
 
 ``revb_pins/rev_b.def`` against ``rev_a.def`` passes.
