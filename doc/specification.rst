@@ -521,18 +521,17 @@ a unit. The top's is a ``BUFx8``, since a fix at the top may drive a net
 along a channel, which is 150 um long, or to the next partition, one pitch
 (96.768 um in revision A) away.
 
-A unit gets ceil(N x r / m) groups, at least one, where N is its cell count
-in the layout when the groups are placed, r its rate and m the size of its
-mix without the tie (15 for control and top, 13 for datapath). The rate is 4%
-for control units, which are small and take most late fixes, 1% for datapath
-units and 1.5% at the top. A unit is found by the pattern of its instance
-names, and each packer lane and each grant queue is a unit of its own.
-Groups are then added, one at a time, to the unit with the farthest register
-until the reach below is met. The groups of the trial placements (both
-revisions of the partition and revision A of the top) are listed below. In
-those trials no unit needed a group beyond its share. Revision B's partition
-differs from revision A's by at most 26 cells a unit and gets the same
-groups.
+A unit gets ceil(N x r / m) groups, at least one, where N is its cell count in
+the layout when the groups are placed, r its rate and m the size of its mix
+without the tie (15 for control and top, 13 for datapath). The rate is 4% for
+control units, which are small and where late fixes are most likely, 1% for
+datapath units and 1.5% at the top. A unit is found by the pattern of its
+instance names, and each packer lane and each grant queue is a unit of its
+own. Groups are then added, one at a time, to the unit with the farthest
+register until the reach below is met. The groups of the trial placements of
+revision A are listed below. In the trials of both revisions no unit needed a
+group beyond its share. Revision B's units differ from revision A's by at most
+26 cells in the partition and 8 at the top, and get the same groups.
 
 .. table:: Spare groups of the partition, trial placement of revision A
 
@@ -576,8 +575,8 @@ partition's reach is a sixth of its height. The top's is half a channel's
 length, so that a group at a channel's middle serves the whole channel. At
 the top every packer lane and every grant queue also holds at least one group
 of its own inside its placement region (section 5.5). The trial placements
-reach at most 19.9 um (revision A) and 17.6 um (revision B) in the partition
-and 44.8 um at the top.
+reach at most 19.9 um (revision A) and 17.6 um (revision B) in the partition,
+and 44.8 um and 44.1 um at the top.
 
 The groups are placed after the first global placement and the scan
 stitching, and before the clock tree. A unit's sites are found by k-means
@@ -607,7 +606,8 @@ and is not changed by the spares. The figures with the spares counted as well
 are listed below. The spares of a partition take 61.5 um2, which adds 0.46
 points in revision A and 0.50 points in revision B. Counted in, they would
 put revision B's partition at 54.46%, above its 54% limit. The spare area is
-1.39% of the partition's placed cell area and 1.01% of the top's.
+1.39% of the partition's placed cell area and 1.01% of the top's, in both
+revisions.
 
 .. table:: Utilization with spare cells, trial placement
 
@@ -620,15 +620,14 @@ put revision B's partition at 54.46%, above its 54% limit. The spare area is
    starting utilization, with spares             50.26%        54.46%
    partition placed cells, spares included       28,389        28,362
    partition spare area, share of placed cells   1.39%         1.39%
-   top spare cells                               544           ..
-   top spare area                                69.4 um2      ..
-   top placed cells, spares included             37,090        ..
-   top spare area, share of placed cells         1.01%         ..
+   top spare cells                               544           544
+   top spare area                                69.4 um2      69.4 um2
+   top placed cells, spares included             37,090        36,589
+   top spare area, share of placed cells         1.01%         1.01%
    ============================================  ============  ============
 
 The starting utilization with spares is (4,253.5 + 2,387.6 + 61.5) um2 over
-the partition core of section 5.2. Placed cells exclude tap cells. Revision
-B's top has not yet been placed with spares.
+the partition core of section 5.2. Placed cells exclude tap cells.
 
 6 Clock tree
 ============
