@@ -654,10 +654,10 @@ writes the bad cases from the two good layouts, one edit each.
    garbled   ``port_garbled.def``    a placement without its y                       exit 2
    ========  ======================  ==============================================  =========
 
-The check passed on the trial placements of the flow: on the partition of
+The check passed on the trial placements of the flow: on both levels of
 both revisions at placement, on revision A's partition at every later stage
-to the routed repair, and on revision A's top at placement. Their figures
-are given in the specification, section 5.6.
+to the routed repair, and on revision A's top after the clock tree and after
+routing. Their figures are given in the specification, section 5.6.
 
 12 Proof
 ========
