@@ -191,7 +191,7 @@ layout_threads = $(if $(filter $(TOP) $(TOP)_revb,$(1)),8,4)
 define layout_stage
 $(BUILD)/$(1)/$(2).odb: override THREADS := $(call layout_threads,$(1))
 $(BUILD)/$(1)/$(2).key: KEY_FILES = flow/$(call level_of,$(1))/$(2).tcl \
-    $(wildcard flow/$(call level_of,$(1))/setup.tcl flow/common/*.tcl) \
+    $(wildcard flow/$(call level_of,$(1))/setup.tcl flow/$(call level_of,$(1))/*.txt flow/common/*.tcl) flow/spares.txt \
     constraints/$(call level_of,$(1))_func.sdc constraints/$(call level_of,$(1))_shift.sdc \
     $(if $(filter-out -,$(3)),$(BUILD)/$(1)/$(3).odb,$(call first_inputs,$(1))) tools/tools.mk
 $(BUILD)/$(1)/$(2).key: $(if $(filter-out -,$(3)),$(BUILD)/$(1)/$(3).odb,$(call first_inputs,$(1)))

@@ -568,11 +568,12 @@ group beyond its share. Revision B's units differ from revision A's by at most
    ===================  ====  ===========  ===========  ======  ===========
 
 Every functional register must lie within 25 um of a group in the partition
-and within 75 um at the top. The distance is measured from the register's
+and within 50 um at the top. The distance is measured from the register's
 origin to the centre of the nearest group of the level, which may belong to
 another unit. A group's centre is the mean of the centres of its cells. The
-partition's reach is a sixth of its height. The top's is half a channel's
-length, so that a group at a channel's middle serves the whole channel. At
+partition's reach is a sixth of its height. The top's is a third of a
+channel's length, so that a lane's two groups, one in each half of its
+channel, serve the whole channel. At
 the top every packer lane and every grant queue also holds at least one group
 of its own inside its placement region (section 5.5). The trial placements
 reach at most 19.9 um (revision A) and 17.6 um (revision B) in the partition,

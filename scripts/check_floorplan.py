@@ -30,7 +30,9 @@ PORTS_IN_ROW = 8
 TOP_SIGNAL_LAYER = {"brx_port": 6, "brx": 7}
 SUPPLY_PIN_LAYER = {"brx_port": "M6", "brx": "M9"}
 TOP_SUPPLY_LAYER = {"brx_port": 6, "brx": 9}
-CHAINS = {"brx_port": {"clk": 4}, "brx": {"clk": 3, "ring_clk": 1}}
+CHAINS = {"brx_port": {"clk": 4}, "brx": {"clk": 10, "ring_clk": 1}}
+# The partition's longest chain, which no chain of the block may exceed
+MAX_CHAIN = 1298
 SRAMS = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64")
 PARTITION = "brx_port"
 
@@ -341,12 +343,33 @@ def driver_root(design, macros, pin_net, inst, pin, passes):
     return None
 
 
-def check_chains(report, design, macros, level, settings):
+def spare_groups(spares_file):
+    """Group names of the layout's spare cell report, none for a layout
+    made without spares."""
+    if spares_file == "none":
+        return set()
+    if not os.path.exists(spares_file):
+        raise SystemExit("check_floorplan: no spare cell report %s" % spares_file)
+    groups = set()
+    for line in open(spares_file):
+        fields = line.split()
+        if fields and fields[0] == "group":
+            groups.add(fields[1])
+    if not groups:
+        raise SystemExit("check_floorplan: no group in %s" % spares_file)
+    return groups
+
+
+def check_chains(report, design, macros, level, settings, spares_file):
     pin_net = nets_of(design)
     flops = {n for n, c in design["components"].items() if c[0].startswith("SDF")}
     plain = [n for n, c in design["components"].items() if re.match(r"^DFF[HL]QN", c[0])]
     exclude = settings.get("scan_exclude", "").split()
     plain = [n for n in plain if not any(re.fullmatch(p.replace("*", ".*"), n) for p in exclude)]
+
+    # Spare registers stay off the chains by plan
+    groups = spare_groups(spares_file)
+    plain = [n for n in plain if n.rsplit("_", 2)[0] not in groups]
 
     chained, per_clock, problems = set(), defaultdict(list), []
     for name in sorted(p for p in design["pins"] if p.startswith("scan_in")):
@@ -371,9 +394,12 @@ def check_chains(report, design, macros, level, settings):
     counts = {clock: len(lengths) for clock, lengths in per_clock.items()}
     balanced = all(max(v) - min(v) <= 1 for v in per_clock.values())
     loose = len(flops - chained)
-    passed = counts == CHAINS[level] and balanced and not loose and not plain and not problems
-    report.item("scan_chains", passed, "chains %s, lengths %s, %d scan flops off chains, %d plain flops%s"
-                % (counts, dict(per_clock), loose, len(plain), (", " + "; ".join(problems[:3])) if problems else ""))
+    longest = max((max(v) for v in per_clock.values()), default=0)
+    passed = (counts == CHAINS[level] and balanced and longest <= MAX_CHAIN and not loose and not plain
+              and not problems)
+    report.item("scan_chains", passed, "chains %s, lengths %s, longest %d of %d, %d scan flops off chains, "
+                "%d plain flops%s" % (counts, dict(per_clock), longest, MAX_CHAIN, loose, len(plain),
+                                      (", " + "; ".join(problems[:3])) if problems else ""))
 
 
 # ----------------------------------------------------------------------------
@@ -522,6 +548,8 @@ def main():
     parser.add_argument("--floorplan-def", help="DEF for the starting utilization (default: floorplan.def beside it)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the partition's abstract")
     parser.add_argument("--width-a", type=float, help="revision A block width, for the keep-out in revision B")
+    parser.add_argument("--spares", help="spare cell report of the layout (default: spares.rpt beside "
+                        "the DEF), or none for a layout without spares")
     parser.add_argument("--pin-plan-a", default=os.environ.get("PIN_PLAN_A"),
                         help="revision A pin plan, which revision B must keep")
     args = parser.parse_args()
@@ -557,7 +585,8 @@ def main():
         if args.revision == "B":
             check_pin_plan(report, design, args.pin_plan_a or os.path.join(ROOT, "build", "brx", "pin_plan.txt"))
     check_layers(report, design, settings, args.level)
-    check_chains(report, design, macros, args.level, settings)
+    check_chains(report, design, macros, args.level, settings,
+                 args.spares or os.path.join(os.path.dirname(def_file), "spares.rpt"))
 
     print("%s: %d failed" % ("FAIL" if report.failed else "PASS", report.failed))
     return 1 if report.failed else 0

@@ -305,6 +305,25 @@ puts [join $region_lines \n]
 
 global_placement -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}] \
   -density $place_density
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each unit's groups stand among its placed registers, the lanes and queues
+# inside their regions, none on the gcells that global routing found full.
+set spare_keepout {}
+set handle [open $full_gcells]
+while {[gets $handle line] >= 0} {
+  if {[string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line llx lly urx ury
+  lappend spare_keepout [list [expr {$llx - $spare_clearance}] [expr {$lly - $spare_clearance}] \
+                              [expr {$urx + $spare_clearance}] [expr {$ury + $spare_clearance}]]
+}
+close $handle
+insert_spares $spare_plan $design_name clk $spare_keepout $out_dir/spares.rpt
 foreach inst $carried {
   $inst setPlacementStatus PLACED
 }

@@ -7,6 +7,7 @@ source $flow_dir/common/util.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/outline.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 
 # Steps that only the layout tool's own commands make stand in the tools'
 # hooks: settings once the design is read, and the repair of a routed layout
@@ -349,9 +350,16 @@ set follower_passes   3
 # The south channel is left to the ADC buses and revision B's jogs.
 set south_keepout     1
 
+# Spare groups stay this far from the gcells that the last release's global
+# route found full, most of them in the north strip at x = 290 to 360 um
+set spare_plan        $flow_dir/spares.txt
+set full_gcells       $flow_dir/brx/full_gcells_$revision.txt
+set spare_clearance   2.0
+
 # Clock of each of the top's own chains, which take the scan ports that no
-# partition uses
-set chain_clocks      {clk clk clk ring_clk}
+# partition uses, in bus order. Ten chains on clk keep each within the
+# partition's longest chain.
+set chain_clocks      {clk clk clk ring_clk clk clk clk clk clk clk clk}
 
 # ----------------------------------------------------------------------------
 # Clock tree

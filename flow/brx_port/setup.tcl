@@ -7,6 +7,7 @@ source $flow_dir/common/util.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/outline.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 
 set design_name brx_port
 set revision    [env_or REVISION A]
@@ -73,6 +74,7 @@ set layer_adjustment  0.25
 set place_density     0.55
 set scan_chains       4
 set scan_band_height  10.0
+set spare_plan        $flow_dir/spares.txt
 
 # ----------------------------------------------------------------------------
 # Clock tree
