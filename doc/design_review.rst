@@ -19,9 +19,10 @@ from the requirements, the plan and the interface specification. It gave P1 to
 P5. The first full pass of the layouts gave C1 to C7, and the supply drop of
 its tops C8. The four mutants that survived the benches at both releases gave
 M1 to M4. The top's placement by data flow and its clock plan gave T1 to T7.
-Each finding was accepted, and the
-plan and the specifications were changed as listed. The last column names the
-bench run, script or layout run that shows the case. A run name such as
+Each of these findings was accepted, and the plan and the specifications were
+changed as listed. The spare cell and scan chain plans gave S6 to S16, which
+are open (section 8). The last column names the bench run, script or layout
+run that shows the case. A run name such as
 ``grants`` is a run of the top-level testbench (``+test=grants``).
 
 2 First review
@@ -484,3 +485,199 @@ below).
        that revision B gives to the FEC decoder, so the keep-out is measured
        on revision A's outline. No pin lies east of x = 725.136 um.
      - Pin confirmation of revision B in ``make signoff``.
+
+8 Review of the spare cell and scan chain plans
+===============================================
+
+The spare cell plan (design specification, section 5.6, with the layout's
+plan of groups, its insertion and the spare cell check) and the plan of 43
+scan chains (design specification, section 8, and integration notes,
+sections 3.2, 5 and 8) were read against the requirements by a review that
+had no part in them. It used the trial layouts of both plans, which are the
+partition's revision A through the routed repair and its revision B through
+placement, and the top's revision A through the patch stage (on the netlist
+with four top chains) and its revision B through placement. It also used the
+layout build of commit 3253d3a, whose partitions reached routing, whose
+revision B top passed the clock stage and whose revision A top stopped there
+(S6). The spare cell check was run on the final DEFs of both trials'
+revision A and on the new top placement, an early sign-off run of the
+partition was made on trial A's placement, and the other figures were
+measured from the DEFs, the extraction and the slow Liberty by short scripts
+of the review.
+
+The review confirmed the following. After legalization every group stays within
+1.8 um of its site in the partition and 2.8 um at the top. Every spare register
+of both trial final layouts and of revision B's new partition and top after the
+clock tree is on a leaf buffer of ``clk``, none behind a clock gate or on the
+root net. The partition's tree with its 46 spare registers has a skew of 19.1
+ps on the tree's estimates (release 1.2 had 11.9 ps), far inside the 60 ps
+budget. The early sign-off run passed its constraint checks with 21,342 timed
+endpoints, the count of the last CI run before the spares, so the spare
+registers' data pins are neither timed nor reported as unconstrained. Revision
+B's placed partition keeps 5,048 um2 of free row area with the spares, and its
+largest legalization move is 3.4 um, as in release 1.2. The 88 scan and test
+pins take y = 12.012 to 45.420 um of the east edge at 0.384 um, 95.8 um below
+the ring pins. The numbering of the chains, with 35 alone on ``ring_clk``,
+agrees in the RTL, both top SDCs, the layout setup and the shift bench, the
+chain lengths are 1,287 or 1,288 at the top and 79 on the ring chain, and all
+ten synchronizer registers of the top stay plain registers, off every chain.
+The findings are listed below.
+
+.. list-table:: Review of the spare cell and scan chain plans
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Proposed fix
+     - State
+   * - S6
+     - Revision A's top stops in the clock stage of the build of 3253d3a
+       with ``scan: an odd number of inverters stands alone in front of
+       scan_out[42]``. In its placed DEF, chain 42 ends on
+       ``u_packer.u_queue.fec_tdata[126]``, whose ``QN`` net also feeds the
+       inverter ``_2287_`` in front of the FEC output. The placement's setup
+       repair moved the ``scan_out[42]`` load behind that inverter with an
+       inverter of its own (``rebuffer10983``), so the walk back from the
+       port meets one inverter and then a shared net. Revision B's top, whose
+       chains end elsewhere, passed.
+     - high
+     - Give each chain's tail a buffer of its own when the chains are
+       stitched, and keep the repair off that net until the restitch. The
+       walk back from a scan output should also take the port buffer's input
+       as the tail when it meets a shared net, and remove the inverters it
+       passed. A test case with a rebuffered tail covers it.
+     - open
+   * - S7
+     - On the new top placement 318 scan registers match no unit of the
+       plan: the top's own burst pipeline (``start_pipe``, ``onu_pipe``,
+       ``length_pipe``, 200), the ring return registers (``return_data``,
+       ``return_resp``, ``return_valid``, 102), ``u_clock_reset`` (12) and
+       ``u_packer`` (4). 39 of them lie more than 50 um from every group,
+       the farthest ``return_data[38]`` at (0.6, 1.1) um, 105.1 um away. The
+       spare cell check prints PASS, since it passes over registers outside
+       every unit. Trial A's final top has 44 such registers, the farthest
+       105.5 um away.
+     - medium
+     - Add units for the top's own registers (names without a hierarchy
+       level) and for the clock and reset unit, and let the check fail on a
+       functional register that no unit matches, with a case of its own.
+     - open
+   * - S8
+     - Chain 35 holds the 79 ``ring_clk`` registers of the ring master and
+       the ring reset stages, but the ring master's only group has two
+       registers, both on ``clk`` (trial A's
+       final top: ``spare_ring_master_0`` on ``clknet_leaf_55_clk``, the
+       unit's other registers on the ``ring_clk`` leaves). No spare register
+       of either level is on ``ring_clk``, so a fix that needs a state bit of
+       the ring must cross clock domains.
+     - medium
+     - Give the ring master's group registers on the ``ring_clk`` root net,
+       and let the check hold each spare register to the clock of its unit's
+       registers.
+     - open
+   * - S9
+     - Requirement item 4 asks for full scan, and the design specification,
+       section 8, makes every functional register a scan register. Section
+       5.6 keeps the spare registers plain and off the chains, so a register
+       that a fix takes into use is not scanned.
+     - medium
+     - Make the spare registers scan registers, with their data input tied
+       low, and stitch them into the chains. That adds 46 registers to the
+       partition, 12 a chain, and lengthens a pattern from 1,298 to about
+       1,310 shift cycles. Otherwise the exception needs the customer's
+       written acceptance.
+     - open
+   * - S10
+     - The requirements ask that every cell serve the function. The plan
+       adds 500 cells to each partition and 544 to the top, 4,544 cells and
+       561.4 um2 over the block, which serve no function until a fix uses
+       them.
+     - medium
+     - Take the spare cells to the customer as a requirement question before
+       the layout of record, with their area and the reason.
+     - open
+   * - S11
+     - Section 5.6 finds revision B's partition at 54.46% with the spares
+       counted, over the 54% limit, and keeps the limit by defining the
+       starting utilization on synthesized cells alone. On trial B's
+       placement the review measured 55.30% with the spares and 54.80%
+       without them (repair buffers included), so the reading decides
+       whether revision B passes.
+     - medium
+     - Agree the reading with the customer. If the spares count, revision
+       B's partition may carry about 5 um2 of them (0.04 points, two or three
+       groups), or its width grows by 0.864 um, which gives 53.90% with all
+       500 spares and narrows the channels.
+     - open
+   * - S12
+     - The reach is measured to any group of the level. On trial A's final
+       partition, 30 of burst control's 242 registers lie more than 25 um
+       from every control group (the farthest 41.5 um), and are served only
+       by datapath groups with one register and one NAND gate. The front end,
+       the partition boundary and the carrier loop have 57, 19 and 21
+       registers beyond 25 um of their own groups. At the new top placement
+       the ring master has 131 of 215 registers beyond 50 um of its own group
+       (the farthest 240 um), the descriptor logic 101 of 917 (97 um) and the
+       top registers 63 of 351 (183 um).
+     - low
+     - Measure the reach of control registers against control groups alone,
+       and give the spread units at the top a group for each cluster of
+       their registers, so that a group stands among the registers it is
+       meant for.
+     - open
+   * - S13
+     - After the clock tree, the top's chains are stitched again along one
+       tour of the leaves from ``scan_in[32]``, cut into ten. In revision B's
+       new top, chains 36 to 42 start and end 180 to 640 um west of the east
+       pins. The port nets of the top's eleven chains run at least 9,096 um
+       in all from the pins to the chains' first and last registers, with up
+       to 11 buffers a net, and six of the 14 end registers of chains 36 to
+       42 stand in the north channel (y above 155 um), where the global route
+       overflows.
+       Release 1.2's revision B top, with three ``clk`` chains and the ring
+       chain, had 2,508 um.
+     - medium
+     - Restitch each chain within its own share of the leaves, taken so that
+       it starts and ends near the east edge (for example the stripes of the
+       first stitch, each toured out and back from its ports), and report the
+       port wiring with the chains.
+     - open
+   * - S14
+     - Each group's tie cell drives 29 inputs (27 in a datapath group),
+       23.2 to 23.7 fF by the slow Liberty, and up to 1.16 fF of wire on trial
+       A's routed partition (``spare_ifest_3_low``). ``TIELOx1`` has no
+       capacitance or transition limit in the Liberty and the SDCs set no
+       fanout limit, so the electrical check cannot judge this net. The
+       repair reports at every stage of both trials and of the new build that
+       all 34 tie outputs of a level hold too many pins or too much wire, and
+       leaves them because they are dont_touch.
+     - low
+     - Split each group's inputs over two or three tie cells of at most ten
+       inputs, so that the repair no longer reports the tie nets.
+     - open
+   * - S15
+     - Clock leaves serve spare registers alone. Revision B's new top after
+       the clock tree has five leaf buffers (two ``BUFx24`` and three
+       ``BUFx8``) that drive only the one or two spare registers of a lane
+       group (lanes 0, 3, 4 and 7). Trial A's final top has two such leaves
+       for ``spare_lane0_1``, each with a delay buffer in front of it.
+     - low
+     - Connect each spare register to the leaf of its nearest functional
+       register once the tree is built, and let the spare cell check report
+       any leaf that holds spares alone.
+     - open
+   * - S16
+     - The documents disagree with the plan. Integration notes, section 3.2,
+       still list ``scan_in[35:0]`` and ``scan_out[35:0]`` at y = 12.012 to
+       40.044 um (the build places 88 pins up to 45.420 um). The checks
+       document, section 4, still describes 36 chains with 32 to 35 at the
+       top. Section 5.6 places the groups after the scan stitching, but the
+       top inserts them before its stitch, and both top trials' reports were
+       made with a reach of 75 um rather than the plan's 50 um (their worst
+       registers lie at 44.8 and 44.1 um, so no group is missing).
+     - low
+     - Bring both documents and section 5.6 in line with the layout
+       scripts, and run the top trial again at the plan's reach.
+     - open
