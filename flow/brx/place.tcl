@@ -323,7 +323,7 @@ while {[gets $handle line] >= 0} {
                               [expr {$urx + $spare_clearance}] [expr {$ury + $spare_clearance}]]
 }
 close $handle
-insert_spares $spare_plan $design_name clk $spare_keepout $out_dir/spares.rpt
+insert_spares $spare_plan $design_name $spare_keepout $out_dir/spares.rpt
 foreach inst $carried {
   $inst setPlacementStatus PLACED
 }

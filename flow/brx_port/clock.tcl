@@ -21,11 +21,13 @@ foreach master $sram_masters {
   lappend srams {*}[insts_of_master $master]
 }
 set detached [detach_clock_pins $srams]
+set spare_clocks [detach_spare_clocks]
 
 # Small leaf clusters even out the wire behind each leaf buffer.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span
 attach_to_register_tree $detached
+attach_spare_clocks $spare_clocks
 
 # A twin of a small leaf buffer clocked an SRAM 17 ps after the latest flop,
 # because the SRAM's clock pin loads 25 fF. Every SRAM buffer therefore takes

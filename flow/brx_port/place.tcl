@@ -27,7 +27,7 @@ write_scan_report $out_dir/scan_chains.rpt \
 # Spare cells
 # ----------------------------------------------------------------------------
 
-insert_spares $spare_plan $design_name clk {} $out_dir/spares.rpt
+insert_spares $spare_plan $design_name {} $out_dir/spares.rpt
 
 # ----------------------------------------------------------------------------
 # Repair and legal placement

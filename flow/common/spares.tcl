@@ -6,8 +6,8 @@
 # Plan
 # ----------------------------------------------------------------------------
 
-# Returns a dict with mixes (name -> {master count ...}), tie, reach and
-# units ({name mix rate pattern} of this level)
+# Returns a dict with mixes (name -> {master count ...}), tie, tie_fanout,
+# reach and units ({name mix rate clock pattern} of this level)
 proc read_spare_plan {file_name level} {
   set plan [dict create mixes {} units {} tie "" reach ""]
   set handle [open $file_name]
@@ -25,6 +25,7 @@ proc read_spare_plan {file_name level} {
       }
       tie {
         dict set plan tie [lindex $fields 1]
+        dict set plan tie_fanout [lindex $fields 2]
       }
       reach {
         if {[lindex $fields 1] eq $level} {
@@ -33,7 +34,7 @@ proc read_spare_plan {file_name level} {
       }
       unit {
         if {[lindex $fields 1] eq $level} {
-          dict lappend plan units [lrange $fields 2 5]
+          dict lappend plan units [lrange $fields 2 6]
         }
       }
       default {
@@ -61,7 +62,7 @@ proc mix_size {plan mix} {
 # ----------------------------------------------------------------------------
 
 # Cells and functional register locations of each unit, the copies of an
-# indexed pattern apart: unit -> {cells registers {{x y} ...}}
+# indexed pattern apart: unit -> {mix rate clock cells registers {{x y} ...}}
 proc spare_unit_members {plan} {
   set found [dict create]
   set units [dict get $plan units]
@@ -72,7 +73,7 @@ proc spare_unit_members {plan} {
     }
     set name [string map {\\ {}} [$inst getName]]
     foreach unit $units {
-      lassign $unit unit_name mix rate pattern
+      lassign $unit unit_name mix rate clock pattern
       if {![regexp $pattern $name -> index]} {
         continue
       }
@@ -81,7 +82,7 @@ proc spare_unit_members {plan} {
       }
       unset -nocomplain index
       if {![dict exists $found $unit_name]} {
-        dict set found $unit_name [dict create mix $mix rate $rate cells 0 registers {}]
+        dict set found $unit_name [dict create mix $mix rate $rate clock $clock cells 0 registers {}]
       }
       dict set found $unit_name cells [expr {[dict get $found $unit_name cells] + 1}]
       if {[string match SDF* [$master getName]]} {
@@ -207,24 +208,19 @@ proc worst_reach {points sites} {
 # Groups
 # ----------------------------------------------------------------------------
 
-# Inputs go to the group's tie cell, a register's clock to the root clock
-# net, so that the tree builder gives it the local leaf. Gates and the tie
-# are kept from repair and resizing; registers stay free, since the tree
-# builder stops at a dont_touch register.
+# Inputs go to the group's tie cells, each cell's inputs to one tie, and a
+# register's clock to its unit's root clock net until the clock stage hangs
+# it on the nearest leaf. Gates and ties are kept from repair and resizing;
+# registers stay free, since the tree builder stops at a dont_touch
+# register.
 proc make_spare_group {plan group mix site clock_net} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
   lassign $site x y
-  set made {}
-
-  set tie [odb::dbInst_create $block [$db findMaster [dict get $plan tie]] ${group}_tie]
-  set low [odb::dbNet_create $block ${group}_low]
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $low
-    }
-  }
-  lappend made $tie
+  set made   {}
+  set lows   {}
+  set fanout [dict get $plan tie_fanout]
+  set used   $fanout
 
   foreach {master_name count} [dict get $plan mixes $mix] {
     set master [$db findMaster $master_name]
@@ -234,6 +230,7 @@ proc make_spare_group {plan group mix site clock_net} {
     set short [lindex [split $master_name _] 0]
     for {set k 0} {$k < $count} {incr k} {
       set inst [odb::dbInst_create $block $master ${group}_${short}_$k]
+      set inputs {}
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} {
           continue
@@ -241,9 +238,26 @@ proc make_spare_group {plan group mix site clock_net} {
         if {[[$iterm getMTerm] getName] eq "CLK"} {
           $iterm connect $clock_net
         } else {
-          $iterm connect $low
+          lappend inputs $iterm
         }
       }
+      if {$used + [llength $inputs] > $fanout} {
+        set tie_index [llength $lows]
+        set tie [odb::dbInst_create $block [$db findMaster [dict get $plan tie]] ${group}_tie_$tie_index]
+        set low [odb::dbNet_create $block ${group}_low_$tie_index]
+        foreach iterm [$tie getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $low
+          }
+        }
+        lappend lows $low
+        lappend made $tie
+        set used 0
+      }
+      foreach iterm $inputs {
+        $iterm connect [lindex $lows end]
+      }
+      incr used [llength $inputs]
       lappend made $inst
     }
   }
@@ -255,19 +269,25 @@ proc make_spare_group {plan group mix site clock_net} {
       $inst setDoNotTouch 1
     }
   }
-  $low setDoNotTouch 1
+  foreach low $lows {
+    $low setDoNotTouch 1
+  }
   return $made
+}
+
+# Units whose groups serve each other's registers: the same mix and clock
+proc unit_kind {members unit} {
+  return [dict get $members $unit mix]/[dict get $members $unit clock]
 }
 
 # Places each unit's groups and writes the plan's report. A unit first gets
 # the groups that its share of spare cells asks for, on its own registers.
-# While a register lies beyond the reach of every group, its unit gets one
-# group more.
-proc insert_spares {plan_file level clock_port keepout report_file} {
+# While a register lies beyond the reach of every group of its unit's mix and
+# clock, its unit gets one group more.
+proc insert_spares {plan_file level keepout report_file} {
   set plan  [read_spare_plan $plan_file $level]
   set reach [dict get $plan reach]
   set block [ord::get_db_block]
-  set clock_net [[$block findBTerm $clock_port] getNet]
 
   set members [spare_unit_members $plan]
   set units   [lsort -dictionary [dict keys $members]]
@@ -287,11 +307,15 @@ proc insert_spares {plan_file level clock_port keepout report_file} {
   }
 
   while {1} {
-    set every_site [concat {*}[dict values $sites]]
+    set kind_sites [dict create]
+    foreach unit $units {
+      dict lappend kind_sites [unit_kind $members $unit] {*}[dict get $sites $unit]
+    }
     set worst_unit ""
     set worst 0.0
     foreach unit $units {
-      set far [worst_reach [dict get $members $unit registers] $every_site]
+      set far [worst_reach [dict get $members $unit registers] \
+                 [dict get $kind_sites [unit_kind $members $unit]]]
       dict set reached $unit $far
       if {$far > $worst} {
         set worst $far
@@ -315,13 +339,14 @@ proc insert_spares {plan_file level clock_port keepout report_file} {
   set total_groups 0
   foreach unit $units {
     set mix [dict get $members $unit mix]
+    set clock_net [[$block findBTerm [dict get $members $unit clock]] getNet]
     set index 0
     foreach site [dict get $sites $unit] {
       set group spare_${unit}_$index
       set made [make_spare_group $plan $group $mix $site $clock_net]
       incr total_cells [llength $made]
-      lappend lines [format "group %-28s %-14s %-9s %9.3f %9.3f %3d" $group $unit $mix \
-                       {*}$site [llength $made]]
+      lappend lines [format "group %-28s %-14s %-9s %-9s %9.3f %9.3f %3d" $group $unit $mix \
+                       [dict get $members $unit clock] {*}$site [llength $made]]
       incr index
     }
     incr total_groups $index
@@ -335,4 +360,60 @@ proc insert_spares {plan_file level clock_port keepout report_file} {
   puts $report [format "total groups %d cells %d" $total_groups $total_cells]
   close $report
   puts "spares: $total_groups groups, $total_cells cells"
+}
+
+# ----------------------------------------------------------------------------
+# Clock of the spare registers
+# ----------------------------------------------------------------------------
+
+# Spare registers leave the root clock net for the tree build, so that no
+# leaf buffer is built for spares alone, and join the nearest leaf of their
+# clock after it.
+proc detach_spare_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    lappend detached [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+proc attach_spare_clocks {detached} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_tree_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves [list $inst $net [clock_root_net $inst]]
+        break
+      }
+    }
+  }
+  foreach entry $detached {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+      lassign $leaf inst net leaf_root
+      lassign [$inst getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf_root eq $root && $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "spares: no leaf of [$root getName] for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+  }
+  puts "spares: [llength $detached] spare registers on the nearest leaf of their clock"
 }
