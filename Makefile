@@ -356,10 +356,12 @@ revb-pins-test:
 	exit $$status
 
 # Spare cells of each final layout against the plan and the layout's own
-# report of the groups it placed
+# report of the groups it placed. A placed layout's spare registers are still
+# on their clock's root net.
 SPARE_DIR   := $(OWN_DIR)/spare_cells
 spare_check  = python3 scripts/spare_cells.py --def $(BUILD)/$(1)/$(2).def --plan flow/spares.txt \
                --level $(call level_of,$(1)) --report $(BUILD)/$(1)/spares.rpt --platform-dir $(PLATFORM_DIR) \
+               $(if $(filter place,$(2)),--before-tree) \
                $(if $(call block_of,$(1)),--regions $(BUILD)/$(1)/regions.rpt \
                  --lef $(BUILD)/$(call block_of,$(1))/$(PARTITION).lef) --out $(SPARE_DIR)/$(1)_$(2).txt
 
@@ -372,28 +374,35 @@ spare-cells: $(LAYOUTS:%=$(BUILD)/%/final.def)
 # Spare cell check on its cases: the good layouts must pass, every bad case
 # must fail with the faults named and no others, and the garbled one must
 # stop with an error
-# case : layout : report : regions or - : level : exit code : fault kinds, sorted
+# case : layout : report : regions or - : level : stage : exit code : fault kinds, sorted
 SPARE_CASE_DIR := tests/cases/spares
-SPARE_CASES    := good:port:port:-:brx_port:0: \
-                  top:top:top:regions:brx:0: \
-                  missing:port_missing:port:-:brx_port:1:missing \
-                  untied:port_untied:port:-:brx_port:1:untied \
-                  output:port_output:port:-:brx_port:1:output \
-                  reach:port_reach:port:-:brx_port:1:reach \
-                  gated:port_gated:port:-:brx_port:1:gated \
-                  clock:port_clock:port:-:brx_port:1:clock \
-                  scan:port_scan:port:-:brx_port:1:mix,scan \
-                  tie:port_tie:port:-:brx_port:1:tie \
-                  region:top_region:top:regions:brx:1:region \
-                  garbled:port_garbled:port:-:brx_port:2:
+SPARE_CASES    := good:port:port:-:brx_port:final:0: \
+                  placed:port_placed:port:-:brx_port:place:0: \
+                  top:top:top:regions:brx:final:0: \
+                  missing:port_missing:port:-:brx_port:final:1:missing \
+                  untied:port_untied:port:-:brx_port:final:1:untied \
+                  output:port_output:port:-:brx_port:final:1:output \
+                  reach:port_reach:port:-:brx_port:final:1:reach \
+                  gated:port_gated:port:-:brx_port:final:1:gated \
+                  clock:port_clock:port:-:brx_port:final:1:clock \
+                  root:port_root:port:-:brx_port:final:1:root \
+                  leaf:port_leaf:port:-:brx_port:final:1:clock \
+                  scan:port_scan:port:-:brx_port:final:1:mix,scan \
+                  tie:port_tie:port:-:brx_port:final:1:tie \
+                  fanout:port_fanout:port:-:brx_port:final:1:fanout \
+                  region:top_region:top:regions:brx:final:1:region \
+                  domain:top_domain:top:regions:brx:final:1:domain \
+                  mixclock:top_reach:top:regions:brx:final:1:reach \
+                  garbled:port_garbled:port:-:brx_port:final:2:
 
 spare-cells-test:
 	@mkdir -p $(SPARE_DIR)/cases; status=0; \
 	for entry in $(SPARE_CASES); do \
-	  IFS=: read -r name layout report regions level wanted_code wanted <<< "$$entry"; \
+	  IFS=: read -r name layout report regions level stage wanted_code wanted <<< "$$entry"; \
 	  log=$(SPARE_DIR)/cases/$$name.log; code=0; \
 	  python3 scripts/spare_cells.py --def $(SPARE_CASE_DIR)/$$layout.def --plan $(SPARE_CASE_DIR)/plan.txt \
 	    --level $$level --report $(SPARE_CASE_DIR)/$$report.rpt --platform-dir $(PLATFORM_DIR) \
+	    $$([ $$stage = final ] || echo --before-tree) \
 	    $$([ $$regions = - ] || echo --regions $(SPARE_CASE_DIR)/$$regions.rpt) > $$log 2>&1 || code=$$?; \
 	  found=$$(sed -n 's/^  \([a-z]*\): .*/\1/p' $$log | sort -u | paste -sd, -); \
 	  if [ "$$found" = "$$wanted" ] && [ $$code = $$wanted_code ]; then \

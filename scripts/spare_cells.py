@@ -28,7 +28,7 @@ class InputError(Exception):
 # ----------------------------------------------------------------------------
 
 def read_plan(path, level):
-    plan = {"mixes": defaultdict(list), "tie": None, "reach": None, "units": []}
+    plan = {"mixes": defaultdict(list), "tie": None, "fanout": None, "reach": None, "units": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -40,20 +40,20 @@ def read_plan(path, level):
                     if not count.isdigit():
                         raise InputError("%s: count %s is not a number" % (where, count))
                     plan["mixes"][words[1]].append((master, int(count)))
-            elif words[0] == "tie" and len(words) == 2:
-                plan["tie"] = words[1]
+            elif words[0] == "tie" and len(words) == 3 and words[2].isdigit() and int(words[2]) > 0:
+                plan["tie"], plan["fanout"] = words[1], int(words[2])
             elif words[0] == "reach" and len(words) == 3:
                 if words[1] == level:
                     plan["reach"] = float(words[2])
-            elif words[0] == "unit" and len(words) == 6:
+            elif words[0] == "unit" and len(words) == 7:
                 if words[1] != level:
                     continue
                 try:
-                    pattern = re.compile(words[5])
+                    pattern = re.compile(words[6])
                 except re.error as error:
-                    raise InputError("%s: pattern %s: %s" % (where, words[5], error))
+                    raise InputError("%s: pattern %s: %s" % (where, words[6], error))
                 plan["units"].append({"name": words[2], "mix": words[3], "rate": float(words[4]),
-                                      "pattern": pattern})
+                                      "clock": words[5], "pattern": pattern})
             else:
                 raise InputError("%s: line not understood: %s" % (where, line.strip()))
 
@@ -66,13 +66,41 @@ def read_plan(path, level):
 
 
 def mix_cells(plan, mix):
-    """Cell name suffix -> master of one group of the mix, its tie included."""
-    cells = {"tie": plan["tie"]}
+    """Cell name suffix -> master of one group of the mix, in the plan's order."""
+    cells = {}
     for master, count in plan["mixes"][mix]:
         base = master.split("_")[0]
         for k in range(count):
             cells["%s_%d" % (base, k)] = master
     return cells
+
+
+def tied_inputs(macros, master):
+    """Input pins of a spare cell that its group's tie holds low."""
+    pins = macros[master]["pins"]
+    register = master.startswith("DFF") or master.startswith("SDF")
+    return sorted(pin for pin, entry in pins.items()
+                  if entry["dir"] == "INPUT" and entry["use"] not in ("POWER", "GROUND", "CLOCK")
+                  and not (register and (pin == CLOCK_PIN or pin in SCAN_PINS)))
+
+
+def tie_bounds(plan, macros, mix):
+    """Fewest ties that can hold a group's inputs, and the count that filling
+    them in the plan's order gives."""
+    fanout = plan["fanout"]
+    total, ties, used = 0, 0, fanout
+    for master in mix_cells(plan, mix).values():
+        if master not in macros:
+            raise InputError("no LEF view of %s" % master)
+        inputs = len(tied_inputs(macros, master))
+        if inputs > fanout:
+            raise InputError("%s has %d inputs, more than one tie takes (%d)" % (master, inputs, fanout))
+        if used + inputs > fanout:
+            ties += 1
+            used = 0
+        used += inputs
+        total += inputs
+    return -(-total // fanout), ties
 
 
 def plan_unit(plan, name):
@@ -88,7 +116,7 @@ def plan_unit(plan, name):
 
 def read_report(path, plan):
     groups, units, total = {}, {}, None
-    group_line = re.compile(r"^group\s+(\S+)\s+(\S+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\d+)$")
+    group_line = re.compile(r"^group\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\d+)$")
     unit_line = re.compile(r"^unit\s+(\S+)\s+(\S+)\s+cells\s+(\d+)\s+registers\s+(\d+)\s+groups\s+(\d+)"
                            r"\s+\((\d+) by share\)\s+reach\s+([\d.]+) um of ([\d.]+)$")
     total_line = re.compile(r"^total\s+groups\s+(\d+)\s+cells\s+(\d+)$")
@@ -99,8 +127,9 @@ def read_report(path, plan):
                 continue
             match = group_line.match(line)
             if match:
-                name, unit, mix, x, y, cells = match.groups()
-                groups[name] = {"unit": unit, "mix": mix, "site": (float(x), float(y)), "cells": int(cells)}
+                name, unit, mix, clock, x, y, cells = match.groups()
+                groups[name] = {"unit": unit, "mix": mix, "clock": clock, "site": (float(x), float(y)),
+                                "cells": int(cells)}
                 continue
             match = unit_line.match(line)
             if match:
@@ -336,7 +365,7 @@ class Faults:
         self.lines.append((kind, text))
 
 
-def find_groups(design, plan, report, faults):
+def find_groups(design, macros, plan, report, faults):
     """Spare cells of each planned group: group -> {suffix: component name}."""
     found = {name: {} for name in report}
     owners = sorted(report, key=len, reverse=True)
@@ -344,7 +373,7 @@ def find_groups(design, plan, report, faults):
         if not name.startswith("spare_"):
             continue
         owner = next((g for g in owners if name.startswith(g + "_")
-                      and re.fullmatch(r"tie|[A-Za-z][A-Za-z0-9]*_\d+", name[len(g) + 1:])), None)
+                      and re.fullmatch(r"tie_\d+|[A-Za-z][A-Za-z0-9]*_\d+", name[len(g) + 1:])), None)
         if owner is None:
             faults.add("unplanned", "%s (%s) belongs to no planned group" % (name, design["components"][name][0]))
         else:
@@ -352,42 +381,51 @@ def find_groups(design, plan, report, faults):
 
     for group, entry in sorted(report.items()):
         unit = plan_unit(plan, entry["unit"])
-        wanted = mix_cells(plan, unit["mix"])
-        if entry["mix"] != unit["mix"] or entry["cells"] != len(wanted):
-            faults.add("mix", "%s is reported as %s with %d cells, the plan gives %s with %d"
-                       % (group, entry["mix"], entry["cells"], unit["mix"], len(wanted)))
         cells = found[group]
         if not cells:
             faults.add("missing", "%s of unit %s has no cell in the layout" % (group, entry["unit"]))
             continue
+        wanted = mix_cells(plan, unit["mix"])
+        ties = sorted((s for s in cells if s.startswith("tie_")), key=lambda s: int(s[4:]))
+        fewest, most = tie_bounds(plan, macros, unit["mix"])
+        for k in range(len(ties)):
+            wanted["tie_%d" % k] = plan["tie"]
+        if (entry["mix"], entry["clock"]) != (unit["mix"], unit["clock"]) or entry["cells"] != len(wanted):
+            faults.add("mix", "%s is reported as %s on %s with %d cells, the plan and its ties give %s on %s with %d"
+                       % (group, entry["mix"], entry["clock"], entry["cells"], unit["mix"], unit["clock"],
+                          len(wanted)))
         lacking = sorted(set(wanted) - set(cells))
         extra = sorted(set(cells) - set(wanted))
         wrong = sorted(s for s in set(wanted) & set(cells) if design["components"][cells[s]][0] != wanted[s])
         unplaced = sorted(s for s in cells if design["components"][cells[s]][1] is None)
         problems = [("lacks", lacking), ("extra", extra), ("other master", wrong), ("unplaced", unplaced)]
+        if not fewest <= len(ties) <= most:
+            problems.append(("ties", ["%d, the plan asks for %d to %d" % (len(ties), fewest, most)]))
         if any(cells for _, cells in problems):
             faults.add("mix", "%s: %s" % (group, ", ".join("%s %s" % (text, " ".join(cells))
                                                            for text, cells in problems if cells)))
     return found
 
 
-def check_connections(design, macros, groups, clock_port, faults):
+def check_connections(design, macros, plan, report, groups, before_tree, faults):
     components, nets, pin_net = design["components"], design["nets"], design["pin_net"]
     for group, cells in sorted(groups.items()):
         members = set(cells.values())
-        tie = cells.get("tie")
-        tie_net = None
-        if tie:
-            outputs = [p for p, e in macros[components[tie][0]]["pins"].items() if e["dir"] == "OUTPUT"]
-            tie_net = next((pin_net.get((tie, p)) for p in outputs if pin_net.get((tie, p))), None)
-            if tie_net is None:
-                faults.add("untied", "%s drives no net" % tie)
+        tie_nets = {}
+        for suffix, name in cells.items():
+            if suffix.startswith("tie_"):
+                outputs = [p for p, e in macros[components[name][0]]["pins"].items() if e["dir"] == "OUTPUT"]
+                net = next((pin_net[(name, p)] for p in outputs if (name, p) in pin_net), None)
+                if net is not None:
+                    tie_nets[net] = name
 
+        clock_port = plan_unit(plan, report[group]["unit"])["clock"]
         for suffix, name in sorted(cells.items()):
-            if suffix == "tie":
+            if suffix.startswith("tie_"):
                 continue
             master = components[name][0]
             register = master.startswith("DFF") or master.startswith("SDF")
+            held = tied_inputs(macros, master)
             for pin, entry in sorted(macros[master]["pins"].items()):
                 if entry["use"] in ("POWER", "GROUND"):
                     continue
@@ -399,22 +437,30 @@ def check_connections(design, macros, groups, clock_port, faults):
                             "%s/%s" % m for m in others[:3]) + (" and %d more" % (len(others) - 3)
                                                                  if len(others) > 3 else "")))
                 elif register and pin == CLOCK_PIN:
-                    check_clock(design, macros, name, net, clock_port, faults)
+                    check_clock(design, macros, name, net, clock_port, before_tree, faults)
                 elif register and pin in SCAN_PINS:
                     if net is not None:
                         faults.add("scan", "%s/%s is on net %s" % (name, pin, net))
-                elif net is None or net != tie_net:
-                    faults.add("untied", "%s/%s is on %s, not on the tie net %s"
-                               % (name, pin, net or "no net", tie_net or "(none)"))
+                elif pin in held and net not in tie_nets:
+                    faults.add("untied", "%s/%s is on %s, not on a tie net of %s"
+                               % (name, pin, net or "no net", group))
+            used = sorted({pin_net[(name, pin)] for pin in held if pin_net.get((name, pin)) in tie_nets})
+            if len(used) > 1:
+                faults.add("tie", "%s takes its inputs from %d ties (%s)" % (name, len(used), " ".join(used)))
             if REGISTER.match(master):
                 faults.add("scan", "%s is a scan register (%s)" % (name, master))
 
-        if tie_net:
-            strangers = [m for m in nets[tie_net] if m[0] not in members
-                         or (m[0] != tie and (macros[components[m[0]][0]]["pins"].get(m[1], {}).get("dir") != "INPUT"
-                                              or m[1] == CLOCK_PIN))]
+        for net, tie in sorted(tie_nets.items()):
+            loads = [m for m in nets[net] if m[0] not in (tie, "PIN")
+                     and macros[components[m[0]][0]]["pins"].get(m[1], {}).get("dir") == "INPUT"]
+            strangers = [m for m in nets[net] if m[0] != tie and (m[0] not in members or m not in loads
+                         or m[1] not in tied_inputs(macros, components[m[0]][0]))]
             if strangers:
-                faults.add("tie", "%s (%s) also reaches %s" % (tie_net, group, " ".join("%s/%s" % m for m in strangers[:4])))
+                faults.add("tie", "%s (%s) also reaches %s"
+                           % (net, group, " ".join("%s/%s" % m for m in strangers[:4])))
+            if len(loads) > plan["fanout"]:
+                faults.add("fanout", "%s (%s) holds %d inputs, more than %d"
+                           % (net, group, len(loads), plan["fanout"]))
 
 
 def net_driver(design, macros, net):
@@ -429,17 +475,24 @@ def net_driver(design, macros, net):
     return None
 
 
-def check_clock(design, macros, name, net, clock_port, faults):
-    """A spare register's clock must come from the clock port through clock
-    buffers only. Before the clock tree the root net has no USE CLOCK, so the
-    port's own net counts as a clock net too."""
+def check_clock(design, macros, name, net, clock_port, before_tree, faults):
+    """Before the clock tree a spare register sits on the root net of its
+    unit's clock. After it, the register must be on a leaf net of that clock,
+    one that a tree buffer drives and that clocks functional registers too."""
     if net is None:
         faults.add("clock", "%s/CLK is on no net" % name)
         return
     root_net = design["pin_net"].get(("PIN", clock_port))
-    if design["net_use"].get(net) != "CLOCK" and net != root_net:
+    if root_net is None:
+        raise InputError("%s: no net on the clock port %s" % (design["path"], clock_port))
+    if net == root_net:
+        if not before_tree:
+            faults.add("root", "%s/CLK is on %s, the net of the port %s" % (name, net, clock_port))
+        return
+    if design["net_use"].get(net) != "CLOCK":
         faults.add("clock", "%s/CLK is on %s, which is not a clock net" % (name, net))
         return
+
     current = net
     for _ in range(64):
         driver = net_driver(design, macros, current)
@@ -448,9 +501,7 @@ def check_clock(design, macros, name, net, clock_port, faults):
             return
         inst, pin = driver
         if inst == "PIN":
-            if pin != clock_port:
-                faults.add("clock", "%s/CLK comes from the port %s" % (name, pin))
-            return
+            break
         master = design["components"][inst][0]
         if CLOCK_GATE.match(master):
             faults.add("gated", "%s/CLK is on %s, behind the clock gate %s (%s)" % (name, net, inst, master))
@@ -463,7 +514,17 @@ def check_clock(design, macros, name, net, clock_port, faults):
         if current is None:
             faults.add("clock", "%s/CLK: clock buffer %s has no input net" % (name, inst))
             return
-    faults.add("clock", "%s/CLK: no clock port within 64 cells" % name)
+    else:
+        faults.add("clock", "%s/CLK: no clock port within 64 cells" % name)
+        return
+
+    if pin != clock_port:
+        faults.add("domain", "%s/CLK is on %s of the clock %s, its unit takes %s" % (name, net, pin, clock_port))
+    elif before_tree:
+        faults.add("clock", "%s/CLK is on %s, not on the root net %s before the tree" % (name, net, root_net))
+    elif not any(REGISTER.match(design["components"].get(m[0], ("",))[0]) and m[1] == CLOCK_PIN
+                 and not m[0].startswith("spare_") for m in design["nets"][net]):
+        faults.add("clock", "%s/CLK is on %s, which clocks no functional register" % (name, net))
 
 
 def unit_members(design, macros, plan, spare_names):
@@ -488,22 +549,31 @@ def unit_members(design, macros, plan, spare_names):
     return members
 
 
-def check_reach(members, centres, reach, faults):
+def check_reach(members, plan, report, centres, faults):
+    """A register is served by the groups of every unit of its mix and clock."""
+    reach = plan["reach"]
+    kind_centres = defaultdict(dict)
+    for group, (cx, cy) in centres.items():
+        unit = plan_unit(plan, report[group]["unit"])
+        kind_centres[(unit["mix"], unit["clock"])][group] = (cx, cy)
     worst = {}
-    for unit, entry in sorted(members.items()):
+    for unit_name, entry in sorted(members.items()):
+        unit = plan_unit(plan, unit_name)
+        own = kind_centres[(unit["mix"], unit["clock"])]
         far, beyond = (0.0, None), 0
         for name, x, y in entry["registers"]:
-            near = min((math.hypot(x - cx, y - cy), group) for group, (cx, cy) in centres.items()) \
-                if centres else (float("inf"), None)
+            near = min((math.hypot(x - cx, y - cy), group) for group, (cx, cy) in own.items()) \
+                if own else (float("inf"), None)
             if near[0] > reach:
                 beyond += 1
             if near[0] > far[0]:
                 far = (near[0], (name, x, y, near[1]))
-        worst[unit] = far[0]
+        worst[unit_name] = far[0]
         if beyond:
             name, x, y, group = far[1]
-            faults.add("reach", "%s: %d of %d registers beyond %.1f um, worst %s at (%.3f, %.3f) %.1f um from %s"
-                       % (unit, beyond, len(entry["registers"]), reach, name, x, y, far[0], group or "any group"))
+            faults.add("reach", "%s: %d of %d registers beyond %.1f um of a %s group on %s, worst %s at (%.3f, %.3f)"
+                       " %.1f um from %s" % (unit_name, beyond, len(entry["registers"]), reach, unit["mix"],
+                                             unit["clock"], name, x, y, far[0], group or "any group"))
     return worst
 
 
@@ -521,6 +591,20 @@ def check_regions(regions, members, report, centres, faults):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+
+def natural(text):
+    return [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", text)]
+
+
+def cell_kind(master):
+    if master.startswith("TIE"):
+        return "tie"
+    if master.startswith(("DFF", "SDF")):
+        return "register"
+    if master.startswith(("BUF", "HB")):
+        return "buffer"
+    return "gate"
+
 
 def kit_lefs(platform_dir):
     folder = os.path.join(platform_dir, "lef")
@@ -547,8 +631,8 @@ def run(args):
         cell_size(macros, master)
 
     faults = Faults()
-    groups = find_groups(design, plan, report, faults)
-    check_connections(design, macros, groups, args.clock, faults)
+    groups = find_groups(design, macros, plan, report, faults)
+    check_connections(design, macros, plan, report, groups, args.before_tree, faults)
 
     spare_names = {name for cells in groups.values() for name in cells.values()}
     spare_names |= {n for n in design["components"] if n.startswith("spare_")}
@@ -566,28 +650,28 @@ def run(args):
     for unit, entry in sorted(members.items()):
         if entry["registers"] and not any(g["unit"] == unit for g in report.values()):
             faults.add("missing", "unit %s has %d registers and no planned group" % (unit, len(entry["registers"])))
-    worst = check_reach(members, centres, plan["reach"], faults)
+    worst = check_reach(members, plan, report, centres, faults)
     check_regions(regions, members, report, centres, faults)
 
     # Listing of every spare cell
-    lines = ["%-34s %-34s %-24s %10s %10s" % ("group", "cell", "master", "x_um", "y_um")]
-    for group in sorted(groups, key=lambda g: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", g)]):
-        for suffix, name in sorted(groups[group].items()):
+    lines = ["%-34s %-38s %-9s %-24s %10s %10s" % ("group", "cell", "kind", "master", "x_um", "y_um")]
+    for group in sorted(groups, key=natural):
+        for suffix, name in sorted(groups[group].items(), key=lambda item: natural(item[0])):
             master, x, y, _ = components[name]
-            lines.append("%-34s %-34s %-24s %10s %10s" % (group, name, master,
-                                                         "-" if x is None else "%.3f" % x,
-                                                         "-" if y is None else "%.3f" % y))
+            lines.append("%-34s %-38s %-9s %-24s %10s %10s" % (group, name, cell_kind(master), master,
+                                                               "-" if x is None else "%.3f" % x,
+                                                               "-" if y is None else "%.3f" % y))
     if args.out:
         with open(args.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
     # Summary by unit
-    print("spare_cells: %s, %s" % (args.level, args.def_file))
-    print("%-14s %-9s %9s %7s %6s %9s %9s" % ("unit", "mix", "registers", "groups", "cells", "area_um2", "reach_um"))
+    print("spare_cells: %s, %s%s" % (args.level, args.def_file, " (before the clock tree)" if args.before_tree else ""))
+    print("%-14s %-9s %-9s %9s %7s %6s %9s %9s"
+          % ("unit", "mix", "clock", "registers", "groups", "cells", "area_um2", "reach_um"))
     spare_area = 0.0
     totals = [0, 0, 0]
-    for unit in sorted(set(members) | {g["unit"] for g in report.values()},
-                       key=lambda u: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", u)]):
+    for unit in sorted(set(members) | {g["unit"] for g in report.values()}, key=natural):
         own = [g for g, entry in report.items() if entry["unit"] == unit]
         cells = [n for g in own for n in groups[g].values()]
         area = sum(cell_area(macros, components[n][0]) for n in cells)
@@ -596,10 +680,11 @@ def run(args):
         totals[0] += registers
         totals[1] += len(own)
         totals[2] += len(cells)
-        print("%-14s %-9s %9d %7d %6d %9.2f %9.1f" % (unit, plan_unit(plan, unit)["mix"] if plan_unit(plan, unit) else "-",
-                                                    registers, len(own), len(cells), area, worst.get(unit, 0.0)))
-    print("%-14s %-9s %9d %7d %6d %9.2f %9s" % ("total", "", totals[0], totals[1], totals[2], spare_area,
-                                                "of %.1f" % plan["reach"]))
+        entry = plan_unit(plan, unit) or {"mix": "-", "clock": "-"}
+        print("%-14s %-9s %-9s %9d %7d %6d %9.2f %9.1f" % (unit, entry["mix"], entry["clock"], registers, len(own),
+                                                         len(cells), area, worst.get(unit, 0.0)))
+    print("%-14s %-9s %-9s %9d %7d %6d %9.2f %9s" % ("total", "", "", totals[0], totals[1], totals[2], spare_area,
+                                                     "of %.1f" % plan["reach"]))
 
     # Utilization of the core box and density over the rows
     cell_total = block_total = 0.0
@@ -646,7 +731,8 @@ def main():
     parser.add_argument("--report", required=True, help="spares.rpt of the layout")
     parser.add_argument("--regions", help="regions.rpt of the top's layout")
     parser.add_argument("--out", help="listing of every spare cell")
-    parser.add_argument("--clock", default="clk", help="clock port that the spare registers take")
+    parser.add_argument("--before-tree", action="store_true",
+                        help="a placed layout, whose spare registers are still on their clock's root net")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF read after the kit's, such as the partition's abstract")
     parser.add_argument("--platform-dir", default=os.environ.get("PLATFORM_DIR") or os.path.join(
