@@ -479,8 +479,8 @@ region by their connections.
 
 Both levels carry groups of unused cells, so that a late logic fix can be
 made in the metal layers alone. A group stands among the registers of one
-unit and holds one mix of gates, registers and a buffer, with a tie cell that
-holds every input low. The plan of the groups is kept with the layout
+unit and holds one mix of gates, registers and a buffer, with tie cells that
+hold every input low. The plan of the groups is kept with the layout
 scripts, and the layout places them after the first global placement. The
 mixes are listed below, with the area of one group from the kit's cell views.
 
@@ -502,9 +502,10 @@ mixes are listed below, with the area of one group from the kit's cell views.
    ``OAI21x1``             1        1         1
    ``BUFx4``               1        1         ..
    ``BUFx8``               ..       ..        1
-   ``TIELOx1``             1        1         1
-   cells                   16       14        16
-   area, um2               1.968    1.720     2.041
+   ``TIELOx1``             2        2         2
+   inputs tied low         29       27        29
+   cells                   17       15        17
+   area, um2               2.012    1.764     2.085
    ======================  =======  ========  ====
 
 The control units are burst control, the preamble generators of the
@@ -523,61 +524,75 @@ along a channel, which is 150 um long, or to the next partition, one pitch
 
 A unit gets ceil(N x r / m) groups, at least one, where N is its cell count in
 the layout when the groups are placed, r its rate and m the size of its mix
-without the tie (15 for control and top, 13 for datapath). The rate is 4% for
+without the ties (15 for control and top, 13 for datapath). The rate is 4% for
 control units, which are small and where late fixes are most likely, 1% for
 datapath units and 1.5% at the top. A unit is found by the pattern of its
-instance names, and each packer lane and each grant queue is a unit of its
-own. Groups are then added, one at a time, to the unit with the farthest
-register until the reach below is met. The groups of the trial placements of
-revision A are listed below. In the trials of both revisions no unit needed a
-group beyond its share. Revision B's units differ from revision A's by at most
-26 cells in the partition and 8 at the top, and get the same groups.
+instance names, in the order of the plan, and the first pattern that matches
+a cell takes it. Each packer lane and each grant queue is a unit of its own.
+At the top the ring node and the ring registers of the clock and reset block
+form the unit ``ring_node``, the only one on ``ring_clk``. The top's own
+registers outside every named block (pipeline stages, ring return registers,
+clock and reset registers) fall to the last unit, ``boundary``, whose pattern
+matches every name. Groups are then added, one at a time, to the unit with
+the farthest register until the reach below is met. The groups of the trial
+placements of revision A are listed below. Revision B's partition gives burst
+control its two groups by share, 34 groups and 534 cells in all. Revision B's
+top gives the ring node five groups and the boundary ten, 49 groups and 833
+cells in all. Every other unit gets the same groups in both revisions.
 
 .. table:: Spare groups of the partition, trial placement of revision A
 
    ====================  ========  ======  =========  ======  ===========
    Unit                  Mix       Cells   Registers  Groups  Spare cells
    ====================  ========  ======  =========  ======  ===========
-   burst control         control   699     242        2       32
-   preamble, estimator   control   20      9          1       16
-   preamble, carrier     control   31      9          1       16
-   ONU state             control   1,707   454        5       80
-   register stop         control   921     308        3       48
-   partition boundary    datapath  1,593   188        2       28
-   front end             datapath  1,203   434        1       14
-   replay buffer         datapath  254     104        1       14
-   IF estimator          datapath  5,059   651        4       56
-   shifter               datapath  2,762   436        3       42
-   equalizer             datapath  10,616  1,986      9       126
-   carrier loop          datapath  2,529   368        2       28
-   total                           27,394  5,189      34      500
+   burst control         control   699     242        4       68
+   preamble, estimator   control   20      9          1       17
+   preamble, carrier     control   31      9          1       17
+   ONU state             control   1,707   454        5       85
+   register stop         control   921     308        3       51
+   partition boundary    datapath  1,593   188        2       30
+   front end             datapath  1,203   434        1       15
+   replay buffer         datapath  254     104        1       15
+   IF estimator          datapath  5,059   651        4       60
+   shifter               datapath  2,762   436        3       45
+   equalizer             datapath  10,616  1,986      9       135
+   carrier loop          datapath  2,529   368        2       30
+   total                           27,394  5,189      36      568
    ====================  ========  ======  =========  ======  ===========
+
+Burst control holds two groups beyond its share, which the reach asked for.
+Every partition unit is on ``clk``. The top's units, all of the top mix, are
+listed below. The ring node holds two groups beyond its share and the boundary one.
 
 .. table:: Spare groups of the top, trial placement of revision A
 
-   ===================  ====  ===========  ===========  ======  ===========
-   Unit                 Mix   Cells        Registers    Groups  Spare cells
-   ===================  ====  ===========  ===========  ======  ===========
-   packer lane, each    top   1,839-1,979  1,106-1,110  2       32
-   grant queue, each    top   239          231          1       16
-   descriptor logic     top   4,932        917          5       80
-   output queue         top   1,035        431          2       32
-   ring master          top   842          215          1       16
-   top registers        top   1,609        351          2       32
-   total                      25,987       12,638       34      544
-   ===================  ====  ===========  ===========  ======  ===========
+   ===================  ==========  ===========  ===========  ======  ===========
+   Unit                 Clock       Cells        Registers    Groups  Spare cells
+   ===================  ==========  ===========  ===========  ======  ===========
+   packer lane, each    clk         1,844-1,980  1,106-1,110  2       34
+   grant queue, each    clk         239          231          1       17
+   descriptor logic     clk         4,936        917          5       85
+   output queue         clk         1,032        431          2       34
+   ring node            ring_clk    354          79           3       51
+   ring master          clk         492          138          1       17
+   top registers        clk         1,584        351          2       34
+   boundary             clk         6,740        316          8       136
+   total                            32,717       12,956       45      765
+   ===================  ==========  ===========  ===========  ======  ===========
 
-Every functional register must lie within 25 um of a group in the partition
-and within 50 um at the top. The distance is measured from the register's
-origin to the centre of the nearest group of the level, which may belong to
-another unit. A group's centre is the mean of the centres of its cells. The
+Every functional register must lie within 25 um in the partition, and within
+50 um at the top, of a group whose unit has the register's mix and clock. Units
+of the same mix and clock serve each other's registers, so a datapath register
+may take a fix from the neighbouring datapath unit's group. A register of the
+ring node is never served by a group on ``clk``, since a fix must not cross
+between the asynchronous clocks. The distance is measured from the register's
+origin to the centre of the group, the mean of the centres of its cells. The
 partition's reach is a sixth of its height. The top's is a third of a
 channel's length, so that a lane's two groups, one in each half of its
-channel, serve the whole channel. At
-the top every packer lane and every grant queue also holds at least one group
-of its own inside its placement region (section 5.5). The trial placements
-reach at most 19.9 um (revision A) and 17.6 um (revision B) in the partition,
-and 44.8 um and 44.1 um at the top.
+channel, serve the whole channel. At the top every packer lane and every grant
+queue also holds at least one group of its own inside its placement region
+(section 5.5). The trial placements reach at most 19.9 um (revision A) and
+21.0 um (revision B) in the partition, and 47.8 um and 48.7 um at the top.
 
 The groups are placed after the first global placement and the scan
 stitching, and before the clock tree. A unit's sites are found by k-means
@@ -588,46 +603,56 @@ keep-out boxes are the gcells that global routing of release 1.2 found full,
 each enlarged by 2 um, most of them in the north channel between x = 290 and
 360 um, so that no spare adds to the congestion there.
 
-Every input of a group's cells is tied to the group's own tie cell, so no
-input floats and every output rests at a known level. Outputs are left open.
-The gates and the tie cell are marked dont_touch, so that repair neither
-removes nor resizes them. The registers take their clock from the level's
-root net of ``clk``, so the clock tree builder gives each one the leaf of the
-registers around it, ungated. A spare register behind a clock gate would be
-clocked only while that gate's enable is high, which a fix cannot rely on.
-The registers are left free of dont_touch, since the tree builder stops at a
-dont_touch register, and their data input is held low. They are plain
-``DFFHQNx1`` cells, placed after stitching, and stay off the scan chains, so
-that the chain lengths and scan ports do not change and no scan input or
-enable needs wiring. A register that a fix takes into use is therefore not
-scanned.
+Every input of a group's cells is tied low by one of the group's own tie
+cells, so no input floats and every output rests at a known level. A tie
+takes at most 16 inputs, and all inputs of one cell go to the same tie, so
+that a fix that takes a cell into use cuts one tie net only. The cells
+are taken in the order of the mix and a new tie is started when the next cell
+would take a tie past 16 inputs, which gives each mix two ties. The ties of
+group ``spare_<unit>_<n>`` are ``spare_<unit>_<n>_tie_<t>`` and drive the nets
+``spare_<unit>_<n>_low_<t>``, t counting from 0. Outputs are left open. The
+gates and the tie cells are marked dont_touch, so that repair neither removes
+nor resizes them.
+
+The spare registers are connected to the root net of their unit's clock when
+they are placed. The clock stage takes them off that net before the tree is
+built and, once it is built, connects each to the nearest leaf net of the tree
+of the same clock. A spare register is therefore clocked like the functional
+registers around it, and the tree builder makes no leaf buffer for spares
+alone, which would add sinks, skew and area for cells that a fix may never
+use. In the final layout a spare register's ``CLK`` is on a leaf net driven
+by a clock tree buffer, never on a clock gate's output, which a fix could not
+rely on, and never on the port's own net. The registers are left free of
+dont_touch, since the tree builder stops at a dont_touch register, and their
+data input is held low. They are plain ``DFFHQNx1`` cells, placed after
+stitching, and stay off the scan chains, so that the chain lengths and scan
+ports do not change and no scan input or enable needs wiring. A register that
+a fix takes into use is therefore not scanned.
 
 The starting utilization of section 5.4 stays defined on the function's cells
 and is not changed by the spares. The figures with the spares counted as well
-are listed below. The spares of a partition take 61.5 um2, which adds 0.46
-points in revision A and 0.50 points in revision B. Counted in, they would
-put revision B's partition at 54.46%, above its 54% limit. The spare area is
-1.39% of the partition's placed cell area and 1.01% of the top's, in both
-revisions.
+are listed below. The spares of a partition take 67.0 um2 in revision A and
+63.0 um2 in revision B, which add 0.50 and 0.51 points. Counted in, they would
+put revision B's partition at 54.47%, above its 54% limit.
 
 .. table:: Utilization with spare cells, trial placement
 
    ============================================  ============  ============
    Quantity                                      Revision A    Revision B
    ============================================  ============  ============
-   partition spare cells                         500           500
-   partition spare area                          61.5 um2      61.5 um2
+   partition spare cells                         568           534
+   partition spare area                          67.0 um2      63.0 um2
    starting utilization, function's cells        49.80%        53.96%
-   starting utilization, with spares             50.26%        54.46%
-   partition placed cells, spares included       28,389        28,362
-   partition spare area, share of placed cells   1.39%         1.39%
-   top spare cells                               544           544
-   top spare area                                69.4 um2      69.4 um2
-   top placed cells, spares included             37,090        36,589
-   top spare area, share of placed cells         1.01%         1.01%
+   starting utilization, with spares             50.30%        54.47%
+   partition placed cells, spares included       28,457        28,396
+   partition spare area, share of placed cells   1.52%         1.42%
+   top spare cells                               765           833
+   top spare area                                93.8 um2      102.2 um2
+   top placed cells, spares included             37,196        36,020
+   top spare area, share of placed cells         1.36%         1.49%
    ============================================  ============  ============
 
-The starting utilization with spares is (4,253.5 + 2,387.6 + 61.5) um2 over
+The starting utilization with spares is (4,253.5 + 2,387.6 + 67.0) um2 over
 the partition core of section 5.2. Placed cells exclude tap cells.
 
 6 Clock tree
