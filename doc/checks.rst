@@ -588,12 +588,13 @@ outside CI, with four jobs, and ``make signoff`` runs it.
 plan of the layout scripts and to the layout's own report of the groups it
 placed (``spares.rpt`` in the layout's build folder), and at the top also to
 the placement regions (``regions.rpt``). It lists every spare cell with its
-group, master and location, and prints by unit the registers, groups, spare
-cells, their area and the reach found. It also prints the spare area as a
-share of the placed cell area and the utilization with and without the
-spares, both over the core (the rows' bounding box, macros counted, as the
-specification defines the partition's) and as cell density over the rows.
-A fault is printed on a line of its own, headed by its kind, as listed below.
+group, kind (register, gate, buffer or tie), master and location, and prints
+by unit the mix, clock, registers, groups, spare cells, their area and the
+reach found. It also prints the spare area as a share of the placed cell area
+and the utilization with and without the spares, both over the core (the
+rows' bounding box, macros counted, as the specification defines the
+partition's) and as cell density over the rows. A fault is printed on a line
+of its own, headed by its kind, as listed below.
 
 .. table:: Spare cell faults
 
@@ -602,62 +603,104 @@ A fault is printed on a line of its own, headed by its kind, as listed below.
    ==========  ================================================================
    missing     a group of the report has no cell in the DEF, or a unit with
                functional registers has no group
-   mix         a group's cells differ from its mix in the plan plus one tie
-               cell, or a cell is unplaced
+   mix         a group's cells differ from its mix in the plan plus its tie
+               cells, a cell is unplaced, the group has fewer ties than its
+               inputs need or more than filling them in the plan's order
+               gives, or the report gives the group another mix, clock or
+               cell count
    unplanned   a ``spare_`` cell belongs to no group of the report
-   untied      an input of a spare is not on its group's tie net
-   tie         the tie net reaches anything but the group's spare inputs
+   untied      an input of a spare is not on a tie net of its own group
+   tie         a tie net reaches anything but its group's spare inputs, or
+               one cell's inputs are spread over two ties
+   fanout      a tie net holds more inputs than the plan's tie fanout
    output      an output of a spare reaches any other pin
-   clock       a spare register's ``CLK`` is not on a clock net, or its net
-               does not come from the clock port through buffers
+   clock       a spare register's ``CLK`` is not on a clock net, its net does
+               not come from a clock port through buffers and inverters, or
+               the net clocks no functional register
+   root        after the clock tree, a spare register's ``CLK`` is on the
+               clock port's own net
+   domain      a spare register's clock comes from another port than its
+               unit's clock in the plan
    gated       a spare register's clock passes a clock gate
    scan        a spare register is a scan register or has ``SI`` or ``SE``
                connected
    reach       a functional register is beyond the level's reach from every
-               group
+               group of its unit's mix and clock
    region      a lane or queue region holds no group of its own unit
    ==========  ================================================================
 
-A clock net is one with ``USE CLOCK`` or, before the clock tree, the net of
-the clock port. Functional registers are the ``SDF`` cells of each unit,
-found by the plan's patterns once the DEF's backslash escapes are removed,
-the first matching pattern winning. The reach is measured from a register's
-origin to the mean of the cell centres of a group. A line of the plan,
-report, regions or DEF that it cannot read, a section whose count differs
-from its header, a master without a LEF view or a region that names no unit
-stops the check with exit code 2. Faults give exit code 1.
+The clock of a spare register is traced from the driver of its net up
+through clock buffers and inverters to an input port, which must be the clock
+named by its unit in the plan. After the clock tree the net must be a leaf,
+one with ``USE CLOCK`` that a tree buffer drives and that also clocks
+functional registers. A placed layout is checked with ``--before-tree``,
+where the spare registers must still be on the port's own net. Functional
+registers are the ``SDF`` cells of each unit, found by the plan's patterns
+once the DEF's backslash escapes are removed, the first matching pattern in
+the plan's order winning. The reach is measured from a register's origin to
+the mean of the cell centres of a group. A line of the plan, report, regions
+or DEF that it cannot read, a section whose count differs from its header, a
+master without a LEF view, a clock port without a net, a mix cell with more
+inputs than a tie takes or a region that names no unit stops the check with
+exit code 2. Faults give exit code 1.
 
 ``make spare-cells`` runs the check on the final DEFs of the four layouts
 and is part of ``make own-checks``. ``make floorplan-check`` in CI runs it on
-the placed partition. ``make spare-cells-test``, in CI and in ``make
-signoff``, runs it on the cases in ``tests/cases/spares/`` listed below, with
-a plan of cut-down mixes. Each case must end with its exit code and print the
+the placed partition, before the tree. ``make spare-cells-test``, in CI and
+in ``make signoff``, runs it on the cases in ``tests/cases/spares/`` listed
+below, with a plan of cut-down mixes whose ties take three inputs each, so
+that every group has two. Each case must end with its exit code and print the
 faults of the kinds given and no others. ``make_cases.py`` in the same folder
 writes the bad cases from the two good layouts, one edit each.
 
 .. table:: Spare cell check cases
 
-   ========  ======================  ==============================================  =========
-   Case      Layout                  Edit from the good layout                       Faults
-   ========  ======================  ==============================================  =========
-   good      ``port.def``            none (two groups beside a clock gate)           none
-   top       ``top.def``             none (a group in each of two lane regions)      none
-   missing   ``port_missing.def``    group ``spare_ctrl_1`` left out                 missing
-   untied    ``port_untied.def``     input B of a spare NAND left open               untied
-   output    ``port_output.def``     a spare inverter drives a state register        output
-   reach     ``port_reach.def``      a register 30.1 um from the nearest group       reach
-   gated     ``port_gated.def``      a spare register behind the clock gate          gated
-   clock     ``port_clock.def``      a spare register clocked from a data net        clock
-   scan      ``port_scan.def``       a scan register in a group, ``SE`` connected    mix, scan
-   tie       ``port_tie.def``        a tie net that also reaches a function gate     tie
-   region    ``top_region.def``      lane 1's group 15 um east of its region         region
-   garbled   ``port_garbled.def``    a placement without its y                       exit 2
-   ========  ======================  ==============================================  =========
+   ========  ======================  ==================================================  =========
+   Case      Layout                  Edit from the good layout                           Faults
+   ========  ======================  ==================================================  =========
+   good      ``port.def``            none (two groups beside a clock gate)               none
+   placed    ``port_placed.def``     both spare registers on the root net, checked        none
+                                     before the tree
+   top       ``top.def``             none (a group in each of two lane regions, one      none
+                                     for the descriptors, one on ``ring_clk``)
+   missing   ``port_missing.def``    group ``spare_ctrl_1`` left out                     missing
+   untied    ``port_untied.def``     input B of a spare NAND left open                   untied
+   output    ``port_output.def``     a spare inverter drives a state register            output
+   reach     ``port_reach.def``      a register 30.0 um from the nearest group           reach
+   gated     ``port_gated.def``      a spare register behind the clock gate              gated
+   clock     ``port_clock.def``      a spare register clocked from a data net            clock
+   root      ``port_root.def``       a spare register on the clock port's net            root
+   leaf      ``port_leaf.def``       a spare register alone behind a buffer of its own   clock
+   scan      ``port_scan.def``       a scan register in a group, ``SE`` connected        mix, scan
+   tie       ``port_tie.def``        a tie net that also reaches a function gate         tie
+   fanout    ``port_fanout.def``     four inputs on one tie, the second tie idle         fanout
+   region    ``top_region.def``      lane 1's group 15 um east of its region             region
+   domain    ``top_domain.def``      the ring's spare register on a leaf of ``clk``      domain
+   mixclock  ``top_reach.def``       the ring's group 59.7 um from the ring register,     reach
+                                     30 um from a lane group on ``clk``
+   garbled   ``port_garbled.def``    a placement without its y                           exit 2
+   ========  ======================  ==================================================  =========
 
-The check passed on the trial placements of the flow: on both levels of
-both revisions at placement, on revision A's partition at every later stage
-to the routed repair, and on revision A's top after the clock tree and after
-routing. Their figures are given in the specification, section 5.6.
+The check passed on the trial layout of revision A's partition after the
+clock tree, on the placements of both levels of both revisions, checked
+before the tree, and on the final layouts of the same build, as listed below.
+The worst reach is the check's own, from a register's origin to a group's
+centre. The specification, section 5.6, gives the groups by unit.
+
+.. table:: Spare cell check on the trial layouts
+
+   ==========================  ===========  ======  ===========  ===========  ======
+   Layout                      Stage        Groups  Spare cells  Worst reach  Result
+   ==========================  ===========  ======  ===========  ===========  ======
+   partition, revision A       clock tree   36      568          19.9 um      pass
+   partition, revision A       final        36      568          19.9 um      pass
+   partition, revision B       placement    34      534          21.0 um      pass
+   partition, revision B       final        34      534          21.0 um      pass
+   top, revision A             placement    45      765          47.8 um      pass
+   top, revision A             final        45      765          48.3 um      pass
+   top, revision B             placement    49      833          48.7 um      pass
+   top, revision B             final        49      833          48.7 um      pass
+   ==========================  ===========  ======  ===========  ===========  ======
 
 12 Proof
 ========
