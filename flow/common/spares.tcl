@@ -71,7 +71,12 @@ proc spare_unit_members {plan} {
     if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
       continue
     }
+
+    # Buffers that timing-driven placement added are not the unit's logic
     set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(rebuffer|load_slew|max_length|split|wire)\d+$} $name]} {
+      continue
+    }
     foreach unit $units {
       lassign $unit unit_name mix rate clock pattern
       if {![regexp $pattern $name -> index]} {
