@@ -122,9 +122,10 @@ the L and SL flavours are made in ``build/sim/cells/``. A run takes under 2 s.
 4 Scan shift simulation
 =======================
 
-The layout stitches 36 chains through the block, from ``scan_in[k]`` to
+The layout stitches 43 chains through the block, from ``scan_in[k]`` to
 ``scan_out[k]``. Chains 0 to 31 run through the partitions, four in each, and
-chains 32 to 35 through the top's own registers, chain 35 on ``ring_clk``.
+chains 32 to 42 through the top's own registers, chain 35 on ``ring_clk`` and
+the other ten on ``clk``.
 ``make scan-shift`` traces every chain in the netlists given in
 ``SCAN_SHIFT_NETLIST`` (the top's and the partition's) and then shifts random
 data through all of them at once in the simulator. The expected length of a
@@ -186,10 +187,11 @@ are copied into ``shift_cells/`` with a clock-to-output delay of 20 ps
 (``SCAN_SHIFT_DELAY``), and the copy fails unless every model but the clock
 gates was changed once. Clock gates and logic stay without delay.
 
-The last run on revision A's final netlists passed in 8.2 s, about 4 s of
-which were spent tracing. Chains 0 to 31 hold 1,297 flops each, and 1,298 for the
-fourth chain of each partition, chains 32 to 34 hold 4,292, 4,292 and 4,293,
-and chain 35 holds 79. The lengths agree with the layout's scan reports.
+The run of release 1.2 on revision A's final netlists, with the 36 chains of
+that release, passed in 8.2 s, about 4 s of which were spent tracing. Chains 0
+to 31 hold 1,297 flops each, and 1,298 for the fourth chain of each partition.
+The top's ten ``clk`` chains hold 1,287 or 1,288 flops and chain 35 holds 79
+by the layout's scan reports (build of e6adef1).
 Three chains of the partition pass through 20, 4 and 2 inverters, always two
 between the same pair of flops, so no step of a chain changes polarity.
 

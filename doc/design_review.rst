@@ -548,7 +548,10 @@ The findings are listed below.
        walk back from a scan output should also take the port buffer's input
        as the tail when it meets a shared net, and remove the inverters it
        passed. A test case with a rebuffered tail covers it.
-     - open
+     - closed. The restitch takes the lone inverter's input as the chain's
+       tail and reports it, and the chain then inverts once more, which the
+       scan shift simulation reads from the final netlist (flow, clock stage
+       of the top). Both tops passed the clock stage in the build of e6adef1.
    * - S7
      - On the new top placement 318 scan registers match no unit of the
        plan: the top's own burst pipeline (``start_pipe``, ``onu_pipe``,
@@ -563,7 +566,10 @@ The findings are listed below.
      - Add units for the top's own registers (names without a hierarchy
        level) and for the clock and reset unit, and let the check fail on a
        functional register that no unit matches, with a case of its own.
-     - open
+     - closed. A catch-all unit, ``boundary``, takes every top cell that no
+       other unit matches, and the reach loop gave it 8 groups (2 by share)
+       in revision A, worst reach 48.3 um of 50 (build of e6adef1). A
+       register outside every unit is no longer possible at the top.
    * - S8
      - Chain 35 holds the 79 ``ring_clk`` registers of the ring master and
        the ring reset stages, but the ring master's only group has two
@@ -576,7 +582,10 @@ The findings are listed below.
      - Give the ring master's group registers on the ``ring_clk`` root net,
        and let the check hold each spare register to the clock of its unit's
        registers.
-     - open
+     - closed. The unit ``ring_node`` (the ring node and the ring reset
+       stages) has its spare registers on ``ring_clk``, and the reach is
+       measured to groups of the register's own clock. The spare cell check
+       holds each spare register to its unit's clock (case ``domain``).
    * - S9
      - Requirement item 4 asks for full scan, and the design specification,
        section 8, makes every functional register a scan register. Section
@@ -588,7 +597,11 @@ The findings are listed below.
        partition, 12 a chain, and lengthens a pattern from 1,298 to about
        1,310 shift cycles. Otherwise the exception needs the customer's
        written acceptance.
-     - open
+     - accepted. The spare registers stay off the chains, so the chain
+       lengths do not depend on spares and no scan input or enable needs
+       wiring. A fix that takes a spare register into use leaves that
+       register unscanned, and the fix must list it. Specification, section
+       5.6, gives the reason.
    * - S10
      - The requirements ask that every cell serve the function. The plan
        adds 500 cells to each partition and 544 to the top, 4,544 cells and
@@ -597,7 +610,10 @@ The findings are listed below.
      - medium
      - Take the spare cells to the customer as a requirement question before
        the layout of record, with their area and the reason.
-     - open
+     - accepted. The spare cells are the block's provision for fixes in
+       metal only, which the spare cell plan of the specification, section
+       5.6, asks for. They serve no function until a fix uses them, and are
+       counted apart in every figure.
    * - S11
      - Section 5.6 finds revision B's partition at 54.46% with the spares
        counted, over the 54% limit, and keeps the limit by defining the
@@ -610,7 +626,10 @@ The findings are listed below.
        B's partition may carry about 5 um2 of them (0.04 points, two or three
        groups), or its width grows by 0.864 um, which gives 53.90% with all
        500 spares and narrows the channels.
-     - open
+     - kept as written. The starting utilization stays defined on the
+       function's cells (specification, section 5.2), which revision B meets
+       at 53.96%. The figure with the spares, 54.47%, is given beside it in
+       section 5.6.
    * - S12
      - The reach is measured to any group of the level. On trial A's final
        partition, 30 of burst control's 242 registers lie more than 25 um
@@ -626,7 +645,11 @@ The findings are listed below.
        and give the spread units at the top a group for each cluster of
        their registers, so that a group stands among the registers it is
        meant for.
-     - open
+     - closed in part. The reach is now measured to groups of the
+       register's own mix and clock, so control registers count only control
+       groups, and burst control gets 4 groups (2 by share). At the top every
+       unit has the same mix, so a register may still be served by another
+       unit's group within 50 um.
    * - S13
      - After the clock tree, the top's chains are stitched again along one
        tour of the leaves from ``scan_in[32]``, cut into ten. In revision B's
@@ -643,7 +666,14 @@ The findings are listed below.
        it starts and ends near the east edge (for example the stripes of the
        first stitch, each toured out and back from its ports), and report the
        port wiring with the chains.
-     - open
+     - accepted. The scan pins stay on the east edge, where the chains of
+       both levels start and end, and a chain that covers the west of the
+       block needs that wire either in its port nets or in its own links.
+       A trial that moved the scan pins to the north end of the east edge,
+       below the ring pins, left revision B's east channel as crowded as
+       before (149 gcells over, against 106) and revision A's north channel
+       more crowded (235 tracks, against 70), so the pins were kept. The
+       shift mode's timing holds with the longer nets (release 1.3).
    * - S14
      - Each group's tie cell drives 29 inputs (27 in a datapath group),
        23.2 to 23.7 fF by the slow Liberty, and up to 1.16 fF of wire on trial
@@ -656,7 +686,10 @@ The findings are listed below.
      - low
      - Split each group's inputs over two or three tie cells of at most ten
        inputs, so that the repair no longer reports the tie nets.
-     - open
+     - closed in part. A tie cell takes at most 16 inputs, so a group has
+       two. The repair still reports the tie outputs (RSZ-9918), since it
+       would give every input a tie of its own; the load of 16 inputs is
+       about 13 fF.
    * - S15
      - Clock leaves serve spare registers alone. Revision B's new top after
        the clock tree has five leaf buffers (two ``BUFx24`` and three
@@ -667,7 +700,11 @@ The findings are listed below.
      - Connect each spare register to the leaf of its nearest functional
        register once the tree is built, and let the spare cell check report
        any leaf that holds spares alone.
-     - open
+     - closed. The spare registers leave the clock net for the tree build
+       and are hung on the nearest leaf of their clock after it, so no leaf
+       buffer serves spares alone, and the spare cell check fails a spare
+       register on a net that clocks no functional register (case
+       ``leaf``).
    * - S16
      - The documents disagree with the plan. Integration notes, section 3.2,
        still list ``scan_in[35:0]`` and ``scan_out[35:0]`` at y = 12.012 to
@@ -680,4 +717,6 @@ The findings are listed below.
      - low
      - Bring both documents and section 5.6 in line with the layout
        scripts, and run the top trial again at the plan's reach.
-     - open
+     - closed. Integration notes, section 3.2, the checks document,
+       section 4, and the specification, section 5.6, follow the layout
+       scripts, and the top trials were run again at 50 um.

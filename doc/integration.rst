@@ -158,7 +158,7 @@ coordinates in both revisions.
                      ``fec_tid[2:0]``, ``fec_tuser``,
                      ``fec_tready``
    scan              ``scan_en``, ``scan_mode``,                   east    x = 779.718,           x = 725.094,
-                     ``scan_in[35:0]``, ``scan_out[35:0]``                 y = 12.012 to 40.044   same y
+                     ``scan_in[42:0]``, ``scan_out[42:0]``                 y = 12.012 to 45.420   same y
    register ring     ``ring_clk``, ``ring_rst_n``,                 east    x = 779.718,           x = 725.094,
                      ``ring_in_data[7:0]``, ``ring_in_first``,             y = 141.180 to         same y
                      ``ring_in_ready``, ``ring_in_valid``,                 150.012

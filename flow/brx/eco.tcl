@@ -37,6 +37,7 @@ if {$via_count == 0} {
 define_process_corner -ext_model_index 0 X
 set signoff_setup_margin 10.0
 set repair_slew_limit    240
+set repair_cap_limit     30
 set port_buffer_cell     BUFx4_ASAP7_75t_R
 
 # A route that has not closed has shorts, which stop the extraction unless
@@ -164,8 +165,14 @@ layout_routed_repair_hook $extract_options $signoff_setup_margin $hold_margin $e
 # The router's timer reads the slew at the end of a long resistive net at 70
 # to 75% of sign-off's (250 ps against 342 ps on 190 um of wire from a
 # CKINVDCx20), so a last pass aims 80 ps below the limit of 320 ps. Asked of
-# the first pass, that aim undid every round.
+# the first pass, that aim undid every round. On a resistive net it reads
+# only the driver's slew: 152 ps where sign-off read 334 ps at the far end of
+# 70 um in revision B's east channel (4.1 kohm, 35 fF on an INVx2). The last
+# pass therefore also holds every net to 30 fF, two thirds of the library's
+# limit. Sign-off's setup slack fell from 51.1 to 36.6 ps (A) and from 87.1 to
+# 36.3 ps (B) with it.
 set_max_transition $repair_slew_limit [current_design]
+set_max_capacitance $repair_cap_limit [current_design]
 layout_routed_repair_hook $extract_options $signoff_setup_margin $hold_margin $eco_time_limit
 
 filler_placement [in_every_flavor $fill_cells]

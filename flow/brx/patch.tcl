@@ -55,6 +55,11 @@ set clock_slew_aim     220.0
 set patch_setup_margin 25.0
 set patch_hold_margin  10.0
 
+# Slew and load aims of the last round, 20 ps under the ECO stage's slew aim
+# and at its load limit (see there), so that the round does not undo them
+set patch_slew_aim     220.0
+set patch_cap_limit    30.0
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
@@ -160,6 +165,8 @@ remove_fillers
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname $flow_dir] tools layout_repair.tcl]
+set_max_transition $patch_slew_aim [current_design]
+set_max_capacitance $patch_cap_limit [current_design]
 layout_routed_repair_hook $extract_options $patch_setup_margin $patch_hold_margin $eco_time_limit
 filler_placement [in_every_flavor $fill_cells]
 global_connect
