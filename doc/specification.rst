@@ -534,13 +534,15 @@ form the unit ``ring_node``, the only one on ``ring_clk``. The top's own
 registers outside every named block (pipeline stages, ring return registers,
 clock and reset registers) fall to the last unit, ``boundary``, whose pattern
 matches every name. Groups are then added, one at a time, to the unit with
-the farthest register until the reach below is met. The groups of the trial
-placements of revision A are listed below. Revision B's partition gives burst
-control its two groups by share, 34 groups and 534 cells in all. Revision B's
-top gives the ring node five groups and the boundary ten, 49 groups and 833
-cells in all. Every other unit gets the same groups in both revisions.
+the farthest register until the reach below is met. A unit's cells are
+counted without the buffers that timing-driven placement has added by then.
+The groups of revision A are listed below (release 1.3 layouts). Revision B's
+partition gives burst control its two groups by share, 34 groups and 534
+cells in all. Revision B's top gives the ring node five groups and the
+boundary ten, 49 groups and 833 cells in all. Every other unit gets the same
+groups in both revisions.
 
-.. table:: Spare groups of the partition, trial placement of revision A
+.. table:: Spare groups of the partition, revision A
 
    ====================  ========  ======  =========  ======  ===========
    Unit                  Mix       Cells   Registers  Groups  Spare cells
@@ -550,21 +552,23 @@ cells in all. Every other unit gets the same groups in both revisions.
    preamble, carrier     control   31      9          1       17
    ONU state             control   1,707   454        5       85
    register stop         control   921     308        3       51
-   partition boundary    datapath  1,593   188        2       30
+   partition boundary    datapath  757     188        2       30
    front end             datapath  1,203   434        1       15
    replay buffer         datapath  254     104        1       15
    IF estimator          datapath  5,059   651        4       60
    shifter               datapath  2,762   436        3       45
    equalizer             datapath  10,616  1,986      9       135
    carrier loop          datapath  2,529   368        2       30
-   total                           27,394  5,189      36      568
+   total                           26,558  5,189      36      568
    ====================  ========  ======  =========  ======  ===========
 
-Burst control holds two groups beyond its share, which the reach asked for.
-Every partition unit is on ``clk``. The top's units, all of the top mix, are
-listed below. The ring node holds two groups beyond its share and the boundary one.
+Burst control and the boundary hold two groups and one beyond their shares,
+which the reach asked for. Every partition unit is on ``clk``. The top's
+units, all of the top mix, are listed below. The ring node holds two groups
+beyond its share and the boundary six, since the top's own registers stand
+at their pins along the north channel and at the block's corners.
 
-.. table:: Spare groups of the top, trial placement of revision A
+.. table:: Spare groups of the top, revision A
 
    ===================  ==========  ===========  ===========  ======  ===========
    Unit                 Clock       Cells        Registers    Groups  Spare cells
@@ -576,8 +580,8 @@ listed below. The ring node holds two groups beyond its share and the boundary o
    ring node            ring_clk    354          79           3       51
    ring master          clk         492          138          1       17
    top registers        clk         1,584        351          2       34
-   boundary             clk         6,740        316          8       136
-   total                            32,717       12,956       45      765
+   boundary             clk         1,063        316          8       136
+   total                            27,040       12,956       45      765
    ===================  ==========  ===========  ===========  ======  ===========
 
 Every functional register must lie within 25 um in the partition, and within
@@ -591,11 +595,13 @@ partition's reach is a sixth of its height. The top's is a third of a
 channel's length, so that a lane's two groups, one in each half of its
 channel, serve the whole channel. At the top every packer lane and every grant
 queue also holds at least one group of its own inside its placement region
-(section 5.5). The trial placements reach at most 19.9 um (revision A) and
-21.0 um (revision B) in the partition, and 47.8 um and 48.7 um at the top.
+(section 5.5). The final layouts of release 1.3 reach at most 19.9 um
+(revision A) and 21.0 um (revision B) in the partition, and 48.3 um and
+48.7 um at the top.
 
-The groups are placed after the first global placement and the scan
-stitching, and before the clock tree. A unit's sites are found by k-means
+The groups are placed after the first global placement and before the
+clock tree, in the partition after its scan stitching and at the top before
+it. No spare is a scan register, so the stitching passes them by either way. A unit's sites are found by k-means
 clustering of its functional registers, and each site is moved to the
 nearest of those registers that lies outside the keep-out boxes. The group's
 cells are put at the site and legalized with the rest. At the top the
@@ -633,9 +639,12 @@ The starting utilization of section 5.4 stays defined on the function's cells
 and is not changed by the spares. The figures with the spares counted as well
 are listed below. The spares of a partition take 67.0 um2 in revision A and
 63.0 um2 in revision B, which add 0.50 and 0.51 points. Counted in, they would
-put revision B's partition at 54.47%, above its 54% limit.
+put revision B's partition at 54.47%, above its 54% limit. The spares take
+1.4 to 2.3% of each level's placed cells, and 1.3 to 1.5% of their area. Only
+revision B's top, at 2.27%, lies above 2% by count, because its reach asks for
+16 groups beyond the shares.
 
-.. table:: Utilization with spare cells, trial placement
+.. table:: Utilization with spare cells, release 1.3
 
    ============================================  ============  ============
    Quantity                                      Revision A    Revision B
@@ -644,16 +653,19 @@ put revision B's partition at 54.47%, above its 54% limit.
    partition spare area                          67.0 um2      63.0 um2
    starting utilization, function's cells        49.80%        53.96%
    starting utilization, with spares             50.30%        54.47%
-   partition placed cells, spares included       28,457        28,396
-   partition spare area, share of placed cells   1.52%         1.42%
+   partition placed cells, spares included       30,217        30,152
+   partition spare cells, share of placed cells  1.88%         1.77%
+   partition spare area, share of placed area    1.45%         1.37%
    top spare cells                               765           833
    top spare area                                93.8 um2      102.2 um2
-   top placed cells, spares included             37,196        36,020
-   top spare area, share of placed cells         1.36%         1.49%
+   top placed cells, spares included             39,222        36,703
+   top spare cells, share of placed cells        1.95%         2.27%
+   top spare area, share of placed area          1.30%         1.44%
    ============================================  ============  ============
 
 The starting utilization with spares is (4,253.5 + 2,387.6 + 67.0) um2 over
-the partition core of section 5.2. Placed cells exclude tap cells.
+the partition core of section 5.2. Placed cells are those of the final
+layouts without tap, filler and decap cells, by the spare cell check.
 
 6 Clock tree
 ============
