@@ -506,10 +506,9 @@ first stages are kept off the chains.
 ---------------
 
 The block has 43 chains, which never mix clocks. They are listed below with
-their lengths. The partitions' chains and the ring chain have the lengths of
-layouts c4ea69f, which are the same in both revisions. The top's 12,877
-``clk`` registers are shared out over ten chains, and their lengths are those of
-the plan until the layout's scan report confirms them.
+their lengths, which are the same in both revisions (scan reports of the
+layouts of release 1.3). The top's 12,877 ``clk`` registers are shared out
+over ten chains. Spare registers are on no chain.
 
 .. table:: Scan chains
 
@@ -522,7 +521,7 @@ the plan until the layout's scan report confirms them.
    ===================  ===================  ============  ==============================
 
 A pattern takes as many shift cycles as the longest chain has registers. The
-top had three ``clk`` chains in layouts c4ea69f, and its longest chain set the
+top had three ``clk`` chains up to release 1.2, and its longest chain set the
 shift length, 3.3 times what the partitions need. With ten chains the
 partition's longest chain is the longest of the block, as the table below
 shows.
@@ -532,8 +531,8 @@ shows.
    ========================  =================  =======================  ============
    Top chains on ``clk``     Longest top chain  Longest partition chain  Shift cycles
    ========================  =================  =======================  ============
-   3, layouts c4ea69f        4,293              1,298                    4,293
-   10, plan                  1,288              1,298                    1,298
+   3, release 1.2            4,293              1,298                    4,293
+   10, release 1.3           1,288              1,298                    1,298
    ========================  =================  =======================  ============
 
 The chains are stitched by location in each layout, those of the top again
@@ -544,14 +543,12 @@ test. Chain 0 of a partition, for example, starts at
 ``u_frontend.u_hilbert1.product[3][16]`` in revision A and at ``ring_data_q[9]``
 in revision B (layouts c4ea69f). The chain ports have a budget of a quarter of
 the 10 ns shift cycle (section 5). The shift mode's worst hold path at FF is
-+11.9 ps in revision A, inside the top's registers from ``window[23]`` to the
-scan input of ``window[21]``. In revision B it is +5.1 ps, from
-``adc0_data[29]`` to port 0's pin, the same path as in the functional mode
-(top sign-off A, B). The scan shift simulation of the own checks shifts a
-pattern through every chain of the final netlists of both revisions. On
-layouts c4ea69f, which had 36 chains, every chain passed in each (own checks
-1.2). The simulation now expects 43 chains, with chain 35 alone on
-``ring_clk``, and has not yet run on a layout that has them.
++11.7 ps in revision A, inside the top's registers from ``window[9]`` to the
+scan input of ``window[8]``. In revision B it is +8.6 ps, between two
+registers of packer lane 2 (top sign-off A, B, release 1.3 layouts). The scan
+shift simulation of the own checks shifts a pattern through every chain of
+the final netlists of both revisions, and all 43 chains pass in each, chain
+35 alone on ``ring_clk``.
 
 9 Estimates
 ===========
