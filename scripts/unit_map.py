@@ -11,6 +11,7 @@ import zlib
 
 # Unit colours, first match wins
 UNITS = [
+    (r"^spare_", (40, 230, 255)),
     (r"^u_packer\.gen_lane", (230, 60, 60)),
     (r"^u_packer\.", (250, 160, 40)),
     (r"^u_grant\.gen_queue|^u_grant\.burst_", (60, 190, 80)),
