@@ -38,7 +38,11 @@ Revision B is the same netlist in an outline 7% narrower.
 The RTL is frozen at commit f3b22f6, the last change that the first full pass
 of both levels called for (the grant scheduler's push stage). From then on an
 RTL change needs a reason from a report, a review or a failing test, named in
-its commit message.
+its commit message. One change has followed, at commit f25bcf4: the top's
+scan ports were widened from 36 to 43 bits for seven more chains on ``clk``,
+since the top's three chains of up to 4,293 registers made each pattern
+shift 3.3 times longer than the partitions' chains need (integration notes,
+section Scan chains). The function is unchanged.
 
 One change has been made since, at commit f25bcf4. The top's scan ports were
 widened from 36 to 43 bits, because the top's three ``clk`` chains of up to
@@ -720,9 +724,9 @@ Every functional register is a scan register. The partition has four chains,
 and the top has ten chains on ``clk`` and one on ``ring_clk``, 43 in all. Chains
 4k to 4k + 3 run through port k, chains 32 to 34 and 36 to 42 through the top's
 ``clk`` registers, and chain 35 through its ``ring_clk`` registers. The top's
-12,877 ``clk`` registers are planned at 1,287 or 1,288 a chain, below the
-partition's longest chain of 1,298, so a pattern takes 1,298 shift cycles. The
-top's lengths are the plan's until the layout's scan report confirms them.
-Chains never mix clocks and never end on a synchronizer's first stage. Shift
+12,877 ``clk`` registers lie at 1,287 or 1,288 a chain by the layouts' scan
+reports, below the partition's longest chain of 1,298, so a pattern takes
+1,298 shift cycles. Spare registers (section 5.6) are on no chain. Chains
+never mix clocks and never end on a synchronizer's first stage. Shift
 runs at 100 MHz on both clocks. The chains are stitched in the layout by
 location after the first global placement.
