@@ -23,37 +23,43 @@ abstract, the netlist, the timing models of three corners with the SDC of each
 mode, and the pin plan of both levels.
 
 Every figure below names the run that made it. The layouts are those that
-make builds from the scripts of commit c4ea69f, and the runs are listed below.
+make builds from the scripts of commit 6d2bb85, and the runs are listed below.
 
 .. table:: Runs cited
 
    ========================  ===========  ==================================================
    Run                       Commit       Record
    ========================  ===========  ==================================================
-   synthesis                 f3b22f6      run record *First synthesis and TAPS* (ba668d8),
+   synthesis                 6d2bb85      synthesis of both levels in the release 1.3 run,
                                           counted again by the sign-off runs below
-   layouts c4ea69f           c4ea69f      floorplan reports, pin plan, route logs and
-                                          final DEFs of the four layouts, built by the
-                                          release 1.2 run
-   partition sign-off A, B   c4ea69f      whole sign-off runs of ``brx_port`` and
-                                          ``brx_port_revb`` in the release 1.2 run,
+   layouts 6d2bb85           6d2bb85      floorplan reports, pin plans, scan and spare
+                                          reports, route logs and final DEFs of the four
+                                          layouts, built by the release 1.3 run
+   partition sign-off A, B   6d2bb85      whole sign-off runs of ``brx_port`` and
+                                          ``brx_port_revb`` in the release 1.3 run,
                                           SIGNOFF PASS
-   top sign-off A, B         c4ea69f      whole sign-off runs of ``brx`` and
-                                          ``brx_revb`` in the release 1.2 run, both
+   top sign-off A, B         6d2bb85      whole sign-off runs of ``brx`` and
+                                          ``brx_revb`` in the release 1.3 run, both
                                           SIGNOFF PASS
-   top clock report A, B     c4ea69f      clock report of the patch stage of each top, on
+   top clock report A, B     6d2bb85      clock report of the patch stage of each top, on
                                           the flow's extraction of the routed wires, in
-                                          the release 1.2 run
-   own checks 1.2            c4ea69f      the project's own checks in the release 1.2 run
+                                          the release 1.3 run
+   own checks 1.3            6d2bb85      the project's own checks in the release 1.3 run
    ========================  ===========  ==================================================
 
-The release 1.2 run is ``make -j3 signoff`` on a clean clone of commit
-c4ea69f. Section 10 gives the figures of the tops. Against release 1.1
-(commit fe24911) the tops are placed in regions by data flow, their clock
-trees are built with leaf clusters at most 50 um across, hold is repaired only
-on the ECO stage's extraction, and the ECO stage balances the clock on that
-extraction. The partitions' layouts, the outline, the pins and the scan chains'
-lengths are those of release 1.1.
+The release 1.3 run is ``make -j3 signoff`` on a clean clone of commit
+6d2bb85. Section 10 gives the figures of the tops. Against release 1.2
+(commit c4ea69f) three things change for chip integration. Both levels of
+both revisions now contain groups of spare cells for fixes in metal alone
+(section 8.3). The top's scan ports are widened to ``scan_in[42:0]`` and
+``scan_out[42:0]``, and its ``clk`` registers lie on ten chains in place of
+three (section 8.2). The top's ECO and patch stages hold the load of every net
+to 30 fF, which cleared a slew fault on a long net in revision B's east
+channel (run record *Spare cells and balanced scan chains*, section 4). The
+spare groups change the partitions' layouts as well, for the first time since
+release 1.1, so the partitions' abstracts and timing models are made again.
+The outline, the pin shapes and the pins of every other interface are those
+of release 1.2.
 
 2 Outline
 =========
@@ -62,7 +68,7 @@ lengths are those of release 1.1.
 -------------
 
 Both revisions have their south-west corner at the origin and the same height.
-The outline of each revision is listed below (layouts c4ea69f, die area from
+The outline of each revision is listed below (layouts 6d2bb85, die area from
 top sign-off A, B). The design specification derives it in its floorplan
 section.
 
@@ -120,7 +126,7 @@ The east pins move with the edge, 54.624 um west, at unchanged heights.
 --------------
 
 Every signal pin is one rectangle on the die edge, on a track of its layer.
-The shapes are listed below (layouts c4ea69f).
+The shapes are listed below (layouts 6d2bb85).
 
 .. table:: Pin shapes
 
@@ -136,7 +142,7 @@ The shapes are listed below (layouts c4ea69f).
 ---------------------
 
 The pins of each interface are listed below by the centre coordinates of their
-shapes, in um (layouts c4ea69f). Within a row, ports follow in the order given
+shapes, in um (layouts 6d2bb85). Within a row, ports follow in the order given
 and buses by ascending bit, west to east on the north and south edges and
 south to north on the east edge. North and south pins have the same
 coordinates in both revisions.
@@ -225,18 +231,18 @@ sign-off limit on that distance is 50 ps for ``clk``.
    ===============================  ============  ==========  =============  =============  =============
    Registers                        Clock         Revision    SS             TT             FF
    ===============================  ============  ==========  =============  =============  =============
-   grant and FEC ports              ``clk``       A           388.4, 15.2    300.6, 14.3    251.3, 14.4
-   (280 registers)                                B           360.5, 11.3    277.3, 11.9    230.1, 12.2
-   ring ports (76 registers)        ``ring_clk``  A           276.1, 5.2     218.8, 4.5     185.7, 5.0
-                                                  B           241.2, 1.9     188.4, 2.0     158.4, 2.1
+   grant and FEC ports              ``clk``       A           390.1, 9.1     300.5, 9.4     250.3, 10.0
+   (280 registers)                                B           396.8, 9.6     302.2, 14.7    248.5, 17.1
+   ring ports (76 registers)        ``ring_clk``  A           274.1, 5.6     218.6, 5.8     186.5, 6.2
+                                                  B           269.2, 1.9     213.1, 4.5     180.7, 5.9
    ===============================  ============  ==========  =============  =============  =============
 
 The ADC registers of port k are clocked through the partition's clock pin.
 Their arrival is the sum of the top's latency to that pin (top clock report A,
 B, slow corner with the late derate) and the partition's own mean arrival at
 its port registers at SS (partition sign-off A, B), so it is an estimate from
-two reports. The partition adds 156.3 ps in revision A and 157.6 ps in
-revision B, and no port register of a partition lies more than 3.7 ps from
+two reports. The partition adds 163.6 ps in revision A and 161.0 ps in
+revision B, and no port register of a partition lies more than 8.3 ps from
 that mean. The arrivals are listed below by port.
 
 .. table:: Arrival at the ADC registers, SS, ps
@@ -244,14 +250,14 @@ that mean. The arrivals are listed below by port.
    ======  ==============  ==============  ==============  ==============
    Port    Clock pin, A    Registers, A    Clock pin, B    Registers, B
    ======  ==============  ==============  ==============  ==============
-   0       251.8           408.1           228.3           385.9
-   1       252.7           409.0           227.7           385.3
-   2       251.4           407.7           228.1           385.7
-   3       251.7           408.0           226.9           384.5
-   4       250.0           406.3           225.9           383.5
-   5       251.1           407.4           222.9           380.5
-   6       247.2           403.5           225.3           382.9
-   7       250.3           406.6           228.4           386.0
+   0       253.9           417.5           254.9           415.9
+   1       255.2           418.8           254.3           415.3
+   2       253.7           417.3           252.3           413.3
+   3       253.9           417.5           253.0           414.0
+   4       253.2           416.8           252.2           413.2
+   5       254.1           417.7           252.7           413.7
+   6       254.1           417.7           254.0           415.0
+   7       255.2           418.8           250.1           411.1
    ======  ==============  ==============  ==============  ==============
 
 The fast and typical corners of the ADC registers are not measured.
@@ -269,46 +275,48 @@ block's clock pin, except the slew.
    ==================================  ==========  ==================  ==================  ======================
    Quantity                            Limit       Revision A          Revision B          Run
    ==================================  ==========  ==================  ==================  ======================
-   partition clock pins                ..          247.2 to 252.7 ps   222.9 to 228.4 ps   top clock report
-   mismatch between the top's          10 ps       5.5 ps              5.5 ps              top clock report
+   partition clock pins                ..          253.2 to 255.2 ps   250.1 to 254.9 ps   top clock report
+   mismatch between the top's          10 ps       2.1 ps              4.8 ps              top clock report
    branches                            (budget)
-   top latency that partitions do      200 ps      196.6 ps            186.0 ps            top clock report
+   top latency that partitions do      200 ps      220.0 ps (over)     208.8 ps (over)     top clock report
    not share                           (budget)
-   top's registers on ``clk``          595 ps      388.7 to 423.3 ps   351.9 to 386.3 ps   top clock report
-   (12,881)
-   top's registers on ``ring_clk``     ..          274.5 to 282.4 ps   241.4 to 264.3 ps   top clock report
-   (85)
-   clock pin slew, TT, top             60 ps       55.7 ps             48.7 ps             top sign-off
-   clock pin slew, TT, partition       60 ps       37.8 ps             26.9 ps             partition sign-off
-   insertion and skew inside a         350 ps,     177.9 ps,           178.0 ps,           own checks 1.2
-   partition                           80 ps       40.7 ps             39.0 ps
-   insertion to any register and       595 ps,     435.6 ps,           414.1 ps,           own checks 1.2
-   skew across the block               100 ps      92.2 ps             93.0 ps
-   spread of the partition clock       10 ps       10.0 ps             11.3 ps (over)      own checks 1.2
+   top's registers on ``clk``          595 ps      384.9 to 417.2 ps   394.1 to 437.1 ps   top clock report
+   (12,965 in A, 12,969 in B)
+   top's registers on ``ring_clk``     ..          272.4 to 281.3 ps   264.9 to 272.1 ps   top clock report
+   (91 in A, 95 in B)
+   clock pin slew, TT, top             60 ps       51.6 ps             53.6 ps             top sign-off
+   clock pin slew, TT, partition       60 ps       34.1 ps             31.5 ps             partition sign-off
+   insertion and skew inside a         350 ps,     184.5 ps,           187.3 ps,           own checks 1.3
+   partition                           80 ps       39.2 ps             45.5 ps
+   insertion to any register and       595 ps,     441.1 ps,           452.4 ps,           own checks 1.3
+   skew across the block               100 ps      93.0 ps             98.2 ps
+   spread of the partition clock       10 ps       3.3 ps              6.5 ps              own checks 1.3
    pins, first cell behind each        (budget)
    ==================================  ==========  ==================  ==================  ======================
 
-The project's clock check counts insertion and skew over every register,
-the partitions' included, as the late arrival with the 5% derate against the
-early arrival with its derate, over the whole path from the clock pin. The
-derates alone take about 40 ps of the 100 ps limit. The SRAMs' clock pins are
-left out of its figures and reported apart, at most 182.3 ps inside a
-partition and 433.7 ps across the block. Every limit of the specification is
-met in both revisions, with the block skew 7.8 ps (A) and 7.0 ps (B) under
-its limit. In revision A the latest register is a gated register of packer
-lane 6 and the earliest a register of the FEC output queue, at 343.3 ps. In
-revision B the latest is a register of port 2's register stop and the earliest
-a gated register of packer lane 6, at 321.0 ps.
+The register counts include the spare registers, which are clocked from the
+leaves of the tree (section 8.3). The project's clock check counts insertion
+and skew over every register, the partitions' included, as the late arrival
+with the 5% derate against the early arrival with its derate, over the whole
+path from the clock pin. The derates alone take about 40 ps of the 100 ps
+limit. The SRAMs' clock pins are left out of its figures and reported apart,
+at most 192.5 ps inside a partition and 448.4 ps across the block. Every
+limit of the specification is met in both revisions, with the block skew
+7.0 ps (A) and 1.8 ps (B) under its limit. In revision A the latest register
+is a register of port 1's register stop and the earliest a register of packer
+lane 0, at 348.1 ps. In revision B the latest is a register of packer lane 7
+and the earliest a register of the grant scheduler, at 354.2 ps.
 
 The ECO stage brings the partition clock pins together on the router's
-extraction, where they lie within 5.5 ps in both revisions. The clock check
-reads the same branches on sign-off's extraction at the first cell behind
-each pin, where they spread 10.0 ps in revision A and 11.3 ps in revision B.
-Revision B's spread is over the 10 ps budget, which the check reports as a
-note, because the budget is a share of the block skew, which passes. The
-unshared latency is within its budget in both revisions. The block's skew
-lies inside the block and is not seen at the ports, whose spread is given in
-section 4.2.
+extraction, where they lie within 2.1 ps in revision A and 4.8 ps in revision
+B. The clock check reads the same branches on sign-off's extraction at the
+first cell behind each pin, where they spread 3.3 ps in revision A and 6.5 ps
+in revision B, within the 10 ps budget. The latency that the top adds before
+its branches part is 220.0 ps in revision A and 208.8 ps in revision B, over
+the 200 ps budget. That budget is the share of the block skew that the 5%
+derate takes on the unshared path, and the block skew, which counts it,
+passes in both revisions. The block's skew lies inside the block and is not
+seen at the ports, whose spread is given in section 4.2.
 
 4.4 Resets
 ----------
@@ -318,9 +326,9 @@ a two-stage synchronizer of their own clock inside the block. Their minimum
 lengths and what each clears are given in the interface specification, section
 8. The path from each reset pin to its synchronizer is bounded at 1,000 ps and
 has no hold check. The worst recovery slack of the synchronizers at SS is
-+758.5 ps in revision A, at the first stage of ``ring_rst_n``'s synchronizer,
-and +961.4 ps in revision B, at the first stage of ``rst_n``'s (top sign-off
-A, B). With ``scan_mode`` high the synchronizers are bypassed.
++789.1 ps in revision A, at the first stage of ``rst_n``'s synchronizer, and
++971.1 ps in revision B, at the second stage of ``ring_rst_n``'s (top
+sign-off A, B). With ``scan_mode`` high the synchronizers are bypassed.
 
 5 Port budgets
 ==============
@@ -363,21 +371,22 @@ is timed by the partition's timing model.
    =====================  ======  ================================  ================================
    Check                  Corner  Revision A                        Revision B
    =====================  ======  ================================  ================================
-   setup from an input    SS      +43.1 ps, ``fec_tready``          +39.8 ps, ``fec_tready``
-   setup to an output     SS      +195.1 ps, ``fec_tdata[13]``      +241.2 ps, ``fec_tdata[41]``
-   hold from an input     FF      +24.7 ps, ``grant_data[15]``      +5.1 ps, ``adc0_data[29]``
-   hold to an output      SS      +121.5 ps, ``fec_tdata[91]``      +132.4 ps, ``fec_tdata[75]``
-   hold to an output      FF      +49.2 ps, ``fec_tdata[91]``       +62.7 ps, ``fec_tdata[75]``
+   setup from an input    SS      +54.7 ps, ``fec_tready``          +83.7 ps, ``fec_tready``
+   setup to an output     SS      +157.1 ps, ``fec_tdata[45]``      +263.8 ps, ``fec_tdata[39]``
+   hold from an input     FF      +15.7 ps, ``adc4_data[8]``        +11.4 ps, ``adc1_data[4]``
+   hold to an output      SS      +146.6 ps, ``fec_tdata[71]``      +120.9 ps, ``fec_tdata[87]``
+   hold to an output      FF      +65.4 ps, ``fec_tdata[71]``       +55.4 ps, ``fec_tdata[86]``
    =====================  ======  ================================  ================================
 
 Every port path meets its budget in both revisions. In both revisions the
-top's worst setup path is the one from ``fec_tready`` into the packer's output
-queue, and revision B's worst hold path is its ADC input in the table
-(section 10.1). Flat timing across both levels, with every partition's netlist
-and parasitics in place of its timing model, passes in both modes at both
-corners. Its worst setup is +37.0 ps in revision A and +30.2 ps in revision B,
-both in the functional mode at SS, and its worst hold +10.1 ps and +7.9 ps at
-FF (own checks 1.2).
+worst setup path from an input runs from ``fec_tready`` into the packer's
+output queue, and the worst hold path from an input is an ADC input at a
+partition's pin. The top's worst setup path is no longer a port path but one
+inside the grant scheduler (section 10.1). Flat timing across both levels,
+with every partition's netlist and parasitics in place of its timing model,
+passes in both modes at both corners. Its worst setup is +36.6 ps in
+revision A and +28.4 ps in revision B, both in the functional mode at SS, and
+its worst hold +10.1 ps and +8.6 ps at FF (own checks 1.3).
 
 6 Power
 =======
@@ -386,10 +395,9 @@ FF (own checks 1.2).
 --------------
 
 The block has one supply, ``VDD`` with ``VSS``, and its supply pins are the M9
-straps of its top grid, 65 shapes of each net in each revision (top
-sign-off A, B). The top's grid runs M1 and M2
-rails along the rows, M5 straps for the channel cells, which stop at the
-partitions, and M8 and M9 straps. Where an M9 strap crosses a partition it
+straps of its top grid, 65 shapes of each net in each revision (top sign-off
+A, B). The top's grid runs M1 and M2 rails along the rows, M5 straps for the
+channel cells, which stop at the partitions, and M8 and M9 straps. Where an M9 strap crosses a partition it
 drops onto the partition's M6 straps, which are the partition's supply pins,
 through a via stack. The M5 and M9 straps repeat with the partition pitch,
 so that a pair of each stands at the centre of every channel and of the east
@@ -440,27 +448,28 @@ levels add. The measured drops are listed below.
    ======================  ======  =================================  =====================
    Level                   Share   Measured, ``VDD`` and ``VSS``      Run
    ======================  ======  =================================  =====================
-   partition, revision A   0.8%    0.39%, 0.67%                       partition sign-off A
-   partition, revision B   0.8%    0.39%, 0.56%                       partition sign-off B
-   top, revision A         1.2%    0.93%, 0.78%                       top sign-off A
-   top, revision B         1.2%    0.70%, 0.72%                       top sign-off B
+   partition, revision A   0.8%    0.39%, 0.77%                       partition sign-off A
+   partition, revision B   0.8%    0.39%, 0.57%                       partition sign-off B
+   top, revision A         1.2%    0.69%, 0.72%                       top sign-off A
+   top, revision B         1.2%    0.68%, 0.71%                       top sign-off B
    ======================  ======  =================================  =====================
 
-Revision A's top drops most in the east channel, on ``VDD`` at a cell of
-packer lane 7, (778.6, 105.0) um, and on ``VSS`` at a clock buffer beside it,
-(774.6, 104.8) um. Revision B's top drops most at clock buffers near the north
-end of two channels, on ``VDD`` between ports 4 and 5, (449.1, 152.0) um, and
-on ``VSS`` between ports 6 and 7, (634.0, 150.7) um. The drops of the two
-levels add to 1.46% in revision A and 1.28% in revision B on ``VSS``, the
-worse rail, within the 2% of the specification.
+Revision A's top drops most on ``VDD`` at a register of packer lane 7 in the
+east channel, (778.4, 120.2) um, and on ``VSS`` at a register of the register
+ring's return path at the die's south-west corner, (1.4, 2.7) um. Revision B's
+top drops most at clock buffers in the channels, on ``VDD`` between ports 5
+and 6, (539.4, 139.6) um, and on ``VSS`` between ports 0 and 1,
+(87.1, 77.8) um. The drops of the two levels add to 1.49% in revision A and
+1.29% in revision B on ``VSS``, the worse rail, within the 2% of the
+specification.
 Before the M5 and M9 straps were set to the partition pitch, revision B's top
 dropped 18.0% in the channel between ports 3 and 4, which held no M8 piece
 reaching M9 (run record *Power grid vias, outlines and routes of both tops*,
 section 8).
 
-Each partition draws 33.89 mW in revision A and 33.71 mW in revision B at the
+Each partition draws 33.94 mW in revision A and 33.75 mW in revision B at the
 typical corner on the testbench's workload (partition sign-off A, B). The
-whole block draws 287.2 mW in revision A and 285.2 mW in revision B, each
+whole block draws 287.8 mW in revision A and 285.9 mW in revision B, each
 partition counted with its own run's figure (top sign-off A, B). Activity
 comes from a simulation without cell delays, so glitch power is left out.
 
@@ -475,7 +484,7 @@ the ports lie on x = 779.760 um. In revision B the east edge and the ports
 with it stand 54.624 um further west, at x = 725.136 um and the same heights,
 and the neighbour's ring ports must meet them at its own edge beside the
 strip. The ring's ports have 4 ns budgets both ways on ``ring_clk`` (section 5)
-and their registers are clocked at 276.1 ps in revision A and 241.2 ps in
+and their registers are clocked at 274.1 ps in revision A and 269.2 ps in
 revision B at SS (section 4.2). The bytes, messages and handshake are given in
 the interface specification, section 6.
 
@@ -541,14 +550,55 @@ and whether a chain inverts, therefore differ between the revisions, and the
 test program must take them from the final netlist of the revision under
 test. Chain 0 of a partition, for example, starts at
 ``u_frontend.u_hilbert1.product[3][16]`` in revision A and at ``ring_data_q[9]``
-in revision B (layouts c4ea69f). The chain ports have a budget of a quarter of
+in revision B (layouts 6d2bb85). The chain ports have a budget of a quarter of
 the 10 ns shift cycle (section 5). The shift mode's worst hold path at FF is
 +11.7 ps in revision A, inside the top's registers from ``window[9]`` to the
 scan input of ``window[8]``. In revision B it is +8.6 ps, between two
-registers of packer lane 2 (top sign-off A, B, release 1.3 layouts). The scan
-shift simulation of the own checks shifts a pattern through every chain of
-the final netlists of both revisions, and all 43 chains pass in each, chain
-35 alone on ``ring_clk``.
+registers of packer lane 2 (top sign-off A, B). The scan shift simulation of
+the own checks shifts a pattern through every chain of the final netlists of
+both revisions, and all 43 chains pass in each, chain 35 alone on
+``ring_clk`` (own checks 1.3).
+
+8.3 Spare cells
+---------------
+
+Both levels of both revisions contain groups of spare cells, so that a late
+logic fix can be made in the metal layers alone. The plan of the groups, their
+mixes, the units that they serve and their reach are given in the design
+specification, section 5.6. The groups of the final layouts are listed below
+(layouts 6d2bb85, spare reports).
+
+.. table:: Spare groups
+
+   ======================  =========================  =========================
+   Level                   Revision A                 Revision B
+   ======================  =========================  =========================
+   partition, each copy    36 groups, 568 cells,      34 groups, 534 cells,
+                           50 registers on ``clk``    46 registers on ``clk``
+   top                     45 groups, 765 cells,      49 groups, 833 cells,
+                           84 registers on ``clk``,   88 registers on ``clk``,
+                           6 on ``ring_clk``          10 on ``ring_clk``
+   ======================  =========================  =========================
+
+Every spare cell is named after its group, ``spare_<unit>_<n>``, as
+``spare_<unit>_<n>_<cell>_<i>``, for example ``spare_equalizer_2_XOR2x1_0``.
+The group's tie cells are ``spare_<unit>_<n>_tie_<t>`` and drive the nets
+``spare_<unit>_<n>_low_<t>``. Every input of a spare is tied low on one of its
+group's tie nets, and every output is left open, so no spare drives any
+logic. All inputs of one cell are on the same tie net, so a fix that takes a
+cell into use cuts that one net.
+
+The spare registers are plain ``DFFHQNx1`` cells with the data input tied low.
+They are on no scan chain, so the chain lengths and the scan ports do not
+depend on them, and a register that a fix takes into use is not scanned. Each
+is clocked from the nearest leaf of the clock tree of its unit's clock, never
+behind a clock gate, and the top's ``ring_node`` groups are the only ones on
+``ring_clk``. The spare registers are therefore sinks of the block's clock
+trees and are counted in the clock figures of section 4.3.
+
+A partition is one layout placed eight times, so a fix in a partition's spares
+is made once and holds for all eight ports. The spare cells are part of the
+final netlists and GDS of both levels and are not in the RTL.
 
 9 Estimates
 ===========
@@ -573,35 +623,35 @@ two reports.
 ------------------------
 
 Both partitions pass their whole sign-off runs, revision A's with setup
-+37.0 ps at SS and hold +10.1 ps at FF and revision B's with +31.9 ps and
-+10.6 ps (partition sign-off A, B). Both tops pass their whole runs (SIGNOFF
-PASS), with no check open or failed. The figures of the tops are listed below
-(top sign-off A, B).
++37.4 ps at SS and hold +10.1 ps at FF and revision B's with +28.4 ps and
++10.5 ps (partition sign-off A, B). Both tops pass their whole runs (SIGNOFF PASS), with no check open or
+failed. The figures of the tops are
+listed below (top sign-off A, B).
 
 .. table:: Sign-off figures of the tops
 
    ================================  ===============  ======================  ======================
    Figure                            Limit            Revision A              Revision B
    ================================  ===============  ======================  ======================
-   top cells, synthesized, placed    ..               27,193, 37,472          27,193, 35,713
-   cell area                         ..               7,102.8 um2             6,977.6 um2
-   signal nets, wire length          ..               38,638, 600,516 um      36,883, 566,321 um
+   top cells, synthesized, placed    ..               27,190, 39,222          27,190, 36,703
+   cell area                         ..               7,232.8 um2             7,096.2 um2
+   signal nets, wire length          ..               39,717, 591,419 um      37,138, 572,226 um
    router violations, opens, shorts  0                0, 0, 0                 0, 0, 0
    DRC markers, judged windows       0                0 (266 of 1,326         0 (249 of 1,241
                                                       windows)                windows)
-   setup, func, SS, 5% OCV           >= 0 ps          +43.1 ps                +39.8 ps
-   setup, func, TT and FF            >= 0 ps          +187.9, +262.0 ps       +186.3, +261.3 ps
-   setup, shift, SS                  >= 0 ps          +421.0 ps               +378.0 ps
-   hold, func, SS and FF             >= 0 ps          +29.3, +11.9 ps         +21.3, +5.1 ps
-   hold, shift, FF                   >= 0 ps          +11.9 ps                +5.1 ps
-   timing exceptions, ends covered   ..               18, 424                 18, 424
-   slew at SS                        <= 320 ps        230.5 ps                226.2 ps
-   capacitance                       <= 23.04 fF      7.7 fF                  6.5 fF
-   clock pin slew at TT              <= 60 ps         55.7 ps                 48.7 ps
-   port register spread, ``clk``     <= 50 ps         15.2 ps                 12.2 ps
-   LVS, opens and shorts             0                0, 0 of 38,640 nets     0, 0 of 36,885 nets
-   supply drop, ``VDD`` and ``VSS``  <= 1.2%          0.93%, 0.78%            0.70%, 0.72%
-   power, whole block, workload      ..               287.2 mW                285.2 mW
+   setup, func, SS, 5% OCV           >= 0 ps          +36.6 ps                +36.3 ps
+   setup, func, TT and FF            >= 0 ps          +196.8, +268.0 ps       +220.7, +283.1 ps
+   setup, shift, SS                  >= 0 ps          +642.5 ps               +490.0 ps
+   hold, func, SS and FF             >= 0 ps          +25.3, +11.7 ps         +21.2, +8.6 ps
+   hold, shift, FF                   >= 0 ps          +11.7 ps                +8.6 ps
+   timing exceptions, ends covered   ..               18, 438                 18, 438
+   slew at SS                        <= 320 ps        213.7 ps                224.6 ps
+   capacitance                       <= 23.04 fF      6.6 fF                  12.1 fF
+   clock pin slew at TT              <= 60 ps         51.6 ps                 53.6 ps
+   port register spread, ``clk``     <= 50 ps         10.0 ps                 17.1 ps
+   LVS, opens and shorts             0                0, 0 of 39,719 nets     0, 0 of 37,140 nets
+   supply drop, ``VDD`` and ``VSS``  <= 1.2%          0.69%, 0.72%            0.68%, 0.71%
+   power, whole block, workload      ..               287.8 mW                285.9 mW
    ================================  ===============  ======================  ======================
 
 The tops are timed with the partitions' timing models, so their slack leaves
@@ -613,32 +663,33 @@ The DRC deck judges a sample of the windows, which the sign-off command draws.
 10.2 Checks
 -----------
 
-The release 1.2 run ran every check of the sign-off command on all four
+The release 1.3 run ran every check of the sign-off command on all four
 levels and the project's own checks on both revisions. The own checks'
 figures are in the README's table of targets. The DRC deck's second draw of
-windows (``--seed 7``) ran only on the layouts of release 1.1 (run record
-*Release 1.1*) and has not run on these.
+windows (``--seed 7``) ran on the tops of release 1.2 (run record *Release run
+of make signoff, release 1.2*, section 3) and has not run on these layouts.
 
 10.3 Open items
 ---------------
 
-The open items are listed below with their last figure and the run that made
-it.
+The open item is listed below with its last figure and the run that made it.
 
 .. table:: Open items
 
    =======================  ==========  ===========================================================
    Item                     Revision    Last figure and run
    =======================  ==========  ===========================================================
-   branch spread            B           11.3 ps against the 10 ps budget at the first cell behind
-                                        each partition clock pin, a note of the clock check, whose
-                                        block skew passes (own checks 1.2), section 4.3.
-   global-route overflow    A, B        195 and 288 tracks at the route stage's global route, and
-                                        216 and 364 after its repair, when detailed routing starts,
-                                        against 0. Both routes close with no violation (layouts
-                                        c4ea69f, route logs).
+   global-route overflow    A, B        70 and 491 tracks at the route stage's global route, and 80
+                                        and 593 after its setup repair, when detailed routing starts,
+                                        against 0. Both detailed routes close with no violation
+                                        (layouts 6d2bb85, route logs).
    =======================  ==========  ===========================================================
 
-Revision A's two clock pins over the slew limit and the block clock skew of
-both revisions, which were open at release 1.1, pass in release 1.2 (sections
-4.3 and 10.1).
+The overflow lies in the north channel where the descriptor logic, the grant
+queues and the grant pins meet, and in revision B also in lane 7's channel at
+the die's east edge (run records *Top placement by data flow, clock structure
+and hold*, section 6, and *Spare cells and balanced scan chains*, section 6).
+
+The spread of the partition clock branches, open at release 1.2 with 11.3 ps
+in revision B against its 10 ps budget, is 3.3 ps in revision A and 6.5 ps in
+revision B in release 1.3 and is closed (section 4.3).
