@@ -147,10 +147,20 @@ the fast one (A / B).
 
 The route stage's global route ends with 70 tracks of overflow in revision A
 (195 at release 1.2) and 491 in revision B (288), 80 and 593 after its setup
-repair. In revision B the north strip at x = 280 to 320 um and lane 7's
-channel hold most of it, 175 of its overflows vertical. Both detailed routes
-close with no violation, and ``route_overflow`` stays open in
-``signoff/pending``.
+repair. Revision A is below release 1.2; revision B is above it, so the plan's
+bar, that the spares raise the overflow in neither revision, is missed in
+revision B. Its route stage's congestion report (after the setup repair, 593
+tracks) holds 384 tracks of vertical overflow at x above 680 um and y = 140
+to 160 um, the north end of lane 7's 5.1 um channel below the ring pins, and
+195 tracks of horizontal overflow in the north strip at x = 280 to 320 um. The
+scan pins lie at y = 12 to 45 um, so the new scan port nets are not what
+fills that corner. Three spare groups stand within 25 um of it, of the ring
+node at (710.5, 155.8) um, the output queue at (698.6, 159.0) um and lane 7 at
+(719.8, 134.5) um, outside the gcells that release 1.2 found full but beside
+them, and the 30 fF limit of the ECO and patch stages added buffers in
+revision B (section 4). No layout without those groups or that limit was run, so the share of each is
+not known. Both detailed routes close with no violation, and
+``route_overflow`` stays open in ``signoff/pending``.
 
 7 Not checked
 =============
