@@ -157,10 +157,19 @@ scan pins lie at y = 12 to 45 um, so the new scan port nets are not what
 fills that corner. Three spare groups stand within 25 um of it, of the ring
 node at (710.5, 155.8) um, the output queue at (698.6, 159.0) um and lane 7 at
 (719.8, 134.5) um, outside the gcells that release 1.2 found full but beside
-them, and the 30 fF limit of the ECO and patch stages added buffers in
-revision B (section 4). No layout without those groups or that limit was run, so the share of each is
-not known. Both detailed routes close with no violation, and
-``route_overflow`` stays open in ``signoff/pending``.
+them. A trial on the same netlist appended the box (680, 128) to
+(725.136, 166) um to revision B's list of full gcells, which keeps every group
+out of that corner. Its route stage's global route read 441 tracks (629 after the
+setup repair), with the tightest gcells still at (719.3, 148.2) um, the same
+corner as the release layout's (719.3, 150.5) um. The groups there are
+therefore a small share of the overflow. The trial also broke the plan's
+reach, since the ring node's registers stand at the ring pins: the ring node
+got 79 groups and a reach of 155.6 um, the catch-all unit 93.4 um, both
+against 50 um. It was stopped in the route stage and not adopted. The cause
+of the rest is not isolated; the ECO and patch stages' 30 fF limit comes
+after the route stage's global route and plays no part in it. Both detailed
+routes close with no violation, and ``route_overflow`` stays open in
+``signoff/pending``.
 
 7 Not checked
 =============
