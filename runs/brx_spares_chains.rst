@@ -159,15 +159,20 @@ node at (710.5, 155.8) um, the output queue at (698.6, 159.0) um and lane 7 at
 (719.8, 134.5) um, outside the gcells that release 1.2 found full but beside
 them. A trial on the same netlist appended the box (680, 128) to
 (725.136, 166) um to revision B's list of full gcells, which keeps every group
-out of that corner. Its route stage's global route read 441 tracks (629 after the
-setup repair), with the tightest gcells still at (719.3, 148.2) um, the same
+out of that corner. Its route stage's global route read 441 tracks (629
+after the setup repair), with the tightest gcells still at (719.3, 148.2) um, the same
 corner as the release layout's (719.3, 150.5) um. The groups there are
 therefore a small share of the overflow. The trial also broke the plan's
 reach, since the ring node's registers stand at the ring pins: the ring node
 got 79 groups and a reach of 155.6 um, the catch-all unit 93.4 um, both
-against 50 um. It was stopped in the route stage and not adopted. The cause
-of the rest is not isolated; the ECO and patch stages' 30 fF limit comes
-after the route stage's global route and plays no part in it. Both detailed
+against 50 um. It was stopped in the route stage and not adopted. A second
+trial inserted no spare group at the top of revision B (the partitions kept
+theirs) and read 396 tracks at the same global route, with the tightest
+gcells at (722.8, 150.5) um. Between these placements the top's groups
+account for about 95 of the 203 tracks over release 1.2, and the rest comes
+with the other changes of this base, the top's ten chains and the partitions'
+new layouts, which no trial separated. The ECO and patch stages' 30 fF limit
+comes after the route stage's global route and plays no part in it. Both detailed
 routes close with no violation, and ``route_overflow`` stays open in
 ``signoff/pending``.
 
