@@ -23,32 +23,32 @@ abstract, the netlist, the timing models of three corners with the SDC of each
 mode, and the pin plan of both levels.
 
 Every figure below names the run that made it. The layouts are those that
-make builds from the scripts of commit 6d2bb85, and the runs are listed below.
+make builds from the scripts of commit a3b3076, and the runs are listed below.
 
 .. table:: Runs cited
 
    ========================  ===========  ==================================================
    Run                       Commit       Record
    ========================  ===========  ==================================================
-   synthesis                 6d2bb85      synthesis of both levels in the release 1.3 run,
+   synthesis                 a3b3076      synthesis of both levels in the release 1.3 run,
                                           counted again by the sign-off runs below
-   layouts 6d2bb85           6d2bb85      floorplan reports, pin plans, scan and spare
+   layouts a3b3076           a3b3076      floorplan reports, pin plans, scan and spare
                                           reports, route logs and final DEFs of the four
                                           layouts, built by the release 1.3 run
-   partition sign-off A, B   6d2bb85      whole sign-off runs of ``brx_port`` and
+   partition sign-off A, B   a3b3076      whole sign-off runs of ``brx_port`` and
                                           ``brx_port_revb`` in the release 1.3 run,
                                           SIGNOFF PASS
-   top sign-off A, B         6d2bb85      whole sign-off runs of ``brx`` and
+   top sign-off A, B         a3b3076      whole sign-off runs of ``brx`` and
                                           ``brx_revb`` in the release 1.3 run, both
                                           SIGNOFF PASS
-   top clock report A, B     6d2bb85      clock report of the patch stage of each top, on
+   top clock report A, B     a3b3076      clock report of the patch stage of each top, on
                                           the flow's extraction of the routed wires, in
                                           the release 1.3 run
-   own checks 1.3            6d2bb85      the project's own checks in the release 1.3 run
+   own checks 1.3            a3b3076      the project's own checks in the release 1.3 run
    ========================  ===========  ==================================================
 
 The release 1.3 run is ``make -j3 signoff`` on a clean clone of commit
-6d2bb85. Section 10 gives the figures of the tops. Against release 1.2
+a3b3076. Section 10 gives the figures of the tops. Against release 1.2
 (commit c4ea69f) three things change for chip integration. Both levels of
 both revisions now contain groups of spare cells for fixes in metal alone
 (section 8.3). The top's scan ports are widened to ``scan_in[42:0]`` and
@@ -68,7 +68,7 @@ of release 1.2.
 -------------
 
 Both revisions have their south-west corner at the origin and the same height.
-The outline of each revision is listed below (layouts 6d2bb85, die area from
+The outline of each revision is listed below (layouts a3b3076, die area from
 top sign-off A, B). The design specification derives it in its floorplan
 section.
 
@@ -126,7 +126,7 @@ The east pins move with the edge, 54.624 um west, at unchanged heights.
 --------------
 
 Every signal pin is one rectangle on the die edge, on a track of its layer.
-The shapes are listed below (layouts 6d2bb85).
+The shapes are listed below (layouts a3b3076).
 
 .. table:: Pin shapes
 
@@ -142,7 +142,7 @@ The shapes are listed below (layouts 6d2bb85).
 ---------------------
 
 The pins of each interface are listed below by the centre coordinates of their
-shapes, in um (layouts 6d2bb85). Within a row, ports follow in the order given
+shapes, in um (layouts a3b3076). Within a row, ports follow in the order given
 and buses by ascending bit, west to east on the north and south edges and
 south to north on the east edge. North and south pins have the same
 coordinates in both revisions.
@@ -550,7 +550,7 @@ and whether a chain inverts, therefore differ between the revisions, and the
 test program must take them from the final netlist of the revision under
 test. Chain 0 of a partition, for example, starts at
 ``u_frontend.u_hilbert1.product[3][16]`` in revision A and at ``ring_data_q[9]``
-in revision B (layouts 6d2bb85). The chain ports have a budget of a quarter of
+in revision B (layouts a3b3076). The chain ports have a budget of a quarter of
 the 10 ns shift cycle (section 5). The shift mode's worst hold path at FF is
 +11.7 ps in revision A, inside the top's registers from ``window[9]`` to the
 scan input of ``window[8]``. In revision B it is +8.6 ps, between two
@@ -566,7 +566,7 @@ Both levels of both revisions contain groups of spare cells, so that a late
 logic fix can be made in the metal layers alone. The plan of the groups, their
 mixes, the units that they serve and their reach are given in the design
 specification, section 5.6. The groups of the final layouts are listed below
-(layouts 6d2bb85, spare reports).
+(layouts a3b3076, spare reports).
 
 .. table:: Spare groups
 
@@ -666,8 +666,9 @@ The DRC deck judges a sample of the windows, which the sign-off command draws.
 The release 1.3 run ran every check of the sign-off command on all four
 levels and the project's own checks on both revisions. The own checks'
 figures are in the README's table of targets. The DRC deck's second draw of
-windows (``--seed 7``) ran on the tops of release 1.2 (run record *Release run
-of make signoff, release 1.2*, section 3) and has not run on these layouts.
+windows (``--seed 7``) ran on both tops of the release 1.3 build and passed,
+on 266 of 1,326 windows in revision A and 249 of 1,241 in revision B (run
+record *Release run of make signoff, release 1.3*, section 5).
 
 10.3 Open items
 ---------------
@@ -682,7 +683,7 @@ The open item is listed below with its last figure and the run that made it.
    global-route overflow    A, B        70 and 491 tracks at the route stage's global route, and 80
                                         and 593 after its setup repair, when detailed routing starts,
                                         against 0. Both detailed routes close with no violation
-                                        (layouts 6d2bb85, route logs).
+                                        (layouts a3b3076, route logs).
    =======================  ==========  ===========================================================
 
 The overflow lies in the north channel where the descriptor logic, the grant

@@ -43,3 +43,7 @@ brx_release_1_2,2026-12-26,c4ea69f,brx_port,sign-off,37.0,0,10.1,0,0,4549.9,2963
 brx_release_1_2,2026-12-26,c4ea69f,brx_port_revb,sign-off,31.9,0,10.6,0,0,4531.6,29561
 brx_release_1_2,2026-12-26,c4ea69f,brx,sign-off,43.1,0,11.9,195,0,7102.8,37472
 brx_release_1_2,2026-12-26,c4ea69f,brx_revb,sign-off,39.8,0,5.1,288,0,6977.6,35713
+brx_release_1_3,2026-12-26,a3b3076,brx_port,sign-off,37.4,0,10.1,0,0,4614.7,30217
+brx_release_1_3,2026-12-26,a3b3076,brx_port_revb,sign-off,28.4,0,10.5,0,0,4598.8,30152
+brx_release_1_3,2026-12-26,a3b3076,brx,sign-off,36.6,0,11.7,70,0,7232.8,39222
+brx_release_1_3,2026-12-26,a3b3076,brx_revb,sign-off,36.3,0,8.6,491,0,7096.2,36703
