@@ -2,7 +2,7 @@
 # sim.mk : simulator and linter runs for the benches
 # ----------------------------------------------------------------------------
 
-.PHONY: unit reset-x scan-shift lint lint-rtl lint-unit
+.PHONY: unit reset-x scan-shift scan-shift-test lint lint-rtl lint-unit
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIM          ?= poppy
@@ -156,6 +156,33 @@ scan-shift: $(RESET_X_CELLS)/done $(SCAN_SHIFT_CELLS)/done
 	$(call sim_run,$(SIM_BUILD)/scan_shift.log,scan_shift_tb,$(SCAN_SHIFT_FILES) +chains=$(SCAN_SHIFT_CHAINS)); \
 	grep '^ *scan_shift' $(SIM_BUILD)/scan_shift.log; \
 	printf 'scan_shift took %.1f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc)
+
+# The bench's own cases, on a model that holds the block's ports and short
+# chains alone: the good expectation passes all 43 chains, an expectation of
+# the 36 chains before the ports were widened stops on the seven chains
+# without one, and the ring chain stitched on bit 36 fails chains 35 and 36
+# on their clocks. Each case must end with the exit code and the line listed.
+SCAN_SHIFT_CASE_DIR := tests/cases/scan_shift
+scan-shift-test:
+	@mkdir -p $(SIM_BUILD)/scan_shift_cases
+	@status=0; \
+	for name in good old_count ring_on_36; do \
+	  case $$name in \
+	    good)       want=0; text='43 chains, 43 pass, 0 fail' ;; \
+	    old_count)  want=1; text='7 chains without expectation' ;; \
+	    ring_on_36) want=1; text='43 chains, 41 pass, 2 fail' ;; \
+	  esac; \
+	  log=$(SIM_BUILD)/scan_shift_cases/$$name.log; \
+	  got=0; timeout $(SIM_TIMEOUT) $(SIM) sim $(SIM_OPTIONS) $(SCAN_SHIFT_CASE_DIR)/brx_chains.sv \
+	    tb/scan_shift_tb.sv --top scan_shift_tb --seed $(SIM_SEED) \
+	    +chains=$(SCAN_SHIFT_CASE_DIR)/$$name.txt > $$log 2>&1 || got=$$?; \
+	  if [ $$got -eq $$want ] && grep -qF "$$text" $$log; then \
+	    echo "scan-shift-test $$name: PASS (exit $$got, $$text)"; \
+	  else \
+	    echo "scan-shift-test $$name: FAIL (exit $$got, expected $$want and '$$text')"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------- Lint -----
 
