@@ -302,7 +302,7 @@ $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(PARTITION)_revb.status
 signoff:
 	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k equiv-final equiv-selftest revb-pins-test clock-tree-test hold-classes-test spare-cells-test || status=1; \
+	$(MAKE) -k equiv-final equiv-selftest revb-pins-test scan-shift-test clock-tree-test hold-classes-test spare-cells-test || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) -k handoff handoff-test || status=1; \
 	for config in $(CONFIGS); do \
@@ -580,7 +580,7 @@ $(BUILD)/$(PARTITION)/place.def: $(BUILD)/$(PARTITION)/place.odb
 # =================================================================== CI =====
 
 # The top's mutants take the longest, so they run beside the rest
-ci: validate unit reset-x clock-tree-test hold-classes-test spare-cells-test
+ci: validate unit reset-x scan-shift-test clock-tree-test hold-classes-test spare-cells-test
 	$(MAKE) -j 2 check-$(TOP) ci-rest
 
 ci-rest: check-$(PARTITION) synth $(PARTITION)-place equiv-place early floorplan-check

@@ -195,6 +195,17 @@ by the layout's scan reports (build of e6adef1).
 Three chains of the partition pass through 20, 4 and 2 inverters, always two
 between the same pair of flops, so no step of a chain changes polarity.
 
+``make scan-shift-test`` runs the bench on its own cases in
+``tests/cases/scan_shift/``: a model with the block's ports and two to six
+flops a chain, and three expectation files. The good file must pass all 43
+chains, the file of the 36 chains before the ports were widened must stop on
+the seven chains without an expectation, and the file that puts the ring
+chain on bit 36 must fail chains 35 and 36 on their clocks. Each case is held
+to its exit code and to the line that names the outcome. CI and ``make
+signoff`` run it; it was added after the release 1.3 run, whose ``make
+signoff`` did not run it. With the good expectation copied over the ring case
+the target fails on that case.
+
 5 SLVT share
 ============
 
@@ -749,6 +760,8 @@ that the project keeps are in ``tests/cases/``, named by check.
    scan shift              ``test_enable.v`` of the same script, one clock      chains 33 and 34 unknown in all 4,293
                            gate's ``SE`` joined to its ``ENA``                  comparisons, fails
    scan shift              an expectation file without chain 17                 the bench stops before the shift
+   scan shift              ``make scan-shift-test``, the good expectation       the ring case exits 0 where 1 is expected,
+                           copied over the ring case                            the target fails
    scan shift              revision B, whose top has no final netlist           no such file, fails in the tracing script
    equivalence             ``make equiv-selftest``, one gate inverted           not equal against the RTL and revision A,
                                                                                 see section 9
