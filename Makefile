@@ -302,7 +302,7 @@ $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(PARTITION)_revb.status
 signoff:
 	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k equiv-final equiv-selftest revb-pins-test scan-shift-test clock-tree-test hold-classes-test spare-cells-test || status=1; \
+	$(MAKE) -k equiv-final equiv-selftest revb-pins-test scan-shift-test scan-shift-break clock-tree-test hold-classes-test spare-cells-test || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) -k handoff handoff-test || status=1; \
 	for config in $(CONFIGS); do \
@@ -441,6 +441,34 @@ clock-tree-test:
 	  fi; \
 	done; \
 	exit $$status
+
+# The shift check on two faulty copies of revision A's final top netlist
+# (tests/cases/scan_shift/break_netlist.py): a flop whose scan input skips the
+# flop before it must fail the tracing script with a flop on no chain, and a
+# clock gate whose test enable is joined to its functional enable must leave
+# a chain unknown in the simulation
+SCAN_BREAK_DIR    := $(OWN_DIR)/scan_break
+SCAN_BREAK_SCRIPT ?= tests/cases/scan_shift/break_netlist.py
+scan-shift-break: $(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v
+	@rm -rf $(SCAN_BREAK_DIR) && mkdir -p $(SCAN_BREAK_DIR)
+	@python3 $(SCAN_BREAK_SCRIPT) $(BUILD)/$(TOP)/final.v $(SCAN_BREAK_DIR)
+	@status=0; \
+	for name in moved_si test_enable; do \
+	  case $$name in \
+	    moved_si)    pattern='scan flops on no chain' ;; \
+	    test_enable) pattern=' [1-9][0-9]* unknown +FAIL$$' ;; \
+	  esac; \
+	  log=$(SCAN_BREAK_DIR)/$$name.log; got=0; \
+	  $(MAKE) --no-print-directory scan-shift SIM_BUILD=$(SCAN_BREAK_DIR)/$$name \
+	    SCAN_SHIFT_NETLIST="$(SCAN_BREAK_DIR)/$$name.v $(BUILD)/$(PARTITION)/final.v" > $$log 2>&1 || got=$$?; \
+	  if [ $$got -ne 0 ] && grep -qE "$$pattern" $$log; then \
+	    echo "scan-shift-break $$name: PASS, the check failed: $$(grep -E "$$pattern" $$log | head -1)"; \
+	  else \
+	    echo "scan-shift-break $$name: FAIL, exit $$got, no line like '$$pattern'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+.PHONY: scan-shift-break
 
 # $(1) revision, A or B
 # Each check runs after a failure of another, and the target fails at the end

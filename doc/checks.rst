@@ -206,6 +206,17 @@ signoff`` run it; it was added after the release 1.3 run, whose ``make
 signoff`` did not run it. With the good expectation copied over the ring case
 the target fails on that case.
 
+``make scan-shift-break`` runs the two faulty copies of revision A's final top
+netlist that ``tests/cases/scan_shift/break_netlist.py`` writes through ``make
+scan-shift``, and passes only when the check fails on each with the fault
+named: a scan flop on no chain for the moved ``SI``, and an unknown chain for
+the clock gate whose test enable follows its functional enable. ``make
+signoff`` runs it once the layouts exist; CI has no final netlist and does not.
+On the release 1.3 build (layouts of a3b3076) the moved ``SI`` left
+``onu_pipe[71]`` on no chain, and the joined enable left chain 42 unknown in
+all 1,298 comparisons. It was added after that release's ``make signoff``,
+which did not run it.
+
 5 SLVT share
 ============
 
@@ -758,7 +769,12 @@ that the project keeps are in ``tests/cases/``, named by check.
                            one ``SI`` moved to the ``SI`` net of the flop       the simulation
                            before it
    scan shift              ``test_enable.v`` of the same script, one clock      chains 33 and 34 unknown in all 4,293
-                           gate's ``SE`` joined to its ``ENA``                  comparisons, fails
+                           gate's ``SE`` joined to its ``ENA``                  comparisons, fails (release 1.2's three
+                                                                                top chains); chain 42 unknown in all
+                                                                                1,298 comparisons on the release 1.3
+                                                                                build, fails
+   scan shift              ``make scan-shift-break`` with a script that copies  both cases exit 0, the target fails
+                           the netlist unchanged as both faulty copies
    scan shift              an expectation file without chain 17                 the bench stops before the shift
    scan shift              ``make scan-shift-test``, the good expectation       the ring case exits 0 where 1 is expected,
                            copied over the ring case                            the target fails
