@@ -155,7 +155,7 @@ STAGES      := floorplan pins pdn place clock route eco patch
 
 # Layout folders: the level's name, and NAME_revb for revision B
 LAYOUTS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
-level_of     = $(patsubst %_revb,%,$(1))
+level_of     = $(patsubst %_revb,%,$(patsubst %_eco1,%,$(1)))
 revision_of  = $(if $(filter %_revb,$(1)),B,A)
 stages_of    = $(foreach stage,$(STAGES),$(if $(wildcard flow/$(call level_of,$(1))/$(stage).tcl),$(stage)))
 last_stage   = $(lastword $(call stages_of,$(1)))
@@ -163,7 +163,7 @@ last_stage   = $(lastword $(call stages_of,$(1)))
 # The top places the partition of the same revision from the abstract of its
 # routed layout, and revision B keeps revision A's outline and pin plan
 ABSTRACT_STAGE := eco
-block_of     = $(if $(filter $(TOP) $(TOP)_revb,$(1)),$(PARTITION)$(if $(filter %_revb,$(1)),_revb))
+block_of     = $(if $(filter $(TOP) $(TOP)_revb $(TOP)_eco1 $(TOP)_revb_eco1,$(1)),$(PARTITION)$(if $(filter %_revb %_revb_eco1,$(1)),_revb))
 first_inputs = $(BUILD)/$(call level_of,$(1))/synth.v \
                $(if $(call block_of,$(1)),$(BUILD)/$(call block_of,$(1))/$(PARTITION).lef) \
                $(if $(filter $(TOP)_revb,$(1)),$(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(TOP)/pins.odb)
@@ -624,3 +624,7 @@ floorplan-check: $(BUILD)/$(PARTITION)/place.odb
 
 clean:
 	rm -rf $(addprefix $(REAL_BUILD)/,$(LAYOUTS) signoff)
+
+# ================================================================ ECO 1 =====
+
+include eco.mk

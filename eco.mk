@@ -1,0 +1,163 @@
+# ----------------------------------------------------------------------------
+# eco.mk : ECO 1, metal-only change of the top on release 1.3
+# ----------------------------------------------------------------------------
+
+# The released RTL, bench and model stay as they are, so that make rebuilds
+# the released databases. The change is a set of patches that make applies
+# to a copy of them, from which the patched synthesis, cases and bench come.
+ECO1         := eco1
+ECO1_DIR     := $(BUILD)/$(ECO1)
+ECO1_SRC     := $(ECO1_DIR)/src
+ECO1_PATCHES := eco/$(ECO1)/rtl.patch $(wildcard eco/$(ECO1)/bench.patch)
+ECO1_FROZEN  := $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv tb/unit/*.sv model/*.py designs/*.json)) design.json
+ECO1_LAYOUTS := $(TOP)_$(ECO1) $(TOP)_revb_$(ECO1)
+base_of      = $(patsubst %_$(ECO1),%,$(1))
+
+.PHONY: eco1-src eco1-synth eco1-cones eco1-layout
+
+# ============================================================ Sources =====
+
+# The copy holds the frozen files with the patches applied and the bench's
+# cases written again by the patched model
+$(ECO1_DIR)/src.key: KEY_FILES = $(ECO1_FROZEN) $(ECO1_PATCHES) scripts/eco_design.py
+$(ECO1_SRC)/done: $(ECO1_DIR)/src.key
+	rm -rf $(@D) && mkdir -p $(@D)/tests
+	cp --parents $(ECO1_FROZEN) $(@D)/
+	cp -r tests/cases $(@D)/tests/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(@D) < $$patch; done
+	cd $(@D) && python3 model/make_cases.py > make_cases.log
+	python3 scripts/eco_design.py $(@D)/design.json $(@D) > $(ECO1_DIR)/design.json
+	touch $@
+eco1-src: $(ECO1_SRC)/done
+
+ECO1_RTL      = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
+
+# ========================================================== Synthesis =====
+
+# The patched RTL is synthesized as the base was, with the partition a black
+# box. Its netlist is what the ECO layouts are proved against.
+$(ECO1_DIR)/$(TOP)/synth.key: KEY_FILES = $(ECO1_RTL) constraints/$(TOP)_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+$(ECO1_DIR)/$(TOP)/synth.key: $(ECO1_SRC)/done
+$(ECO1_DIR)/$(TOP)/synth.key: KEY_TEXT = $(SYNTH_EFFORT)
+$(ECO1_DIR)/$(TOP)/synth.v: $(ECO1_DIR)/$(TOP)/synth.key
+	@$(call run_synth,$(TOP),$(ECO1_RTL),constraints/$(TOP)_func.sdc,$(@D),$(PARTITION))
+	@cat $(@D)/cells.txt
+eco1-synth: $(ECO1_DIR)/$(TOP)/synth.v
+
+# Registers, clock gates and outputs whose next state differs between the
+# base synthesis and the patched one, by random simulation of each cone
+$(ECO1_DIR)/cones.txt: $(BUILD)/$(TOP)/synth.v $(ECO1_DIR)/$(TOP)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --liberty "$(LIBS_SLOW)" $(BUILD)/$(TOP)/synth.v $(ECO1_DIR)/$(TOP)/synth.v > $@.new
+	mv $@.new $@
+	@cat $@
+eco1-cones: $(ECO1_DIR)/cones.txt
+
+# ============================================================= Layout =====
+
+# Each revision's ECO starts from its released routed layout and changes only
+# the wiring and the spare cells' connections
+$(foreach layout,$(ECO1_LAYOUTS),$(eval \
+$(BUILD)/$(layout)/eco1.key: KEY_FILES = flow/brx/eco1.tcl flow/brx/setup.tcl $(wildcard flow/common/*.tcl) \
+    $(BUILD)/$(call base_of,$(layout))/final.def $(ECO1_DIR)/cones.txt constraints/$(TOP)_func.sdc \
+    tools/tools.mk tools/layout_hooks.tcl $(call PARTITION_VIEWS,$(call block_of,$(call base_of,$(layout))))))
+$(foreach layout,$(ECO1_LAYOUTS),$(eval \
+$(BUILD)/$(layout)/eco1.key: $(BUILD)/$(call base_of,$(layout))/final.def $(ECO1_DIR)/cones.txt))
+$(foreach layout,$(ECO1_LAYOUTS),$(eval \
+$(BUILD)/$(layout)/eco1.odb: override THREADS := 8))
+$(foreach layout,$(ECO1_LAYOUTS),$(eval \
+$(BUILD)/$(layout)/eco1.odb: $(BUILD)/$(layout)/eco1.key ; \
+	$(call FLOW_ENV,$(call base_of,$(layout))) OUT_DIR=$(BUILD)/$(layout) THREADS=8 \
+	  BASE_DB=$(BUILD)/$(call base_of,$(layout))/$(call last_stage,$(call base_of,$(layout))).odb \
+	  CONES=$(ECO1_DIR)/cones.txt \
+	  $$(call run_pnr,flow/brx/eco1.tcl,$(BUILD)/$(layout)/eco1.log)))
+
+$(foreach layout,$(ECO1_LAYOUTS),$(eval \
+$(BUILD)/$(layout)/final.def: $(BUILD)/$(layout)/eco1.odb ; cp $(BUILD)/$(layout)/eco1.def $$@))
+$(foreach layout,$(ECO1_LAYOUTS),$(eval \
+$(BUILD)/$(layout)/final.v: $(BUILD)/$(layout)/eco1.odb ; \
+	DB_IN=$$< NETLIST_OUT=$$@ $$(call run_pnr,tools/write_netlist.tcl,$$(@D)/final_netlist.log)))
+eco1-layout: $(ECO1_LAYOUTS:%=$(BUILD)/%/final.gds) $(ECO1_LAYOUTS:%=$(BUILD)/%/final.v)
+
+# ======================================================== Equivalence =====
+
+# The ECO netlists are proved equal to the patched RTL, and revision B's to
+# revision A's, as the base netlists are
+$(ECO1_DIR)/$(TOP)/ref.key: KEY_FILES = $(ECO1_RTL) tools/tools.mk
+$(ECO1_DIR)/$(TOP)/ref.key: $(ECO1_SRC)/done
+$(ECO1_DIR)/$(TOP)/ref.v: $(ECO1_DIR)/$(TOP)/ref.key
+	@echo "reference of the patched $(TOP)"; \
+	$(call run_ref,$(TOP),$(ECO1_RTL),$@,$(BOXES_$(TOP)),$(SCAN_OUTPUTS)) > $(@D)/ref.log 2>&1 \
+	  || { tail -20 $(@D)/ref.log; exit 1; }
+
+eco1_rtl_inputs = rm -rf $(1) && mkdir -p $(1)/in \
+                  && cp $(ECO1_DIR)/$(TOP)/ref.v $(ECO1_DIR)/$(TOP)/ref.v.boxes $(1)/in/ \
+                  && tclsh tools/strip_ports.tcl $(2) $(1)/in/net.v $(SCAN_OUTPUTS) \
+                  && cp -r $(ECO1_DIR)/$(TOP)/stages $(1)/in/
+
+$(foreach layout,$(ECO1_LAYOUTS),$(eval \
+$(BUILD)/$(layout)/eq_final/pass: $(ECO1_DIR)/$(TOP)/ref.v $(BUILD)/$(layout)/final.v ; \
+	$$(call eco1_rtl_inputs,$(REAL_BUILD)/$(layout)/eq_final,$(BUILD)/$(layout)/final.v) ; \
+	$$(call run_equiv,$(REAL_BUILD)/$(layout)/eq_final,$(TOP),$(CLOCKS_$(TOP)),$(FUNC_HOLD)) ; \
+	touch $$@))
+
+$(BUILD)/$(TOP)_revb_$(ECO1)/eq_revb/pass: $(BUILD)/$(TOP)_$(ECO1)/final.v $(BUILD)/$(TOP)_revb_$(ECO1)/final.v $(ECO1_DIR)/$(TOP)/ref.v
+	folder=$(REAL_BUILD)/$(TOP)_revb_$(ECO1)/eq_revb; rm -rf $$folder && mkdir -p $$folder/in \
+	  && cp $(ECO1_DIR)/$(TOP)/ref.v.boxes $$folder/in/ \
+	  && tclsh tools/strip_ports.tcl $(BUILD)/$(TOP)_$(ECO1)/final.v $$folder/in/golden.v $(SCAN_OUTPUTS) \
+	  && tclsh tools/strip_ports.tcl $(BUILD)/$(TOP)_revb_$(ECO1)/final.v $$folder/in/net.v $(SCAN_OUTPUTS)
+	$(call run_equiv,$(REAL_BUILD)/$(TOP)_revb_$(ECO1)/eq_revb,$(TOP),$(CLOCKS_$(TOP)),$(FUNC_HOLD))
+	touch $@
+
+.PHONY: eco1-equiv
+eco1-equiv: $(ECO1_LAYOUTS:%=$(BUILD)/%/eq_final/pass) $(BUILD)/$(TOP)_revb_$(ECO1)/eq_revb/pass
+
+# ========================================================== Sign-off =====
+
+# After the four base levels, the two ECO levels, one at a time as the
+# tops' runs are. The top's views of its partition are those of the base.
+ECO1_CONFIGS := $(ECO1_LAYOUTS)
+$(foreach config,$(ECO1_CONFIGS),$(eval \
+$(BUILD)/signoff/$(config).status: $(BUILD)/$(config)/final.gds $(BUILD)/$(config)/final.v \
+    $(ECO1_DIR)/$(TOP)/synth.v $(ECO1_SRC)/done \
+    $(call PARTITION_VIEWS,$(call block_of,$(config))) FORCE \
+    | $(BUILD)/signoff/$(call base_of,$(config)).status ; \
+	@mkdir -p $$(@D) && rm -f $$@; status=0; \
+	$(SIGNOFF) run signoff/$(config).toml -j 6 --out $(BUILD)/signoff/$(config) || status=$$$$?; \
+	echo $$$$status > $$@))
+$(BUILD)/signoff/$(TOP)_$(ECO1).status: | $(BUILD)/signoff/$(TOP)_revb.status
+$(BUILD)/signoff/$(TOP)_revb_$(ECO1).status: | $(BUILD)/signoff/$(TOP)_$(ECO1).status
+
+# ========================================================= Own checks =====
+
+# The base levels' own checks on the ECO layouts, with the partition of the
+# same revision, and the ECO's own: the netlist against its base, and the
+# spare groups with the list of the spares that the ECO took
+$(foreach rev,A B,$(eval \
+own-$(rev)_$(ECO1): $(BUILD)/$(TOP)$(call own_revision,$(rev))_$(ECO1)/final.v \
+    $(BUILD)/$(PARTITION)$(call own_revision,$(rev))/final.v ; \
+	@$$(call own_eco1,$(rev),$(TOP)$(call own_revision,$(rev))_$(ECO1),$(PARTITION)$(call own_revision,$(rev)),$(TOP)$(call own_revision,$(rev)))))
+
+# $(1) revision, $(2) ECO layout, $(3) partition layout, $(4) base layout
+own_eco1 = mkdir -p $(OWN_DIR)/$(2); status=0; \
+	$(MAKE) reset-x SIM_BUILD=$(OWN_DIR)/$(2)/sim \
+	  RESET_X_NETLIST="$(BUILD)/$(2)/final.v $(BUILD)/$(3)/final.v" || status=1; \
+	$(MAKE) scan-shift SIM_BUILD=$(OWN_DIR)/$(2)/sim \
+	  SCAN_SHIFT_NETLIST="$(BUILD)/$(2)/final.v $(BUILD)/$(3)/final.v" || status=1; \
+	python3 scripts/slvt_share.py $(BUILD)/$(3)/final.v $(BUILD)/$(2)/final.v || status=1; \
+	CLOCK_SCOPE=block DESIGN=$(TOP) PARTITION=$(PARTITION) SDC=constraints/$(TOP)_func.sdc \
+	  NETLIST="$(call signoff_netlist,$(2)) $(call signoff_netlist,$(3))" \
+	  SPEF=$(call signoff_spef,$(2),SS) PARTITION_SPEF=$(call signoff_spef,$(3),SS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_splash -exit scripts/clock_tree.tcl || status=1; \
+	DESIGN=$(TOP) PARTITION=$(PARTITION) OUT_DIR=$(OWN_DIR)/$(2)/flat_timing \
+	  NETLIST="$(call signoff_netlist,$(2)) $(call signoff_netlist,$(3))" \
+	  TOP_SPEF_SLOW=$(call signoff_spef,$(2),SS) TOP_SPEF_FAST=$(call signoff_spef,$(2),FF) \
+	  PARTITION_SPEF_SLOW=$(call signoff_spef,$(3),SS) PARTITION_SPEF_FAST=$(call signoff_spef,$(3),FF) \
+	  FUNC_SDC=constraints/$(TOP)_func.sdc SHIFT_SDC=constraints/$(TOP)_shift.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	$(call FLOW_ENV,$(4)) python3 scripts/check_floorplan.py $(TOP) --revision $(1) \
+	  --def $(BUILD)/$(2)/final.def || status=1; \
+	exit $$status
+
+.PHONY: eco1-own $(foreach rev,A B,own-$(rev)_$(ECO1))
+eco1-own: $(foreach rev,A B,own-$(rev)_$(ECO1))
+	python3 scripts/revb_pins.py $(BUILD)/$(TOP)_$(ECO1)/final.def $(BUILD)/$(TOP)_revb_$(ECO1)/final.def
