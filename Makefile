@@ -299,13 +299,16 @@ $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(TOP).status
 $(BUILD)/signoff/$(TOP).status: | $(BUILD)/signoff/$(PARTITION).status
 $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(PARTITION)_revb.status
 
+# The ECO levels' runs follow the base levels', and their own checks follow
+# the base levels' own checks
 signoff:
-	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
+	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status) $(ECO1_CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k equiv-final equiv-selftest revb-pins-test scan-shift-test scan-shift-break clock-tree-test hold-classes-test spare-cells-test || status=1; \
+	$(MAKE) -k eco1-own eco1-equiv eco1-diff eco1-diff-test eco1-spares eco1-cones-test eco1-stage-test || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) -k handoff handoff-test || status=1; \
-	for config in $(CONFIGS); do \
+	for config in $(CONFIGS) $(ECO1_CONFIGS); do \
 	  [ "$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null)" = 0 ] \
 	    || { echo "signoff: $$config did not pass"; status=1; }; \
 	done; \
@@ -372,9 +375,9 @@ spare-cells: $(LAYOUTS:%=$(BUILD)/%/final.def)
 	exit $$status
 
 # Spare cell check on its cases: the good layouts must pass, every bad case
-# must fail with the faults named and no others, and the garbled one must
-# stop with an error
-# case : layout : report : regions or - : level : stage : exit code : fault kinds, sorted
+# must fail with the faults named and no others, and the garbled ones must
+# stop with an error. An ECO case also names the list of the spares it used.
+# case : layout : report : regions or - : level : stage : exit code : fault kinds, sorted : used list
 SPARE_CASE_DIR := tests/cases/spares
 SPARE_CASES    := good:port:port:-:brx_port:final:0: \
                   placed:port_placed:port:-:brx_port:place:0: \
@@ -393,22 +396,30 @@ SPARE_CASES    := good:port:port:-:brx_port:final:0: \
                   region:top_region:top:regions:brx:final:1:region \
                   domain:top_domain:top:regions:brx:final:1:domain \
                   mixclock:top_reach:top:regions:brx:final:1:reach \
+                  eco_good:eco_top:top:regions:brx:final:0::eco_used \
+                  eco_unlisted:eco_top:top:regions:brx:final:1:output,untied:eco_unlisted \
+                  eco_tied:eco_tied:top:regions:brx:final:1:used:eco_used \
+                  eco_kind:eco_top:top:regions:brx:final:1:used:eco_kind \
+                  eco_net:eco_top:top:regions:brx:final:1:used:eco_net \
+                  eco_absent:eco_top:top:regions:brx:final:1:used:eco_absent \
+                  eco_garbled:eco_top:top:regions:brx:final:2::eco_garbled \
                   garbled:port_garbled:port:-:brx_port:final:2:
 
 spare-cells-test:
 	@mkdir -p $(SPARE_DIR)/cases; status=0; \
 	for entry in $(SPARE_CASES); do \
-	  IFS=: read -r name layout report regions level stage wanted_code wanted <<< "$$entry"; \
+	  IFS=: read -r name layout report regions level stage wanted_code wanted used <<< "$$entry"; \
 	  log=$(SPARE_DIR)/cases/$$name.log; code=0; \
 	  python3 scripts/spare_cells.py --def $(SPARE_CASE_DIR)/$$layout.def --plan $(SPARE_CASE_DIR)/plan.txt \
 	    --level $$level --report $(SPARE_CASE_DIR)/$$report.rpt --platform-dir $(PLATFORM_DIR) \
 	    $$([ $$stage = final ] || echo --before-tree) \
-	    $$([ $$regions = - ] || echo --regions $(SPARE_CASE_DIR)/$$regions.rpt) > $$log 2>&1 || code=$$?; \
+	    $$([ $$regions = - ] || echo --regions $(SPARE_CASE_DIR)/$$regions.rpt) \
+	    $$([ -z "$$used" ] || echo --used $(SPARE_CASE_DIR)/$$used.txt) > $$log 2>&1 || code=$$?; \
 	  found=$$(sed -n 's/^  \([a-z]*\): .*/\1/p' $$log | sort -u | paste -sd, -); \
 	  if [ "$$found" = "$$wanted" ] && [ $$code = $$wanted_code ]; then \
-	    printf '%-8s PASS  exit %s  faults: %s\n' $$name $$code "$${found:-none}"; \
+	    printf '%-12s PASS  exit %s  faults: %s\n' $$name $$code "$${found:-none}"; \
 	  else \
-	    printf '%-8s FAIL  exit %s  faults: %s, wanted exit %s and %s, see %s\n' $$name $$code "$${found:-none}" \
+	    printf '%-12s FAIL  exit %s  faults: %s, wanted exit %s and %s, see %s\n' $$name $$code "$${found:-none}" \
 	      $$wanted_code "$${wanted:-none}" $$log; \
 	    status=1; \
 	  fi; \

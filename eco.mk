@@ -161,3 +161,61 @@ own_eco1 = mkdir -p $(OWN_DIR)/$(2); status=0; \
 .PHONY: eco1-own $(foreach rev,A B,own-$(rev)_$(ECO1))
 eco1-own: $(foreach rev,A B,own-$(rev)_$(ECO1))
 	python3 scripts/revb_pins.py $(BUILD)/$(TOP)_$(ECO1)/final.def $(BUILD)/$(TOP)_revb_$(ECO1)/final.def
+
+# ============================================================= Tests =====
+
+# The cone comparison must find nothing between a netlist and itself, and the
+# one register behind a gate that is inverted in a copy
+ECO1_TEST_DIR := $(OWN_DIR)/eco1_tests
+.PHONY: eco1-cones-test eco1-stage-test eco1-diff eco1-diff-test
+eco1-cones-test: $(BUILD)/$(TOP)/synth.v scripts/eco_cones.py scripts/invert_gate.py
+	@mkdir -p $(ECO1_TEST_DIR); status=0; \
+	python3 scripts/eco_cones.py --liberty "$(LIBS_SLOW)" $< $< > $(ECO1_TEST_DIR)/same.txt || status=1; \
+	if grep -q '^# changed 0, only in base 0, only in patched 0$$' $(ECO1_TEST_DIR)/same.txt; then \
+	  echo "eco1-cones-test same: PASS, nothing changed"; \
+	else echo "eco1-cones-test same: FAIL, see $(ECO1_TEST_DIR)/same.txt"; status=1; fi; \
+	python3 scripts/invert_gate.py $< $(ECO1_TEST_DIR)/inverted.v > $(ECO1_TEST_DIR)/inverted.log; \
+	python3 scripts/eco_cones.py --liberty "$(LIBS_SLOW)" $< $(ECO1_TEST_DIR)/inverted.v > $(ECO1_TEST_DIR)/inverted.txt || status=1; \
+	if grep -q '^# changed [1-9]' $(ECO1_TEST_DIR)/inverted.txt && grep -q '^changed pin ' $(ECO1_TEST_DIR)/inverted.txt; then \
+	  echo "eco1-cones-test inverted: PASS, $$(grep -m 1 '^changed pin' $(ECO1_TEST_DIR)/inverted.txt)"; \
+	else echo "eco1-cones-test inverted: FAIL, see $(ECO1_TEST_DIR)/inverted.txt"; status=1; fi; \
+	exit $$status
+
+# The stage must stop on a changed point that its fix does not cover
+eco1-stage-test: $(ECO1_DIR)/cones.txt $(BUILD)/$(TOP)/final.def
+	@mkdir -p $(ECO1_TEST_DIR)/stage; \
+	{ cat $(ECO1_DIR)/cones.txt; echo 'changed pin u_grant.overlap$$_DFFE_PP_/D cone 1 cells, 1 of 4096 values differ'; } \
+	  > $(ECO1_TEST_DIR)/stage/cones.txt; \
+	if ( $(call FLOW_ENV,$(TOP)) OUT_DIR=$(ECO1_TEST_DIR)/stage THREADS=8 BASE_DB=$(BUILD)/$(TOP)/$(call last_stage,$(TOP)).odb \
+	    CONES=$(ECO1_TEST_DIR)/stage/cones.txt $(call run_pnr,flow/brx/eco1.tcl,$(ECO1_TEST_DIR)/stage/eco1.log) ) \
+	    > $(ECO1_TEST_DIR)/stage/make.log 2>&1; then \
+	  echo "eco1-stage-test: FAIL, the stage took a point that it has no fix for"; exit 1; \
+	elif grep -q 'eco1: changed point u_grant.overlap.* has no fix here' $(ECO1_TEST_DIR)/stage/eco1.log; then \
+	  echo "eco1-stage-test: PASS, $$(grep -m 1 'has no fix here' $(ECO1_TEST_DIR)/stage/eco1.log | sed 's/^Error: //')"; \
+	else echo "eco1-stage-test: FAIL, see $(ECO1_TEST_DIR)/stage/eco1.log"; exit 1; fi
+
+# Each ECO netlist against its base: exactly the pins that the stage moved,
+# no cell added, removed or resized, and the spares as the stage listed them
+eco1-diff: $(foreach layout,$(ECO1_LAYOUTS),$(BUILD)/$(layout)/final.v)
+	@mkdir -p $(ECO1_TEST_DIR); status=0; \
+	$(foreach layout,$(ECO1_LAYOUTS),python3 scripts/eco_netlist_diff.py $(BUILD)/$(call base_of,$(layout))/final.v \
+	  $(BUILD)/$(layout)/final.v --changes $(BUILD)/$(layout)/eco1_changes.txt \
+	  --spares $(BUILD)/$(layout)/eco1_spares.txt --out $(ECO1_TEST_DIR)/$(layout)_diff.txt \
+	  > $(ECO1_TEST_DIR)/$(layout)_diff.log 2>&1 || status=1; tail -n 3 $(ECO1_TEST_DIR)/$(layout)_diff.log;) \
+	exit $$status
+
+eco1-diff-test:
+	@tests/cases/eco_diff/run_cases.sh
+
+# The spare groups of each ECO layout, with the list of the spares that the
+# stage took: those drive their nets, every other spare is still tied and
+# unloaded, and the cells left in each group are listed
+.PHONY: eco1-spares
+eco1-spares: $(ECO1_LAYOUTS:%=$(BUILD)/%/final.def)
+	@mkdir -p $(SPARE_DIR); status=0; \
+	$(foreach layout,$(ECO1_LAYOUTS),python3 scripts/spare_cells.py --def $(BUILD)/$(layout)/final.def \
+	  --plan flow/spares.txt --level brx --report $(BUILD)/$(call base_of,$(layout))/spares.rpt \
+	  --regions $(BUILD)/$(call base_of,$(layout))/regions.rpt --lef $(BUILD)/$(call block_of,$(layout))/$(PARTITION).lef \
+	  --platform-dir $(PLATFORM_DIR) --used $(BUILD)/$(layout)/eco1_spares.txt \
+	  --out $(SPARE_DIR)/$(layout)_final.txt || status=1;) \
+	exit $$status

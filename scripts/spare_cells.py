@@ -17,6 +17,10 @@ CLOCK_PIN = "CLK"
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_BUFFER = re.compile(r"^(BUF|HB|CKINV|INV)")
 FREE_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
+USED_HEADER = ["lane", "group", "cell", "kind", "x_um", "y_um", "distance", "net"]
+
+# The ECO's list gives cell centres in um, rounded to 1 nm
+SITE_TOLERANCE = 0.002
 
 
 class InputError(Exception):
@@ -24,7 +28,7 @@ class InputError(Exception):
 
 
 # ----------------------------------------------------------------------------
-# Plan, report and regions
+# Plan, report, regions and used spares
 # ----------------------------------------------------------------------------
 
 def read_plan(path, level):
@@ -183,6 +187,32 @@ def read_regions(path):
     if not regions:
         raise InputError("%s: no region" % path)
     return regions
+
+
+def read_used(path):
+    """The spare cells that an ECO connected: cell -> group, kind, centre and
+    the net it drives."""
+    with open(path) as handle:
+        lines = [(number, line.split()) for number, line in enumerate(handle, 1) if line.strip()]
+    if not lines or lines[0][1] != USED_HEADER:
+        raise InputError("%s: the first line is not the header %s" % (path, " ".join(USED_HEADER)))
+
+    used = {}
+    for number, words in lines[1:]:
+        where = "%s:%d" % (path, number)
+        if len(words) != len(USED_HEADER):
+            raise InputError("%s: %d fields, the header has %d" % (where, len(words), len(USED_HEADER)))
+        _, group, cell, kind, x, y, distance, net = words
+        try:
+            site = (float(x), float(y))
+            float(distance)
+        except ValueError:
+            raise InputError("%s: position or distance is not a number: %s" % (where, " ".join(words[4:7])))
+        cell = unescape(cell)
+        if cell in used:
+            raise InputError("%s: %s is listed twice" % (where, cell))
+        used[cell] = {"group": group, "kind": kind, "site": site, "net": unescape(net)}
+    return used
 
 
 # ----------------------------------------------------------------------------
@@ -407,17 +437,27 @@ def find_groups(design, macros, plan, report, faults):
     return found
 
 
-def check_connections(design, macros, plan, report, groups, before_tree, faults):
+def group_ties(design, macros, cells):
+    """Net of each tie cell of one group: net -> tie."""
+    components, pin_net = design["components"], design["pin_net"]
+    tie_nets = {}
+    for suffix, name in cells.items():
+        if suffix.startswith("tie_"):
+            outputs = [p for p, e in macros[components[name][0]]["pins"].items() if e["dir"] == "OUTPUT"]
+            net = next((pin_net[(name, p)] for p in outputs if (name, p) in pin_net), None)
+            if net is not None:
+                tie_nets[net] = name
+    return tie_nets
+
+
+def check_connections(design, macros, plan, report, groups, before_tree, faults, used=()):
+    """A listed spare is exempt from the tie and unloaded rules. Returns the
+    unlisted spares that are connected all the same."""
     components, nets, pin_net = design["components"], design["nets"], design["pin_net"]
+    connected = set()
     for group, cells in sorted(groups.items()):
         members = set(cells.values())
-        tie_nets = {}
-        for suffix, name in cells.items():
-            if suffix.startswith("tie_"):
-                outputs = [p for p, e in macros[components[name][0]]["pins"].items() if e["dir"] == "OUTPUT"]
-                net = next((pin_net[(name, p)] for p in outputs if (name, p) in pin_net), None)
-                if net is not None:
-                    tie_nets[net] = name
+        tie_nets = group_ties(design, macros, cells)
 
         clock_port = plan_unit(plan, report[group]["unit"])["clock"]
         for suffix, name in sorted(cells.items()):
@@ -426,13 +466,15 @@ def check_connections(design, macros, plan, report, groups, before_tree, faults)
             master = components[name][0]
             register = master.startswith("DFF") or master.startswith("SDF")
             held = tied_inputs(macros, master)
+            listed = name in used
             for pin, entry in sorted(macros[master]["pins"].items()):
                 if entry["use"] in ("POWER", "GROUND"):
                     continue
                 net = pin_net.get((name, pin))
                 if entry["dir"] == "OUTPUT":
                     others = [m for m in nets.get(net, []) if m != (name, pin)]
-                    if others:
+                    if others and not listed:
+                        connected.add(name)
                         faults.add("output", "%s/%s drives %s" % (name, pin, " ".join(
                             "%s/%s" % m for m in others[:3]) + (" and %d more" % (len(others) - 3)
                                                                  if len(others) > 3 else "")))
@@ -441,12 +483,13 @@ def check_connections(design, macros, plan, report, groups, before_tree, faults)
                 elif register and pin in SCAN_PINS:
                     if net is not None:
                         faults.add("scan", "%s/%s is on net %s" % (name, pin, net))
-                elif pin in held and net not in tie_nets:
+                elif pin in held and net not in tie_nets and not listed:
+                    connected.add(name)
                     faults.add("untied", "%s/%s is on %s, not on a tie net of %s"
                                % (name, pin, net or "no net", group))
-            used = sorted({pin_net[(name, pin)] for pin in held if pin_net.get((name, pin)) in tie_nets})
-            if len(used) > 1:
-                faults.add("tie", "%s takes its inputs from %d ties (%s)" % (name, len(used), " ".join(used)))
+            ties = sorted({pin_net[(name, pin)] for pin in held if pin_net.get((name, pin)) in tie_nets})
+            if len(ties) > 1 and not listed:
+                faults.add("tie", "%s takes its inputs from %d ties (%s)" % (name, len(ties), " ".join(ties)))
             if REGISTER.match(master):
                 faults.add("scan", "%s is a scan register (%s)" % (name, master))
 
@@ -461,18 +504,122 @@ def check_connections(design, macros, plan, report, groups, before_tree, faults)
             if len(loads) > plan["fanout"]:
                 faults.add("fanout", "%s (%s) holds %d inputs, more than %d"
                            % (net, group, len(loads), plan["fanout"]))
+    return connected
 
 
-def net_driver(design, macros, net):
+def net_drivers(design, macros, net):
+    drivers = []
     for inst, pin in design["nets"].get(net, []):
         if inst == "PIN":
             if design["pins"].get(pin, {}).get("dir") == "INPUT":
-                return inst, pin
+                drivers.append((inst, pin))
             continue
         master = design["components"].get(inst, ("",))[0]
         if macros.get(master, {}).get("pins", {}).get(pin, {}).get("dir") == "OUTPUT":
-            return inst, pin
-    return None
+            drivers.append((inst, pin))
+    return drivers
+
+
+def net_driver(design, macros, net):
+    drivers = net_drivers(design, macros, net)
+    return drivers[0] if drivers else None
+
+
+def check_used(design, macros, groups, used, faults):
+    """Each listed spare must read functional nets only and drive its listed
+    net. Returns one row for each spare: cell, kind, group, drives, reads."""
+    components, nets, pin_net = design["components"], design["nets"], design["pin_net"]
+    owner, tie_owner = {}, {}
+    for group, cells in groups.items():
+        for suffix, name in cells.items():
+            owner[name] = (group, suffix)
+        for net in group_ties(design, macros, cells):
+            tie_owner[net] = group
+
+    rows = []
+    for name, entry in sorted(used.items(), key=lambda item: natural(item[0])):
+        if name not in owner or owner[name][1].startswith("tie_"):
+            faults.add("used", "%s, listed in %s, is no spare cell of the layout" % (name, entry["group"]))
+            continue
+        group = owner[name][0]
+        master, x, _, _ = components[name]
+        kind = master.split("_")[0]
+        if group != entry["group"]:
+            faults.add("used", "%s is in %s, listed in %s" % (name, group, entry["group"]))
+        if kind != entry["kind"]:
+            faults.add("used", "%s is of kind %s, listed as %s" % (name, kind, entry["kind"]))
+        if x is not None:
+            centre = cell_centre(macros, components[name])
+            if max(abs(centre[0] - entry["site"][0]), abs(centre[1] - entry["site"][1])) > SITE_TOLERANCE:
+                faults.add("used", "%s is centred at (%.3f, %.3f), listed at (%.3f, %.3f)"
+                           % ((name,) + centre + entry["site"]))
+
+        # Inputs
+        reads = []
+        for pin in tied_inputs(macros, master):
+            net = pin_net.get((name, pin))
+            reads.append("%s=%s" % (pin, net or "-"))
+            if net is None:
+                faults.add("used", "%s/%s is on no net" % (name, pin))
+            elif net in tie_owner:
+                faults.add("used", "%s/%s is still on %s, a tie net of %s" % (name, pin, net, tie_owner[net]))
+            elif not net_drivers(design, macros, net):
+                faults.add("used", "%s/%s is on %s, which has no driver" % (name, pin, net))
+
+        # Output
+        outputs = sorted(p for p, e in macros[master]["pins"].items() if e["dir"] == "OUTPUT")
+        driven = {pin_net.get((name, pin)): pin for pin in outputs}
+        drives = " ".join("%s=%s" % (pin, pin_net.get((name, pin)) or "-") for pin in outputs)
+        if entry["net"] not in driven:
+            faults.add("used", "%s drives %s, listed as driving %s" % (name, drives, entry["net"]))
+        else:
+            net = entry["net"]
+            loads = [m for m in nets[net] if m != (name, driven[net])]
+            others = [m for m in net_drivers(design, macros, net) if m != (name, driven[net])]
+            if not loads:
+                faults.add("used", "%s drives %s, which has no load" % (name, net))
+            if others:
+                faults.add("used", "%s drives %s, which %s also drives"
+                           % (name, net, " ".join("%s/%s" % m for m in others[:3])))
+        rows.append((name, kind, group, drives, " ".join(reads)))
+    return rows
+
+
+def print_inventory(plan, report, groups, components, used, connected):
+    """Free spare cells of each unit by kind, and of each group where a unit
+    has several."""
+    kinds = []
+    mixes = {plan_unit(plan, entry["unit"])["mix"] for entry in report.values()}
+    for mix, entries in plan["mixes"].items():
+        if mix not in mixes:
+            continue
+        for master, _ in entries:
+            if master.split("_")[0] not in kinds:
+                kinds.append(master.split("_")[0])
+
+    def counts(cells):
+        spares = [n for s, n in cells if not s.startswith("tie_")]
+        taken = [n for n in spares if n in used]
+        free = Counter(components[n][0].split("_")[0] for n in spares if n not in used and n not in connected)
+        return [len(spares), len(taken), sum(free.values())] + [free[k] for k in kinds]
+
+    def line(unit, group, values):
+        return "%-14s %-22s %6d %5d %5d" % ((unit, group) + tuple(values[:3])) + "".join(
+            " %*d" % (len(k), v) for k, v in zip(kinds, values[3:]))
+
+    print("free spare cells by kind, with %d used and %d connected but not listed"
+          % (len(used), len(connected)))
+    print("%-14s %-22s %6s %5s %5s" % ("unit", "group", "spares", "used", "free") + "".join(" " + k for k in kinds))
+    everything = []
+    for unit in sorted({entry["unit"] for entry in report.values()}, key=natural):
+        own = sorted((g for g, entry in report.items() if entry["unit"] == unit), key=natural)
+        for group in own:
+            print(line(unit, group, counts(groups[group].items())))
+        cells = [item for g in own for item in groups[g].items()]
+        everything += cells
+        if len(own) > 1:
+            print(line(unit, "%d groups" % len(own), counts(cells)))
+    print(line("total", "%d groups" % len(report), counts(everything)))
 
 
 def check_clock(design, macros, name, net, clock_port, before_tree, faults):
@@ -621,6 +768,7 @@ def run(args):
     if args.level == "brx" and not args.regions:
         raise InputError("the top needs --regions")
     regions = read_regions(args.regions) if args.regions else {}
+    used = read_used(args.used) if args.used else {}
 
     macros, sites = {}, {}
     lefs = kit_lefs(args.platform_dir) + args.lef
@@ -632,7 +780,8 @@ def run(args):
 
     faults = Faults()
     groups = find_groups(design, macros, plan, report, faults)
-    check_connections(design, macros, plan, report, groups, args.before_tree, faults)
+    connected = check_connections(design, macros, plan, report, groups, args.before_tree, faults, used)
+    used_rows = check_used(design, macros, groups, used, faults) if args.used else []
 
     spare_names = {name for cells in groups.values() for name in cells.values()}
     spare_names |= {n for n in design["components"] if n.startswith("spare_")}
@@ -666,7 +815,8 @@ def run(args):
             handle.write("\n".join(lines) + "\n")
 
     # Summary by unit
-    print("spare_cells: %s, %s%s" % (args.level, args.def_file, " (before the clock tree)" if args.before_tree else ""))
+    print("spare_cells: %s, %s%s%s" % (args.level, args.def_file, " (before the clock tree)" if args.before_tree else "",
+                                       ", spares used as %s lists" % args.used if args.used else ""))
     print("%-14s %-9s %-9s %9s %7s %6s %9s %9s"
           % ("unit", "mix", "clock", "registers", "groups", "cells", "area_um2", "reach_um"))
     spare_area = 0.0
@@ -715,6 +865,17 @@ def run(args):
     if args.out:
         print("listing of %d spare cells in %s" % (len(lines) - 1, args.out))
 
+    # Used spares and what is left
+    if args.used:
+        print()
+        print("used spare cells, %d listed" % len(used))
+        print("%-30s %-9s %-20s %-30s %s" % ("cell", "kind", "group", "drives", "reads"))
+        for row in used_rows:
+            print("%-30s %-9s %-20s %-30s %s" % row)
+        print()
+        print_inventory(plan, report, groups, components, used, connected)
+        print()
+
     for kind, text in faults.lines[:40]:
         print("  %s: %s" % (kind, text))
     if len(faults.lines) > 40:
@@ -731,6 +892,7 @@ def main():
     parser.add_argument("--report", required=True, help="spares.rpt of the layout")
     parser.add_argument("--regions", help="regions.rpt of the top's layout")
     parser.add_argument("--out", help="listing of every spare cell")
+    parser.add_argument("--used", help="the ECO's list of the spare cells it connected and the net each drives")
     parser.add_argument("--before-tree", action="store_true",
                         help="a placed layout, whose spare registers are still on their clock's root net")
     parser.add_argument("--lef", action="append", default=[],

@@ -404,7 +404,6 @@ foreach lane [lsort -integer [dict keys $changed]] {
   set first    [lane_register $lane in_first]
   set dropping [lane_register $lane dropping]
   set entries  [lmap entry {0 1 2 3 4 5} { lane_register $lane "entry_last\[$entry\]" }]
-  set lane_center [inst_center $dropping]
 
   # Not push_last: the AO21 in every entry's write value that gives
   # !closing & !in_last | header, from those three registers
@@ -460,24 +459,52 @@ foreach lane [lsort -integer [dict keys $changed]] {
     }
   }
 
-  # The nearest group of the lane that holds every kind
+  # The nearest group of the lane that holds every kind, by the sum of its
+  # distances to the header's register, the lock pin, the dropping register
+  # and the entries' registers: by the dropping register alone, revision A's
+  # lane 6 took a group 112 um south of the header's register, whose flop
+  # then drove the new branch at 370 ps of slew against 320.
+  set lock_box [[$block findITerm "u_port$lane/sym_lock"] getBBox]
+  set lock_point [list [um [expr {([$lock_box xMin] + [$lock_box xMax]) / 2}]] \
+                      [um [expr {([$lock_box yMin] + [$lock_box yMax]) / 2}]]]
+  set fix_points [list [inst_center $first] [inst_center $dropping] $lock_point]
+  foreach entry $entries {
+    lappend fix_points [inst_center $entry]
+  }
   set groups [lane_groups $lane $fix_cells]
   if {[dict size $groups] == 0} {
     error "eco1: lane $lane has no group with a free $fix_cells"
   }
   set best_group {}
-  set best_distance 1e30
+  set best_cost 1e30
   dict for {group cells} $groups {
-    set here [distance [group_center $cells] $lane_center]
-    if {$here < $best_distance} {
+    set group_point [group_center $cells]
+    set cost [expr {[distance $group_point [lindex $fix_points 0]] + [distance $group_point [lindex $fix_points 1]]
+                    + [distance $group_point [lindex $fix_points 2]]}]
+    foreach point [lrange $fix_points 3 end] {
+      set cost [expr {$cost + [distance $group_point $point] / 6.0}]
+    }
+    set farthest 0.0
+    foreach inst [concat [list $dropping] $entries] {
+      set farthest [expr {max($farthest, [distance [inst_center $inst] $group_point])}]
+    }
+    puts [format "eco1: lane %s, group %s: %.1f um to the header's register, %.1f um to the farthest changed register, cost %.1f" \
+      $lane $group [distance $group_point [lindex $fix_points 0]] $farthest $cost]
+    if {$cost < $best_cost} {
       set best_group $group
-      set best_distance $here
+      set best_cost $cost
     }
   }
   set cells [dict get $groups $best_group]
   set center [group_center $cells]
+
+  # The plan's reach runs from a register to its nearest group
+  set best_distance 0.0
+  foreach inst [concat [list $dropping] $entries] {
+    set best_distance [expr {max($best_distance, [distance [inst_center $inst] $center])}]
+  }
   if {$best_distance > $spare_reach} {
-    puts "eco1: lane $lane, nearest group $best_group lies [format %.1f $best_distance] um away, beyond the plan's $spare_reach um"
+    puts "eco1: lane $lane, group $best_group lies [format %.1f $best_distance] um from a changed register, beyond the plan's $spare_reach um"
   }
 
   # The header is read inverted, or true through the group's second inverter
@@ -567,7 +594,7 @@ foreach lane [lsort -integer [dict keys $changed]] {
   foreach inst $lane_used {
     set kind [lindex [split [[$inst getMaster] getName] _] 0]
     lassign [inst_center $inst] x y
-    set distance_um [distance [list $x $y] $lane_center]
+    set distance_um $best_distance
     puts $report [format "%-5s %-18s %-28s %-8s %9.3f %9.3f %9.1f  %s" \
       $lane $best_group [$inst getName] $kind $x $y $distance_um [[output_net $inst] getName]]
     lappend used [$inst getName]
