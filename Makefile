@@ -156,9 +156,9 @@ STAGES      := floorplan pins pdn place clock route eco patch
 # Layout folders: the level's name, and NAME_revb for revision B
 LAYOUTS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
 level_of     = $(patsubst %_revb,%,$(patsubst %_eco1,%,$(1)))
-revision_of  = $(if $(filter %_revb,$(1)),B,A)
+revision_of  = $(if $(filter %_revb %_revb_eco1,$(1)),B,A)
 stages_of    = $(foreach stage,$(STAGES),$(if $(wildcard flow/$(call level_of,$(1))/$(stage).tcl),$(stage)))
-last_stage   = $(lastword $(call stages_of,$(1)))
+last_stage   = $(if $(filter %_eco1,$(1)),eco1,$(lastword $(call stages_of,$(1))))
 
 # The top places the partition of the same revision from the abstract of its
 # routed layout, and revision B keeps revision A's outline and pin plan
@@ -307,7 +307,7 @@ signoff:
 	$(MAKE) -k equiv-final equiv-selftest revb-pins-test scan-shift-test scan-shift-break clock-tree-test hold-classes-test spare-cells-test || status=1; \
 	$(MAKE) -k eco1-own eco1-equiv eco1-diff eco1-diff-test eco1-spares eco1-cones-test eco1-stage-test || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
-	$(MAKE) -k handoff handoff-test || status=1; \
+	$(MAKE) -k handoff handoff-test eco1-handoff || status=1; \
 	for config in $(CONFIGS) $(ECO1_CONFIGS); do \
 	  [ "$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null)" = 0 ] \
 	    || { echo "signoff: $$config did not pass"; status=1; }; \
@@ -553,7 +553,7 @@ doc/images/%_units.png: $(BUILD)/%/final.def $(BUILD)/%/regions.rpt
 	  --lef $(BUILD)/$(call block_of,$*)/$(PARTITION).lef --out $@
 
 validate:
-	$(foreach config,$(CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)
+	$(foreach config,$(CONFIGS) $(ECO1_CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)
 
 # ======================================================== Mutant proofs =====
 
@@ -602,7 +602,10 @@ mutant-proofs:
 # over every module at the top, which holds the partition's RTL too.
 CHECK_GROUPS_$(PARTITION) := lock,design,bench,coverage
 CHECK_GROUPS_$(TOP)       := lock,design,bench,coverage,mutants
+CHECK_GROUPS_$(TOP)_eco1      := lock,design,bench
+CHECK_GROUPS_$(TOP)_revb_eco1 := lock,design,bench
 check: $(foreach level,$(LEVELS),check-$(level))
+check-$(TOP)_eco1 check-$(TOP)_revb_eco1: $(BUILD)/eco1/src/done
 check-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CHECK_GROUPS_$*) -j $(THREADS) --out $(BUILD)/signoff/$*.check
 
@@ -619,10 +622,10 @@ $(BUILD)/$(PARTITION)/place.def: $(BUILD)/$(PARTITION)/place.odb
 # =================================================================== CI =====
 
 # The top's mutants take the longest, so they run beside the rest
-ci: validate unit reset-x scan-shift-test clock-tree-test hold-classes-test spare-cells-test
+ci: validate unit reset-x scan-shift-test clock-tree-test hold-classes-test spare-cells-test eco1-diff-test
 	$(MAKE) -j 2 check-$(TOP) ci-rest
 
-ci-rest: check-$(PARTITION) synth $(PARTITION)-place equiv-place early floorplan-check
+ci-rest: check-$(PARTITION) synth $(PARTITION)-place equiv-place early floorplan-check check-$(TOP)_eco1 check-$(TOP)_revb_eco1
 .PHONY: ci-rest
 
 # Floorplan and scan targets held against the placed partition

@@ -219,3 +219,44 @@ eco1-spares: $(ECO1_LAYOUTS:%=$(BUILD)/%/final.def)
 	  --platform-dir $(PLATFORM_DIR) --used $(BUILD)/$(layout)/eco1_spares.txt \
 	  --out $(SPARE_DIR)/$(layout)_final.txt || status=1;) \
 	exit $$status
+
+# ============================================================ Hand-off =====
+
+# The ECO tops' views, beside the partition of the same revision, in
+# handoff/A_eco1 and handoff/B_eco1
+$(foreach rev,A B,$(eval $(call handoff_level,$(rev)_$(ECO1),$(HANDOFF_TOP),$(HANDOFF_TOP)$(if $(filter B,$(rev)),_revb)_$(ECO1))))
+$(foreach rev,A B,$(eval $(call handoff_level,$(rev)_$(ECO1),$(HANDOFF_PART),$(HANDOFF_PART)$(if $(filter B,$(rev)),_revb))))
+$(eval $(call handoff_partition,A_$(ECO1),$(HANDOFF_PART)))
+$(eval $(call handoff_partition,B_$(ECO1),$(HANDOFF_PART)_revb))
+$(eval $(call handoff_top,A_$(ECO1),$(HANDOFF_TOP)_$(ECO1),$(HANDOFF_PART)))
+$(eval $(call handoff_top,B_$(ECO1),$(HANDOFF_TOP)_revb_$(ECO1),$(HANDOFF_PART)_revb))
+
+# $(1) revision, $(2) top's layout folder, $(3) partition's layout folder
+define eco1_handoff_revision
+$(HANDOFF)/$(1)_$(ECO1)/README.rst $(HANDOFF)/$(1)_$(ECO1)/MANIFEST.tsv &: $(call handoff_views,$(1)_$(ECO1)) scripts/handoff_record.py
+	python3 scripts/handoff_record.py $(HANDOFF)/$(1)_$(ECO1) --revision $(1) --eco $(ECO1) \
+	  --sources $(HANDOFF_WORK)/$(1)_$(ECO1) --top $(HANDOFF_TOP) --partition $(HANDOFF_PART) \
+	  --stage $(HANDOFF_TOP)=$(ECO1) --stage $(HANDOFF_PART)=$$(call last_stage,$(3))
+
+$(HANDOFF)/$(1)_$(ECO1)/views_check.log: $(call handoff_views,$(1)_$(ECO1)) scripts/check_views.py
+	python3 scripts/check_views.py $(HANDOFF)/$(1)_$(ECO1) --levels $(HANDOFF_TOP) $(HANDOFF_PART) \
+	  --corners $(HANDOFF_CORNERS) | tee $$@
+
+handoff-$(1)_$(ECO1): $(HANDOFF)/$(1)_$(ECO1)/README.rst $(HANDOFF)/$(1)_$(ECO1)/MANIFEST.tsv $(HANDOFF)/$(1)_$(ECO1)/views_check.log
+endef
+$(eval $(call eco1_handoff_revision,A,$(HANDOFF_TOP)_$(ECO1),$(HANDOFF_PART)))
+$(eval $(call eco1_handoff_revision,B,$(HANDOFF_TOP)_revb_$(ECO1),$(HANDOFF_PART)_revb))
+.PHONY: eco1-handoff handoff-A_$(ECO1) handoff-B_$(ECO1)
+eco1-handoff: handoff-A_$(ECO1) handoff-B_$(ECO1)
+
+# ============================================================== Picture =====
+
+# Each ECO top coloured by unit as the base's picture is, with its used
+# spares ringed and the wires of its changed nets drawn (doc/images,
+# committed with this generator)
+.PHONY: eco1-pictures
+eco1-pictures: $(foreach layout,$(ECO1_LAYOUTS),doc/images/$(layout)_spares.png)
+doc/images/%_eco1_spares.png: $(BUILD)/%_eco1/final.def $(BUILD)/%/regions.rpt scripts/unit_map.py
+	python3 scripts/unit_map.py --def $< --regions $(BUILD)/$*/regions.rpt $(CELL_LEFS:%=--lef %) \
+	  --lef $(BUILD)/$(call block_of,$*)/$(PARTITION).lef --used $(BUILD)/$*_eco1/eco1_spares.txt \
+	  --nets $(BUILD)/$*_eco1/eco1_nets.txt --out $@

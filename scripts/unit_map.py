@@ -23,6 +23,8 @@ UNITS = [
 PARTITION = (200, 220, 235)
 BACKGROUND = (20, 20, 20)
 REGION = (255, 255, 255)
+USED = (255, 0, 255)
+WIRE = (255, 255, 0)
 SKIPPED = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -68,6 +70,8 @@ def main():
     parser.add_argument("--regions", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
+    parser.add_argument("--used", help="an ECO's list of the spare cells it used, marked in the picture")
+    parser.add_argument("--nets", help="an ECO's list of changed nets, whose wires are drawn")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -111,6 +115,44 @@ def main():
         raise SystemExit("unit_map: no placed cell in the DEF")
 
     line = 1.0 / args.scale
+    if args.nets:
+        wanted = {name.strip().replace("\\", "") for name in open(args.nets) if name.strip()}
+        nets = text[text.index("\nNETS"):text.index("END NETS")]
+        wires = 0
+        for block in nets.split(" ;\n"):
+            found = re.search(r"^\s*- (\S+)", block, re.M)
+            if not found or found.group(1).replace("\\", "") not in wanted:
+                continue
+            for segment in re.findall(r"(?:ROUTED|NEW)\s+\S+[^\n]*", block):
+                # A patch's RECT holds offsets from the point before it
+                segment = re.sub(r"RECT\s*\([^)]*\)", "", segment)
+                points, last = [], None
+                for x_text, y_text in re.findall(r"\(\s*(\S+)\s+(\S+)[^)]*\)", segment):
+                    x = last[0] if x_text == "*" else int(x_text) / units
+                    y = last[1] if y_text == "*" else int(y_text) / units
+                    last = (x, y)
+                    points.append(last)
+                for (xa, ya), (xb, yb) in zip(points, points[1:]):
+                    fill(min(xa, xb), min(ya, yb), max(xa, xb) + line, max(ya, yb) + line, WIRE)
+                    wires += 1
+        print(f"unit_map: {wires} wire segments of {len(wanted)} changed nets")
+    if args.used:
+        marked = 0
+        placed = {match.group(1).replace("\\", ""): (int(match.group(4)) / units, int(match.group(5)) / units)
+                  for match in re.finditer(r"- (\S+) (\S+)\s[^;]*?(PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                                           components)}
+        for row in open(args.used).read().splitlines()[1:]:
+            cell = row.split()[2]
+            if cell not in placed:
+                raise SystemExit(f"unit_map: used spare {cell} is not in the DEF")
+            x, y = placed[cell]
+            for ring in (3.0, 3.0 + 2 * line):
+                fill(x - ring, y - ring, x + ring, y - ring + line, USED)
+                fill(x - ring, y + ring, x + ring, y + ring + line, USED)
+                fill(x - ring, y - ring, x - ring + line, y + ring, USED)
+                fill(x + ring, y - ring, x + ring + line, y + ring, USED)
+            marked += 1
+        print(f"unit_map: {marked} used spares marked")
     for x0, y0, x1, y1 in read_regions(args.regions):
         fill(x0, y0, x1, y0 + line, REGION)
         fill(x0, y1 - line, x1, y1, REGION)
