@@ -170,11 +170,21 @@ runs, and one that starts later is dropped.
 
 The stream follows AXI4-Stream. A beat is transferred when ``fec_tvalid`` and
 ``fec_tready`` are high, and the outputs hold while ``fec_tready`` is low. Each
-burst gives one header beat followed by its payload beats, all with
-``fec_tid`` set to the port. Only payload decisions (symbols 256 and up) are
-sent. The beats of one port are in order. Beats of different ports interleave.
+burst that passed its preamble test gives one header beat followed by its
+payload beats, all with ``fec_tid`` set to the port. Only payload decisions
+(symbols 256 and up) are sent. The beats of one port are in order. Beats of
+different ports interleave.
 
-.. table:: Header beat, ``fec_tuser`` = 1, ``fec_tlast`` = 0, ``fec_tkeep`` all ones
+A burst that failed its preamble test (lock, header bit 24, at 0) is sent as
+its header beat alone, marked as a cut burst is, with ``fec_tlast`` = 1,
+``fec_tuser`` = 1 and ``fec_tkeep`` all ones. Its header fields are those of
+any header. Such a burst has lost carrier lock or was never sent, as by an ONU
+that did not answer its grant, so its decisions carry nothing for the FEC
+decoder. None of its payload beats enters the port's FIFO, and ``FEC_DROP<k>``
+does not count it. ``FAILS`` and the burst records count it as before. This
+rule came with ECO 1 on release 1.3 (specification, section Late changes).
+
+.. table:: Header beat, ``fec_tuser`` = 1, ``fec_tkeep`` all ones, ``fec_tlast`` = 0 (1 for a burst without lock)
 
    =========  ============================================
    Bits       Field
@@ -233,13 +243,18 @@ registers. The enable is set for the next cycle while the queue is empty, or
 holds one beat and the bus stood still in the present cycle. A beat that
 finds the queue empty and the output registers free goes straight to them.
 
+The slots that a burst without lock would have taken with its payload stay
+empty, so a port with a backlog takes them by the rules above. The latency of
+every other beat is as stated here.
+
 A low ``fec_tready`` holds the beats in their FIFOs, six beats a port, and adds
 the stall to their latency. A backlog then drains through the spare slots. The
 FIFOs hold a stall of 64 cycles in any 1,024 without loss. When a beat finds its
 FIFO full, the rest of that burst is dropped, the last beat already in the FIFO
 gets ``fec_tlast`` = 1 and ``fec_tuser`` = 1, and ``FEC_DROP<k>`` counts the
 burst. That beat can be the header. When the header itself finds the FIFO full,
-the whole burst is dropped without a mark and counted once.
+the whole burst is dropped without a mark and counted once, whether it has
+lock or not.
 
 6 Register ring
 ===============

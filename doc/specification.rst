@@ -38,19 +38,14 @@ Revision B is the same netlist in an outline 7% narrower.
 The RTL is frozen at commit f3b22f6, the last change that the first full pass
 of both levels called for (the grant scheduler's push stage). From then on an
 RTL change needs a reason from a report, a review or a failing test, named in
-its commit message. One change has followed, at commit f25bcf4: the top's
-scan ports were widened from 36 to 43 bits for seven more chains on ``clk``,
-since the top's three chains of up to 4,293 registers made each pattern
-shift 3.3 times longer than the partitions' chains need (integration notes,
-section Scan chains). The function is unchanged.
-
-One change has been made since, at commit f25bcf4. The top's scan ports were
+its commit message. One change has been made since, at commit f25bcf4. The top's scan ports were
 widened from 36 to 43 bits, because the top's three ``clk`` chains of up to
 4,293 registers made each pattern shift 3.3 times longer than the partition's
 longest chain of 1,298 needs (integration notes, section 8.2). The seven new
 ports carry seven more ``clk`` chains of the top (section 8). Their outputs are
 tied low in the RTL like those of the other chains of the top, and the
-functional logic is unchanged.
+functional logic is unchanged. Release 1.3 froze the layouts as well, and a
+later change of function is made in metal only (section 9).
 
 2 Clocks, resets and modes
 ==========================
@@ -730,3 +725,66 @@ reports, below the partition's longest chain of 1,298, so a pattern takes
 never mix clocks and never end on a synchronizer's first stage. Shift
 runs at 100 MHz on both clocks. The chains are stitched in the layout by
 location after the first global placement.
+
+9 Late changes
+==============
+
+Release 1.3 (commit a3b3076) is the base of both revisions for tapeout. A later
+change of function is made as a metal-only ECO on its final layouts. Every
+cell keeps its master and place, fill included, spare cells of the groups of
+section 5.6 take the new logic, and only the nets whose connections change are
+routed again. The RTL, bench and model stay as released, so that make rebuilds
+release 1.3's databases. Each ECO is a set of patches in ``eco/`` that make
+applies to a copy of them in the build folder, from which the patched
+synthesis, bench cases and bench are made. The ECO levels are signed off with
+the same limits as the base levels, and their configurations hold the frozen
+layers and the start database.
+
+9.1 ECO 1, a burst without lock is sent as its header alone
+------------------------------------------------------------
+
+A burst that fails its preamble test has lost carrier lock or was never sent,
+as when an ONU does not answer its grant. Its decisions carry nothing for the
+FEC decoder, yet before ECO 1 its payload beats took the port's slots on the
+bus and the decoder's cycles. After ECO 1 such a burst is sent as its header
+beat alone, marked as a cut burst, and its payload never enters the FIFO
+(interface specification, section 5.1). The change is summarized below.
+
+.. table:: ECO 1
+
+   ===================  ======================================================================
+   Item                 Content
+   ===================  ======================================================================
+   unit                 ``brx_pk_lane``, each of the eight lanes of the top's packer
+   RTL                  at the header push, ``push_last`` takes ``!sym_lock`` and ``dropping``
+                        takes ``overflow || !sym_lock``
+   next states changed  56: ``dropping`` and ``entry_last[0]`` to ``[5]`` of each lane, found
+                        by comparing the base synthesis with the patched one
+   frozen               both partitions, every cell and its place, fill, pins and their
+                        order, outline, ports and clock tree of the top
+   spare cells          5 or 6 a lane from one group of the lane: 46 in revision A, 45 in B
+   masks changed        M1 (via landings on cell pins), V1 to V4 and M2 to M5, and M6 and V5
+                        where a lock net that gains a load had a hop on M6; in revision B also
+                        V6 and M7 for the lock net of port 7
+   masks kept           V6 and above in revision A, V7 and above in revision B
+   ===================  ======================================================================
+
+Each lane's new logic reads the header register (``in_first``), the port's
+lock pin, the reset and the lane's existing not-``push_last`` net. A NOR2 gives
+a header without lock, an inverter and an AOI21 clear not-``push_last`` for such
+a header, and an AND2 with the reset sets ``dropping``. Where ``dropping``'s
+next state comes from an AO21, the new term enters both of its A inputs by an
+OR2 and an AO22, which leaves its late B input as it was. Elsewhere an OR2 adds
+it at the register's D pin.
+
+The group of each lane is chosen by its distance to the registers that the fix
+reads and writes. In revision A no group of lanes 3 to 6 lies within the
+plan's reach of 50 um of all seven changed registers of the lane together with
+the header register, because each lane's registers spread over 110 um from
+north to south and its two groups sit near either end. The chosen groups lie
+51.6 to 60.2 um from the farthest changed register. A group within reach of
+the changed registers but 112 um from the header register left that net at
+370 ps of slew against the limit of 320 ps in lane 6. This is a finding on the
+spare plan: a reach measured from each register alone does not cover a fix
+that spans a lane.
+
