@@ -45,6 +45,11 @@ and their limits are listed below.
    spare cells               ``scripts/spare_cells.py``    a placed or final DEF, the spare  see section 11
                                                            plan and the layout's report of
                                                            its groups
+   ECO cones                 ``scripts/eco_cones.py``      two synthesized netlists and the  a listing, which the ECO
+                                                           slow Liberty                      stage holds to its fix
+   ECO netlist               ``scripts/eco_netlist_        an ECO's netlist, its base and    see section 14
+                             diff.py``                     the stage's pins moved and
+                                                           spares used
    ========================  ============================  ================================  =========================
 
 The window check runs the kit's own DRC deck on a clipped window of a GDS.
@@ -790,6 +795,63 @@ that the project keeps are in ``tests/cases/``, named by check.
                                                                                 see section 11
    spare cells             the top's trial placement without the partition's    no LEF size for ``brx_port``, stops
                            abstract
+   spare cells, ECO        the ``eco_*`` cases of ``make spare-cells-test``     a listed spare still tied, of another kind,
+                                                                                on another net or absent fails ``used``; a
+                                                                                connected spare not listed fails
+                                                                                ``untied`` and ``output``
+   ECO cones               ``make eco1-cones-test``: a netlist against itself,  0 points changed, and the one register
+                           and against a copy with one gate inverted            behind the inverted gate listed
+   ECO stage               ``make eco1-stage-test``: the cone listing with a    the stage stops, that point has no fix
+                           changed point of ``u_grant`` added
+   ECO netlist             the bad cases of ``make eco1-diff-test``             each fails with its own fault, or stops,
+                                                                                see section 14
    ======================  ===================================================  ===========================================
 
 ``revb_pins/rev_b.def`` against ``rev_a.def`` passes.
+
+14 ECO checks
+=============
+
+A metal-only ECO (specification, section 9) is held to its base by the
+sign-off command's frozen check and by the checks below. ``make signoff`` runs
+them after the base levels' own checks, and every base check of section 1 on
+the ECO layouts too (``eco1-own``).
+
+The cone comparison simulates every compare point of two netlists whose
+registers keep their names, the base synthesis and the patched one, on 4,096
+random values of the registers, macro outputs and inputs, and lists the points
+whose values differ with their cones. For ECO 1 it lists 56 points, the D
+pins of ``dropping`` and ``entry_last[0]`` to ``[5]`` of each lane, and the ECO
+stage stops on any other point.
+
+The netlist comparison reads an ECO's final netlist, its base's, the stage's
+list of moved pins and its list of used spares. It fails on an added, removed
+or resized cell, a changed port, a moved pin that the stage did not declare or
+a declared move that is not there, and on a cell whose output changed that is
+not a listed spare or that drives another net than listed. It lists every
+changed cell and net. Its cases are in ``tests/cases/eco_diff`` with their
+runner, and are listed below.
+
+.. table:: ECO netlist cases
+
+   ==================  ==================================================  ==========================
+   Case                ECO netlist                                         Outcome
+   ==================  ==================================================  ==========================
+   good                a spare AND2 on the lane's net, an inverter moved   exit 0
+   added_cell          a cell added                                        ``added-instance``
+   removed_cell        a cell removed                                      ``removed-instance``
+   resized_cell        a cell of another size                              ``resized``
+   undeclared_move     a pin moved that the list does not hold             ``undeclared-move``
+   missing_move        a listed move not made                              ``missing-move``
+   spare_output        a spare driving another net than listed             ``spare-output``
+   not_a_spare         a functional cell's output moved                    ``not-a-spare``
+   port_added          a port added                                        ``port-added``
+   renamed_net         a net renamed with its pins                         ``undeclared-move``
+   garbled, empty      a netlist that cannot be read, or holds no module   exit 2
+   ==================  ==================================================  ==========================
+
+The spare cell check takes the stage's list of used spares (``--used``). A
+listed spare must be of its kind and group, drive its listed net and have no
+input left on a tie net. Every other spare keeps the rules of section 11. The
+check also lists the cells left in every group for a later fix.
+

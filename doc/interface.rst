@@ -41,7 +41,8 @@ block.
    ``fec_tkeep[15:0]``       out    clk       valid bytes of a payload beat
    ``fec_tlast``             out    clk       last beat of a burst
    ``fec_tid[2:0]``          out    clk       port number
-   ``fec_tuser``             out    clk       header beat, or a cut burst with ``fec_tlast``
+   ``fec_tuser``             out    clk       header beat, or with ``fec_tlast`` a cut burst or one
+                                                without lock
    ``fec_tready``            in     clk       FEC decoder ready
    ``ring_clk``              in     ..        register ring clock, 100 MHz, asynchronous to ``clk``
    ``ring_rst_n``            in     async     register ring reset, active low
@@ -178,11 +179,14 @@ different ports interleave.
 A burst that failed its preamble test (lock, header bit 24, at 0) is sent as
 its header beat alone, marked as a cut burst is, with ``fec_tlast`` = 1,
 ``fec_tuser`` = 1 and ``fec_tkeep`` all ones. Its header fields are those of
-any header. Such a burst has lost carrier lock or was never sent, as by an ONU
-that did not answer its grant, so its decisions carry nothing for the FEC
-decoder. None of its payload beats enters the port's FIFO, and ``FEC_DROP<k>``
-does not count it. ``FAILS`` and the burst records count it as before. This
-rule came with ECO 1 on release 1.3 (specification, section Late changes).
+any header. The test fails when the ONU did not answer its grant, when the
+carrier loop lost lock, or when the preamble held too many decision errors,
+and in each case the burst's decisions carry nothing for the FEC decoder. None
+of its payload beats enters the port's FIFO, and ``FEC_DROP<k>`` does not count
+it. ``FAILS`` and the burst records count it as before. Bit 24 tells such a
+header from a header that ends a burst cut by a full FIFO, which has lock and
+is counted by ``FEC_DROP<k>``. This rule came with ECO 1 on release 1.3
+(specification, section Late changes).
 
 .. table:: Header beat, ``fec_tuser`` = 1, ``fec_tkeep`` all ones, ``fec_tlast`` = 0 (1 for a burst without lock)
 

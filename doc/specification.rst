@@ -743,12 +743,13 @@ layers and the start database.
 9.1 ECO 1, a burst without lock is sent as its header alone
 ------------------------------------------------------------
 
-A burst that fails its preamble test has lost carrier lock or was never sent,
-as when an ONU does not answer its grant. Its decisions carry nothing for the
-FEC decoder, yet before ECO 1 its payload beats took the port's slots on the
-bus and the decoder's cycles. After ECO 1 such a burst is sent as its header
-beat alone, marked as a cut burst, and its payload never enters the FIFO
-(interface specification, section 5.1). The change is summarized below.
+A burst fails its preamble test when its ONU did not answer the grant, when the
+carrier loop lost lock, or when the preamble held too many decision errors. Its
+decisions carry nothing for the FEC decoder, yet before ECO 1 its payload beats
+took the port's slots on the bus and the decoder's cycles. After ECO 1 such a
+burst is sent as its header beat alone, marked as a cut burst, and its payload
+never enters the FIFO (interface specification, section 5.1). The change is
+summarized below.
 
 .. table:: ECO 1
 

@@ -377,11 +377,17 @@ proc move_loads {loads from to} {
   touch $to
 }
 
-
+# The core's released reset is the last stage of its synchronizer. The
+# copies of its state have parity 1 from a QN output and 0 from a Q output.
 set reset_source "NULL"
 foreach inst [$block getInsts] {
   if {[string match "u_clock_reset.core_stage2\$*" [$inst getName]]} {
-    set reset_source [output_net $inst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set reset_source [$iterm getNet]
+        set reset_parity [expr {[[$iterm getMTerm] getName] eq "QN" ? 1 : 0}]
+      }
+    }
   }
 }
 if {$reset_source eq "NULL"} {
@@ -515,7 +521,7 @@ foreach lane [lsort -integer [dict keys $changed]] {
   set header_true [expr {$header_p_excess < $header_n_excess && [dict exists $cells INVx1#2]}]
   lassign [nearest_copy [net_copies [[$block findITerm "u_port$lane/sym_lock"] getNet] 1] $center 0] lock
   set dropping_d [[$dropping findITerm D] getNet]
-  lassign [nearest_copy $reset_copies $center 1] reset
+  lassign [nearest_copy $reset_copies $center $reset_parity] reset
   set header_read [expr {$header_true ? "[$header_p getName] (header)" : "[$header_n getName] (header, inverted)"}]
   puts "eco1: lane $lane reads $header_read, [$lock getName] (lock),\
     [$reset getName] (reset), [$last_n getName] (not push_last), [$dropping_d getName] (dropping's next state)"
@@ -556,6 +562,15 @@ foreach lane [lsort -integer [dict keys $changed]] {
   # its wires. Elsewhere it enters at the register's D pin, by the group's OR2,
   # which its x2 drive makes faster there than the AO22.
   set dropping_driver [driver_of $dropping_d]
+
+  # The D pin is the functional input of a scan register, which shift mode
+  # does not select, and the old next state feeds that pin alone
+  if {![string match SDF* [[$dropping getMaster] getName]] || [$dropping findITerm SI] eq "NULL"} {
+    error "eco1: lane $lane, [$dropping getName] is not a scan register"
+  }
+  if {[llength [signal_loads $dropping_d]] != 1} {
+    error "eco1: lane $lane, [$dropping_d getName] drives [llength [signal_loads $dropping_d]] pins, not dropping's D alone"
+  }
   if {[string match AO21* [[$dropping_driver getMaster] getName]]} {
     set and_cell [dict get $cells AND2x2]
     set or_cell  [dict get $cells OR2x2]
