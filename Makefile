@@ -280,9 +280,10 @@ CONFIGS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
 LEVELS      := $(PARTITION) $(TOP)
 
 # Whole runs, each on its layout and its partition's views, into a folder of
-# its own. With make -j the runs go beside the layouts, but the tops' runs
-# take turns, since two at once would not fit in memory. Every run and check
-# goes on after a failure, and the target fails at the end if any failed.
+# its own. With make -j the runs go beside the layouts. At most two tops' runs
+# go at once: two took 30.8 GB at their common peak, against 47 GB, and a
+# third would not fit. Every run and check goes on after a failure, and the
+# target fails at the end if any failed.
 signoff_jobs   = $(if $(filter $(TOP) $(TOP)_revb,$(1)),6,4)
 signoff_inputs = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v \
                  $(call PARTITION_VIEWS,$(PARTITION)$(if $(filter %_revb,$(1)),_revb))
@@ -292,7 +293,6 @@ $(BUILD)/signoff/$(config).status: $(call signoff_inputs,$(config)) FORCE ; \
 	$(SIGNOFF) run signoff/$(config).toml -j $(call signoff_jobs,$(config)) --out $(BUILD)/signoff/$(config) \
 	  || status=$$$$?; \
 	echo $$$$status > $$@))
-$(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(TOP).status
 
 # A top's run reads its partition's finished run (levels, macro power), and a
 # run empties its folder when it starts, so the partition's run goes first
@@ -302,13 +302,14 @@ $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(PARTITION)_revb.status
 # The ECO levels' runs follow the base levels', and their own checks follow
 # the base levels' own checks
 signoff:
-	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status) $(ECO1_CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
+	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status) $(ECO1_CONFIGS:%=$(BUILD)/signoff/%.status) \
+	  $(ECO1_CONFIGS:%=$(BUILD)/signoff/%.drc7.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k equiv-final equiv-selftest revb-pins-test scan-shift-test scan-shift-break clock-tree-test hold-classes-test spare-cells-test || status=1; \
 	$(MAKE) -k eco1-own eco1-equiv eco1-diff eco1-diff-test eco1-spares eco1-cones-test eco1-stage-test || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) -k handoff handoff-test eco1-handoff || status=1; \
-	for config in $(CONFIGS) $(ECO1_CONFIGS); do \
+	for config in $(CONFIGS) $(ECO1_CONFIGS) $(ECO1_CONFIGS:%=%.drc7); do \
 	  [ "$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null)" = 0 ] \
 	    || { echo "signoff: $$config did not pass"; status=1; }; \
 	done; \

@@ -94,11 +94,13 @@ eco1_rtl_inputs = rm -rf $(1) && mkdir -p $(1)/in \
                   && tclsh tools/strip_ports.tcl $(2) $(1)/in/net.v $(SCAN_OUTPUTS) \
                   && cp -r $(ECO1_DIR)/$(TOP)/stages $(1)/in/
 
-$(foreach layout,$(ECO1_LAYOUTS),$(eval \
-$(BUILD)/$(layout)/eq_final/pass: $(ECO1_DIR)/$(TOP)/ref.v $(BUILD)/$(layout)/final.v ; \
-	$$(call eco1_rtl_inputs,$(REAL_BUILD)/$(layout)/eq_final,$(BUILD)/$(layout)/final.v) ; \
-	$$(call run_equiv,$(REAL_BUILD)/$(layout)/eq_final,$(TOP),$(CLOCKS_$(TOP)),$(FUNC_HOLD)) ; \
-	touch $$@))
+define eco1_equivalence
+$(BUILD)/$(1)/eq_final/pass: $(ECO1_DIR)/$(TOP)/ref.v $(BUILD)/$(1)/final.v
+	$$(call eco1_rtl_inputs,$(REAL_BUILD)/$(1)/eq_final,$(BUILD)/$(1)/final.v)
+	$$(call run_equiv,$(REAL_BUILD)/$(1)/eq_final,$(TOP),$(CLOCKS_$(TOP)),$(FUNC_HOLD))
+	touch $$@
+endef
+$(foreach layout,$(ECO1_LAYOUTS),$(eval $(call eco1_equivalence,$(layout))))
 
 $(BUILD)/$(TOP)_revb_$(ECO1)/eq_revb/pass: $(BUILD)/$(TOP)_$(ECO1)/final.v $(BUILD)/$(TOP)_revb_$(ECO1)/final.v $(ECO1_DIR)/$(TOP)/ref.v
 	folder=$(REAL_BUILD)/$(TOP)_revb_$(ECO1)/eq_revb; rm -rf $$folder && mkdir -p $$folder/in \
@@ -113,8 +115,10 @@ eco1-equiv: $(ECO1_LAYOUTS:%=$(BUILD)/%/eq_final/pass) $(BUILD)/$(TOP)_revb_$(EC
 
 # ========================================================== Sign-off =====
 
-# After the four base levels, the two ECO levels, one at a time as the
-# tops' runs are. The top's views of its partition are those of the base.
+# Each ECO level's run follows its base level's, so that at most two tops'
+# runs go at once. The top's views of its partition are those of the base.
+# The DRC deck's second draw of windows (--seed 7) runs on each ECO top
+# beside the rest, since it takes little memory.
 ECO1_CONFIGS := $(ECO1_LAYOUTS)
 $(foreach config,$(ECO1_CONFIGS),$(eval \
 $(BUILD)/signoff/$(config).status: $(BUILD)/$(config)/final.gds $(BUILD)/$(config)/final.v \
@@ -124,8 +128,12 @@ $(BUILD)/signoff/$(config).status: $(BUILD)/$(config)/final.gds $(BUILD)/$(confi
 	@mkdir -p $$(@D) && rm -f $$@; status=0; \
 	$(SIGNOFF) run signoff/$(config).toml -j 6 --out $(BUILD)/signoff/$(config) || status=$$$$?; \
 	echo $$$$status > $$@))
-$(BUILD)/signoff/$(TOP)_$(ECO1).status: | $(BUILD)/signoff/$(TOP)_revb.status
-$(BUILD)/signoff/$(TOP)_revb_$(ECO1).status: | $(BUILD)/signoff/$(TOP)_$(ECO1).status
+$(foreach config,$(ECO1_CONFIGS),$(eval \
+$(BUILD)/signoff/$(config).drc7.status: $(BUILD)/$(config)/final.gds $(BUILD)/$(config)/final.v FORCE ; \
+	@mkdir -p $$(@D) && rm -f $$@; status=0; \
+	$(SIGNOFF) run signoff/$(config).toml --only drc --seed 7 -j 2 --out $(BUILD)/signoff/$(config).drc7 \
+	  || status=$$$$?; \
+	echo $$$$status > $$@))
 
 # ========================================================= Own checks =====
 

@@ -80,7 +80,7 @@ index fe34390..79896cc 100644
      count = burst.length - PREAMBLE_LEN
      decisions = burst.decisions if burst.decisions is not None else [0] * count
 diff --git a/model/make_cases.py b/model/make_cases.py
-index b5c5352..81221c6 100644
+index b5c5352..a568694 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -111,7 +111,7 @@ class Case:
@@ -92,7 +92,49 @@ index b5c5352..81221c6 100644
          if key not in self.onus:
              self.onus[key] = bm.Onu(number, offset_mhz * 1e6, **options)
          return self.onus[key]
-@@ -648,8 +648,8 @@ def registers():
+@@ -327,6 +327,15 @@ class Case:
+ # ----------------------------------------------------------------------------
+ 
+ 
++# The bench's checks rest on which bursts fail their preamble test
++def planned_locks(case):
++    for burst in case.bursts:
++        planned = burst.source.silent or burst.source.corrupt > 0
++        if bool(burst.lock) == planned:
++            raise RuntimeError(f"{case.name}: port {burst.port} ONU {burst.onu} has lock "
++                               f"{burst.lock} after {burst.check_errors} preamble errors")
++
++
+ def workload():
+     case = Case("workload", 0xFFFFF000, 1)
+     case.set_time(FIRST_OFFER)
+@@ -537,8 +546,14 @@ def stall():
+ def reset_core():
+     case = Case("reset_core", 0x00001000, 7)
+     case.set_time(FIRST_OFFER)
++
++    # Ports 2 and 5 wait on silent ONUs and port 6 gets a corrupted preamble,
++    # so their headers leave alone before the reset and it falls in what would
++    # have been their payloads
++    failed = {2: {"silent": True}, 5: {"silent": True}, 6: {"corrupt": 16}}
+     for port in range(8):
+-        case.grant(GO + 2 * port, port, 300 + 10 * port, 1200, case.onu(70 + port, 12 * port - 40))
++        onu = case.onu(70 + port, 12 * port - 40, **failed.get(port, {}))
++        case.grant(GO + 2 * port, port, 300 + 10 * port, 1200, onu)
+     case.grant(GO + 20, 0, 1600, 600, case.onu(80, 5))
+     reset = 1000
+     for burst in case.bursts:
+@@ -556,7 +571,9 @@ def reset_core():
+     case.expect_counters(1, ("DROP_NOTIME",))
+     case.end = case.t(2300 + 700 + 400)
+     case.params[1] = case.end
++    case.params[2] = sum(1 << port for port in failed)
+     case.watchdog = case.cycle(case.end) + 10000
++    case.after_build = planned_locks
+     return case
+ 
+ 
+@@ -648,8 +665,8 @@ def registers():
      return case
  
  
@@ -103,7 +145,7 @@ index b5c5352..81221c6 100644
      case.set_time(FIRST_OFFER)
      port = 6
      good = case.onu(30, 22)
-@@ -664,6 +664,30 @@ def silent_onu():
+@@ -664,6 +681,47 @@ def silent_onu():
      check = 200 + 600 + 64 + 512 + 400
      case.params[0] = case.t(check)
      case.expect_record(1, check, port, 30)
@@ -128,13 +170,30 @@ index b5c5352..81221c6 100644
 +    case.params[7] = 200
 +    for k in (3, 4, 5):
 +        case.expect_port_counters(2, k, last=k in failed)
++
++    # A stall from the transfer of A's payload beat that leaves exactly its
++    # last six beats in port 0's FIFO, once the beats held past the FIFOs are
++    # filled. The header of B, which has no lock, then finds the FIFO full, so
++    # B is lost whole and counted once, and A's last beat leaves unmarked.
++    port = 0
++    a_start = 6000
++    a_beats = 20
++    case.grant(a_start - 200, port, a_start, bm.PREAMBLE_LEN + 16 * a_beats, case.onu(86, 18))
++    b_start = a_start + bm.PREAMBLE_LEN + 16 * a_beats + bm.MIN_BURST_GAP
++    case.grant(a_start - 198, port, b_start, 512, case.onu(87, -26, silent=True))
++    case.grant(a_start - 196, port, b_start + 1200, 512, case.onu(86, 18))
++    case.params[8] = len(case.bursts) - 3
++    case.params[9] = a_beats - FIFO_BEATS - OUTPUT_BEATS - 1
++    case.params[10] = 520
++    case.params[11] = len(case.bursts) - 2
++    case.expect_port_counters(2, port)
 +    for k in range(8):
-+        case.expect_reg(2, TOP, 0x10 + k, 0)
++        case.expect_reg(2, TOP, 0x10 + k, 1 if k == port else 0)
 +
      later = check + 8000
      case.params[1] = case.t(later - 500)
      case.grant(later - 300, port, later, 512, case.onu(31, -33))
-@@ -671,8 +695,20 @@ def silent_onu():
+@@ -671,8 +729,12 @@ def silent_onu():
      case.end = case.t(later + 512 + 64 + 600 + 400)
      case.params[2] = case.end
      case.expect_record(2, case.cycle(case.end), port, 30)
@@ -144,19 +203,11 @@ index b5c5352..81221c6 100644
 -    case.watchdog = case.cycle(case.end) + 12000
 +    case.watchdog = case.cycle(case.end) + 30000
 +
-+    # The bench's checks rest on which bursts fail
-+    def outcome(case):
-+        for burst in case.bursts:
-+            planned = burst.source.silent or burst.source.corrupt > 0
-+            if bool(burst.lock) == planned:
-+                raise RuntimeError(f"lock_fail: port {burst.port} ONU {burst.onu} has lock "
-+                                   f"{burst.lock} after {burst.check_errors} preamble errors")
-+
-+    case.after_build = outcome
++    case.after_build = planned_locks
      return case
  
  
-@@ -697,7 +733,7 @@ def counters():
+@@ -697,7 +759,7 @@ def counters():
  RUNS = {
      "workload": workload, "min_gap": min_gap, "same_onu": same_onu, "after_reset": after_reset,
      "grants": grants, "stall": stall, "reset_core": reset_core, "reset_ring": reset_ring,
@@ -165,7 +216,7 @@ index b5c5352..81221c6 100644
      "counters": counters,
  }
  
-@@ -707,10 +743,6 @@ def main(names):
+@@ -707,10 +769,6 @@ def main(names):
      for name in names or RUNS:
          case = RUNS[name]()
          case.write()
@@ -177,7 +228,7 @@ index b5c5352..81221c6 100644
  
  
 diff --git a/tb/brx_tb.sv b/tb/brx_tb.sv
-index e8c1349..d6bccf8 100644
+index e8c1349..41425a4 100644
 --- a/tb/brx_tb.sv
 +++ b/tb/brx_tb.sv
 @@ -3,7 +3,7 @@
@@ -189,7 +240,23 @@ index e8c1349..d6bccf8 100644
  
    // Info words written by the case generator
    localparam int INFO_M0           = 0;
-@@ -1050,7 +1050,16 @@ module brx_tb;
+@@ -785,6 +785,15 @@ module brx_tb;
+     join
+     drain();
+     check_regs(1);
++
++    // Each port given a failed burst sent its header alone before the reset.
++    // The bursts after the release may not be cut, so they arrive whole.
++    for (int k = 0; k < 8; k++) begin
++      if (u_fec.header_only[k] != int'(param(2) >> k & 32'd1)) begin
++        fail($sformatf("port %0d: %0d headers alone, expected %0d", k, u_fec.header_only[k],
++                       param(2) >> k & 32'd1));
++      end
++    end
+   endtask
+ 
+   task automatic run_reset_ring();
+@@ -1050,7 +1059,20 @@ module brx_tb;
      check_records(2);
    endtask
  
@@ -204,10 +271,14 @@ index e8c1349..d6bccf8 100644
 +    u_fec.long_length = int'(param(4));
 +    u_fec.take_from   = param(3);
 +    u_fec.take_length = int'(param(7));
++    u_fec.trigger_burst  = int'(param(8));
++    u_fec.trigger_beat   = int'(param(9));
++    u_fec.trigger_length = int'(param(10));
++    u_fec.lost_burst     = int'(param(11));
      fork
        u_grant.play();
      join_none
-@@ -1060,6 +1069,27 @@ module brx_tb;
+@@ -1060,6 +1082,35 @@ module brx_tb;
      drain();
      check_regs(2);
      check_records(2);
@@ -232,10 +303,18 @@ index e8c1349..d6bccf8 100644
 +        fail($sformatf("no backlog drained through slot %0d of port %0d", 2 * port, port));
 +      end
 +    end
++
++    // a header without lock that found port 0's FIFO full
++    $display("port 0: %0d bursts lost whole, %0d cut, %0d headers alone", u_fec.lost_whole[0],
++             u_fec.cuts[0], u_fec.header_only[0]);
++    if (u_fec.lost_whole[0] != 1 || u_fec.cuts[0] != 0 || u_fec.header_only[0] != 0) begin
++      fail($sformatf("port 0: %0d bursts lost whole and %0d cut, expected 1 and 0",
++                     u_fec.lost_whole[0], u_fec.cuts[0]));
++    end
    endtask
  
    // Counter events against clearing writes. A read of DROP_TYPE and a
-@@ -1215,7 +1245,7 @@ module brx_tb;
+@@ -1215,7 +1266,7 @@ module brx_tb;
        "reset_ring":  run_reset_ring();
        "reset_both":  run_reset_both();
        "registers":   run_registers();
@@ -245,7 +324,7 @@ index e8c1349..d6bccf8 100644
        default:       fail({"unknown test ", test});
      endcase
 diff --git a/tb/brx_tb_fec.sv b/tb/brx_tb_fec.sv
-index d072b6d..9c12abc 100644
+index d072b6d..bf1c3b7 100644
 --- a/tb/brx_tb_fec.sv
 +++ b/tb/brx_tb_fec.sv
 @@ -21,6 +21,10 @@ module brx_tb_fec (
@@ -259,7 +338,7 @@ index d072b6d..9c12abc 100644
    localparam logic [7:0] BEAT_LAST   = 8'h01;
    localparam logic [7:0] BEAT_USER   = 8'h02;
    localparam logic [7:0] BEAT_HEADER = 8'h04;
-@@ -65,6 +69,18 @@ module brx_tb_fec (
+@@ -65,6 +69,22 @@ module brx_tb_fec (
    int           header_cut_burst [8] = '{default: -1};
    int           low_total = 0;
    int           low_history [HISTORY] = '{default: 0};
@@ -270,6 +349,10 @@ index d072b6d..9c12abc 100644
 +  int           header_only [8] = '{default: 0};
 +  int           failed_payload = 0;
 +
++  // A burst whose header finds the FIFO full, which leaves no beat
++  int           lost_burst = -1;
++  int           lost_whole [8] = '{default: 0};
++
 +  // Payload beats of each port in each slot, within a window and once the
 +  // bus runs freely
 +  logic [31:0]  take_from = 32'd0;
@@ -278,7 +361,7 @@ index d072b6d..9c12abc 100644
  
    // Throughput window
    logic [31:0]  window_start = 32'd0;
-@@ -188,6 +204,7 @@ module brx_tb_fec (
+@@ -188,6 +208,7 @@ module brx_tb_fec (
          position[k]++;
        end
        current_burst[k] = -1;
@@ -286,7 +369,7 @@ index d072b6d..9c12abc 100644
      end
    endtask
  
-@@ -203,6 +220,7 @@ module brx_tb_fec (
+@@ -203,6 +224,7 @@ module brx_tb_fec (
      int           latency;
      int           stalled;
      int           symbols;
@@ -294,7 +377,7 @@ index d072b6d..9c12abc 100644
  
      k = int'(fec_tid);
      transferred++;
-@@ -210,6 +228,14 @@ module brx_tb_fec (
+@@ -210,6 +232,18 @@ module brx_tb_fec (
        $display("beat %h port %0d user %0d last %0d keep %h data %h", now, k, fec_tuser, fec_tlast,
                 fec_tkeep, fec_tdata);
      end
@@ -306,10 +389,14 @@ index d072b6d..9c12abc 100644
 +                     failed_burst[k], fec_tkeep, fec_tlast));
 +      return;
 +    end
++    if (position[k] < order[k].size() && burst_of(order[k][position[k]]) == lost_burst) begin
++      lost_whole[k]++;
++      skip_burst(k, lost_burst);
++    end
      if (position[k] >= order[k].size()) begin
        fail($sformatf("port %0d: unexpected beat, tuser %0d tlast %0d keep %h data %h", k,
                       fec_tuser, fec_tlast, fec_tkeep, fec_tdata));
-@@ -222,8 +248,15 @@ module brx_tb_fec (
+@@ -222,8 +256,15 @@ module brx_tb_fec (
      data  = beats[index][127:0];
      position[k]++;
  
@@ -326,7 +413,7 @@ index d072b6d..9c12abc 100644
        cuts[k]++;
        cut_time[k] = now;
        header_cuts[k]++;
-@@ -237,10 +270,22 @@ module brx_tb_fec (
+@@ -237,10 +278,22 @@ module brx_tb_fec (
        if ((flags & BEAT_LOCK) == 0) begin
          mask[24] = 1'b0;
        end
@@ -336,7 +423,7 @@ index d072b6d..9c12abc 100644
 +      if (!fec_tuser || fec_tlast != alone || fec_tkeep != 16'hffff || ((fec_tdata ^ data) & mask) != 0) begin
 +        fail($sformatf("port %0d burst %0d: header %h user %0d last %0d keep %h, expected %h last %0d",
 +                       k, burst, fec_tdata, fec_tuser, fec_tlast, fec_tkeep, data, alone));
-+      end
+       end
 +      if (alone) begin
 +        header_only[k]++;
 +        failed_burst[k]  = burst;
@@ -347,12 +434,12 @@ index d072b6d..9c12abc 100644
 +                         burst, 2 * k));
 +        end
 +        return;
-       end
++      end
 +      failed_burst[k]  = -1;
        current_burst[k] = burst;
        payload_beat[k]  = 0;
        nominal[k]       = -1;
-@@ -319,6 +364,11 @@ module brx_tb_fec (
+@@ -319,6 +372,11 @@ module brx_tb_fec (
      if (window_length > 0 && (now - window_start) < window_length) begin
        window_symbols += symbols;
      end
@@ -364,7 +451,7 @@ index d072b6d..9c12abc 100644
      if (burst == trigger_burst && payload_beat[k] == trigger_beat) begin
        late_from   = now + 32'd1;
        late_length = trigger_length;
-@@ -337,6 +387,7 @@ module brx_tb_fec (
+@@ -337,6 +395,7 @@ module brx_tb_fec (
      fec_tready = ready_at(now);
      if (!fec_tready) begin
        low_total++;
@@ -373,7 +460,7 @@ index d072b6d..9c12abc 100644
          window_low++;
        end
 diff --git a/tb/unit/tb_brx_packer.sv b/tb/unit/tb_brx_packer.sv
-index e433313..d0ea86c 100644
+index e433313..8c8e7d3 100644
 --- a/tb/unit/tb_brx_packer.sv
 +++ b/tb/unit/tb_brx_packer.sv
 @@ -80,6 +80,7 @@ module tb_brx_packer;
@@ -473,3 +560,44 @@ index e433313..d0ea86c 100644
      fec_tready = 1'b1;
      drain();
      check_empty("header cut");
+@@ -507,6 +529,40 @@ module tb_brx_packer;
+       errors++;
+     end
+ 
++    // Full FIFO at a header. With the bus stopped, a burst of a header and
++    // five beats fills port 3's FIFO, so its last beat is the sixth entry and
++    // nothing overflows. The next header finds the FIFO full, first without
++    // lock and then, in a second round, with it. Either burst is lost whole
++    // and counted once, and the last beat before it leaves unmarked.
++    for (int i = 0; i < 2; i++) begin
++      automatic int drops_before = drop_pulses;
++      automatic int cuts_before  = cuts;
++      automatic int beats_before = beats_seen;
++      fec_tready = 1'b0;
++      send_burst(2, 64, 8'h24 + 8'(i), 1'b1);
++      repeat (30) @(negedge clk);
++      send_burst(3, 80, 8'h3c + 8'(i), 1'b1);
++      repeat (64) @(negedge clk);
++      send_burst(3, 40, 8'hc3 + 8'(i), 1'(i));
++      while (expected[3].size() > 0 && expected[3][$].burst == burst_id - 1) begin
++        void'(expected[3].pop_back());
++      end
++      lost_bursts++;
++      repeat (16) @(negedge clk);
++      fec_tready = 1'b1;
++      drain();
++      check_empty(i == 0 ? "full FIFO, header without lock" : "full FIFO, header with lock");
++      $display("full FIFO, header %s lock: %0d beats, %0d cuts, %0d counted",
++               i == 0 ? "without" : "with", beats_seen - beats_before, cuts - cuts_before,
++               drop_pulses - drops_before);
++      if (beats_seen - beats_before != 11 || cuts != cuts_before || drop_pulses != drops_before + 1) begin
++        $error("full FIFO, header %s lock: %0d beats, %0d cuts and %0d counted, expected 11, 0 and 1",
++               i == 0 ? "without" : "with", beats_seen - beats_before, cuts - cuts_before,
++               drop_pulses - drops_before);
++        errors++;
++      end
++    end
++
+     // Skipped slot, every port in every phase, the other ports busy
+     begin
+       automatic int    failures = 0;
