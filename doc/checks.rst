@@ -822,7 +822,9 @@ registers keep their names, the base synthesis and the patched one, on 4,096
 random values of the registers, macro outputs and inputs, and lists the points
 whose values differ with their cones. For ECO 1 it lists 56 points, the D
 pins of ``dropping`` and ``entry_last[0]`` to ``[5]`` of each lane, and the ECO
-stage stops on any other point.
+stage stops on any other point. A point that differed only on rare values
+would be missed here, so the listing's completeness rests on the sign-off
+equivalence of the ECO netlists with the patched synthesis and RTL.
 
 The netlist comparison reads an ECO's final netlist, its base's, the stage's
 list of moved pins and its list of used spares. It fails on an added, removed

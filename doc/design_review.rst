@@ -720,3 +720,132 @@ The findings are listed below.
      - closed. Integration notes, section 3.2, the checks document,
        section 4, and the specification, section 5.6, follow the layout
        scripts, and the top trials were run again at 50 um.
+
+9 Review of ECO 1
+=================
+
+ECO 1 (design specification, section 9.1) was read against the requirements
+and the interface specification, sections 5.1 and 5.2, before its layouts
+were signed off, by a review that had no part in it. It covered the RTL and
+bench patches, the comparison of the base and patched synthesis, the ECO
+stage and the stage's outputs of both revisions (the spares used, the pins
+moved and the nets changed), and the two sign-off configurations. It ran the
+patched bench's twelve runs and the packer's unit bench on a copy of its own,
+hand-made faults of the lane's RTL on five of the runs and the unit bench,
+and a variant of ``reset_core`` with failed bursts, and it read an early
+sign-off trial of revision A (equivalence and RTL proved with the scan
+inputs held, frozen failing on M1 and M7). The review confirmed the
+following. The mapped logic matches the rule in every lane. A failed burst
+followed at the shortest gap by a locked one on the same port sends both as
+the rule says (``reset_ring``, port 0). Only A, B, D and Y pins move, so no
+scan pin, clock pin or shift path changes. The five AO21s that take the new
+term drive only their register's D pin. The findings are listed below.
+
+.. list-table:: Review of ECO 1
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Proposed fix
+     - State
+   * - R1
+     - The interface specification did not state the rule when the review
+       began. Once it did, the port table still called every beat with
+       ``fec_tuser`` and ``fec_tlast`` a cut burst, so a checker written from
+       the table counts ``lock_fail``'s header alone on port 2 as an
+       overflow that ``FEC_DROP2`` missed. Nothing said that bit 24 tells the
+       two apart, and the cause of a failed test was given as lost lock or
+       no burst, where ``lock_fail``'s port 2 fails on preamble errors with
+       the signal present.
+     - medium
+     - State the rule in sections 5.1 and 5.2, amend the port table, say
+       that bit 24 separates a failed burst's header from a cut one, name
+       the three causes, and enter the ECO here.
+     - closed. Interface sections 5.1 and 5.2, the port table and the
+       integration notes, section 11, say so.
+   * - R2
+     - In revision A the chosen groups of lanes 3 to 6 lie 51.6, 53.4, 55.3
+       and 60.2 um from their farthest changed register, beyond the plan's
+       50 um. Each lane's header register lies about 100 um from its
+       entries, and the lane's other group, within reach of the changed
+       registers (50.9, 49.6, 49.2 and 44.5 um), lies 108 to 111 um from
+       the header register. With it, lane 6's header flop drove the new
+       branch at 370 ps of slew against 320 ps. The stage only prints the
+       distance.
+     - medium
+     - Split a lane's fix over its two groups, the NOR2 near the header
+       register and the rest near the entries, with a strong driver on the
+       one net between them; or keep one group and list the lanes as a
+       finding on the plan.
+     - accepted. One group serves each lane, chosen by its distance to all
+       registers that the fix reads and writes, and the four lanes stand as
+       a finding on the spare plan (design specification, section 9.1). A
+       split puts a NOR2x1 on a net of about 100 um, the case that failed
+       slew. Revision B's groups lie within 26.5 to 41.9 um.
+   * - R3
+     - No test catches a wrong mark when a header without lock finds its
+       FIFO full: the mutant that marks the FIFO's last entry then
+       (``mark_entry`` with ``!sym_lock`` at the header) passes every run,
+       since the unit bench's only such case has that entry already marked.
+     - low
+     - Add a case whose last beat is the FIFO's sixth entry with no
+       overflow, and then a header without lock while the FIFO is full.
+     - closed. The unit bench runs it with a failed and with a locked
+       header, and ``lock_fail`` runs it on port 0 at cycle 6,000. Both kill
+       the mutant, and the mutant of the locked rule too.
+   * - R4
+     - No run resets the core during a failed burst, a state that ECO 1
+       adds (``reset_core`` had no burst without lock). A variant with two
+       silent ports and one corrupted preamble across the reset passed.
+     - low
+     - Add the failed bursts to ``reset_core``.
+     - closed. ``reset_core`` holds them on ports 2, 5 and 6 and checks the
+       next bursts whole after the release.
+   * - R5
+     - The check of the slots that a failed burst frees passes on one
+       beat a slot against more than none, not against a count that the
+       model predicts.
+     - low
+     - Compare against a predicted count, or lengthen the stall so that
+       several beats drain through each freed slot.
+     - open. The model has no slot-level view of the packer, and stalls of
+       64 to 90 cycles gave one or two beats a slot. The check does fail
+       when the two bursts pass their test (0 beats).
+   * - R6
+     - The stage assumed that ``dropping``'s old next state feeds its D pin
+       alone, that the reset's copies have parity 1 because its register
+       has only a QN output, and that ``dropping`` is a scan register. All
+       held, and a miss would have shown only at the equivalence check.
+     - low
+     - Check each in the stage.
+     - closed. The stage stops on each, and takes the reset's parity from
+       its register's output pin. The layouts came out the same.
+   * - R7
+     - The cone comparison rests on 4,096 random values a point, so a next
+       state that differs only on a rare input would be missed and show
+       only at the final equivalence check.
+     - low
+     - Say that the list's completeness rests on that check.
+     - closed. The checks document, section 14, says so, and the ECO
+       netlists are proved equal to the patched synthesis and RTL.
+   * - R8
+     - Lock nets that gain a load and had a hop above M5 are routed again
+       on M2 to M5 and grow: in revision B the lock nets of ports 0, 5, 6
+       and 7 go from 50.1, 35.8, 47.3 and 47.6 um to 66.8, 56.1, 59.0 and
+       63.7 um. Lane 7's group in revision B lies in the 5.1 um east
+       channel, where the route closed with no violation.
+     - low
+     - Confirm with sign-off's timing and electrical checks, or route only
+       the new branch and keep the hops.
+     - closed. Sign-off's slack and electrical checks pass in both
+       revisions on the ECO layouts. The router reroutes a net that gains a
+       load whole, so the hops go, and the frozen layers are set after them.
+   * - R9
+     - None found on scan, on the mapping against the rule and on the RTL
+       patch against every point of the change.
+     - ..
+     - ..
+     - ..
+

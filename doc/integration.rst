@@ -694,3 +694,44 @@ and hold*, section 6, and *Spare cells and balanced scan chains*, section 6).
 The spread of the partition clock branches, open at release 1.2 with 11.3 ps
 in revision B against its 10 ps budget, is 3.3 ps in revision A and 6.5 ps in
 revision B in release 1.3 and is closed (section 4.3).
+
+11 ECO 1
+========
+
+ECO 1 changes what the FEC stream carries for a burst that fails its preamble
+test (interface specification, section 5.1). Its layouts are release 1.3's
+with spare cells connected in metal, so the outline, pins, pin order, ports,
+clock tree and every timing budget of sections 2 to 5 are unchanged, as are
+both partitions. The hand-off views of the ECO tops are in ``handoff/A_eco1``
+and ``handoff/B_eco1`` beside the partition of the same revision.
+
+11.1 FEC decoder side
+---------------------
+
+The consumer sees the following for each kind of burst.
+
+.. table:: Bursts on the FEC stream after ECO 1
+
+   ========================================  =========================================  ===============
+   Burst                                     Beats on the stream                        ``FEC_DROP<k>``
+   ========================================  =========================================  ===============
+   passed its preamble test                  header, then every payload beat, the last  not counted
+                                             with ``fec_tlast``
+   passed, cut by a full FIFO                header and the beats before the cut, the   counted once
+                                             last of them with ``fec_tlast`` and
+                                             ``fec_tuser``
+   failed its preamble test                  the header alone, with ``fec_tlast``,      not counted
+                                             ``fec_tuser`` and ``fec_tkeep`` all ones,
+                                             bit 24 at 0
+   header found the FIFO full                nothing                                    counted once
+   ========================================  =========================================  ===============
+
+A decoder that treats every beat with ``fec_tlast`` and ``fec_tuser`` as the
+end of a cut burst still frames the stream correctly. It can tell a failed
+burst by bit 24 of that beat, which is 1 on every header of a burst cut
+later, because only a burst with lock sends payload. ``FAILS`` and the burst
+records count failed bursts as before, so the MAC's accounting is unchanged.
+The payload slots that a failed burst leaves free go to ports with a
+backlog, which therefore drain sooner after a stall, and the latency of every
+other beat stays within the 300 cycles of interface section 5.2.
+
