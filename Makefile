@@ -279,6 +279,9 @@ $(BUILD)/$(layout)/final.v: $(BUILD)/$(layout)/$(call last_stage,$(layout)).odb 
 CONFIGS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
 LEVELS      := $(PARTITION) $(TOP)
 
+# A release runs each level with the release bars (SIGNOFF_FLAGS=--release)
+SIGNOFF_FLAGS ?=
+
 # Whole runs, each on its layout and its partition's views, into a folder of
 # its own. With make -j the runs go beside the layouts. At most two tops' runs
 # go at once: two took 30.8 GB at their common peak, against 47 GB, and a
@@ -290,7 +293,7 @@ signoff_inputs = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v \
 $(foreach config,$(CONFIGS),$(eval \
 $(BUILD)/signoff/$(config).status: $(call signoff_inputs,$(config)) FORCE ; \
 	@mkdir -p $$(@D) && rm -f $$@; status=0; \
-	$(SIGNOFF) run signoff/$(config).toml -j $(call signoff_jobs,$(config)) --out $(BUILD)/signoff/$(config) \
+	$(SIGNOFF) run signoff/$(config).toml $(SIGNOFF_FLAGS) -j $(call signoff_jobs,$(config)) --out $(BUILD)/signoff/$(config) \
 	  || status=$$$$?; \
 	echo $$$$status > $$@))
 

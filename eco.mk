@@ -126,7 +126,7 @@ $(BUILD)/signoff/$(config).status: $(BUILD)/$(config)/final.gds $(BUILD)/$(confi
     $(call PARTITION_VIEWS,$(call block_of,$(config))) FORCE \
     | $(BUILD)/signoff/$(call base_of,$(config)).status ; \
 	@mkdir -p $$(@D) && rm -f $$@; status=0; \
-	$(SIGNOFF) run signoff/$(config).toml -j 6 --out $(BUILD)/signoff/$(config) || status=$$$$?; \
+	$(SIGNOFF) run signoff/$(config).toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/$(config) || status=$$$$?; \
 	echo $$$$status > $$@))
 $(foreach config,$(ECO1_CONFIGS),$(eval \
 $(BUILD)/signoff/$(config).drc7.status: $(BUILD)/$(config)/final.gds $(BUILD)/$(config)/final.v FORCE ; \
