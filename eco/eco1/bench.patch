@@ -1,5 +1,3 @@
-diff --git a/design.json b/design.json
-index c209623..991a8d6 100644
 --- a/design.json
 +++ b/design.json
 @@ -90,7 +90,7 @@
@@ -11,8 +9,6 @@ index c209623..991a8d6 100644
        "+test=counters"
      ]
    },
-diff --git a/designs/brx_port.json b/designs/brx_port.json
-index a4e24fe..0f261ef 100644
 --- a/designs/brx_port.json
 +++ b/designs/brx_port.json
 @@ -79,7 +79,7 @@
@@ -24,11 +20,9 @@ index a4e24fe..0f261ef 100644
        "+test=counters"
      ]
    },
-diff --git a/model/brx_model.py b/model/brx_model.py
-index fe34390..79896cc 100644
 --- a/model/brx_model.py
 +++ b/model/brx_model.py
-@@ -202,7 +202,7 @@ class Onu:
+@@ -202,7 +202,7 @@
      """Transmitter and channel of one ONU as seen by one port."""
  
      def __init__(self, number, offset_hz, amplitude=44.0, isi=0.12 - 0.08j,
@@ -37,7 +31,7 @@ index fe34390..79896cc 100644
          self.number = number
          self.offset_hz = offset_hz
          self.amplitude = amplitude
-@@ -210,6 +210,7 @@ class Onu:
+@@ -210,6 +210,7 @@
          self.timing = timing
          self.linewidth_hz = linewidth_hz
          self.silent = silent
@@ -45,7 +39,7 @@ index fe34390..79896cc 100644
  
  
  def raised_cosine(rolloff=0.25, span=8, shift=0.0):
-@@ -223,8 +224,11 @@ def raised_cosine(rolloff=0.25, span=8, shift=0.0):
+@@ -223,8 +224,11 @@
      return pulse
  
  
@@ -58,7 +52,7 @@ index fe34390..79896cc 100644
      payload = rng.choice([-1.0, 1.0], size=(length - PREAMBLE_LEN, 2))
      return np.array(pre + [complex(i, q) for i, q in payload])
  
-@@ -239,7 +243,7 @@ def port_samples(t0, count, bursts, rng, noise=3.0):
+@@ -239,7 +243,7 @@
          if onu.silent:
              continue
          first = wrap(start - t0)
@@ -67,7 +61,7 @@ index fe34390..79896cc 100644
          pulse = raised_cosine(shift=onu.timing)
          half = (len(pulse) - 1) // 2
          impulses = np.zeros(OVER * length, dtype=complex)
-@@ -582,6 +586,11 @@ def header_beat(burst, port):
+@@ -582,6 +586,11 @@
  
  def burst_beats(burst, port):
      """(tdata, tkeep, tlast, tuser, header) for every beat of a burst."""
@@ -79,11 +73,9 @@ index fe34390..79896cc 100644
      beats = [(header_beat(burst, port), 0xFFFF, 0, 1, 1)]
      count = burst.length - PREAMBLE_LEN
      decisions = burst.decisions if burst.decisions is not None else [0] * count
-diff --git a/model/make_cases.py b/model/make_cases.py
-index b5c5352..a568694 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -111,7 +111,7 @@ class Case:
+@@ -111,7 +111,7 @@
          return bm.wrap(time - self.m0)
  
      def onu(self, number, offset_mhz, **options):
@@ -92,7 +84,7 @@ index b5c5352..a568694 100644
          if key not in self.onus:
              self.onus[key] = bm.Onu(number, offset_mhz * 1e6, **options)
          return self.onus[key]
-@@ -327,6 +327,15 @@ class Case:
+@@ -327,6 +327,15 @@
  # ----------------------------------------------------------------------------
  
  
@@ -108,7 +100,7 @@ index b5c5352..a568694 100644
  def workload():
      case = Case("workload", 0xFFFFF000, 1)
      case.set_time(FIRST_OFFER)
-@@ -537,8 +546,14 @@ def stall():
+@@ -537,8 +546,14 @@
  def reset_core():
      case = Case("reset_core", 0x00001000, 7)
      case.set_time(FIRST_OFFER)
@@ -124,7 +116,7 @@ index b5c5352..a568694 100644
      case.grant(GO + 20, 0, 1600, 600, case.onu(80, 5))
      reset = 1000
      for burst in case.bursts:
-@@ -556,7 +571,9 @@ def reset_core():
+@@ -556,7 +571,9 @@
      case.expect_counters(1, ("DROP_NOTIME",))
      case.end = case.t(2300 + 700 + 400)
      case.params[1] = case.end
@@ -134,7 +126,7 @@ index b5c5352..a568694 100644
      return case
  
  
-@@ -648,8 +665,8 @@ def registers():
+@@ -648,8 +665,8 @@
      return case
  
  
@@ -145,7 +137,7 @@ index b5c5352..a568694 100644
      case.set_time(FIRST_OFFER)
      port = 6
      good = case.onu(30, 22)
-@@ -664,6 +681,47 @@ def silent_onu():
+@@ -664,6 +681,51 @@
      check = 200 + 600 + 64 + 512 + 400
      case.params[0] = case.t(check)
      case.expect_record(1, check, port, 30)
@@ -162,6 +154,10 @@ index b5c5352..a568694 100644
 +                   case.onu(80 + k, 40 - 13 * k))
 +    for k, onu in failed.items():
 +        case.grant(start - 380 + 2 * k, k, start + 400 + 5 * k, 512, onu)
++
++    # Port 6's last beat of nine decisions closes by its position count, which
++    # the failed burst of min_gap on that port held before ECO 1
++    case.grant(start - 370, 6, start + 18, 2105, case.onu(89, -38))
 +    stall = (start + 920, 64)
 +    case.params[3] = case.t(stall[0])
 +    case.params[4] = stall[1]
@@ -193,7 +189,7 @@ index b5c5352..a568694 100644
      later = check + 8000
      case.params[1] = case.t(later - 500)
      case.grant(later - 300, port, later, 512, case.onu(31, -33))
-@@ -671,8 +729,12 @@ def silent_onu():
+@@ -671,8 +733,12 @@
      case.end = case.t(later + 512 + 64 + 600 + 400)
      case.params[2] = case.end
      case.expect_record(2, case.cycle(case.end), port, 30)
@@ -207,7 +203,7 @@ index b5c5352..a568694 100644
      return case
  
  
-@@ -697,7 +759,7 @@ def counters():
+@@ -697,7 +763,7 @@
  RUNS = {
      "workload": workload, "min_gap": min_gap, "same_onu": same_onu, "after_reset": after_reset,
      "grants": grants, "stall": stall, "reset_core": reset_core, "reset_ring": reset_ring,
@@ -216,7 +212,7 @@ index b5c5352..a568694 100644
      "counters": counters,
  }
  
-@@ -707,10 +769,6 @@ def main(names):
+@@ -707,10 +773,6 @@
      for name in names or RUNS:
          case = RUNS[name]()
          case.write()
@@ -227,8 +223,6 @@ index b5c5352..a568694 100644
      return 0
  
  
-diff --git a/tb/brx_tb.sv b/tb/brx_tb.sv
-index e8c1349..41425a4 100644
 --- a/tb/brx_tb.sv
 +++ b/tb/brx_tb.sv
 @@ -3,7 +3,7 @@
@@ -240,7 +234,7 @@ index e8c1349..41425a4 100644
  
    // Info words written by the case generator
    localparam int INFO_M0           = 0;
-@@ -785,6 +785,15 @@ module brx_tb;
+@@ -785,6 +785,15 @@
      join
      drain();
      check_regs(1);
@@ -256,7 +250,7 @@ index e8c1349..41425a4 100644
    endtask
  
    task automatic run_reset_ring();
-@@ -1050,7 +1059,20 @@ module brx_tb;
+@@ -1050,7 +1059,20 @@
      check_records(2);
    endtask
  
@@ -278,7 +272,7 @@ index e8c1349..41425a4 100644
      fork
        u_grant.play();
      join_none
-@@ -1060,6 +1082,35 @@ module brx_tb;
+@@ -1060,6 +1082,35 @@
      drain();
      check_regs(2);
      check_records(2);
@@ -314,7 +308,7 @@ index e8c1349..41425a4 100644
    endtask
  
    // Counter events against clearing writes. A read of DROP_TYPE and a
-@@ -1215,7 +1266,7 @@ module brx_tb;
+@@ -1215,7 +1266,7 @@
        "reset_ring":  run_reset_ring();
        "reset_both":  run_reset_both();
        "registers":   run_registers();
@@ -323,11 +317,9 @@ index e8c1349..41425a4 100644
        "counters":    run_counters();
        default:       fail({"unknown test ", test});
      endcase
-diff --git a/tb/brx_tb_fec.sv b/tb/brx_tb_fec.sv
-index d072b6d..bf1c3b7 100644
 --- a/tb/brx_tb_fec.sv
 +++ b/tb/brx_tb_fec.sv
-@@ -21,6 +21,10 @@ module brx_tb_fec (
+@@ -21,6 +21,10 @@
    // A stall this long before a beat's first decision can still hold it up
    localparam int DRAIN_LOOKBACK = 512;
  
@@ -338,7 +330,7 @@ index d072b6d..bf1c3b7 100644
    localparam logic [7:0] BEAT_LAST   = 8'h01;
    localparam logic [7:0] BEAT_USER   = 8'h02;
    localparam logic [7:0] BEAT_HEADER = 8'h04;
-@@ -65,6 +69,22 @@ module brx_tb_fec (
+@@ -65,6 +69,22 @@
    int           header_cut_burst [8] = '{default: -1};
    int           low_total = 0;
    int           low_history [HISTORY] = '{default: 0};
@@ -361,7 +353,7 @@ index d072b6d..bf1c3b7 100644
  
    // Throughput window
    logic [31:0]  window_start = 32'd0;
-@@ -188,6 +208,7 @@ module brx_tb_fec (
+@@ -188,6 +208,7 @@
          position[k]++;
        end
        current_burst[k] = -1;
@@ -369,7 +361,7 @@ index d072b6d..bf1c3b7 100644
      end
    endtask
  
-@@ -203,6 +224,7 @@ module brx_tb_fec (
+@@ -203,6 +224,7 @@
      int           latency;
      int           stalled;
      int           symbols;
@@ -377,7 +369,7 @@ index d072b6d..bf1c3b7 100644
  
      k = int'(fec_tid);
      transferred++;
-@@ -210,6 +232,18 @@ module brx_tb_fec (
+@@ -210,6 +232,18 @@
        $display("beat %h port %0d user %0d last %0d keep %h data %h", now, k, fec_tuser, fec_tlast,
                 fec_tkeep, fec_tdata);
      end
@@ -396,7 +388,7 @@ index d072b6d..bf1c3b7 100644
      if (position[k] >= order[k].size()) begin
        fail($sformatf("port %0d: unexpected beat, tuser %0d tlast %0d keep %h data %h", k,
                       fec_tuser, fec_tlast, fec_tkeep, fec_tdata));
-@@ -222,8 +256,15 @@ module brx_tb_fec (
+@@ -222,8 +256,15 @@
      data  = beats[index][127:0];
      position[k]++;
  
@@ -413,7 +405,7 @@ index d072b6d..bf1c3b7 100644
        cuts[k]++;
        cut_time[k] = now;
        header_cuts[k]++;
-@@ -237,10 +278,22 @@ module brx_tb_fec (
+@@ -237,10 +278,22 @@
        if ((flags & BEAT_LOCK) == 0) begin
          mask[24] = 1'b0;
        end
@@ -423,7 +415,7 @@ index d072b6d..bf1c3b7 100644
 +      if (!fec_tuser || fec_tlast != alone || fec_tkeep != 16'hffff || ((fec_tdata ^ data) & mask) != 0) begin
 +        fail($sformatf("port %0d burst %0d: header %h user %0d last %0d keep %h, expected %h last %0d",
 +                       k, burst, fec_tdata, fec_tuser, fec_tlast, fec_tkeep, data, alone));
-       end
++      end
 +      if (alone) begin
 +        header_only[k]++;
 +        failed_burst[k]  = burst;
@@ -434,12 +426,12 @@ index d072b6d..bf1c3b7 100644
 +                         burst, 2 * k));
 +        end
 +        return;
-+      end
+       end
 +      failed_burst[k]  = -1;
        current_burst[k] = burst;
        payload_beat[k]  = 0;
        nominal[k]       = -1;
-@@ -319,6 +372,11 @@ module brx_tb_fec (
+@@ -319,6 +372,11 @@
      if (window_length > 0 && (now - window_start) < window_length) begin
        window_symbols += symbols;
      end
@@ -451,7 +443,7 @@ index d072b6d..bf1c3b7 100644
      if (burst == trigger_burst && payload_beat[k] == trigger_beat) begin
        late_from   = now + 32'd1;
        late_length = trigger_length;
-@@ -337,6 +395,7 @@ module brx_tb_fec (
+@@ -337,6 +395,7 @@
      fec_tready = ready_at(now);
      if (!fec_tready) begin
        low_total++;
@@ -459,11 +451,9 @@ index d072b6d..bf1c3b7 100644
        if (window_length > 0 && (now - window_start) < window_length) begin
          window_low++;
        end
-diff --git a/tb/unit/tb_brx_packer.sv b/tb/unit/tb_brx_packer.sv
-index e433313..8c8e7d3 100644
 --- a/tb/unit/tb_brx_packer.sv
 +++ b/tb/unit/tb_brx_packer.sv
-@@ -80,6 +80,7 @@ module tb_brx_packer;
+@@ -80,6 +80,7 @@
    int beats_seen;
    int cuts;
    int header_cuts;
@@ -471,7 +461,7 @@ index e433313..8c8e7d3 100644
    int lost_bursts;
    int drop_pulses;
    int payload_in_window;
-@@ -139,6 +140,7 @@ module tb_brx_packer;
+@@ -139,6 +140,7 @@
    // ------------------------------------------------------------------------
    // Port drivers
    // ------------------------------------------------------------------------
@@ -479,7 +469,7 @@ index e433313..8c8e7d3 100644
    task automatic send_burst(input int port, input int decisions, input logic [7:0] onu,
                              input logic lock);
      beat_t       beat;
-@@ -150,7 +152,7 @@ module tb_brx_packer;
+@@ -150,7 +152,7 @@
      length = 16'(decisions + 256);
      beat.data  = {100'd0, 3'(port), lock, length, onu};
      beat.keep  = 16'hffff;
@@ -488,7 +478,7 @@ index e433313..8c8e7d3 100644
      beat.user  = 1'b1;
      beat.burst = id;
      beat.first_cycle = -1;
-@@ -176,7 +178,9 @@ module tb_brx_packer;
+@@ -176,7 +178,9 @@
        if (fill == 16 || n == decisions - 1) begin
          beat.keep = 16'hffff >> (16 - fill);
          beat.last = n == decisions - 1;
@@ -499,7 +489,7 @@ index e433313..8c8e7d3 100644
          fill = 0;
          beat.data = '0;
        end
-@@ -244,6 +248,7 @@ module tb_brx_packer;
+@@ -244,6 +248,7 @@
            header_cuts += int'(want.user);
            cut_burst[port] = want.burst;
          end
@@ -507,7 +497,7 @@ index e433313..8c8e7d3 100644
  
          // Without a backlog every payload beat leaves in its port's own slot.
          // A header whose first beat completes in the cycle before that slot
-@@ -378,6 +383,7 @@ module tb_brx_packer;
+@@ -378,6 +383,7 @@
      beats_seen  = 0;
      cuts        = 0;
      header_cuts = 0;
@@ -515,7 +505,7 @@ index e433313..8c8e7d3 100644
      lost_bursts = 0;
      drop_pulses = 0;
      latency_min = 1 << 30;
-@@ -414,11 +420,16 @@ module tb_brx_packer;
+@@ -414,11 +420,16 @@
      wait fork;
      drain();
      check_empty("steady");
@@ -533,7 +523,7 @@ index e433313..8c8e7d3 100644
  
      // Throughput with every port inside a long payload
      window_start = cycle + 400;
-@@ -491,13 +502,24 @@ module tb_brx_packer;
+@@ -491,13 +502,24 @@
  
      // Port 2 fills the output queue and stops the bus. Then a burst of a
      // header and four beats leaves one entry of port 5 free, which the next
@@ -560,7 +550,7 @@ index e433313..8c8e7d3 100644
      fec_tready = 1'b1;
      drain();
      check_empty("header cut");
-@@ -507,6 +529,40 @@ module tb_brx_packer;
+@@ -507,6 +529,40 @@
        errors++;
      end
  
