@@ -163,7 +163,7 @@ own_eco1 = mkdir -p $(OWN_DIR)/$(2); status=0; \
 	  FUNC_SDC=constraints/$(TOP)_func.sdc SHIFT_SDC=constraints/$(TOP)_shift.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	$(call FLOW_ENV,$(4)) python3 scripts/check_floorplan.py $(TOP) --revision $(1) \
-	  --def $(BUILD)/$(2)/final.def || status=1; \
+	  --def $(BUILD)/$(2)/final.def --spares $(BUILD)/$(4)/spares.rpt || status=1; \
 	exit $$status
 
 .PHONY: eco1-own $(foreach rev,A B,own-$(rev)_$(ECO1))
