@@ -13,6 +13,20 @@ brx,setup_slack_ns,0.036633
 brx,synth_cells,27193
 brx,timed_endpoints,54108
 brx,wire_length_um,591419
+brx_eco1,bench_symbols_per_cycle,8
+brx_eco1,cell_area_um2,7232.79
+brx_eco1,core_area_um2,128249
+brx_eco1,die_area_um2,129440
+brx_eco1,excepted_endpoints,438
+brx_eco1,exceptions,18
+brx_eco1,hold_slack_ns,0.011678
+brx_eco1,max_delays_ns,1
+brx_eco1,period_ns,1
+brx_eco1,power_mw,287.842
+brx_eco1,setup_slack_ns,0.037235
+brx_eco1,synth_cells,27126
+brx_eco1,timed_endpoints,54108
+brx_eco1,wire_length_um,593330
 brx_port,bench_symbols_per_cycle,8
 brx_port,cell_area_um2,4614.73
 brx_port,core_area_um2,13335.7
@@ -53,3 +67,17 @@ brx_revb,setup_slack_ns,0.036331
 brx_revb,synth_cells,27193
 brx_revb,timed_endpoints,54108
 brx_revb,wire_length_um,572226
+brx_revb_eco1,bench_symbols_per_cycle,8
+brx_revb_eco1,cell_area_um2,7096.19
+brx_revb_eco1,core_area_um2,119248
+brx_revb_eco1,die_area_um2,120373
+brx_revb_eco1,excepted_endpoints,438
+brx_revb_eco1,exceptions,18
+brx_revb_eco1,hold_slack_ns,0.008636
+brx_revb_eco1,max_delays_ns,1
+brx_revb_eco1,period_ns,1
+brx_revb_eco1,power_mw,285.907
+brx_revb_eco1,setup_slack_ns,0.036257
+brx_revb_eco1,synth_cells,27126
+brx_revb_eco1,timed_endpoints,54108
+brx_revb_eco1,wire_length_um,573481
