@@ -108,28 +108,28 @@ ECO configurations (release 1.3 runs of a3b3076, and the recording runs of 93947
 
 .. table:: Release 1.3 against ECO 1
 
-   ===============================  ==========  =================  =================
-   Figure                           Limit       Revision A         Revision B
-   ===============================  ==========  =================  =================
-   sign-off verdict                 PASS        PASS, PASS         PASS, PASS
-   setup, func, SS                  >= 0 ps     +36.6, +37.2 ps    +36.3, +36.3 ps
-   hold, func, FF                   >= 0 ps     +11.7, +11.7 ps    +8.6, +8.6 ps
-   setup, shift, SS                 >= 0 ps     +642.5, +642.5 ps  +490.0, +490.0 ps
-   slew at SS                       <= 320 ps   213.7, 274.1 ps    224.6, 236.1 ps
-   capacitance                      <= 23.04 fF  6.5, 17.2 fF       12.0, 15.0 fF
-   supply drop                      <= 1.2%     0.72, 0.72%        0.71, 0.71%
-   block skew (own check)           <= 100 ps   93.0, 93.0 ps      98.2, 98.1 ps
-   block insertion (own check)      <= 595 ps   441.1, 441.4 ps    452.4, 452.5 ps
-   flat setup, func, SS             >= 0 ps     +36.6, +37.2 ps    +28.4, +28.4 ps
-   flat hold, func, FF              >= 0 ps     +10.1, +10.1 ps    +8.6, +8.6 ps
-   router violations                0           0, 0               0, 0
-   DRC, judged windows              0           0, 0 (266 of 1,326)  0, 0 (249 of 1,241)
-   LVS                              PASS        PASS, PASS         PASS, PASS
-   placed cells, cell area          ..          39,222, 7,232.8 um2 (same)  36,703, 7,096.2 um2 (same)
-   power, workload                  ..          287.8, 287.8 mW    285.9, 285.9 mW
-   coverage, lines / branches       >= 90%      99.0 / 98.4%, same  98.7 / 97.8%, same
-   mutants, all / control           >= 85 / 70%  100 / 95%, 100 / 90%  100 / 95%, 100 / 90%
-   ===============================  ==========  =================  =================
+   ===============================  ===========  ============================  ============================
+   Figure                           Limit        Revision A                    Revision B
+   ===============================  ===========  ============================  ============================
+   sign-off verdict                 PASS         PASS, PASS                    PASS, PASS
+   setup, func, SS                  >= 0 ps      +36.6, +37.2 ps               +36.3, +36.3 ps
+   hold, func, FF                   >= 0 ps      +11.7, +11.7 ps               +8.6, +8.6 ps
+   setup, shift, SS                 >= 0 ps      +642.5, +642.5 ps             +490.0, +490.0 ps
+   slew at SS                       <= 320 ps    213.7, 274.1 ps               224.6, 236.1 ps
+   capacitance                      <= 23.04 fF  6.5, 17.2 fF                  12.0, 15.0 fF
+   supply drop                      <= 1.2%      0.72, 0.72%                   0.71, 0.71%
+   block skew (own check)           <= 100 ps    93.0, 93.0 ps                 98.2, 98.1 ps
+   block insertion (own check)      <= 595 ps    441.1, 441.4 ps               452.4, 452.5 ps
+   flat setup, func, SS             >= 0 ps      +36.6, +37.2 ps               +28.4, +28.4 ps
+   flat hold, func, FF              >= 0 ps      +10.1, +10.1 ps               +8.6, +8.6 ps
+   router violations                0            0, 0                          0, 0
+   DRC, judged windows              0            0, 0 (266 of 1,326)           0, 0 (249 of 1,241)
+   LVS                              PASS         PASS, PASS                    PASS, PASS
+   placed cells, cell area          ..           39,222, 7,232.8 um2 (same)    36,703, 7,096.2 um2 (same)
+   power, workload                  ..           287.8, 287.8 mW               285.9, 285.9 mW
+   coverage, lines / branches       >= 90%       99.0 / 98.4%, same            98.7 / 97.8%, same
+   mutants, all / control           >= 85 / 70%  100 / 95%, 100 / 90%          100 / 95%, 100 / 90%
+   ===============================  ===========  ============================  ============================
 
 The frozen check passed all its items in both revisions: ports, clock tree,
 base layers, pins, pin order, outline and each held layer with 0 changes, and
