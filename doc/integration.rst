@@ -735,3 +735,28 @@ The payload slots that a failed burst leaves free go to ports with a
 backlog, which therefore drain sooner after a stall, and the latency of every
 other beat stays within the 300 cycles of interface section 5.2.
 
+11.2 Sign-off state of ECO 1
+----------------------------
+
+Both ECO levels pass their whole sign-off runs with the frozen table held:
+the start layout's ports, clock tree, cells and places, pins, pin order and
+outline unchanged, and V6 and the layers above in revision A, V7 and above
+in revision B, unchanged. Their figures are listed below (recording runs of
+the ECO configurations, run record *ECO 1, metal-only change of the top*).
+
+.. table:: Sign-off figures of the ECO 1 tops
+
+   ================================  ===============  ======================  ======================
+   Figure                            Limit            Revision A              Revision B
+   ================================  ===============  ======================  ======================
+   cells added or removed            0                0                       0
+   cells moved or resized            0                0                       0
+   nets routed again                 <= 120           107                     106
+   setup, func, SS, 5% OCV           >= 0 ps          +37.2 ps                +36.3 ps
+   hold, func, FF                    >= 0 ps          +11.7 ps                +8.6 ps
+   slew at SS                        <= 320 ps        274.1 ps                236.1 ps
+   supply drop                       <= 1.2%          0.72%                   0.71%
+   block clock skew                  <= 100 ps        93.0 ps                 98.1 ps
+   router violations, DRC markers    0                0, 0                    0, 0
+   ================================  ===============  ======================  ======================
+
