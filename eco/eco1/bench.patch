@@ -126,7 +126,7 @@
      return case
  
  
-@@ -648,8 +665,8 @@
+@@ -648,13 +665,14 @@
      return case
  
  
@@ -137,7 +137,13 @@
      case.set_time(FIRST_OFFER)
      port = 6
      good = case.onu(30, 22)
-@@ -664,6 +681,51 @@
+     case.grant(GO, port, 200, 600, good)
+     case.grant(GO + 10, port, 200 + 600 + 64, 512, case.onu(30, 22, silent=True))
++    case.grant(GO + 12, port, 200 + 600 + 64 + 512 + 64, 600, good)
+ 
+     # a failed burst hands its own seeds to the next burst of the same ONU
+     case.grant(GO + 20, 2, 210, 600, case.onu(40, -18))
+@@ -664,6 +682,51 @@
      check = 200 + 600 + 64 + 512 + 400
      case.params[0] = case.t(check)
      case.expect_record(1, check, port, 30)
@@ -189,7 +195,7 @@
      later = check + 8000
      case.params[1] = case.t(later - 500)
      case.grant(later - 300, port, later, 512, case.onu(31, -33))
-@@ -671,8 +733,12 @@
+@@ -671,8 +734,12 @@
      case.end = case.t(later + 512 + 64 + 600 + 400)
      case.params[2] = case.end
      case.expect_record(2, case.cycle(case.end), port, 30)
@@ -203,7 +209,7 @@
      return case
  
  
-@@ -697,7 +763,7 @@
+@@ -697,7 +764,7 @@
  RUNS = {
      "workload": workload, "min_gap": min_gap, "same_onu": same_onu, "after_reset": after_reset,
      "grants": grants, "stall": stall, "reset_core": reset_core, "reset_ring": reset_ring,
@@ -212,7 +218,7 @@
      "counters": counters,
  }
  
-@@ -707,10 +773,6 @@
+@@ -707,10 +774,6 @@
      for name in names or RUNS:
          case = RUNS[name]()
          case.write()
