@@ -167,11 +167,17 @@ the scan inputs held at 0.
 6 Not run or open
 =================
 
-- The rec runs' mutant draw kept one survivor in the lanes, mutant 103 of
-  lane 6's position count, which ``min_gap`` caught at release 1.3 through a
-  port-6 burst whose last beat held nine decisions. ECO 1 makes that burst a
-  header alone, so ``lock_fail`` now holds a locked burst of that shape on
-  port 6, which catches it (d336d3e). The release run measures the draw again.
+- The recording runs' mutant draw kept one survivor in the lanes, mutant 103
+  of lane 6's position count, which ``min_gap`` caught at release 1.3 through
+  a port-6 burst whose last beat held nine decisions. ECO 1 makes that burst a
+  header alone, so ``lock_fail`` holds a locked burst of that shape on port 6
+  since d336d3e, and the release 1.4 run caught mutant 103. That run's draw
+  kept mutant 30 instead (bit 52 of the write data of port 6's ONU state
+  memory stuck at 0), which ``silent_onu`` caught at release 1.3 through the
+  payload of the silent burst. Since 7a83cb9 ``lock_fail`` sends that ONU a
+  locked burst right after its silent one, and a run of ``brx_eco1``'s
+  function checks caught both (100% of all mutants, 95% of control mutants,
+  mutant 93 of the base the only survivor).
 - Review finding R5 stays open: the check of the freed slots passes on one
   beat a slot against more than none.
 - Revision A's groups of lanes 3 to 6 lie beyond the plan's reach of 50 um
@@ -180,5 +186,6 @@ the scan inputs held at 0.
 - The global-route overflow of the base layouts (70 and 491 tracks) is
   unchanged by ECO 1, whose own route stored no congestion marker; it stays
   in ``signoff/pending``.
-- The ECO levels' second DRC draw (``--seed 7``) runs in the release run and
-  is recorded there, not here.
+- The ECO levels' second DRC draw (``--seed 7``) ran in the release 1.4 run
+  and passed on both tops (run record *Release run of make signoff, release
+  1.4*).
