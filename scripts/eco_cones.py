@@ -100,7 +100,7 @@ def read_netlist(path):
 
     instances = {}
     body = text.split(");", 1)[1]
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.M | re.S):
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", body, re.M | re.S):
         cell, name, connections = match.groups()
         if cell in ("input", "output", "wire", "module", "endmodule"):
             continue
