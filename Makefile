@@ -187,11 +187,14 @@ FLOW_ENV     = REVISION=$(call revision_of,$(1)) \
 # pinned: the top routes with eight, the partition with four
 layout_threads = $(if $(filter $(TOP) $(TOP)_revb,$(1)),8,4)
 
+# The ECO stages' procedures are read by the ECO stages alone
+FLOW_COMMON := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
+
 # $(1) layout, $(2) stage, $(3) previous stage or - for the first
 define layout_stage
 $(BUILD)/$(1)/$(2).odb: override THREADS := $(call layout_threads,$(1))
 $(BUILD)/$(1)/$(2).key: KEY_FILES = flow/$(call level_of,$(1))/$(2).tcl \
-    $(wildcard flow/$(call level_of,$(1))/setup.tcl flow/$(call level_of,$(1))/*.txt flow/common/*.tcl) flow/spares.txt \
+    $(wildcard flow/$(call level_of,$(1))/setup.tcl flow/$(call level_of,$(1))/*.txt) $(FLOW_COMMON) flow/spares.txt \
     constraints/$(call level_of,$(1))_func.sdc constraints/$(call level_of,$(1))_shift.sdc \
     $(if $(filter-out -,$(3)),$(BUILD)/$(1)/$(3).odb,$(call first_inputs,$(1))) tools/tools.mk
 $(BUILD)/$(1)/$(2).key: $(if $(filter-out -,$(3)),$(BUILD)/$(1)/$(3).odb,$(call first_inputs,$(1)))

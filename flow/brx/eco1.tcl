@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/eco.tcl
 set_thread_count $threads
+set eco_name eco1
 
 set base_db    [env_or BASE_DB    build/brx/patch.odb]
 set cones_file [env_or CONES      build/eco1/cones.txt]
@@ -44,35 +46,15 @@ set block [ord::get_db_block]
 # Changed registers
 # ----------------------------------------------------------------------------
 
-# The comparison of the base and patched synthesis lists the points whose
-# next state changed. Each must be a lane's dropping or entry_last register.
+# Each changed point must be a lane's dropping or entry_last register
 set changed {}
-set channel [open $cones_file]
-foreach line [split [read $channel] \n] {
-  if {![regexp {^changed (\S+) (\S+)} $line -> kind point]} {
-    if {[regexp {^only_} $line]} {
-      error "eco1: $line, which no fix here covers"
-    }
-    continue
-  }
-  if {![regexp {^u_packer\.gen_lane\[(\d+)\]\.u_lane\.(dropping|entry_last\[\d\])\$\S*/D$} $point -> lane register]} {
-    error "eco1: changed point $point has no fix here"
-  }
-  dict lappend changed $lane $register
-}
-close $channel
-if {[dict size $changed] == 0} {
-  error "eco1: $cones_file lists no changed point"
+foreach point [read_changed_points $cones_file {^u_packer\.gen_lane\[(\d+)\]\.u_lane\.(dropping|entry_last\[\d\])\$\S*/D$}] {
+  dict lappend changed {*}$point
 }
 
 # ----------------------------------------------------------------------------
 # Queries
 # ----------------------------------------------------------------------------
-
-# The database keeps the brackets of a flattened name escaped
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 
 proc lane_prefix {lane} {
   return [db_name "u_packer.gen_lane\[$lane\].u_lane."]
@@ -92,145 +74,6 @@ proc lane_register {lane name} {
     error "eco1: [llength $found] registers named $prefix*"
   }
   return [lindex $found 0]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc is_inverter {inst} {
-  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
-}
-
-# The net and its copies through buffers, and through inverter pairs when
-# polarity is asked for: {net parity} pairs, parity 0 for the same value
-proc net_copies {net {through_inverters 0}} {
-  set found {}
-  set queue [list [list $net 0]]
-  set seen {}
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue entry]
-    lassign $entry current parity
-    if {[dict exists $seen [$current getName]]} {
-      continue
-    }
-    dict set seen [$current getName] 1
-    lappend found $entry
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set next_parity -1
-      if {[is_buffer $inst]} {
-        set next_parity $parity
-      } elseif {$through_inverters && [is_inverter $inst]} {
-        set next_parity [expr {1 - $parity}]
-      }
-      if {$next_parity < 0} {
-        continue
-      }
-      set output [output_net $inst]
-      if {$output ne "NULL"} {
-        lappend queue [list $output $next_parity]
-      }
-    }
-  }
-  return $found
-}
-
-# Names of a net's copies through buffers and inverters of one parity
-proc copies_of_parity {net parity} {
-  set names {}
-  foreach entry [net_copies $net 1] {
-    if {[lindex $entry 1] == $parity} {
-      lappend names [[lindex $entry 0] getName]
-    }
-  }
-  return $names
-}
-
-# Walks back from a net through buffers to the net that its logic drives
-proc buffer_root {net} {
-  set driver [driver_of $net]
-  while {$driver ne "" && [is_buffer $driver]} {
-    set net [[$driver findITerm A] getNet]
-    set driver [driver_of $net]
-  }
-  return $net
-}
-
-# Nets of the logic in front of a pin's net, up to registers and blocks
-proc cone_nets {net} {
-  set found {}
-  set stack [list $net]
-  set seen {}
-  while {[llength $stack] > 0} {
-    set stack [lassign $stack current]
-    if {$current eq "NULL" || [dict exists $seen [$current getName]]} {
-      continue
-    }
-    dict set seen [$current getName] 1
-    lappend found $current
-    set driver [driver_of $current]
-    if {$driver eq "" || [regexp {^(SDF|DFF|ICG|brx_port)} [[$driver getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend stack [$iterm getNet]
-      }
-    }
-  }
-  return $found
-}
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc distance {a b} {
-  lassign $a ax ay
-  lassign $b bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-# Nearest pin of a net to a point, in um along x and y
-proc net_distance {net point} {
-  set best 1e30
-  foreach iterm [$net getITerms] {
-    set best [expr {min($best, [distance [inst_center [$iterm getInst]] $point])}]
-  }
-  return $best
-}
-
-# Highest routing level of a net's wires, 0 for none
-proc top_wire_level {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set top 0
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL"} {
-      set top [expr {max($top, [$layer getRoutingLevel])}]
-    }
-  }
-  return $top
 }
 
 # The copy of the parity asked for nearest the point, among those wired
@@ -257,125 +100,11 @@ proc nearest_copy {copies point parity} {
   return [list [lindex $best 1] [lindex $best 0 0]]
 }
 
-# A spare is free while every input sits on its group's tie net and its
-# output drives nothing
-proc spare_is_free {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return 0
-    }
-    if {[$iterm isInputSignal] && ![string match spare_*_low_* [[$iterm getNet] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# The lane's groups that hold a free cell of every kind asked for, each with
-# its cells by kind and its center
-proc lane_groups {lane kinds} {
-  set groups {}
-  foreach inst [$::block getInsts] {
-    if {![regexp "^(spare_lane${lane}_\\d+)_(\[A-Za-z0-9\]+)_\\d+\$" [$inst getName] -> group kind]} {
-      continue
-    }
-    if {[spare_is_free $inst]} {
-      dict lappend groups $group $kind $inst
-    }
-  }
-  set usable {}
-  dict for {group members} $groups {
-    set cells {}
-    foreach {kind inst} $members {
-      if {[lsearch -exact $kinds $kind] < 0} {
-        continue
-      }
-      if {![dict exists $cells $kind]} {
-        dict set cells $kind $inst
-      } elseif {![dict exists $cells $kind#2]} {
-        dict set cells $kind#2 $inst
-      }
-    }
-    if {[llength [lsearch -all -inline -not [dict keys $cells] *#2]] == [llength $kinds]} {
-      dict set usable $group $cells
-    }
-  }
-  return $usable
-}
-
-proc group_center {cells} {
-  set sum_x 0.0
-  set sum_y 0.0
-  dict for {kind inst} $cells {
-    lassign [inst_center $inst] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [dict size $cells]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
 
-set touched  {}
-set extended {}
-set used     {}
-set moves    {}
-
-# Every pin that the fix moves, as INSTANCE/PIN OLD_NET NEW_NET
-proc log_move {iterm old new} {
-  set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
-  lappend ::moves [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $old_name [$new getName]]
-}
-
-proc touch {net} {
-  dict set ::touched [$net getName] $net
-}
-
-# A net that only gains loads keeps its wires, and the router adds the
-# branches to the new pins
-proc extend {net} {
-  dict set ::extended [$net getName] $net
-}
-
-# A used spare stays dont_touch, like its tie net, once its pins are moved
-proc take_input {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  $inst setDoNotTouch 0
-  if {$old ne "NULL"} {
-    touch $old
-    $old setDoNotTouch 0
-    $iterm disconnect
-    $old setDoNotTouch 1
-  }
-  $iterm connect $net
-  $inst setDoNotTouch 1
-  log_move $iterm $old $net
-  extend $net
-}
-
-proc drive_new_net {inst name} {
-  set net [odb::dbNet_create $::block $name]
-  $inst setDoNotTouch 0
-  [$inst findITerm Y] connect $net
-  $inst setDoNotTouch 1
-  log_move [$inst findITerm Y] NULL $net
-  touch $net
-  return $net
-}
-
-proc move_loads {loads from to} {
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $to
-    log_move $iterm $from $to
-  }
-  touch $from
-  touch $to
-}
+set used {}
 
 # The core's released reset is the last stage of its synchronizer. The
 # copies of its state have parity 1 from a QN output and 0 from a Q output.
@@ -414,9 +143,9 @@ foreach lane [lsort -integer [dict keys $changed]] {
   # Not push_last: the AO21 in every entry's write value that gives
   # !closing & !in_last | header, from those three registers
   set drivers [lmap entry $entries { driver_of [[$entry findITerm D] getNet] }]
-  set header_nets [copies_of_parity [output_net $first] 1]
-  set closing_nets [copies_of_parity [output_net [lane_register $lane closing]] 0]
-  set in_last_nets [copies_of_parity [output_net [lane_register $lane in_last]] 0]
+  set header_nets [copies_of_parity [driven_net $first] 1]
+  set closing_nets [copies_of_parity [driven_net [lane_register $lane closing]] 0]
+  set in_last_nets [copies_of_parity [driven_net [lane_register $lane in_last]] 0]
   set common {}
   foreach entry $entries {
     foreach net [cone_nets [[$entry findITerm D] getNet]] {
@@ -458,7 +187,7 @@ foreach lane [lsort -integer [dict keys $changed]] {
       continue
     }
     set inst [$iterm getInst]
-    if {[lsearch -exact $drivers $inst] >= 0 || [dict exists $entry_nets [[output_net $inst] getName]]} {
+    if {[lsearch -exact $drivers $inst] >= 0 || [dict exists $entry_nets [[driven_net $inst] getName]]} {
       lappend last_loads $iterm
     } else {
       puts "eco1: lane $lane, [$last_n getName] also drives [$inst getName], which keeps it"
@@ -477,7 +206,7 @@ foreach lane [lsort -integer [dict keys $changed]] {
   foreach entry $entries {
     lappend fix_points [inst_center $entry]
   }
-  set groups [lane_groups $lane $fix_cells]
+  set groups [spare_groups spare_lane$lane $fix_cells]
   if {[dict size $groups] == 0} {
     error "eco1: lane $lane has no group with a free $fix_cells"
   }
@@ -485,17 +214,17 @@ foreach lane [lsort -integer [dict keys $changed]] {
   set best_cost 1e30
   dict for {group cells} $groups {
     set group_point [group_center $cells]
-    set cost [expr {[distance $group_point [lindex $fix_points 0]] + [distance $group_point [lindex $fix_points 1]]
-                    + [distance $group_point [lindex $fix_points 2]]}]
+    set cost [expr {[manhattan $group_point [lindex $fix_points 0]] + [manhattan $group_point [lindex $fix_points 1]]
+                    + [manhattan $group_point [lindex $fix_points 2]]}]
     foreach point [lrange $fix_points 3 end] {
-      set cost [expr {$cost + [distance $group_point $point] / 6.0}]
+      set cost [expr {$cost + [manhattan $group_point $point] / 6.0}]
     }
     set farthest 0.0
     foreach inst [concat [list $dropping] $entries] {
-      set farthest [expr {max($farthest, [distance [inst_center $inst] $group_point])}]
+      set farthest [expr {max($farthest, [manhattan [inst_center $inst] $group_point])}]
     }
     puts [format "eco1: lane %s, group %s: %.1f um to the header's register, %.1f um to the farthest changed register, cost %.1f" \
-      $lane $group [distance $group_point [lindex $fix_points 0]] $farthest $cost]
+      $lane $group [manhattan $group_point [lindex $fix_points 0]] $farthest $cost]
     if {$cost < $best_cost} {
       set best_group $group
       set best_cost $cost
@@ -507,7 +236,7 @@ foreach lane [lsort -integer [dict keys $changed]] {
   # The plan's reach runs from a register to its nearest group
   set best_distance 0.0
   foreach inst [concat [list $dropping] $entries] {
-    set best_distance [expr {max($best_distance, [distance [inst_center $inst] $center])}]
+    set best_distance [expr {max($best_distance, [manhattan [inst_center $inst] $center])}]
   }
   if {$best_distance > $spare_reach} {
     puts "eco1: lane $lane, group $best_group lies [format %.1f $best_distance] um from a changed register, beyond the plan's $spare_reach um"
@@ -515,7 +244,7 @@ foreach lane [lsort -integer [dict keys $changed]] {
 
   # The header is read inverted, or true through the group's second inverter
   # where every inverted copy is wired higher
-  set header_copies [net_copies [output_net $first] 1]
+  set header_copies [net_copies [driven_net $first] 1]
   lassign [nearest_copy $header_copies $center 0] header_n header_n_excess
   lassign [nearest_copy $header_copies $center 1] header_p header_p_excess
   set header_true [expr {$header_p_excess < $header_n_excess && [dict exists $cells INVx1#2]}]
@@ -611,28 +340,13 @@ foreach lane [lsort -integer [dict keys $changed]] {
     lassign [inst_center $inst] x y
     set distance_um $best_distance
     puts $report [format "%-5s %-18s %-28s %-8s %9.3f %9.3f %9.1f  %s" \
-      $lane $best_group [$inst getName] $kind $x $y $distance_um [[output_net $inst] getName]]
+      $lane $best_group [$inst getName] $kind $x $y $distance_um [[driven_net $inst] getName]]
     lappend used [$inst getName]
   }
 }
 close $report
 
-# Every touched net is routed again from nothing
-foreach {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set channel [open $out_dir/eco1_changes.txt w]
-foreach move $moves {
-  puts $channel [join $move " "]
-}
-close $channel
-set changed_nets [lsort -unique [concat [dict keys $touched] [dict keys $extended]]]
-set channel [open $out_dir/eco1_nets.txt w]
-puts $channel [join $changed_nets \n]
-close $channel
+set changed_nets [write_changes]
 puts "eco1: [llength $used] spare cells used, [dict size $touched] nets routed anew,\
   [llength $changed_nets] nets changed"
 
@@ -640,55 +354,14 @@ puts "eco1: [llength $used] spare cells used, [dict size $touched] nets routed a
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# Each other routed net is held as special wiring of its own shapes while the
-# changed nets route, so the router sees it as fixed and leaves its wires as
-# they were. Its own wire is set aside meanwhile and attached again after.
-set held {}
-set held_shapes 0
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [dict exists $extended [$net getName]]
-      || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set origin [$via getBBox]
-      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$origin xMin]}] \
-        [expr {[$shape yMin] - [$origin yMin]}] NONE
-    } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-        [$shape xMax] [$shape yMax] NONE
-    }
-    incr held_shapes
-  }
-  set wire [$net getWire]
-  $wire detach
-  $net setSpecial
-  lappend held [list $net $wire]
-}
-puts "eco1: [llength $held] nets held as $held_shapes special shapes"
+set held [hold_other_nets]
 
 set_routing_layers -signal $eco_layers -clock $clock_layers
 global_route -congestion_report_file $out_dir/eco1_congestion.rpt -allow_congestion
 detailed_route -bottom_routing_layer $eco_bottom -top_routing_layer $eco_top \
   -droute_time_limit $route_time_limit -output_drc $out_dir/eco1_drc.rpt
 
-foreach entry $held {
-  lassign $entry net wire
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  $wire attach $net
-}
+release_held_nets $held
 global_connect
 
 save_stage eco1
