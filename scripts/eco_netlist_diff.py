@@ -349,8 +349,8 @@ def read_changes(path):
 
 def read_spares(path):
     lines = read_lines(path)
-    if not lines or lines[0].split()[:3] != ["lane", "group", "cell"]:
-        raise InputError(f"{path}:1: expected the header 'lane group cell kind ...'")
+    if not lines or lines[0].split()[:3] not in (["lane", "group", "cell"], ["bit", "group", "cell"]):
+        raise InputError(f"{path}:1: expected the header 'lane group cell kind ...' or 'bit group cell kind ...'")
     spares = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split()

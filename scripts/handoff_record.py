@@ -100,12 +100,20 @@ def readme(args, stages, commit, changes, made):
         text += [paragraph(
             "Revision B has the netlists of revision A in an outline 7% narrower. Its north, south "
             "and west pins keep revision A's coordinates, and its east pins move with the east edge.")]
-    if args.eco:
+    if args.eco == "eco1":
         text += [paragraph(
             f"These are the views after {args.eco.upper().replace('ECO', 'ECO ')}, a metal-only change of "
             f"the top on release 1.3, in which a burst that fails its preamble test is sent as its header "
             f"alone. The top's cells and places are those of release 1.3; spare cells take the change. "
             f"The partition is release 1.3's.")]
+    elif args.eco == "eco2":
+        text += [paragraph(
+            "These are the views after ECO 2, a metal-only change of the partition on release 1.3, in "
+            "which a soft bit saturates at -7 as at +7. The partition's cells and places are those of "
+            "release 1.3; spare cells take the change. The top is release 1.4's, with ECO 1, and its "
+            "own layout is unchanged.")]
+    elif args.eco:
+        raise ValueError(f"no description of {args.eco}")
     text += [paragraph("The levels are listed below with the layout stage that their views come from.")]
     rows = []
     for level in (top, partition):
@@ -205,7 +213,7 @@ def main():
     parser = argparse.ArgumentParser(description="Manifest and README of one revision's views")
     parser.add_argument("folder", help="hand-off folder of the revision")
     parser.add_argument("--revision", required=True, choices=["A", "B"])
-    parser.add_argument("--eco", help="name of the ECO whose top these views are, such as eco1")
+    parser.add_argument("--eco", help="name of the ECO whose views these are, eco1 or eco2")
     parser.add_argument("--sources", required=True, help="folder of the views' source lists")
     parser.add_argument("--stage", action="append", default=[], metavar="LEVEL=STAGE")
     parser.add_argument("--top", default="brx")

@@ -194,7 +194,7 @@ def read_used(path):
     the net it drives."""
     with open(path) as handle:
         lines = [(number, line.split()) for number, line in enumerate(handle, 1) if line.strip()]
-    if not lines or lines[0][1] != USED_HEADER:
+    if not lines or lines[0][1] not in (USED_HEADER, ["bit"] + USED_HEADER[1:]):
         raise InputError("%s: the first line is not the header %s" % (path, " ".join(USED_HEADER)))
 
     used = {}

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# unit_map.py : top's cells coloured by unit, with placement regions
+# unit_map.py : cells of a level coloured by unit, with placement regions
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -20,6 +20,16 @@ UNITS = [
     (r"^u_top_regs\.", (240, 220, 60)),
     (r"", (150, 150, 150)),
 ]
+PORT_UNITS = [
+    (r"^spare_", (40, 230, 255)),
+    (r"^u_carrier\.", (230, 60, 60)),
+    (r"^u_equalizer\.", (60, 190, 80)),
+    (r"^u_ifest\.", (250, 160, 40)),
+    (r"^u_shifter\.", (170, 90, 220)),
+    (r"^u_frontend\.|^u_prebuf\.", (240, 220, 60)),
+    (r"^u_burst_ctrl\.|^u_onu_state\.|^u_reg_stop\.", (150, 220, 120)),
+    (r"", (150, 150, 150)),
+]
 PARTITION = (200, 220, 235)
 BACKGROUND = (20, 20, 20)
 REGION = (255, 255, 255)
@@ -32,7 +42,7 @@ def read_sizes(lef_files):
     sizes = {}
     for lef in lef_files:
         text = open(lef).read()
-        for match in re.finditer(r"MACRO (\S+)(.*?)END \1", text, re.S):
+        for match in re.finditer(r"^MACRO (\S+)\s*\n(.*?)^END \1\b", text, re.S | re.M):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
@@ -67,13 +77,16 @@ def write_png(path, width, height, pixels):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--regions", required=True)
+    parser.add_argument("--level", choices=["brx", "brx_port"], default="brx")
+    parser.add_argument("--regions", help="the top's placement regions, which the top needs")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--used", help="an ECO's list of the spare cells it used, marked in the picture")
     parser.add_argument("--nets", help="an ECO's list of changed nets, whose wires are drawn")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.level == "brx" and not args.regions:
+        parser.error("the top's picture needs --regions")
 
     sizes = read_sizes(args.lef)
     text = open(args.def_file).read()
@@ -93,7 +106,7 @@ def main():
 
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     drawn = 0
-    patterns = [(re.compile(pattern), colour) for pattern, colour in UNITS]
+    patterns = [(re.compile(pattern), colour) for pattern, colour in (UNITS if args.level == "brx" else PORT_UNITS)]
     for match in re.finditer(r"- (\S+) (\S+)\s[^;]*?(PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
                              components):
         name, master = match.group(1).replace("\\", ""), match.group(2)
@@ -153,7 +166,7 @@ def main():
                 fill(x + ring, y - ring, x + ring + line, y + ring, USED)
             marked += 1
         print(f"unit_map: {marked} used spares marked")
-    for x0, y0, x1, y1 in read_regions(args.regions):
+    for x0, y0, x1, y1 in read_regions(args.regions) if args.regions else []:
         fill(x0, y0, x1, y0 + line, REGION)
         fill(x0, y1 - line, x1, y1, REGION)
         fill(x0, y0, x0 + line, y1, REGION)
