@@ -111,11 +111,14 @@ foreach bit [lsort -integer $changed] {
   }
   set cells $best_cells
   set center [group_center $cells]
-  set reach [manhattan [inst_center [lindex $registers 0]] $center]
-  puts [format "eco2: bit %d takes %s from group %s, %.1f um from the changed register" \
-    $bit $best_recipe $best_group $reach]
+  set reach 0.0
+  foreach register $registers {
+    set reach [expr {max($reach, [manhattan [inst_center $register] $center])}]
+  }
+  puts [format "eco2: bit %d takes %s from group %s, %.1f um from the changed register, %.1f um from the farthest it reads" \
+    $bit $best_recipe $best_group [manhattan [inst_center [lindex $registers 0]] $center] $reach]
   if {$reach > $spare_reach} {
-    puts "eco2: bit $bit, group $best_group lies [format %.1f $reach] um from the changed register, beyond the plan's $spare_reach um"
+    puts "eco2: bit $bit, group $best_group lies [format %.1f $reach] um from a register of the fix, beyond the plan's $spare_reach um"
   }
 
   set name "eco2_soft$bit"
@@ -207,7 +210,7 @@ dict for {name net} $branched {
       lappend new_pins [[$block findInst $inst_name] findITerm $pin_name]
     }
   }
-  open_branch $net $new_pins
+  open_branch $net $new_pins $eco_bottom $eco_top
 }
 
 set_routing_layers -signal $eco_layers -clock $clock_layers
@@ -251,4 +254,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach inst $used {
   report_checks -through [get_pins $inst/Y] -path_delay max -format end
   report_checks -through [get_pins $inst/Y] -path_delay min -format end
+}
+
+# A net that gains a load also slows its other paths, such as the sign's
+# into the carrier loop's error
+dict for {name net} $branched {
+  set driver [driver_of $net]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [$driver getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  puts "eco2: paths through $name, which gained a load"
+  report_checks -through $pin -path_delay max -group_path_count 3 -format end
+  report_checks -through $pin -path_delay min -group_path_count 3 -format end
 }

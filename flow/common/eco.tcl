@@ -463,7 +463,7 @@ proc wire_steps {wire} {
       $::odb::dbWireDecoder_PATH {
         lappend steps [list path [$decoder getLayer] [$decoder getWireType]]
       } $::odb::dbWireDecoder_JUNCTION {
-        lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType]]
+        lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType] [$decoder getLayer]]
       } $::odb::dbWireDecoder_POINT {
         lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
       } $::odb::dbWireDecoder_POINT_EXT {
@@ -487,47 +487,166 @@ proc wire_steps {wire} {
   return $steps
 }
 
-# Writes steps at the end of a wire, with the junctions that they name
-# renumbered
-proc append_steps {wire steps} {
-  set encoder [odb::dbWireEncoder]
-  $encoder append $wire
-  set ids {}
+# Points of the steps by layer, {layer x y}, a via's on both its layers
+proc step_vertices {steps} {
+  set vertices {}
+  set layer ""
+  set at {}
+  foreach step $steps {
+    set values [lassign $step kind]
+    switch -- $kind {
+      path {
+        set layer [lindex $values 0]
+      }
+      junction {
+        set layer [lindex $values 2]
+      }
+      point - point_ext {
+        set at [lrange $values 1 2]
+        lappend vertices [list $layer {*}$at]
+      }
+      via - tech_via {
+        set via [lindex $values 1]
+        set bottom [$via getBottomLayer]
+        set top [$via getTopLayer]
+        lappend vertices [list $bottom {*}$at] [list $top {*}$at]
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+    }
+  }
+  return $vertices
+}
+
+# The steps with a point added wherever one of the vertices lies inside a
+# segment on the segment's layer, so that the two wires meet at points
+# of both, as extraction needs
+proc split_steps {steps vertices} {
+  set result {}
+  set layer ""
+  set at {}
+  foreach step $steps {
+    set values [lassign $step kind]
+    switch -- $kind {
+      path {
+        set layer [lindex $values 0]
+        set at {}
+      }
+      junction {
+        set layer [lindex $values 2]
+        set at {}
+      }
+      point - point_ext {
+        set next [lrange $values 1 2]
+        if {$at ne ""} {
+          lassign $at x1 y1
+          lassign $next x2 y2
+          set inside {}
+          foreach vertex $vertices {
+            lassign $vertex vertex_layer x y
+            if {$vertex_layer ne $layer} {
+              continue
+            }
+            if {($y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2))
+                || ($x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2))} {
+              lappend inside [list [expr {abs($x - $x1) + abs($y - $y1)}] $x $y]
+            }
+          }
+          foreach entry [lsort -unique -real -index 0 $inside] {
+            lappend result [list point -1 {*}[lrange $entry 1 2]]
+          }
+        }
+        set at $next
+      }
+      via - tech_via {
+        set via [lindex $values 1]
+        set bottom [$via getBottomLayer]
+        set layer [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
+      }
+    }
+    lappend result $step
+  }
+  return $result
+}
+
+# The steps as pieces that stand alone, each written as a path of its own as
+# the router writes them: {segment layer type x1 y1 x2 y2}, {via layer type
+# x y via} and {patch layer type x y rect}
+proc step_pieces {steps} {
+  set pieces {}
+  set layer ""
+  set type ROUTED
+  set at {}
   foreach step $steps {
     set values [lassign $step kind]
     switch -- $kind {
       path {
         lassign $values layer type
-        $encoder newPath $layer $type
+        set at {}
       }
       junction {
-        lassign $values old type
-        $encoder newPath [dict get $ids $old] $type
+        lassign $values old type layer
+        set at {}
       }
-      point {
-        lassign $values old x y
-        dict set ids $old [$encoder addPoint $x $y]
+      point - point_ext {
+        set next [lrange $values 1 2]
+        if {$at ne "" && $at ne $next} {
+          lappend pieces [list segment $layer $type {*}$at {*}$next]
+        }
+        set at $next
       }
-      point_ext {
-        lassign $values old x y ext
-        dict set ids $old [$encoder addPoint $x $y $ext]
-      }
-      via {
-        lassign $values old via
-        dict set ids $old [$encoder addVia $via]
-      }
-      tech_via {
-        lassign $values old via
-        dict set ids $old [$encoder addTechVia $via]
+      via - tech_via {
+        set via [lindex $values 1]
+        set bottom [$via getBottomLayer]
+        lappend pieces [list $kind $bottom $type {*}$at $via]
+        set layer [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
       }
       rect {
-        $encoder addRect {*}$values
+        lappend pieces [list patch $layer $type {*}$at $values]
       }
-      iterm {
-        $encoder addITerm [lindex $values 0]
+    }
+  }
+  return $pieces
+}
+
+proc same_piece {a b} {
+  if {[lrange $a 0 1] ne [lrange $b 0 1]} {
+    return 0
+  }
+  if {[lindex $a 0] eq "segment"} {
+    lassign $a kind layer type ax1 ay1 ax2 ay2
+    lassign $b kind layer type bx1 by1 bx2 by2
+    return [expr {($ax1 == $bx1 && $ay1 == $by1 && $ax2 == $bx2 && $ay2 == $by2)
+                  || ($ax1 == $bx2 && $ay1 == $by2 && $ax2 == $bx1 && $ay2 == $by1)}]
+  }
+  return [expr {[lrange $a 3 end] eq [lrange $b 3 end]}]
+}
+
+proc write_pieces {wire pieces} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach piece $pieces {
+    set values [lassign $piece kind layer type]
+    $encoder newPath $layer $type
+    switch -- $kind {
+      segment {
+        lassign $values x1 y1 x2 y2
+        $encoder addPoint $x1 $y1
+        $encoder addPoint $x2 $y2
       }
-      bterm {
-        $encoder addBTerm [lindex $values 0]
+      via {
+        lassign $values x y via
+        $encoder addPoint $x $y
+        $encoder addVia $via
+      }
+      tech_via {
+        lassign $values x y via
+        $encoder addPoint $x $y
+        $encoder addTechVia $via
+      }
+      patch {
+        lassign $values x y rect
+        $encoder addPoint $x $y
+        $encoder addRect {*}$rect
       }
     }
   }
@@ -536,14 +655,16 @@ proc append_steps {wire steps} {
 
 # A net that gains loads keeps its released wire and the router draws only
 # the branch to the new pins. While it routes, the net's old pins are taken
-# off and its wire is removed. The wire's shapes on one routing layer nearest
-# the new pins, with those touching them there, become a pin of the net, so
-# the branch ends on them. Its other metal is held as special wiring of a
-# net of its own, and the metal on the old pins' own shapes is left to the
-# pins. Its vias are not held, since a lone cut fails its enclosure there, so
-# the joined wiring is checked by the router afterwards. Returns what
-# join_branch needs.
-proc open_branch {net new_pins} {
+# off and its wire is removed. Its shape nearest the new pins on the layers
+# that the branch may use (bottom to top), with those touching it on that
+# layer, becomes a pin of the net, so the branch ends on it. Its other metal
+# is held as special wiring of a net of its own, and the metal on the old
+# pins' own shapes is left to the pins. Its vias are not held, since a lone
+# cut fails its enclosure there, so the joined wiring is checked by the
+# router afterwards. Returns what join_branch needs.
+proc open_branch {net new_pins bottom top} {
+  set levels [list [[[ord::get_db_tech] findLayer $bottom] getRoutingLevel] \
+                   [[[ord::get_db_tech] findLayer $top] getRoutingLevel]]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     error "$::eco_name: [$net getName] gains a load but has no wire"
@@ -570,7 +691,8 @@ proc open_branch {net new_pins} {
   set tap ""
   foreach rect $rects {
     set layer [lindex $rect 0]
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [touches_any $rect $pin_rects]} {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < [lindex $levels 0]
+        || [$layer getRoutingLevel] > [lindex $levels 1] || [touches_any $rect $pin_rects]} {
       continue
     }
     if {$tap eq "" || [rect_distance $rect $target] < [rect_distance $tap $target]} {
@@ -578,7 +700,7 @@ proc open_branch {net new_pins} {
     }
   }
   if {$tap eq ""} {
-    error "$::eco_name: [$net getName] has no wire above M1 to branch from"
+    error "$::eco_name: [$net getName] has no wire on $bottom to $top to branch from"
   }
 
   set tap_rects [list $tap]
@@ -627,9 +749,13 @@ proc open_branch {net new_pins} {
 }
 set ::branches {}
 
-# The old pins and wire come back, and the released wire is written after
-# the branch that the router drew. The stage stops if a released shape is
-# missing.
+# The old pins and wire come back, and the net's wire is written again as the
+# released pieces and then the branch's, each on its own as the router
+# writes them. Where one wire meets the other inside a segment, both are cut
+# there, and a piece of the branch that repeats a released one is left out:
+# extraction left a branch that ended inside a segment, or that ran over a
+# released segment, without parasitics. The stage stops if a released shape
+# is not covered.
 proc join_branch {branch} {
   lassign $branch net steps old_pins bterm holder rects
   odb::dbNet_destroy $holder
@@ -641,15 +767,81 @@ proc join_branch {branch} {
   if {$routed eq "NULL"} {
     error "$::eco_name: the router drew no branch on [$net getName]"
   }
-  set added [llength [wire_rects $routed]]
-  append_steps $routed $steps
+  set branch_steps [wire_steps $routed]
+  set released [step_pieces [split_steps $steps [step_vertices $branch_steps]]]
+  set pieces $released
+  set added 0
+  foreach piece [step_pieces [split_steps $branch_steps [step_vertices $steps]]] {
+    set again 0
+    foreach old $released {
+      if {[same_piece $piece $old]} {
+        set again 1
+        break
+      }
+    }
+    if {!$again} {
+      lappend pieces $piece
+      incr added
+    }
+  }
+  write_pieces $routed $pieces
   set joined [wire_rects $routed]
+  set over 0.0
+  foreach piece [lrange $pieces [llength $released] end] {
+    lassign $piece kind layer type x1 y1 x2 y2
+    if {$kind eq "segment"} {
+      set half [expr {[$layer getWidth] / 2}]
+      set rect [list $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                  [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+      if {[covered $rect $rects]} {
+        set over [expr {$over + [um [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]}]
+      }
+    }
+  }
   foreach rect $rects {
-    if {[lsearch -exact $joined $rect] < 0} {
+    if {![covered $rect $joined]} {
       error "$::eco_name: [$net getName] lost its released shape $rect"
     }
   }
-  puts "$::eco_name: [$net getName] keeps its [llength $rects] released shapes and gains $added"
+  puts [format "%s: %s keeps its %d released shapes and gains %d pieces, %.3f um of them over released metal" \
+    $::eco_name [$net getName] [llength $rects] $added $over]
+}
+
+# Whether the shapes of the same layer cover the rectangle
+proc covered {rect shapes} {
+  lassign $rect layer x1 y1 x2 y2
+  set xs [list $x1 $x2]
+  set ys [list $y1 $y2]
+  set pieces {}
+  foreach shape $shapes {
+    lassign $shape shape_layer sx1 sy1 sx2 sy2
+    if {$shape_layer ne $layer || $sx2 <= $x1 || $sx1 >= $x2 || $sy2 <= $y1 || $sy1 >= $y2} {
+      continue
+    }
+    lappend pieces $shape
+    lappend xs [expr {max($sx1, $x1)}] [expr {min($sx2, $x2)}]
+    lappend ys [expr {max($sy1, $y1)}] [expr {min($sy2, $y2)}]
+  }
+  set xs [lsort -unique -integer $xs]
+  set ys [lsort -unique -integer $ys]
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+      set inside 0
+      foreach piece $pieces {
+        lassign $piece piece_layer px1 py1 px2 py2
+        if {$x > $px1 && $x < $px2 && $y > $py1 && $y < $py2} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 # ----------------------------------------------------------------------------
