@@ -50,6 +50,8 @@ and their limits are listed below.
    ECO netlist               ``scripts/eco_netlist_        an ECO's netlist, its base and    see section 14
                              diff.py``                     the stage's pins moved and
                                                            spares used
+   ECO timing arcs           ``scripts/lib_arcs.py``       a base and an ECO timing model    see section 15
+                                                           of each corner
    ========================  ============================  ================================  =========================
 
 The window check runs the kit's own DRC deck on a clipped window of a GDS.
@@ -805,6 +807,19 @@ that the project keeps are in ``tests/cases/``, named by check.
                            changed point of ``u_grant`` added
    ECO netlist             the bad cases of ``make eco1-diff-test``             each fails with its own fault, or stops,
                                                                                 see section 14
+   ECO cones               the partition's synthesized netlist, whose           stops with ``net _0941_ has no driver``,
+                           instance names hold an unescaped ``$``               and the reader was corrected
+   ECO stage               ``make eco2-stage-test``: the cone listing with      the stage stops, ``changed soft bits 0 1
+                           ``cr_soft[1]`` added as a changed point              4, where the fix covers 0 and 4``
+   ECO route               the first branch method, with the other shapes of    325 false violations from the
+                           a released wire as routing obstructions              obstructions' spacing
+   ECO route               the cuts of a released wire held without their       32 ``Lef58Enclosure`` violations, so cuts
+                           enclosure                                            are not held and the router checks the
+                                                                                joined wiring
+   ECO wiring              ``make eco2-check-test``: an M2 bar drawn across a   12 violations, 8 of them shorts, fails
+                           net of revision A's ECO 2 layout
+   ECO timing arcs         the bad cases of ``make eco2-views-test``            a missing pin and a cut model fail, a
+                                                                                changed value is listed, see section 15
    ======================  ===================================================  ===========================================
 
 ``revb_pins/rev_b.def`` against ``rev_a.def`` passes.
@@ -857,3 +872,128 @@ listed spare must be of its kind and group, drive its listed net and have no
 input left on a tie net. Every other spare keeps the rules of section 11. The
 check also lists the cells left in every group for a later fix.
 
+15 ECO 2 checks
+===============
+
+ECO 2 (specification, section 9.2) changes the partition in metal, and the
+ECO 1 top of each revision is signed off again with the changed partition. It
+is held to its base by the frozen check of the sign-off command on all four
+ECO 2 levels and by the checks below, which ``make signoff`` runs after those
+of ECO 1. The base levels' own checks of section 1 also run on each revision's
+ECO 2 top with its ECO 2 partition (``eco2-own``): the four-state reset and
+scan shift simulations, the SLVT share, the clock trees of the partition and
+of the block, flat timing, the floorplan check of both levels and the revision
+B pin check. ``eco2-equiv`` proves each ECO 2 partition's final netlist equal
+to the patched RTL, and revision B's to revision A's. The results of
+``eco2-own``, ``eco2-equiv`` and sign-off are given in the run record of ECO 2.
+
+15.1 Cones and stage
+--------------------
+
+The cone comparison of section 14 reads the base and the patched synthesis of
+the partition. Of 5,654 compare points it lists 2 as changed, the D pins of
+``u_carrier.cr_soft[0]`` and ``cr_soft[4]``. The partition's netlist holds
+instance names with an unescaped ``$`` (``reset_n$_DFF_P_`` and eleven more),
+which the top's netlists escape. ``make eco2-cones-test`` runs the comparison
+on the base partition's netlist against itself. It fails unless every compare
+point is read and none is listed as changed or as found in one netlist only.
+
+The ECO 2 stage (``flow/brx_port/eco2.tcl``) stops on the conditions listed
+below, so that a layout that breaks one of them is never saved.
+
+.. table:: Stops of the ECO 2 stage
+
+   ================================================  =================================================
+   Condition                                         Message
+   ================================================  =================================================
+   another changed point, or one in one netlist      ``changed soft bits ..., where the fix covers 0
+                                                     and 4``, or the point named
+   a soft bit register missing or not scanned        ``no register ...`` or ``... is not a scan
+                                                     register``
+   the old next state of bit 0 drives other pins     ``... drives N pins, not the register's D alone``
+   no carrier group with a free set of cells         ``no carrier group holds a free set ...``
+   a net that gains a load has no wire on M2 or M3   ``... has no wire on M2 to M3 to branch from``
+   no branch drawn on a net that gains a load        ``the router drew no branch ...``
+   a released shape not covered after the join       ``... lost its released shape ...``
+   a violation in the router's check of the wiring   ``the joined wiring breaks the router's rules``
+   ================================================  =================================================
+
+A group beyond the partition's reach of 25 um from the changed register is
+reported in the stage's log and does not stop it. ``make eco2-stage-test``
+runs the stage on the base partition with ``cr_soft[1]`` added to the listing
+as a changed point. It fails unless the stage stops with ``changed soft bits
+0 1 4, where the fix covers 0 and 4``. ``make eco2-check-test`` draws an M2
+bar over the new net ``eco2_soft0_d`` of revision A's ECO layout, across the
+wire on the next track, and runs the router's check of the joined wiring. It
+fails unless the check stops the script and reports a short. The check
+reports 12 violations, 8 of them shorts.
+
+15.2 Views
+----------
+
+``make eco2-views`` compares each ECO 2 partition's views with its base's.
+The abstract must equal the base's byte for byte. ``scripts/lib_arcs.py``
+then compares the timing models of each corner, base and ECO in pairs, at the
+pins that match a pattern (``sym_data*``). It lists every table whose values
+differ, with the largest difference. It fails when a pin or an arc is missing
+on either side, when two arcs differ in related pin or type, when two tables
+differ in kind or size, when no pin of the base matches, and when a model
+cannot be read. Differences of value are listed and not judged, because the
+timing of the top with these models is judged by its sign-off run. The
+results are listed below.
+
+.. table:: ECO 2 views against the base
+
+   ==========================================  ===================  ===================
+   Figure                                      Revision A           Revision B
+   ==========================================  ===================  ===================
+   abstract                                    equal                equal
+   ``sym_data`` tables differing, each corner  0 of 64              20 of 64, by at
+                                                                    most 0.02 ps
+   tables differing over every pin, slow       9 of 1,144           28 of 1,144
+   ==========================================  ===================  ===================
+
+In revision A the 9 tables are the setup and hold of ``scan_in[3]``, which
+differ by 0.01 ps, and the clock-to-output of ``scan_out[2]``, by up to
+0.12 ps. In revision B none differs by more than 0.02 ps. ``make eco2-views-test`` runs ``lib_arcs.py`` on copies of the base
+partition's slow model, made by ``tests/cases/lib_arcs/run_cases.sh`` and
+listed below. Each case must end with its exit code and print its line.
+
+.. table:: Timing arc cases
+
+   ========  ================================================  ==============================
+   Case      Copy of the model                                 Outcome
+   ========  ================================================  ==============================
+   same      unchanged                                         exit 0, 8 pins, 64 tables, 0
+                                                               differ
+   value     the first value of ``sym_data[0]``'s first        exit 0, that table listed
+             table set to 999.5
+   missing   ``sym_data[3]`` renamed                           exit 1, the pin missing
+   cut       cut after 200,000 bytes                           exit 1, the model unreadable
+   ========  ================================================  ==============================
+
+15.3 Netlist and spares
+-----------------------
+
+``make eco2-diff`` runs the netlist comparison of section 14 on each ECO 2
+partition's final netlist against its base's, with the stage's lists of moved
+pins and used spares. ``make eco2-spares`` runs the spare cell check with the
+list of used spares (section 14) on each ECO 2 partition's final DEF, against
+the base's report of its groups. The results are listed below.
+
+.. table:: ECO 2 netlist and spares
+
+   ======================================  ============  ============
+   Figure                                  Revision A    Revision B
+   ======================================  ============  ============
+   cells changed                           8             8
+   pins moved                              22            22
+   nets changed, new among them            16, 6         16, 6
+   netlist faults                          0             0
+   spare cells used                        6             6
+   spare cells left free, ties aside       490 of 496    460 of 466
+   spare cell faults                       0             0
+   ======================================  ============  ============
+
+The cells changed are the six spares taken and the two registers whose D pin
+moved to the new next state.

@@ -21,7 +21,8 @@ its tops C8. The four mutants that survived the benches at both releases gave
 M1 to M4. The top's placement by data flow and its clock plan gave T1 to T7.
 Each of these findings was accepted, and the plan and the specifications were
 changed as listed. The spare cell and scan chain plans gave S6 to S16, which
-are open (section 8). The last column names the bench run, script or layout
+are open (section 8). The reviews of the two late changes gave R1 to R9 for
+ECO 1 (section 9) and E1 to E9 for ECO 2 (section 10). The last column names the bench run, script or layout
 run that shows the case. A run name such as
 ``grants`` is a run of the top-level testbench (``+test=grants``).
 
@@ -849,3 +850,179 @@ term drive only their register's D pin. The findings are listed below.
      - ..
      - ..
 
+10 Review of ECO 2
+==================
+
+ECO 2 (design specification, section 9.2) was read against the requirements
+and the interface specification, section 5.1, before its layouts were signed
+off, by a review that had no part in it. It covered the RTL and bench patches,
+the comparison of the base and patched synthesis, the ECO stage and its shared
+procedures, the stage's outputs of both revisions and the four sign-off
+configurations. The patched ``soft_bit`` was simulated for all 32 values of
+z[9:5]. The cones of the eight ``cr_soft`` D pins were simulated from the cell
+functions in both ECO layout netlists for all 32 values of each rail, with the
+inversion of the z registers' QN outputs taken into account. The base and ECO
+layout netlists were compared by the cone comparison script over 16,082 points
+in revision A and 16,078 in revision B, which include every SI and SE pin and
+the scan outputs. The stage's reader of changed points was given four altered
+lists. The base and ECO DEFs were compared net by net and shape by shape, the
+GDS layer by layer, and the timing models table by table. Both ECO DEFs were
+extracted again, and the paths through the nets that gain a load were timed at
+the slow corner in functional mode. Flat timing of the eight instances was not
+run, because no sign-off run of an ECO 2 level exists yet. The bench was not
+run.
+
+The review confirmed the following. The RTL and both mapped netlists give -7
+to +7 for every input, 1001 wherever 1000 was given before, and a sign bit
+equal to z[9], so the hard decision is unchanged. Only the D pins of
+``cr_soft[0]`` and ``cr_soft[4]`` change next state, and no scan, reset or
+clock pin moves. Every input of a used spare is driven, and the group's two tie
+nets still hold their 10 and 5 remaining inputs as one network each, so there
+is no new X source. Components, pins, special nets and all nets other than the
+16 listed are unchanged. Every changed net is listed with its reason. The
+abstracts equal the base's byte for byte. The arcs at ``sym_data`` equal the
+base's in revision A and differ by at most 0.02 ps in revision B. The stage's
+reports give at least 594.5 ps of setup slack and 45.7 ps of hold slack at the
+two changed D pins. The four registers of each fix lie at most 14.7 um
+(revision A) and 19.1 um (revision B) from the chosen group, and the carrier's
+other group lies 81 to 100 um away. The workload case holds 149 soft bits
+below -7, so the change is exercised. The stage stops on any other changed
+point, on a point of another kind and on a point found in one netlist only.
+The findings are listed below.
+
+.. list-table:: Review of ECO 2
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Proposed fix
+     - State
+   * - E1
+     - The branch and the released wire of two nets that gain a load are
+       extracted as two separate networks once the ECO DEF is read again:
+       ``u_carrier._0331_`` and ``_0337_`` in revision A, ``_0329_`` and
+       ``_0331_`` in revision B. In revision A's ``_0331_`` the driver
+       (``u_carrier._2813_``) keeps a 0.56 ohm stub, apart from the NOR2
+       input and the D pin of ``cr_soft[2]``. Revision A's base DEF
+       extracts with no net split. The stage's own SPEF is extracted from its database before
+       the DEF is written, so the stage's timing and the rebuilt timing
+       models show every net whole. A sign-off trial of the ECO layouts fails
+       its parasitics check at every corner on the same nets ("no or partial
+       parasitics").
+     - high
+     - Make the two wires meet at a vertex of both in the wire's encoding,
+       and have the stage read its DEF back, extract it and stop when a
+       changed net is not one network. Otherwise route such nets whole where
+       they have no hop above M3.
+     - closed. The stage writes the joined wire as pieces that stand alone,
+       cut where one wire meets the other inside a segment, and leaves out
+       the branch's repeats of released pieces. Sign-off's parasitics check
+       passes at all three corners in both revisions (run record of ECO 2).
+   * - E2
+     - The layout built by the committed stage took revision A's tap of
+       ``u_carrier._0340_`` on its released M4, because a tap could be on any
+       layer above M1 while the router had M2 and M3. The router then placed
+       a VIA34 at (77.913, 109.212) um and two M4 stubs on the released M4.
+       V3 and M4 are frozen, and the sign-off trial fails them
+       (``layer/V3``, ``layer/M4``). It would also add a V3 mask, against
+       the specification's list of changed masks.
+     - high
+     - Take the tap on the stage's own layers, M2 and M3, and stop when a
+       net has no wire there. Layouts rebuilt with the tap so limited leave
+       V3 and every layer above unchanged in both revisions.
+     - closed. A tap is taken on M2 or M3 only, and the stage stops when a
+       net has no wire there. Sign-off's frozen check passes V3 and every
+       layer above in both revisions.
+   * - E3
+     - The reason given for ECO 2 assumes that the decoder reads a soft bit
+       as a plain two's complement LLR. Under that reading the floor of z/32
+       still weighs a one above a zero at every level below saturation:
+       z = +10 gives 0 and z = -11 gives -1, and z = +100 gives +3 and
+       z = -101 gives -4. Under a reading about the decision threshold
+       (value + 1/2), release 1.3 was exactly symmetric (z and -1-z gave k
+       and -1-k), and ECO 2 merges the bins of -7 and -8, so z = +200 gives
+       +6 and z = -201 gives -7. Interface section 5.1 gives neither
+       reading, and calls a soft bit positive for a transmitted +1 although
+       z = 0 to 31 gives 0.
+     - medium
+     - State in section 5.1 how the decoder reads a soft bit and what 0
+       means. For the plain reading, either say that ECO 2 removes the bias
+       only at saturation, or map z >= 0 to 1 to +7 so that 0 is never sent
+       (a larger change). For the half-step reading, withdraw ECO 2.
+     - accepted. Interface section 5.1 states that the decoder reads a
+       soft bit's value as the log-likelihood ratio, with 0 deciding bit 0,
+       and that below saturation a value leans half a step towards a one,
+       which ECO 2 leaves as it was. ECO 2 is the change that was asked for.
+       Rounding below saturation would be a change of its own.
+   * - E4
+     - The sign nets d3 (``_0332_``, ``_0340_``) also feed the carrier
+       loop's error path. Their branches add 0.7 to 2.8 fF of wire, and
+       the stage reports only the paths through the new cells. From
+       ``z_q[9]`` through ``_2822_`` (INVx1, 2.2 to 5.5 fF, 30.1 to 49.3 ps)
+       to ``cr_error[14]``, setup slack falls from 58.9 to 36.2 ps in
+       revision B. The worst path through ``_4661_``, a load of ``_0332_``
+       in revision A, falls from 44.4 to 34.3 ps (slow corner, functional
+       mode, view parasitics). Both still meet timing.
+     - low
+     - Report the worst setup and hold through every load of a net that
+       gains a load, against the base, and keep the branches on the sign
+       nets short (E5).
+     - closed. The stage reports the worst setup and hold paths through
+       each net that gained a load, and sign-off's slack check and the flat
+       timing of the eight instances pass (run record of ECO 2).
+   * - E5
+     - A nearer group could have served both bits. ``spare_preamble_cr_0``,
+       the group of the carrier's preamble test, is free and holds both
+       sets together. It lies at most 4.6 and 7.4 um from the four registers
+       of each fix in revision A, and 2.9 and 4.4 um in revision B, against
+       14.7 and 11.2 um, and 18.5 and 19.1 um, for ``spare_carrier_0``. The
+       stage searches only groups named ``spare_carrier_<n>``, and it
+       reports the distance to the changed register alone (17.6 um for
+       bit 4 in revision B, where the farthest register lies 19.1 um away).
+     - low
+     - Search every group of the clock among the carrier's registers, or
+       state why the preamble test's group is kept for a fix of its own.
+       Report the farthest register of each fix.
+     - accepted. The fix takes groups of the carrier's own units, whose
+       datapath mix the plan gives it. The preamble test's group has the
+       control mix and stays for that logic. Every register of each fix lies
+       within the partition's reach of 25 um of the chosen group (at most
+       18.8 um, revision B), and the stage now reports the farthest one.
+   * - E6
+     - Some branches run on top of the released wire that they join: 3.5 um
+       of M3 on ``_0340_`` in revision A, and about 1 um of M2 on ``_0329_``
+       (revision A) and on ``_0337_`` (revision B). The metal is redundant,
+       and the router's check finds no violation in it.
+     - low
+     - Trim the part of a branch that lies on its tap, or accept it and say
+       so.
+     - closed. The branch's pieces that repeat released ones are left out,
+       and the stage reports the rest that lies over released metal, at most
+       0.005 um a net.
+   * - E7
+     - The specification's table of ECO 2 lists M1 among the masks
+       changed, but the M1 layer of both revisions' GDS equals the base's.
+       The changed masks are V1, M2, V2 and M3.
+     - low
+     - Correct the table.
+     - closed. The specification's table says that M1 changes only by the
+       vias' landings, whose shapes lie inside the cells' pins, so that the
+       drawn M1 is the base's. The database's M1 wiring changes, which is
+       why sign-off's frozen check cannot hold M1.
+   * - E8
+     - The AO22's B1 and B2 and the NAND2's A and B share one net, so a
+       stuck-at-1 fault on any of these four pins changes no output and
+       cannot be tested.
+     - low
+     - None needed. Note the four faults with the scan figures.
+     - accepted. The four faults are listed with the ECO's spare figures
+       (run record of ECO 2).
+   * - E9
+     - None found on the mapped function, the hard decision, scan and reset,
+       the arcs at ``sym_data``, the reach, the routing reasons or the
+       frozen tables of the tops.
+     - ..
+     - ..
+     - ..

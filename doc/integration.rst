@@ -695,15 +695,21 @@ The spread of the partition clock branches, open at release 1.2 with 11.3 ps
 in revision B against its 10 ps budget, is 3.3 ps in revision A and 6.5 ps in
 revision B in release 1.3 and is closed (section 4.3).
 
-11 ECO 1
-========
+11 Late changes
+===============
 
-ECO 1 changes what the FEC stream carries for a burst that fails its preamble
-test (interface specification, section 5.1). Its layouts are release 1.3's
-with spare cells connected in metal, so the outline, pins, pin order, ports,
-clock tree and every timing budget of sections 2 to 5 are unchanged, as are
-both partitions. The hand-off views of the ECO tops are in ``handoff/A_eco1``
-and ``handoff/B_eco1`` beside the partition of the same revision.
+Two metal-only ECOs have been made on release 1.3. ECO 1 changes what the FEC
+stream carries for a burst that fails its preamble test, in the top's packer
+lanes. ECO 2 makes the soft bits saturate at -7 as at +7, in the partition's
+carrier loop. Both are specified in the interface specification, section 5.1.
+Their layouts are release 1.3's with spare cells connected in metal, so the
+outline, pins, pin order, ports, clock tree and every timing budget of
+sections 2 to 5 are unchanged. ECO 1 leaves both partitions as released. ECO 2
+leaves the ECO 1 top as it is and changes the partition, whose abstract equals
+the base's byte for byte, so the top sees the change only through the
+partition's timing models, netlist and GDS. The hand-off views of ECO 1 are in
+``handoff/A_eco1`` and ``handoff/B_eco1``, and those of ECO 2, the ECO 1 top
+with the ECO 2 partition, in ``handoff/A_eco2`` and ``handoff/B_eco2``.
 
 11.1 FEC decoder side
 ---------------------
@@ -760,3 +766,16 @@ the ECO configurations, run record *ECO 1, metal-only change of the top*).
    router violations, DRC markers    0                0, 0                    0, 0
    ================================  ===============  ======================  ======================
 
+11.3 FEC decoder side after ECO 2
+---------------------------------
+
+After ECO 2 every soft bit on ``fec_tdata`` lies between -7 and +7, and the
+code 1000 (-8) is never sent (interface specification, section 5.1). A decoder
+that reads a soft bit as a log-likelihood ratio now sees a range that is
+symmetric about zero, so a saturated one and a saturated zero carry the same
+weight. Before ECO 2 the code 1000 gave a saturated one a step more weight at
+every strong decision. A decoder that already mapped 1000 to -7 sees no
+difference. The hard decision (the sign bit), the value +7, the header fields,
+the framing of bursts of section 11.1, the slots and the latency are
+unchanged. ECO 2 is made in the partition, so all eight ports change together.
+The sign-off state of the ECO 2 levels is given in the run record of ECO 2.

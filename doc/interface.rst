@@ -37,7 +37,7 @@ block.
    ``grant_data[63:0]``      in     clk       descriptor
    ``grant_ready``           out    clk       descriptor accepted when high with ``grant_valid``
    ``fec_tvalid``            out    clk       FEC stream, AXI4-Stream
-   ``fec_tdata[127:0]``      out    clk       header or sixteen soft decisions
+   ``fec_tdata[127:0]``      out    clk       header or sixteen soft decisions, soft bits -7 to +7
    ``fec_tkeep[15:0]``       out    clk       valid bytes of a payload beat
    ``fec_tlast``             out    clk       last beat of a burst
    ``fec_tid[2:0]``          out    clk       port number
@@ -201,14 +201,22 @@ is counted by ``FEC_DROP<k>``. This rule came with ECO 1 on release 1.3
    =========  ============================================
 
 The header beat enters the port's FIFO together with the first payload
-decision. A payload beat holds sixteen decisions, the earliest in bits 7:0. Decision *j*
-is in bits ``8j+7:8j``, with the I soft bit in the low four bits and the Q soft
-bit in the high four. A soft bit is a 4-bit two's complement number, positive
-for a transmitted +1 (bit 0) and negative for -1 (bit 1). ``fec_tkeep`` bit *j*
-is set for each decision present. Only the last payload beat of a burst can be
-partial, and it carries ``fec_tlast``. The bytes of a partial beat outside
-``fec_tkeep`` are zero. A partial beat is sent in the cycle in
-which a full beat would have been, so the latency stays constant.
+decision. A payload beat holds sixteen decisions, the earliest in bits 7:0.
+Decision *j* is in bits ``8j+7:8j``, with the I soft bit in the low four bits
+and the Q soft bit in the high four. A soft bit is a 4-bit two's complement
+number from -7 to +7, which the FEC decoder reads as the decision's
+log-likelihood ratio, a positive value for a transmitted +1 (bit 0) and a
+negative one for -1 (bit 1). Its sign bit is the hard decision, so a soft bit
+of 0 decides bit 0. The code 1000 (-8) is never sent, and both signs saturate
+at a magnitude of 7. This range came with ECO 2 on release 1.3
+(specification, section Late changes). Before it a soft bit saturated at -8.
+Below saturation a soft bit is the rotated sample's bits 9:5, which round it
+down to a multiple of 32, so a value leans half a step towards a one (0 is
+sent for 0 to 31, -1 for -32 to -1). ECO 2 leaves that as it was. ``fec_tkeep`` bit *j* is set for each decision present. Only
+the last payload beat of a burst can be partial, and it carries ``fec_tlast``.
+The bytes of a partial beat outside ``fec_tkeep`` are zero. A partial beat is
+sent in the cycle in which a full beat would have been, so the latency stays
+constant.
 
 5.2 Slots and latency
 ---------------------

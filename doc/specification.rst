@@ -135,7 +135,7 @@ Every partition input and output is registered at the boundary.
    ``sym_valid``            out    north  payload decision
    ``sym_first``            out    north  first payload decision of a burst
    ``sym_last``             out    north  last decision of a burst
-   ``sym_data[7:0]``        out    north  Q soft bit in 7:4, I soft bit in 3:0
+   ``sym_data[7:0]``        out    north  soft bits -7 to +7, Q in 7:4, I in 3:0
    ``sym_onu[7:0]``         out    north  ONU, held through the burst
    ``sym_length[15:0]``     out    north  burst length, held through the burst
    ``sym_lock``             out    north  the burst passed the preamble test, held
@@ -151,6 +151,9 @@ Every partition input and output is registered at the boundary.
    ``scan_in[3:0]``         in     east   chain inputs
    ``scan_out[3:0]``        out    east   chain outputs
    =======================  =====  =====  ===============================================
+
+A soft bit on ``sym_data`` saturates at -7 and at +7 since ECO 2 (section
+9.2). The released RTL lets it reach -8.
 
 3.3 Burst timing inside a port
 ------------------------------
@@ -730,15 +733,30 @@ location after the first global placement.
 ==============
 
 Release 1.3 (commit a3b3076) is the base of both revisions for tapeout. A later
-change of function is made as a metal-only ECO on its final layouts. Every
-cell keeps its master and place, fill included, spare cells of the groups of
-section 5.6 take the new logic, and only the nets whose connections change are
-routed again. The RTL, bench and model stay as released, so that make rebuilds
-release 1.3's databases. Each ECO is a set of patches in ``eco/`` that make
-applies to a copy of them in the build folder, from which the patched
-synthesis, bench cases and bench are made. The ECO levels are signed off with
-the same limits as the base levels, and their configurations hold the frozen
-layers and the start database.
+change of function is made as a metal-only ECO on its final layouts, of the top
+or of the partition. Every cell keeps its master and place, fill included,
+spare cells of the groups of section 5.6 take the new logic, and only the nets
+whose connections change are routed again. A change of the partition is made
+once on its layout and reaches all eight instances, and the top is then signed
+off again with the new partition views. The RTL, bench and model stay as
+released, so that make rebuilds release 1.3's databases. Each ECO is a set of
+patches in ``eco/`` that make applies to a copy of them in the build folder,
+after the patches of every earlier ECO, so that the patched design holds all
+changes made so far. The patched synthesis, bench cases and bench are made from
+that copy. The ECO levels are signed off with the same limits as the base
+levels, and their configurations hold the frozen layers and the start database.
+The ECOs made so far are listed below.
+
+.. table:: ECOs on release 1.3
+
+   =====  =========  ===========================================  ==========================
+   ECO    Level      Change                                       Base layouts
+   =====  =========  ===========================================  ==========================
+   1      top        a burst without lock is sent as its header   release 1.3's tops
+                     alone
+   2      partition  soft bits saturate at -7 as at +7            release 1.3's partitions,
+                                                                  release 1.4's ECO 1 tops
+   =====  =========  ===========================================  ==========================
 
 9.1 ECO 1, a burst without lock is sent as its header alone
 ------------------------------------------------------------
@@ -786,6 +804,144 @@ north to south and its two groups sit near either end. The chosen groups lie
 51.6 to 60.2 um from the farthest changed register. A group within reach of
 the changed registers but 112 um from the header register left that net at
 370 ps of slew against the limit of 320 ps in lane 6. This is a finding on the
-spare plan: a reach measured from each register alone does not cover a fix
-that spans a lane.
+spare plan (section 9.3).
+
+9.2 ECO 2, soft bits saturate at -7
+-----------------------------------
+
+A soft bit is bits 9:5 of the rotated symbol z on its rail, saturated to a
+4-bit two's complement number (equalizer and carrier loop document, section
+4.4). In release 1.3 it runs from -8 to +7. The FEC decoder reads a soft bit as
+a symmetric log-likelihood ratio, so the code 1000 gave a saturated one a step
+more weight than a saturated zero, a bias at every strong decision. After ECO 2
+a soft bit saturates at -7 as it does at +7. Every value that gave 1000 now
+gives 1001, and the decoder never sees 1000 (interface specification, section
+5.1). The value +7, the hard decision (the sign bit), the phase and equalizer
+errors, the preamble test, the latency and every header field are unchanged.
+The change is summarized below.
+
+.. table:: ECO 2
+
+   ===================  ======================================================================
+   Item                 Content
+   ===================  ======================================================================
+   unit                 ``brx_carrier`` in the partition ``brx_port`` (function ``soft_bit``),
+                        one fix that reaches all eight instances at the top
+   base                 release 1.3's final partition layout of each revision (stage eco),
+                        and release 1.4's ECO 1 top of that revision, unchanged
+   RTL                  bit 0 of the saturated value is ORed with bits 3:1 being 100, so
+                        1000 gives 1001
+   next states changed  2 of 5,654 compare points: the D pins of ``u_carrier.cr_soft[0]``
+                        and ``cr_soft[4]`` (bit 0 of the I and Q soft bits), found by
+                        comparing the base synthesis of the partition with the patched one
+   frozen               every cell of the partition and its place, fill, ports, pins and
+                        their order, outline and clock tree, and every layer of the top
+   spare cells          6 in each revision, all from group ``spare_carrier_0``
+   nets changed         16 in each revision: 6 new, the 2 old next states of bit 0, the
+                        group's 2 tie nets, and 6 next states that gain a load
+   masks changed        V1, M2, V2 and M3, and M1 in the database only, by via landings
+                        whose shapes lie inside the cells' pins, so that the drawn M1 is
+                        the base's
+   masks kept           V3 and every layer above it in the partition, every layer of the top
+   ===================  ======================================================================
+
+Let d0 to d3 be the next states (the D nets) of bits 0 to 3 of one soft bit.
+The new next state of bit 0 is d0 | d3 & !(d1 | d2), which differs from d0 only
+for the code 1000. The carrier's datapath groups hold one NOR2 and one AO22
+each, besides the rest of the datapath mix of section 5.6. Bit 0 takes both.
+The NOR2 gives !(d1 | d2), and the AO22 gives d3 & !(d1 | d2) | d0 & d0, with
+both inputs of its second term on d0. Bit 4 takes the inverter, the NAND2 with
+both inputs on d0 as a second inverter, the OR2 and the OAI21, which give
+!((!d3 | (d1 | d2)) & !d0), the same function. The ECO stage stops when the
+comparison lists any other changed point, or when the old next state of bit 0
+drives more than the register's D pin.
+
+For each bit the ECO stage takes the carrier group that holds either set of
+cells free with the least sum of distances to the four registers of the soft
+bit. Both bits take group ``spare_carrier_0``, the carrier's nearest group. The
+carrier's other group, ``spare_carrier_1``, lies about 85 um away. The
+distances from the cells taken to the changed register and to the farthest
+register that the fix reads are listed below, and each is within the
+partition's reach of 25 um.
+
+.. table:: ECO 2 spare cells
+
+   ==================================  ===================  ===================
+   Quantity                            Revision A           Revision B
+   ==================================  ===================  ===================
+   group                               ``spare_carrier_0``  ``spare_carrier_0``
+   distance to ``cr_soft[0]``, bit 0   14.4 um              13.6 um
+   farthest register, bit 0            14.4 um              17.8 um
+   distance to ``cr_soft[4]``, bit 4   11.3 um              17.6 um
+   farthest register, bit 4            11.3 um              18.8 um
+   spare cells used                    6                    6
+   spare cells left free, ties aside   490 of 496           460 of 466
+   groups in the partition             36                   34
+   ==================================  ===================  ===================
+
+The fix lies inside the carrier, close to its registers, so the new nets and
+the branches route on M2 and M3 alone, a choice made before the route. Their
+vias land on the cells' M1 pins. The six next states that gain a load (d1 to d3
+of both bits) keep their released wires on every layer and take a new branch.
+During the route the released wire of such a net is removed, and the part of
+its metal on M2 or M3 nearest the new pin becomes a pin of the net, so the
+router draws only the branch to it. Its other metal is held as special wiring.
+After the route the net's wire is written as the released pieces and then the
+branch's, each cut where the other wire meets it inside a segment, and
+without the branch's pieces that repeat released ones, because extraction
+joins wires at their points only. The ECO stage stops if any released shape
+is not covered. The hops of these nets on M4 and M5
+therefore stay as released. Every other net is held as special wiring, 33,308
+nets in revision A. The cuts of a released wire are not held, because a cut
+held without its enclosure breaks the enclosure rule. The router's own check of
+the joined wiring covers them instead. With every net held it has nothing to
+route, and its final check reports what breaks its rules. The ECO route ends
+with 0 violations, and that check finds 0, in both revisions.
+
+The abstract, the timing models at slow, typical and fast (each corner in a
+session of its own), the GDS and the netlist are written again from each ECO
+layout. The abstract equals the base's byte for byte in both revisions. In
+revision A the 64 tables of the arcs at ``sym_data`` (8 pins) equal the base's
+at all three corners. In revision B 20 of the 64 differ, by at most 0.02 ps.
+Over every pin of revision A's slow model 9 tables differ: the setup and hold
+of ``scan_in[3]`` by 0.01 ps and the clock-to-output of ``scan_out[2]`` by up
+to 0.12 ps. In revision B 28 differ, by at most 0.02 ps. At the stage's own extraction revision A's partition has a worst
+setup slack of +31.9 ps and a worst hold slack of +10.5 ps. The sign-off
+figures are given in the run record of ECO 2.
+
+ECO 2 is signed off on the four levels listed below. ``make signoff`` runs ten
+levels: these four, the two of ECO 1 and the four base levels.
+
+.. table:: ECO 2 sign-off levels
+
+   =========  ========================  ===================================  =================================
+   Level      Configurations            Start and frozen table               Goals
+   =========  ========================  ===================================  =================================
+   partition  ``brx_port_eco2``,        release 1.3's final partition DEF    0 cells added, removed, moved or
+              ``brx_port_revb_eco2``    of the revision, with ports, clock   resized, at most 16 nets rerouted
+                                        tree, base layers, pins, pin order
+                                        and outline kept and V3 and above
+                                        held
+   top        ``brx_eco2``,             the ECO 1 final DEF of the           0 cells changed, 0 nets rerouted
+              ``brx_revb_eco2``         revision, every layer held
+   =========  ========================  ===================================  =================================
+
+The partition macro of each ECO 2 top is the ECO 2 partition of the same
+revision, with its abstract, GDS, timing models and sign-off report.
+
+9.3 Spare reach for the next tapeout base
+-----------------------------------------
+
+ECO 1 showed that the reach of section 5.6 does not cover a fix that spans a
+lane. In revision A, ECO 1's fix of a lane spans the lane's header register and
+its seven changed registers, and the groups chosen for lanes 3 to 6 lie 51.6 to
+60.2 um from the farthest changed register, beyond the top's reach of 50 um
+(section 9.1). A reach measured from each register alone does not bound the
+distance from a group to all the registers of one fix. ECO 2's fix stays among
+the four registers of one soft bit and lies within the partition's reach.
+
+Release 1.3's groups stay as placed, since its layouts are frozen. For the next
+tapeout base the plan should measure the reach for the set of registers that a
+likely fix spans, or also place a group near each lane's header register. This
+is a recommendation and has not been carried out.
 
