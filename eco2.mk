@@ -337,4 +337,11 @@ doc/images/%_eco2_spares.png: $(BUILD)/%_eco2/final.def scripts/unit_map.py
 # Sources, lock and bench of the four ECO 2 levels run in CI
 $(foreach config,$(ECO2_CONFIGS),$(eval CHECK_GROUPS_$(config) := lock,design,bench))
 $(ECO2_CONFIGS:%=check-%): $(ECO2_SRC)/done
-ci-rest: $(ECO2_CONFIGS:%=check-%)
+ci-rest: $(ECO2_CONFIGS:%=check-%) eco2-unit
+
+# The carrier's and the packer's unit benches on the patched copy, with its
+# vectors written by the patched model
+.PHONY: eco2-unit
+eco2-unit: $(ECO2_SRC)/done
+	@$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(abspath tools/sim.mk) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SIM_BUILD=$(REAL_BUILD)/$(ECO2)/sim unit-tb_brx_eq_carrier unit-tb_brx_packer
