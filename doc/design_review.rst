@@ -811,9 +811,14 @@ term drive only their register's D pin. The findings are listed below.
      - low
      - Compare against a predicted count, or lengthen the stall so that
        several beats drain through each freed slot.
-     - open. The model has no slot-level view of the packer, and stalls of
-       64 to 90 cycles gave one or two beats a slot. The check does fail
-       when the two bursts pass their test (0 beats).
+     - closed with ECO 2's bench patch. The model runs the packer slot by
+       slot after the slot rules of interface section 5.2, and ``lock_fail``
+       compares the payload beats of every port in every slot after the
+       stall exactly with it. A lane that leaves slot 4 to port 5 in place
+       of port 3 fails on six counts, where the check against more than
+       none passed. The model's delay from symbol 256 to the header's FIFO
+       write (183 cycles) is fitted to the RTL, since the specification
+       does not state it.
    * - R6
      - The stage assumed that ``dropping``'s old next state feeds its D pin
        alone, that the reset's copies have parity 1 because its register
