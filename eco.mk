@@ -20,6 +20,7 @@ base_of      = $(patsubst %_$(ECO1),%,$(1))
 # The copy holds the frozen files with the patches applied and the bench's
 # cases written again by the patched model
 $(ECO1_DIR)/src.key: KEY_FILES = $(ECO1_FROZEN) $(ECO1_PATCHES) scripts/eco_design.py
+$(ECO1_DIR)/src.key: KEY_TEXT = eco1 sources
 $(ECO1_SRC)/done: $(ECO1_DIR)/src.key
 	rm -rf $(@D) && mkdir -p $(@D)/tests
 	cp --parents $(ECO1_FROZEN) $(@D)/

@@ -18,7 +18,10 @@ eco2_base    = $(patsubst %_$(ECO2),%,$(1))
 
 # ============================================================ Sources =====
 
+# The key names its own text, since a key takes the KEY_TEXT of the target
+# that asks for it and the synthesis keys set theirs
 $(ECO2_DIR)/src.key: KEY_FILES = $(ECO1_FROZEN) $(ECO2_PATCHES) scripts/eco_design.py
+$(ECO2_DIR)/src.key: KEY_TEXT = eco2 sources
 $(ECO2_SRC)/done: $(ECO2_DIR)/src.key
 	rm -rf $(@D) && mkdir -p $(@D)/tests
 	cp --parents $(ECO1_FROZEN) $(@D)/
