@@ -107,9 +107,11 @@ eco2-layout: $(foreach layout,$(ECO2_PARTS),$(BUILD)/$(layout)/final.gds $(BUILD
 # The ECO 1 top of each revision is the top of ECO 2 as it stands. Its
 # database, netlist and DEF are ECO 1's, and only its GDS is merged again,
 # with the changed partition.
-$(foreach layout,$(ECO2_TOPS),$(foreach file,eco2.odb eco2.def eco2.spef final.v,$(eval \
-$(BUILD)/$(layout)/$(file): $(BUILD)/$(call eco2_base,$(layout))_$(ECO1)/$(subst eco2,eco1,$(file)) ; \
-	mkdir -p $$(@D) && cp $$< $$@)))
+$(foreach layout,$(ECO2_TOPS),$(foreach file,eco2.odb eco2.def eco2.spef,$(eval \
+$(BUILD)/$(layout)/$(file): $(BUILD)/$(call eco2_base,$(layout))_$(ECO1)/eco1.odb ; \
+	mkdir -p $$(@D) && cp $(BUILD)/$(call eco2_base,$(layout))_$(ECO1)/$(subst eco2,eco1,$(file)) $$@)))
+$(foreach layout,$(ECO2_TOPS),$(eval \
+$(BUILD)/$(layout)/final.v: $(BUILD)/$(call eco2_base,$(layout))_$(ECO1)/final.v ; mkdir -p $$(@D) && cp $$< $$@))
 $(foreach layout,$(ECO2_TOPS),$(eval \
 $(BUILD)/$(layout)/final.def: $(BUILD)/$(layout)/eco2.def ; cp $$< $$@))
 eco2-layout: $(foreach layout,$(ECO2_TOPS),$(BUILD)/$(layout)/final.gds $(BUILD)/$(layout)/final.v)
