@@ -314,6 +314,7 @@ signoff:
 	$(MAKE) -k equiv-final equiv-selftest revb-pins-test scan-shift-test scan-shift-break clock-tree-test hold-classes-test spare-cells-test || status=1; \
 	$(MAKE) -k eco1-own eco1-equiv eco1-diff eco1-diff-test eco1-spares eco1-cones-test eco1-stage-test || status=1; \
 	$(MAKE) -k eco2-own eco2-equiv eco2-views eco2-views-test eco2-diff eco2-spares eco2-cones-test eco2-stage-test \
+	  eco2-top-same eco2-top-same-test eco2-unit \
 	  eco2-check-test || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) -k handoff handoff-test eco1-handoff eco2-handoff || status=1; \

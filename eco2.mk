@@ -350,3 +350,30 @@ ci-rest: $(ECO2_CONFIGS:%=check-%) eco2-unit
 eco2-unit: $(ECO2_SRC)/done
 	@$(MAKE) --no-print-directory -C $(ECO2_SRC) -f $(abspath tools/sim.mk) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SIM_BUILD=$(REAL_BUILD)/$(ECO2)/sim unit-tb_brx_eq_carrier unit-tb_brx_packer
+
+# ============================================================ Top held =====
+
+# Each ECO 2 top's layout and netlist must equal ECO 1's byte for byte: every
+# layer held, no cell changed and no net rerouted. The frozen check of the
+# sign-off command does not take a start that equals the final layout, so
+# this check stands in for that table. Its test must fail on a copy of the
+# DEF with one wire moved by a track.
+.PHONY: eco2-top-same eco2-top-same-test
+eco2-top-same: $(foreach layout,$(ECO2_TOPS),$(BUILD)/$(layout)/final.def $(BUILD)/$(layout)/final.v)
+	@status=0; \
+	$(foreach layout,$(ECO2_TOPS),$(foreach file,final.def final.v,\
+	  if cmp -s $(BUILD)/$(call eco2_base,$(layout))_$(ECO1)/$(file) $(BUILD)/$(layout)/$(file); then \
+	    echo "eco2-top-same $(layout)/$(file): equal to ECO 1's, $$(sha256sum $(BUILD)/$(layout)/$(file) | cut -c1-8)"; \
+	  else echo "eco2-top-same $(layout)/$(file): FAIL, differs from ECO 1's"; status=1; fi;)) \
+	exit $$status
+
+eco2-top-same-test: $(BUILD)/$(TOP)_$(ECO1)/final.def
+	@mkdir -p $(ECO2_TEST_DIR); \
+	awk 'moved == 0 && /^ *\+ ROUTED M2 \( [0-9]+ [0-9]+ \)/ { $$5 = $$5 + 36; moved = 1 } { print }' $< \
+	  > $(ECO2_TEST_DIR)/moved_wire.def; \
+	lines=$$(diff $< $(ECO2_TEST_DIR)/moved_wire.def | grep -c '^>' || true); \
+	if [ "$$lines" != 1 ]; then \
+	  echo "eco2-top-same-test: FAIL, the copy has $$lines changed lines, not one moved wire"; exit 1; \
+	elif cmp -s $< $(ECO2_TEST_DIR)/moved_wire.def; then \
+	  echo "eco2-top-same-test: FAIL, the comparison passed a moved wire"; exit 1; \
+	else echo "eco2-top-same-test: PASS, the comparison fails on the copy with one wire moved by a track"; fi

@@ -139,14 +139,17 @@ reason = "the chains are swapped in and stitched in the layout, after the first 
 
 # ================================================================ Frozen =====
 
-# The top's own layout is ECO 1's, unchanged: every layer is held, and only
-# the partition's views change
+# The top's own layout is ECO 1's, byte for byte (make eco2-top-same). It is
+# held against release 1.3 by ECO 1's frozen table, since the frozen check
+# does not take a start that equals the final layout.
 [frozen]
-start  = "build/brx_revb_eco1/final.def"
+start  = "build/brx_revb/final.def"
 keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.4's ECO 1 top of revision B, with the partition of ECO 2"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.4's ECO 1 top of revision B, metal-only on release 1.3, with the partition of ECO 2"
 
+# No cell is added, removed, moved or resized, and the rerouted nets are
+# ECO 1's, within its plan's bound
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -165,4 +168,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 120
