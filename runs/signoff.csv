@@ -27,6 +27,20 @@ brx_eco1,setup_slack_ns,0.037235
 brx_eco1,synth_cells,27126
 brx_eco1,timed_endpoints,54108
 brx_eco1,wire_length_um,593330
+brx_eco2,bench_symbols_per_cycle,8
+brx_eco2,cell_area_um2,7232.79
+brx_eco2,core_area_um2,128249
+brx_eco2,die_area_um2,129440
+brx_eco2,excepted_endpoints,438
+brx_eco2,exceptions,18
+brx_eco2,hold_slack_ns,0.011678
+brx_eco2,max_delays_ns,1
+brx_eco2,period_ns,1
+brx_eco2,power_mw,288.279
+brx_eco2,setup_slack_ns,0.037235
+brx_eco2,synth_cells,27126
+brx_eco2,timed_endpoints,54108
+brx_eco2,wire_length_um,593330
 brx_port,bench_symbols_per_cycle,8
 brx_port,cell_area_um2,4614.73
 brx_port,core_area_um2,13335.7
@@ -40,6 +54,19 @@ brx_port,setup_slack_ns,0.037385
 brx_port,synth_cells,26586
 brx_port,timed_endpoints,21342
 brx_port,wire_length_um,150081
+brx_port_eco2,bench_symbols_per_cycle,8
+brx_port_eco2,cell_area_um2,4614.73
+brx_port_eco2,core_area_um2,13335.7
+brx_port_eco2,die_area_um2,13608
+brx_port_eco2,excepted_endpoints,8
+brx_port_eco2,exceptions,6
+brx_port_eco2,hold_slack_ns,0.010101
+brx_port_eco2,period_ns,1
+brx_port_eco2,power_mw,34.0225
+brx_port_eco2,setup_slack_ns,0.037385
+brx_port_eco2,synth_cells,26308
+brx_port_eco2,timed_endpoints,21342
+brx_port_eco2,wire_length_um,150165
 brx_port_revb,bench_symbols_per_cycle,8
 brx_port_revb,cell_area_um2,4598.81
 brx_port_revb,core_area_um2,12307.4
@@ -53,6 +80,19 @@ brx_port_revb,setup_slack_ns,0.028388
 brx_port_revb,synth_cells,26586
 brx_port_revb,timed_endpoints,21342
 brx_port_revb,wire_length_um,146846
+brx_port_revb_eco2,bench_symbols_per_cycle,8
+brx_port_revb_eco2,cell_area_um2,4598.81
+brx_port_revb_eco2,core_area_um2,12307.4
+brx_port_revb_eco2,die_area_um2,12571.2
+brx_port_revb_eco2,excepted_endpoints,8
+brx_port_revb_eco2,exceptions,6
+brx_port_revb_eco2,hold_slack_ns,0.010544
+brx_port_revb_eco2,period_ns,1
+brx_port_revb_eco2,power_mw,33.8358
+brx_port_revb_eco2,setup_slack_ns,0.028388
+brx_port_revb_eco2,synth_cells,26308
+brx_port_revb_eco2,timed_endpoints,21342
+brx_port_revb_eco2,wire_length_um,146980
 brx_revb,bench_symbols_per_cycle,8
 brx_revb,cell_area_um2,7096.19
 brx_revb,core_area_um2,119248
@@ -81,3 +121,17 @@ brx_revb_eco1,setup_slack_ns,0.036257
 brx_revb_eco1,synth_cells,27126
 brx_revb_eco1,timed_endpoints,54108
 brx_revb_eco1,wire_length_um,573481
+brx_revb_eco2,bench_symbols_per_cycle,8
+brx_revb_eco2,cell_area_um2,7096.19
+brx_revb_eco2,core_area_um2,119248
+brx_revb_eco2,die_area_um2,120373
+brx_revb_eco2,excepted_endpoints,438
+brx_revb_eco2,exceptions,18
+brx_revb_eco2,hold_slack_ns,0.008636
+brx_revb_eco2,max_delays_ns,1
+brx_revb_eco2,period_ns,1
+brx_revb_eco2,power_mw,286.351
+brx_revb_eco2,setup_slack_ns,0.036257
+brx_revb_eco2,synth_cells,27126
+brx_revb_eco2,timed_endpoints,54108
+brx_revb_eco2,wire_length_um,573481

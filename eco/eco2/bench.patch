@@ -314,7 +314,32 @@
      case.watchdog = case.cycle(case.end) + 2000
      return case
  
-@@ -700,11 +761,12 @@
+@@ -374,6 +435,11 @@
+     case.set_time(FIRST_OFFER)
+     port = 5
+     x, y = case.onu(9, -30), case.onu(10, 45)
++
++    # A burst of 33,000 symbols on port 0 beside them, whose length sets bit
++    # 15 of the header's length field and of the replay count
++    long_start, long_length = 220, 33000
++    case.grant(GO, 0, long_start, long_length, case.onu(11, 15))
+     start = 200
+     for onu, length in ((x, 600), (y, 512), (x, 640), (x, 600)):
+         case.grant(max(GO, start - 400), port, start, length, onu)
+@@ -382,8 +448,10 @@
+     case.params[0] = case.t(read)
+     case.expect_record(1, read, port, 9)
+     case.expect_record(1, read, port, 10)
+-    case.end = case.t(start + 300)
+-    case.watchdog = read + 30000
++    case.end = case.t(long_start + long_length + 400)
++    case.expect_port_counters(2, 0, last=True)
++    case.expect_record(2, case.cycle(case.end), 0, 11)
++    case.watchdog = case.cycle(case.end) + 30000
+     return case
+ 
+ 
+@@ -700,11 +768,12 @@
      # the failed burst of min_gap on that port held before ECO 1
      case.grant(start - 370, 6, start + 18, 2105, case.onu(89, -38))
      stall = (start + 920, 64)
@@ -328,7 +353,7 @@
      for k in (3, 4, 5):
          case.expect_port_counters(2, k, last=k in failed)
  
-@@ -739,7 +801,12 @@
+@@ -739,7 +808,12 @@
      case.expect_port_counters(2, port)
      case.watchdog = case.cycle(case.end) + 30000
  
@@ -374,7 +399,16 @@
    endtask
  
    // Bursts of the bench on the idle ports beside the case. In the two weak
-@@ -1063,8 +1077,10 @@
+@@ -653,6 +667,8 @@
+     wait_until(param(0));
+     check_records(1);
+     drain();
++    check_regs(2);
++    check_records(2);
+   endtask
+ 
+   // A burst of 33,280 symbols on the idle port 1 is still running when rst_n
+@@ -1063,8 +1079,10 @@
    // alone. A stall in the middle of two of them leaves a backlog on the
    // other ports, which must drain through the slots that those two leave free.
    task automatic run_lock_fail();
@@ -385,7 +419,7 @@
      u_fec.long_from   = param(3);
      u_fec.long_length = int'(param(4));
      u_fec.take_from   = param(3);
-@@ -1073,6 +1089,7 @@
+@@ -1073,6 +1091,7 @@
      u_fec.trigger_beat   = int'(param(9));
      u_fec.trigger_length = int'(param(10));
      u_fec.lost_burst     = int'(param(11));
@@ -393,7 +427,7 @@
      fork
        u_grant.play();
      join_none
-@@ -1089,13 +1106,19 @@
+@@ -1089,13 +1108,19 @@
               u_fec.header_only[4], u_fec.header_only[5], u_fec.header_only[6], u_fec.header_only[7],
               u_fec.failed_payload);
      for (int i = 0; i < 2; i++) begin
@@ -402,14 +436,14 @@
 +      port      = int'(param(5 + i));
 +      freed     = 0;
 +      predicted = 0;
-+      for (int k = port + 1; k < 8; k++) begin
+       for (int k = port + 1; k < 8; k++) begin
+-        freed += u_fec.slot_takes[k][2 * port];
 +        freed     += u_fec.slot_takes[k][2 * port];
 +        predicted += int'(slots[k][16 * port +: 8]);
 +      end
 +      $display("slot %0d of port %0d: %0d beats of the ports to its east after the stall, %0d predicted",
 +               2 * port, port, freed, predicted);
-       for (int k = port + 1; k < 8; k++) begin
--        freed += u_fec.slot_takes[k][2 * port];
++      for (int k = port + 1; k < 8; k++) begin
 +        $display("  port %0d: %0d, predicted %0d", k, u_fec.slot_takes[k][2 * port],
 +                 slots[k][16 * port +: 8]);
        end
@@ -418,7 +452,7 @@
        if (u_fec.header_only[port] == 0) begin
          fail($sformatf("port %0d had no burst that failed its preamble test", port));
        end
-@@ -1104,6 +1127,16 @@
+@@ -1104,6 +1129,16 @@
        end
      end
  
