@@ -177,7 +177,7 @@ $(BUILD)/signoff/$(config).status: $(BUILD)/$(config)/final.gds $(BUILD)/$(confi
 
 # The base levels' own checks on each revision's ECO 2 top with its ECO 2
 # partition, the partition's clock tree alone, and the floorplan checks of
-# both levels
+# both levels, whose starting utilization is that of the base's floorplan
 $(foreach rev,A B,$(eval \
 own-$(rev)_$(ECO2): $(BUILD)/$(TOP)$(call own_revision,$(rev))_$(ECO2)/final.v \
     $(BUILD)/$(PARTITION)$(call own_revision,$(rev))_$(ECO2)/final.v ; \
@@ -204,9 +204,11 @@ own_eco2 = mkdir -p $(OWN_DIR)/$(2); status=0; \
 	  FUNC_SDC=constraints/$(TOP)_func.sdc SHIFT_SDC=constraints/$(TOP)_shift.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	$(call FLOW_ENV,$(5)) python3 scripts/check_floorplan.py $(PARTITION) --revision $(1) \
-	  --def $(BUILD)/$(3)/final.def || status=1; \
+	  --def $(BUILD)/$(3)/final.def --spares $(BUILD)/$(5)/spares.rpt \
+	  --floorplan-def $(BUILD)/$(5)/floorplan.def || status=1; \
 	$(call FLOW_ENV,$(4)) python3 scripts/check_floorplan.py $(TOP) --revision $(1) \
-	  --def $(BUILD)/$(2)/final.def --spares $(BUILD)/$(4)/spares.rpt || status=1; \
+	  --def $(BUILD)/$(2)/final.def --spares $(BUILD)/$(4)/spares.rpt \
+	  --floorplan-def $(BUILD)/$(4)/floorplan.def || status=1; \
 	exit $$status
 
 .PHONY: eco2-own $(foreach rev,A B,own-$(rev)_$(ECO2))
