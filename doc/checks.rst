@@ -820,6 +820,12 @@ that the project keeps are in ``tests/cases/``, named by check.
                            net of revision A's ECO 2 layout
    ECO timing arcs         the bad cases of ``make eco2-views-test``            a missing pin and a cut model fail, a
                                                                                 changed value is listed, see section 15
+   ECO frozen, top         the ECO 2 tops' frozen table started from ECO 1's    the sign-off command stops, 'frozen.start
+                           final DEF, which equals the final layout             is the final layout itself', see section 15
+   ECO floorplan           the partition's floorplan check on the ECO 2 DEF     starting utilization 52.43% from the final
+                           without the base's floorplan                         cells, and no spare report, corrected
+   ECO top held            ``make eco2-top-same-test``: one M2 wire moved by    the comparison fails
+                           a track in a copy of revision A's ECO 1 DEF
    ======================  ===================================================  ===========================================
 
 ``revb_pins/rev_b.def`` against ``rev_a.def`` passes.
@@ -927,6 +933,14 @@ bar over the new net ``eco2_soft0_d`` of revision A's ECO layout, across the
 wire on the next track, and runs the router's check of the joined wiring. It
 fails unless the check stops the script and reports a short. The check
 reports 12 violations, 8 of them shorts.
+
+``make eco2-top-same`` compares each ECO 2 top's final DEF and netlist with
+ECO 1's of the same revision byte for byte, which holds every layer, changes
+no cell and reroutes no net. It stands in for the frozen table started from
+ECO 1's final DEF, which the sign-off command refuses because the start then
+equals the final layout. ``make eco2-top-same-test`` moves one M2 wire of
+revision A's ECO 1 DEF by a track in a copy and fails unless the comparison
+fails on it.
 
 15.2 Views
 ----------

@@ -922,12 +922,18 @@ levels: these four, the two of ECO 1 and the four base levels.
                                         tree, base layers, pins, pin order
                                         and outline kept and V3 and above
                                         held
-   top        ``brx_eco2``,             the ECO 1 final DEF of the           0 cells changed, 0 nets rerouted
-              ``brx_revb_eco2``         revision, every layer held
+   top        ``brx_eco2``,             release 1.3's final top DEF of the   0 cells added, removed, moved or
+              ``brx_revb_eco2``         revision, with ECO 1's frozen        resized, at most 120 nets
+                                        table                                rerouted, as for ECO 1
    =========  ========================  ===================================  =================================
 
 The partition macro of each ECO 2 top is the ECO 2 partition of the same
-revision, with its abstract, GDS, timing models and sign-off report.
+revision, with its abstract, GDS, timing models and sign-off report. The top's
+own layout is ECO 1's, and its DEF and netlist must equal ECO 1's byte for
+byte (``make eco2-top-same``), which holds every layer, changes no cell and
+reroutes no net. That check stands in for a frozen table started from ECO 1's
+final DEF, which the sign-off command refuses, since the start then equals
+the final layout.
 
 9.3 Spare reach for the next tapeout base
 -----------------------------------------
