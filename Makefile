@@ -220,8 +220,10 @@ $(BUILD)/$(layout)/final.def: $(BUILD)/$(layout)/$(call last_stage,$(layout)).od
 	cp $(BUILD)/$(layout)/$(call last_stage,$(layout)).def $$@)))
 
 # The router's DEF merged with the cells' layouts and, at the top, the
-# partition's. The SRAM views have no layout, so their cells stay empty.
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def $$(if $$(call block_of,$$*),$(BUILD)/$$(call block_of,$$*)/final.gds)
+# partition's, whose abstract the merge reads for the macro. The SRAM views
+# have no layout, so their cells stay empty.
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $$(if $$(call block_of,$$*),$(BUILD)/$$(call block_of,$$*)/final.gds \
+    $(BUILD)/$$(call block_of,$$*)/$(PARTITION).lef)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(@D)/klayout.lyt --reference-dir $(@D) \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(call block_of,$*),$(BUILD)/$(call block_of,$*)/$(PARTITION).lef)

@@ -167,7 +167,8 @@ $(BUILD)/signoff/$(config).status: $(BUILD)/$(config)/final.gds $(BUILD)/$(confi
 	echo $$$$status > $$@))
 $(foreach config,$(ECO2_TOPS),$(eval \
 $(BUILD)/signoff/$(config).status: $(BUILD)/$(config)/final.gds $(BUILD)/$(config)/final.v \
-    $(ECO2_DIR)/$(TOP)/synth.v $(ECO2_SRC)/done $(call PARTITION_VIEWS,$(call block_of,$(config))) FORCE \
+    $(ECO2_DIR)/$(TOP)/synth.v $(ECO2_SRC)/done $(call PARTITION_VIEWS,$(call block_of,$(config))) \
+    $(BUILD)/$(call block_of,$(config))/$(PARTITION).lef FORCE \
     | $(BUILD)/signoff/$(call block_of,$(config)).status $(BUILD)/signoff/$(call eco2_base,$(config))_$(ECO1).status ; \
 	@mkdir -p $$(@D) && rm -f $$@; status=0; \
 	$(SIGNOFF) run signoff/$(config).toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/$(config) || status=$$$$?; \
