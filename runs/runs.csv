@@ -59,3 +59,13 @@ brx_eco2_record,2026-12-27,87761a0,brx_port_eco2,sign-off,37.4,0,10.1,0,0,4614.7
 brx_eco2_record,2026-12-27,87761a0,brx_port_revb_eco2,sign-off,28.4,0,10.5,0,0,4598.8,30152
 brx_eco2_record,2026-12-27,87761a0,brx_eco2,sign-off,37.2,0,11.7,0,0,7232.8,39222
 brx_eco2_record,2026-12-27,87761a0,brx_revb_eco2,sign-off,36.3,0,8.6,0,0,7096.2,36703
+brx_release_1_5,2026-12-27,ea0d967,brx_port,sign-off,37.4,0,10.1,0,0,4614.7,30217
+brx_release_1_5,2026-12-27,ea0d967,brx_port_revb,sign-off,28.4,0,10.5,0,0,4598.8,30152
+brx_release_1_5,2026-12-27,ea0d967,brx,sign-off,36.6,0,11.7,70,0,7232.8,39222
+brx_release_1_5,2026-12-27,ea0d967,brx_revb,sign-off,36.3,0,8.6,491,0,7096.2,36703
+brx_release_1_5,2026-12-27,ea0d967,brx_eco1,sign-off,37.2,0,11.7,0,0,7232.8,39222
+brx_release_1_5,2026-12-27,ea0d967,brx_revb_eco1,sign-off,36.3,0,8.6,0,0,7096.2,36703
+brx_release_1_5,2026-12-27,ea0d967,brx_port_eco2,sign-off,37.4,0,10.1,0,0,4614.7,30217
+brx_release_1_5,2026-12-27,ea0d967,brx_port_revb_eco2,sign-off,28.4,0,10.5,0,0,4598.8,30152
+brx_release_1_5_repeat,2026-12-27,489f2b7,brx_eco2,sign-off,37.2,0,11.7,0,0,7232.8,39222
+brx_release_1_5_repeat,2026-12-27,489f2b7,brx_revb_eco2,sign-off,36.3,0,8.6,0,0,7096.2,36703
