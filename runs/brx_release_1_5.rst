@@ -124,8 +124,8 @@ unit benches on the patched copy, and the cases of the cone comparison, the
 stage, the router's wiring check, the views comparison and the tops'
 comparison passed. The own checks of the ECO 2 tops with their partitions
 stopped, since the failed runs had written no netlist (``Error: cannot read
-file build/signoff/brx_eco2/layout/final.v``). They passed when made again on
-the repeated runs (@OWN@). The mutant proofs gave 19 of 19 verdicts as
+file build/signoff/brx_eco2/layout/final.v``). They were made again on the repeated
+runs (section 5). The mutant proofs gave 19 of 19 verdicts as
 expected, and the hand-off views of both revisions, of both ECO 1 tops and of
 both ECO 2 levels were built and their checks passed.
 
