@@ -124,8 +124,12 @@ unit benches on the patched copy, and the cases of the cone comparison, the
 stage, the router's wiring check, the views comparison and the tops'
 comparison passed. The own checks of the ECO 2 tops with their partitions
 stopped, since the failed runs had written no netlist (``Error: cannot read
-file build/signoff/brx_eco2/layout/final.v``). They were made again on the repeated
-runs (section 5). The mutant proofs gave 19 of 19 verdicts as
+file build/signoff/brx_eco2/layout/final.v``). Made again on the repeated runs in the
+second folder, 09:41 to 10:24 (``make -k eco2-own eco2-top-same
+eco2-handoff``, exit 0), they passed with the figures of the ECO 2 record:
+43 of 43 chains shift and 0 unknown after reset in both revisions, block skew
+93.0 and 98.1 ps, flat setup +37.2 and +28.4 ps, flat hold +10.1 and +8.6 ps,
+and the floorplan checks of both levels and the revision B pin check pass. The mutant proofs gave 19 of 19 verdicts as
 expected, and the hand-off views of both revisions, of both ECO 1 tops and of
 both ECO 2 levels were built and their checks passed.
 
@@ -137,8 +141,7 @@ both ECO 2 levels were built and their checks passed.
   release run's build with commit 489f2b7, whose change is to the make rules
   alone. A whole release run takes about three and a half hours.
 - The ECO 2 tops' own checks in the release run failed for want of the failed
-  runs' netlists. They were being made again on the repeated runs when this
-  record was first written.
+  runs' netlists, and passed when made again on the repeated runs.
 - The open items are those of the ECO 2 record: the frozen table of the ECO 2
   tops that the sign-off command cannot take ('tool:' row in
   ``signoff/pending``), review findings E3, E5 and E8, the fitted delay of the
