@@ -79,7 +79,7 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=registers",
-      "+test=silent_onu",
+      "+test=lock_fail",
       "+test=counters"
     ]
   },

@@ -202,7 +202,7 @@ class Onu:
     """Transmitter and channel of one ONU as seen by one port."""
 
     def __init__(self, number, offset_hz, amplitude=44.0, isi=0.12 - 0.08j,
-                 timing=0.3, linewidth_hz=100e3, silent=False):
+                 timing=0.3, linewidth_hz=100e3, silent=False, corrupt=0, payload_gain=1.0):
         self.number = number
         self.offset_hz = offset_hz
         self.amplitude = amplitude
@@ -210,6 +210,8 @@ class Onu:
         self.timing = timing
         self.linewidth_hz = linewidth_hz
         self.silent = silent
+        self.corrupt = corrupt
+        self.payload_gain = payload_gain
 
 
 def raised_cosine(rolloff=0.25, span=8, shift=0.0):
@@ -223,8 +225,11 @@ def raised_cosine(rolloff=0.25, span=8, shift=0.0):
     return pulse
 
 
-def burst_symbols(length, rng):
+def burst_symbols(length, rng, corrupt=0):
+    """corrupt: preamble symbols from CHECK_FIRST on that are sent inverted."""
     pre = preamble_symbols()
+    for n in range(CHECK_FIRST, CHECK_FIRST + corrupt):
+        pre[n] = -pre[n]
     payload = rng.choice([-1.0, 1.0], size=(length - PREAMBLE_LEN, 2))
     return np.array(pre + [complex(i, q) for i, q in payload])
 
@@ -239,7 +244,8 @@ def port_samples(t0, count, bursts, rng, noise=3.0):
         if onu.silent:
             continue
         first = wrap(start - t0)
-        symbols = burst_symbols(length, rng)
+        symbols = burst_symbols(length, rng, onu.corrupt)
+        symbols[PREAMBLE_LEN:] *= onu.payload_gain
         pulse = raised_cosine(shift=onu.timing)
         half = (len(pulse) - 1) // 2
         impulses = np.zeros(OVER * length, dtype=complex)
@@ -279,6 +285,7 @@ class Burst:
         self.seed = None
         self.est_offset = None
         self.decisions = []
+        self.unclipped = []
         self.lock = None
         self.final_taps = None
         self.final_drift = None
@@ -367,11 +374,21 @@ class PortModel:
                 elif kind == "ctrl":
                     self.cfg = dict(value)
 
-            # grant: record read, or the previous burst's values for the same ONU
+            # grant: record read, or the previous burst's values for the same ONU.
+            # A previous burst that failed wrote nothing back, so it passes on
+            # its own estimator seed and not its estimate. Its test result is
+            # taken at this burst's start.
             burst = starts.get(step)
             if burst is not None and not burst.cut:
                 if previous is not None and previous.onu == burst.onu:
                     burst.forwarded_from = previous
+                    if previous.lock is None:
+                        raise RuntimeError(f"port {self.port}: burst at {burst.start:#x} starts "
+                                           f"before the test result of the burst at {previous.start:#x}")
+                    if previous.passed():
+                        burst.est_seed = previous.est_offset
+                    else:
+                        burst.est_seed = previous.est_seed
                 else:
                     burst.forwarded_from = None
                     record = self.records.get(burst.onu)
@@ -390,10 +407,9 @@ class PortModel:
             est_start = entering is not None and not entering.cut
             if est_start:
                 estimating = entering
-                if entering.forwarded_from is not None:
-                    entering.est_seed = entering.forwarded_from.est_offset
-                    if entering.est_seed is None:
-                        raise RuntimeError("forwarded estimator seed is not ready")
+                if entering.est_seed is None:
+                    raise RuntimeError(f"port {self.port}: estimator seed of the burst at "
+                                       f"{entering.start:#x} is not ready")
             seed = estimating.est_seed if estimating is not None else 0
             est_done, est_offset = estimator.step(fe_word, est_start, seed)
             if est_done and estimating is not None:
@@ -435,6 +451,7 @@ class PortModel:
                         current.lock = bool(out["cr_lock"])
                         current.check_errors = getattr(eqc, "count", None)
                     current.decisions.append(out["cr_soft"] & 0xFF)
+                    current.unclipped.append(out["cr_raw"])
                 if cr_tag.get("last"):
                     cr_queue.pop(0)
 
@@ -582,6 +599,11 @@ def header_beat(burst, port):
 
 def burst_beats(burst, port):
     """(tdata, tkeep, tlast, tuser, header) for every beat of a burst."""
+
+    # A burst that failed its preamble test leaves as its header alone
+    if burst.lock is False:
+        return [(header_beat(burst, port), 0xFFFF, 1, 1, 1)]
+
     beats = [(header_beat(burst, port), 0xFFFF, 0, 1, 1)]
     count = burst.length - PREAMBLE_LEN
     decisions = burst.decisions if burst.decisions is not None else [0] * count
@@ -593,6 +615,106 @@ def burst_beats(burst, port):
         keep = (1 << len(chunk)) - 1
         beats.append((data, keep, int(first + BEAT_SYMBOLS >= count), 0, 0))
     return beats
+
+
+# ----------------------------------------------------------------------------
+# Packer, slot by slot
+# ----------------------------------------------------------------------------
+
+# A burst's header is written into its lane's FIFO this many cycles after
+# symbol 256 was on the ADC bus, and payload beat b 15 + 16b cycles after
+# the header. The specification bounds this delay but does not give it, so
+# the value is the partition's decision path as the RTL has it.
+HEADER_DELAY = 183
+FIFO_DEPTH = 6
+
+
+class PackerModel:
+    """Lanes, bus and output queue of the packer, one call a cycle.
+
+    Follows the slot rules of the interface specification, section Slots and
+    latency. A beat is (port, burst index, payload beat or -1 for the header);
+    it leaves with the slot that it was put in.
+    """
+
+    def __init__(self):
+        self.count = [0] * 8
+        self.fifo = [[] for _ in range(8)]
+        self.dropping = [False] * 8
+        self.stage = [None] * 8
+        self.slot = [15 - k for k in range(8)]
+        self.advance = True
+        self.queue = []
+        self.out = None
+        self.issue = 0
+
+    def step(self, pushes, ready):
+        """pushes[k]: (beat, lock) for a header, (beat, None) for a payload
+        beat, or None. Returns (beat, slot) transferred in this cycle."""
+        sent = self.out if self.out is not None and ready else None
+
+        # lanes, west to east
+        stage_next = list(self.stage)
+        slot_next = list(self.slot)
+        for k in range(8):
+            push = pushes[k]
+            header = push is not None and push[1] is not None
+            request = header or (push is not None and not self.dropping[k])
+            west = self.stage[k - 1] if k else None
+            west_slot = self.slot[k - 1] if k else self.issue
+            own = west_slot == 2 * k
+            spare = west_slot % 2 == 1 or west_slot // 2 < k
+            has_one = self.count[k] > 0
+            has_two = self.count[k] >= 2 or (self.count[k] == 1 and request)
+            take = self.advance and west is None and ((own and has_one) or (spare and has_two))
+            full = self.count[k] == FIFO_DEPTH and not take
+            taken = self.fifo[k].pop(0) if take else None
+            if request and not full:
+                self.fifo[k].append(push[0])
+            self.count[k] = len(self.fifo[k])
+            if header:
+                self.dropping[k] = full or not push[1]
+            elif request and full:
+                self.dropping[k] = True
+            if self.advance:
+                stage_next[k] = west if west is not None else ((taken, west_slot) if take else None)
+                slot_next[k] = west_slot
+
+        # output queue of two beats and the registers at the pins
+        arrive = self.stage[7] if self.advance else None
+        load = self.out is None or ready
+        advance_next = not self.queue or (len(self.queue) == 1 and not self.advance)
+        if load:
+            if self.queue:
+                self.out = self.queue.pop(0)
+                if arrive is not None:
+                    self.queue.append(arrive)
+            else:
+                self.out = arrive
+        elif arrive is not None:
+            self.queue.append(arrive)
+        self.stage, self.slot = stage_next, slot_next
+        self.advance = advance_next
+        self.issue = (self.issue + 1) % 16
+        return sent
+
+
+def burst_clips(burst):
+    """(below, above) for every beat of burst_beats: soft bit m of a beat, in
+    bits 4m+3:4m of its data, has bit m set where its value before the clip
+    lay below -7 or above +7."""
+    clips = [(0, 0)]
+    if burst.lock is False or burst.decisions is None:
+        return clips * len(burst_beats(burst, burst.port))
+    count = burst.length - PREAMBLE_LEN
+    for first in range(0, count, BEAT_SYMBOLS):
+        below = above = 0
+        for j, pair in enumerate(burst.unclipped[first:first + BEAT_SYMBOLS]):
+            for rail, value in enumerate(pair):
+                below |= int(value < -7) << (2 * j + rail)
+                above |= int(value > 7) << (2 * j + rail)
+        clips.append((below, above))
+    return clips
 
 
 # ----------------------------------------------------------------------------

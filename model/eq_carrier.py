@@ -59,6 +59,11 @@ def saturate(value, bits):
     return max(-high - 1, min(high, value))
 
 
+def soft_bit(value):
+    # -8 is never sent, so that a soft bit is symmetric about zero
+    return max(-7, min(7, value))
+
+
 def field(word, low, bits):
     return signed(word >> low, bits)
 
@@ -142,6 +147,7 @@ class EqCarrier:
         self.preamble = Preamble()
         self.cr_tag = dict(IDLE_TAG)
         self.cr_soft = 0
+        self.cr_raw = (0, 0)
         self.cr_lock = 0
         self.cr_error = (0, 0)
         self.phase_error = 0
@@ -162,6 +168,7 @@ class EqCarrier:
             eq_taps |= word << (22 * k)
         return {
             "cr_soft": self.cr_soft,
+            "cr_raw": self.cr_raw,
             "cr_tag": dict(self.cr_tag),
             "cr_lock": self.cr_lock,
             "cr_drift": (self.integrator >> DRIFT_FRAC) & 0xffff,
@@ -243,9 +250,8 @@ class EqCarrier:
         wide_i = sign_i * cos_v - sign_q * sin_v - 4 * y_i
         wide_q = sign_i * sin_v + sign_q * cos_v - 4 * y_q
         error_next = (saturate(wide_i >> 2, ERROR_BITS), saturate(wide_q >> 2, ERROR_BITS))
-        soft_i = saturate(z_i >> 5, 4)
-        soft_q = saturate(z_q >> 5, 4)
-        soft_next = ((soft_q & 15) << 4) | (soft_i & 15)
+        raw_next = (z_i >> 5, z_q >> 5)
+        soft_next = ((soft_bit(raw_next[1]) & 15) << 4) | (soft_bit(raw_next[0]) & 15)
         mismatch = decision_tag["check"] and (hard_i != neg_i or hard_q != neg_q)
         limit = cfg["pass_limit"]
         if decision_tag["first"]:
@@ -296,6 +302,7 @@ class EqCarrier:
         self.rotated = [rotated_next] + self.rotated[:-1]
         self.cr_tag = dict(decision_tag)
         self.cr_soft = soft_next
+        self.cr_raw = raw_next
         self.cr_lock = lock_next
         self.cr_error = error_next
         self.phase_error = phase_error_next

@@ -31,6 +31,17 @@ RESET_LENGTH = 64
 CHECK_DELAY = 2
 LEAD_FLOOR = bm.LEAD_FLOOR
 
+# Port 0's stage issues slot 0 in the first cycle after the reset ends inside
+# the block, on the fifth clk edge after rst_n rises
+SLOT_START = RESET_CYCLES + 4
+
+# Cycles after fec_tready was last low from which the bench reads a beat's
+# slot from its cycle
+SETTLE = 16
+
+# One LSB of an IF offset, 2^-16 turn a symbol
+OFFSET_LSB_MHZ = bm.BAUD / 65536 / 1e6
+
 # Beats a port's FIFO holds, and beats held past the FIFOs when fec_tready
 # falls (the output registers, the two entries of the output queue, and port
 # 0's beat on its way along the bus)
@@ -102,6 +113,7 @@ class Case:
         self.onus = {}
         self.port_counters = []
         self.after_build = None
+        self.slots = None
 
     def t(self, cycle):
         """Counter value of a bench cycle, as long as the time base follows the bench."""
@@ -111,7 +123,7 @@ class Case:
         return bm.wrap(time - self.m0)
 
     def onu(self, number, offset_mhz, **options):
-        key = (number, options.get("silent", False))
+        key = (number, options.get("silent", False), options.get("corrupt", 0))
         if key not in self.onus:
             self.onus[key] = bm.Onu(number, offset_mhz * 1e6, **options)
         return self.onus[key]
@@ -261,9 +273,10 @@ class Case:
             flags = BEAT_CUT if burst.cut or getattr(burst, "cuttable", False) else 0
             if burst.decisions is not None:
                 flags |= BEAT_DATA | BEAT_LOCK
-            for data, keep, last, user, head in bm.burst_beats(burst, burst.port):
+            clips = bm.burst_clips(burst)
+            for (data, keep, last, user, head), clip in zip(bm.burst_beats(burst, burst.port), clips):
                 beat_flags = flags | last * BEAT_LAST | user * BEAT_USER | head * BEAT_HEADER
-                beats.append((burst.index, burst.port, beat_flags, keep, data))
+                beats.append((burst.index, burst.port, beat_flags, keep, data, clip))
         order = {b.index: i for i, b in enumerate(self.bursts)}
         info[INFO_M0] = self.m0
         info[INFO_SEGMENTS] = len(self.segments)
@@ -297,8 +310,17 @@ class Case:
                 out.write(f"{kind:02x}000000{self.t(cycle):08x}{desc:016x}\n")
         with open(stem + ".beat.hex", "w") as out:
             out.write(header)
-            for index, port, flags, keep, data in beats:
+            for index, port, flags, keep, data, _ in beats:
                 out.write(f"{order[index]:04x}{port:02x}{flags:02x}{keep:04x}{data:032x}\n")
+        with open(stem + ".clip.hex", "w") as out:
+            out.write(header)
+            for *_, (below, above) in beats:
+                out.write(f"{below:08x}{above:08x}\n")
+        if self.slots is not None:
+            with open(stem + ".slot.hex", "w") as out:
+                out.write(header)
+                for counts in self.slots:
+                    out.write("".join(f"{count:02x}" for count in reversed(counts)) + "\n")
         with open(stem + ".burst.hex", "w") as out:
             out.write(header)
             for burst in self.bursts:
@@ -327,6 +349,49 @@ class Case:
 # ----------------------------------------------------------------------------
 
 
+# The bench's checks rest on which bursts fail their preamble test
+def planned_locks(case):
+    for burst in case.bursts:
+        planned = burst.source.silent or burst.source.corrupt > 0
+        if bool(burst.lock) == planned:
+            raise RuntimeError(f"{case.name}: port {burst.port} ONU {burst.onu} has lock "
+                               f"{burst.lock} after {burst.check_errors} preamble errors")
+
+
+# Payload beats of each port in each slot that the bench counts: those sent
+# from the window's first cycle on, once fec_tready has been high for more
+# than SETTLE cycles. Only fec_tready's low stretches are given, so up to the
+# window's end the run must hold no reset and no stall that a beat starts.
+def slot_counts(case, lows, window):
+    if any(kind == "reset" for events in case.events for _, kind, _ in events):
+        raise RuntimeError(f"{case.name}: the slot model does not follow a reset")
+    pushes = {}
+    for number, burst in enumerate(case.bursts):
+        header = case.cycle(burst.start) + bm.PREAMBLE_LEN + bm.HEADER_DELAY
+        pushes.setdefault(header, {})[burst.port] = ((burst.port, number, -1), bool(burst.lock))
+        if burst.lock:
+            beats = -(-(burst.length - bm.PREAMBLE_LEN) // bm.BEAT_SYMBOLS)
+            for beat in range(beats):
+                pushes.setdefault(header + 15 + 16 * beat, {})[burst.port] = ((burst.port, number, beat), None)
+
+    packer = bm.PackerModel()
+    counts = [[0] * 16 for _ in range(8)]
+    last_low = None
+    first, length = window
+    for cycle in range(SLOT_START, first + length):
+        ready = not any(start <= cycle < start + cycles for start, cycles in lows)
+        if not ready:
+            last_low = cycle
+        entries = pushes.get(cycle, {})
+        sent = packer.step([entries.get(port) for port in range(8)], ready)
+        if sent is None or cycle < first or (last_low is not None and cycle - last_low <= SETTLE):
+            continue
+        (port, _, beat), slot = sent
+        if beat >= 0:
+            counts[port][slot] += 1
+    return counts
+
+
 def workload():
     case = Case("workload", 0xFFFFF000, 1)
     case.set_time(FIRST_OFFER)
@@ -338,8 +403,16 @@ def workload():
         start = 400 + 7 * port + long_length + 64 + 3 * port
         onu = case.onu(16 + port if port % 2 == 0 else 40 + port, 25 - 9 * port)
         case.grant(400 + 2 * port, port, start, 600, onu)
+
+    # After the window, a burst on every port whose payload arrives 2.5 times
+    # as strong as its preamble, so that its soft bits pass -7 and +7 before
+    # the clip. A loud ONU alone does not do it, since training scales the
+    # equalizer's output to the preamble's level.
+    for port in range(8):
+        start = 400 + 7 * port + long_length + 64 + 3 * port + 600 + 64
+        case.grant(420 + 2 * port, port, start, 512, case.onu(48 + port, 30 - 7 * port, payload_gain=2.5))
     case.window = (case.t(1008), 4352)
-    case.end = case.t(400 + 49 + long_length + 64 + 21 + 600 + 400)
+    case.end = case.t(400 + 70 + long_length + 64 + 600 + 64 + 512 + 400)
     case.watchdog = case.cycle(case.end) + 2000
     return case
 
@@ -365,6 +438,11 @@ def same_onu():
     case.set_time(FIRST_OFFER)
     port = 5
     x, y = case.onu(9, -30), case.onu(10, 45)
+
+    # A burst of 33,000 symbols on port 0 beside them, whose length sets bit
+    # 15 of the header's length field and of the replay count
+    long_start, long_length = 220, 33000
+    case.grant(GO, 0, long_start, long_length, case.onu(11, 15))
     start = 200
     for onu, length in ((x, 600), (y, 512), (x, 640), (x, 600)):
         case.grant(max(GO, start - 400), port, start, length, onu)
@@ -373,8 +451,38 @@ def same_onu():
     case.params[0] = case.t(read)
     case.expect_record(1, read, port, 9)
     case.expect_record(1, read, port, 10)
-    case.end = case.t(start + 300)
-    case.watchdog = read + 30000
+
+    # ONU 12 on port 2: A passes, B comes 8,000 LSB above A with its test
+    # symbols inverted and fails, and C, 500 LSB below A, passes only if it
+    # is seeded with B's own seed. B's estimate lies beyond the estimator's
+    # reach from C, so a seed taken from it aliases C's offset. Each burst is
+    # its own transmitter, since the case keeps one offset an ONU.
+    seed_port, offset = 2, -40
+    start = 2000
+    for shift, options in ((0, {}), (8000, {"corrupt": 64}), (-500, {})):
+        onu = bm.Onu(12, (offset + shift * OFFSET_LSB_MHZ) * 1e6, **options)
+        case.grant(1750 + 2 * len(case.plans[seed_port]), seed_port, start, 600, onu)
+        start += 600 + bm.MIN_BURST_GAP
+    case.params[1] = seed_port
+    case.end = case.t(long_start + long_length + 400)
+    case.expect_port_counters(2, 0, last=True)
+    case.expect_port_counters(2, seed_port, last=True)
+    case.expect_record(2, case.cycle(case.end), 0, 11)
+    case.expect_record(2, case.cycle(case.end), seed_port, 12)
+    case.watchdog = case.cycle(case.end) + 30000
+
+    def seeds(case):
+        planned_locks(case)
+        a, b, c = case.plans[seed_port]
+        reach = bm.signed(b.est_offset - c.est_offset, 16)
+        print(f"same_onu: port {seed_port} estimates A {bm.signed(a.est_offset, 16)}, "
+              f"B {bm.signed(b.est_offset, 16)}, C {bm.signed(c.est_offset, 16)} LSB, "
+              f"C seeded with {bm.signed(c.est_seed, 16)}")
+        if c.est_seed != b.est_seed or abs(reach) < 1 << 13:
+            raise RuntimeError(f"same_onu: C lies {reach} LSB from B's estimate, within the "
+                               "estimator's reach, or is not seeded with B's own seed")
+
+    case.after_build = seeds
     return case
 
 
@@ -537,8 +645,14 @@ def stall():
 def reset_core():
     case = Case("reset_core", 0x00001000, 7)
     case.set_time(FIRST_OFFER)
+
+    # Ports 2 and 5 wait on silent ONUs and port 6 gets a corrupted preamble,
+    # so their headers leave alone before the reset and it falls in what would
+    # have been their payloads
+    failed = {2: {"silent": True}, 5: {"silent": True}, 6: {"corrupt": 16}}
     for port in range(8):
-        case.grant(GO + 2 * port, port, 300 + 10 * port, 1200, case.onu(70 + port, 12 * port - 40))
+        onu = case.onu(70 + port, 12 * port - 40, **failed.get(port, {}))
+        case.grant(GO + 2 * port, port, 300 + 10 * port, 1200, onu)
     case.grant(GO + 20, 0, 1600, 600, case.onu(80, 5))
     reset = 1000
     for burst in case.bursts:
@@ -556,7 +670,9 @@ def reset_core():
     case.expect_counters(1, ("DROP_NOTIME",))
     case.end = case.t(2300 + 700 + 400)
     case.params[1] = case.end
+    case.params[2] = sum(1 << port for port in failed)
     case.watchdog = case.cycle(case.end) + 10000
+    case.after_build = planned_locks
     return case
 
 
@@ -648,13 +764,14 @@ def registers():
     return case
 
 
-def silent_onu():
-    case = Case("silent_onu", 0x00005000, 11)
+def lock_fail():
+    case = Case("lock_fail", 0x00005000, 11)
     case.set_time(FIRST_OFFER)
     port = 6
     good = case.onu(30, 22)
     case.grant(GO, port, 200, 600, good)
     case.grant(GO + 10, port, 200 + 600 + 64, 512, case.onu(30, 22, silent=True))
+    case.grant(GO + 12, port, 200 + 600 + 64 + 512 + 64, 600, good)
 
     # a failed burst hands its own seeds to the next burst of the same ONU
     case.grant(GO + 20, 2, 210, 600, case.onu(40, -18))
@@ -664,6 +781,52 @@ def silent_onu():
     check = 200 + 600 + 64 + 512 + 400
     case.params[0] = case.t(check)
     case.expect_record(1, check, port, 30)
+
+    # A preamble corrupted past pass_limit on port 2 and an unanswered grant
+    # on port 4, while a stall leaves a backlog on the ports around them. The
+    # payloads ending in partial beats of both fill parities stand in for
+    # those of min_gap's bench bursts, which fail their preamble test.
+    start = 2600
+    failed = {2: case.onu(82, 30, corrupt=16), 4: case.onu(84, -35, silent=True)}
+    lengths = {0: 2097, 1: 2105, 3: 2098, 5: 2111, 7: 2100}
+    for k, length in lengths.items():
+        case.grant(start - 400 + 2 * k, k, start + 3 * k, length,
+                   case.onu(80 + k, 40 - 13 * k))
+    for k, onu in failed.items():
+        case.grant(start - 380 + 2 * k, k, start + 400 + 5 * k, 512, onu)
+
+    # Port 6's last beat of nine decisions closes by its position count, which
+    # would be held by a failed burst of min_gap on that port if its payload were sent
+    case.grant(start - 370, 6, start + 18, 2105, case.onu(89, -38))
+    stall = (start + 920, 64)
+    window = (stall[0], 200)
+    case.params[3] = case.t(stall[0])
+    case.params[4] = stall[1]
+    case.params[5] = 2
+    case.params[6] = 4
+    case.params[7] = window[1]
+    for k in (3, 4, 5):
+        case.expect_port_counters(2, k, last=k in failed)
+
+    # A stall from the transfer of A's payload beat that leaves exactly its
+    # last six beats in port 0's FIFO, once the beats held past the FIFOs are
+    # filled. The header of B, which has no lock, then finds the FIFO full, so
+    # B is lost whole and counted once, and A's last beat leaves unmarked.
+    port = 0
+    a_start = 6000
+    a_beats = 20
+    case.grant(a_start - 200, port, a_start, bm.PREAMBLE_LEN + 16 * a_beats, case.onu(86, 18))
+    b_start = a_start + bm.PREAMBLE_LEN + 16 * a_beats + bm.MIN_BURST_GAP
+    case.grant(a_start - 198, port, b_start, 512, case.onu(87, -26, silent=True))
+    case.grant(a_start - 196, port, b_start + 1200, 512, case.onu(86, 18))
+    case.params[8] = len(case.bursts) - 3
+    case.params[9] = a_beats - FIFO_BEATS - OUTPUT_BEATS - 1
+    case.params[10] = 520
+    case.params[11] = len(case.bursts) - 2
+    case.expect_port_counters(2, port)
+    for k in range(8):
+        case.expect_reg(2, TOP, 0x10 + k, 1 if k == port else 0)
+
     later = check + 8000
     case.params[1] = case.t(later - 500)
     case.grant(later - 300, port, later, 512, case.onu(31, -33))
@@ -671,8 +834,17 @@ def silent_onu():
     case.end = case.t(later + 512 + 64 + 600 + 400)
     case.params[2] = case.end
     case.expect_record(2, case.cycle(case.end), port, 30)
+    for k, onu in ((2, 82), (3, 83), (4, 84)):
+        case.expect_record(2, case.cycle(case.end), k, onu)
     case.expect_port_counters(2, port)
-    case.watchdog = case.cycle(case.end) + 12000
+    case.watchdog = case.cycle(case.end) + 30000
+
+    # Beats of each port in each slot after the stall, from the slot model
+    def reference(case):
+        planned_locks(case)
+        case.slots = slot_counts(case, [stall], window)
+
+    case.after_build = reference
     return case
 
 
@@ -697,7 +869,7 @@ def counters():
 RUNS = {
     "workload": workload, "min_gap": min_gap, "same_onu": same_onu, "after_reset": after_reset,
     "grants": grants, "stall": stall, "reset_core": reset_core, "reset_ring": reset_ring,
-    "reset_both": reset_both, "registers": registers, "silent_onu": silent_onu,
+    "reset_both": reset_both, "registers": registers, "lock_fail": lock_fail,
     "counters": counters,
 }
 
@@ -707,10 +879,6 @@ def main(names):
     for name in names or RUNS:
         case = RUNS[name]()
         case.write()
-        if name == "silent_onu":
-            silent = [b for b in case.bursts if b.source.silent]
-            if silent and silent[0].lock:
-                print("silent_onu: the noise burst passed the preamble test")
     return 0
 
 

@@ -53,7 +53,9 @@ module brx (
   // Clocks, resets and scan
   // ------------------------------------------------------------------------
   logic             core_rst_n;
+  logic             core_ready_rst_n;
   logic             ring_core_rst_n;
+  logic             ring_ready_rst_n;
   logic [PORTS-1:0] port_rst_n;
 
   brx_clock_reset #(
@@ -64,8 +66,10 @@ module brx (
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
     .scan_mode       (scan_mode),
-    .core_rst_n      (core_rst_n),
-    .ring_core_rst_n (ring_core_rst_n),
+    .core_rst_n       (core_rst_n),
+    .core_ready_rst_n (core_ready_rst_n),
+    .ring_core_rst_n  (ring_core_rst_n),
+    .ring_ready_rst_n (ring_ready_rst_n),
     .port_rst_n      (port_rst_n)
   );
 
@@ -96,6 +100,7 @@ module brx (
   ) u_grant (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .ready_rst_n  (core_ready_rst_n),
     .scan_en      (scan_en),
     .grant_valid  (grant_valid),
     .grant_data   (grant_data),
@@ -474,7 +479,8 @@ module brx (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_core_rst_n),
+    .ring_rst_n       (ring_core_rst_n),
+    .ring_ready_rst_n (ring_ready_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_first  (ring_in_first),
     .ring_in_data   (ring_in_data),

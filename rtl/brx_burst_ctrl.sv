@@ -167,7 +167,9 @@ module brx_burst_ctrl
   assign record_drift  = rec_found ? rec_drift  : 16'd0;
 
   // The same ONU twice in a row takes its seeds from the previous burst,
-  // whose write-back may not have reached the memory yet. Its taps and drift
+  // whose write-back may not have reached the memory yet: its estimate if it
+  // passed, or else its own seeds, since a burst that failed writes nothing.
+  // Its test result stands at the new burst's start, and its taps and drift
   // are copied once that burst has finished.
   assign record_load  = rec_rd_done && !enter_forward;
   assign forward_copy = forward_wait && !replay_busy;
@@ -190,7 +192,9 @@ module brx_burst_ctrl
 
   always_ff @(posedge clk) begin
     if (accept && match) begin
-      enter_offset <= sh_offset;
+      if (sym_lock) begin
+        enter_offset <= sh_offset;
+      end
     end else if (record_load) begin
       enter_offset <= record_offset;
     end

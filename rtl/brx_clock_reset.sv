@@ -10,7 +10,9 @@ module brx_clock_reset #(
   input  logic             ring_rst_n,
   input  logic             scan_mode,
   output logic             core_rst_n,
+  output logic             core_ready_rst_n,
   output logic             ring_core_rst_n,
+  output logic             ring_ready_rst_n,
   output logic [PORTS-1:0] port_rst_n
 );
 
@@ -38,6 +40,10 @@ module brx_clock_reset #(
 
   assign core_rst_n = core_stage2;
 
+  // The ready outputs are cleared one edge before the logic behind them, so
+  // that no transfer is taken at the edge that resets that logic
+  assign core_ready_rst_n = core_stage1;
+
   // One register a partition, placed at its clock pin
   always_ff @(posedge clk) begin
     port_rst_n <= {PORTS{core_stage2}};
@@ -58,6 +64,7 @@ module brx_clock_reset #(
     ring_stage2 <= ring_stage1;
   end
 
-  assign ring_core_rst_n = ring_stage2;
+  assign ring_core_rst_n  = ring_stage2;
+  assign ring_ready_rst_n = ring_stage1;
 
 endmodule

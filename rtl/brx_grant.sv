@@ -9,6 +9,8 @@ module brx_grant
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  // One edge ahead of rst_n, for grant_ready alone
+  input  logic                  ready_rst_n,
   input  logic                  scan_en,
 
   input  logic                  grant_valid,
@@ -92,6 +94,11 @@ module brx_grant
       end
       skid_valid  <= skid_valid ? !in_load : (take && !in_load);
       grant_ready <= skid_valid ? in_load : !(take && !in_load);
+    end
+    // Low from the edge before the one that resets the logic behind it, and
+    // still low until that logic leaves reset
+    if (!ready_rst_n) begin
+      grant_ready <= 1'b0;
     end
   end
 

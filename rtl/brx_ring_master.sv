@@ -6,6 +6,7 @@ module brx_ring_master (
   input  logic        rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_ready_rst_n,
 
   // Chip register ring
   input  logic        ring_in_valid,
@@ -61,6 +62,7 @@ module brx_ring_master (
   brx_ring_node u_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+    .ready_rst_n    (ring_ready_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_first  (ring_in_first),
     .ring_in_data   (ring_in_data),
@@ -176,17 +178,23 @@ module brx_ring_master (
     end
   end
 
-  // Response held toward the ring clock while ack is high
+  // The response is written only in the cycle that raises ack, and then
+  // stands until the synchronized request has fallen: the ring node may load
+  // it for two ring cycles after ack falls, so a reset that drops ack leaves
+  // it as it is, and a request cut by the reset gets the error answer when
+  // ack rises from STALE.
+  logic ack_rise;
+  logic resp_good;
+
+  assign ack_rise  = rst_n && req_sync
+                     && ((state == STALE)
+                         || (state == WAIT && (answered || timed_out) && !abandoned));
+  assign resp_good = state == WAIT && answered;
+
   always_ff @(posedge clk) begin
-    if (state == STALE) begin
-      resp_error <= 1'b1;
-      resp_data  <= '0;
-    end else if (state == WAIT && answered) begin
-      resp_error <= 1'b0;
-      resp_data  <= reg_in_data;
-    end else if (state == WAIT && timed_out) begin
-      resp_error <= 1'b1;
-      resp_data  <= '0;
+    if (ack_rise) begin
+      resp_error <= !resp_good;
+      resp_data  <= resp_good ? reg_in_data : '0;
     end
   end
 

@@ -4,6 +4,8 @@
 module brx_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  // One edge ahead of ring_rst_n, for ring_in_ready alone
+  input  logic        ready_rst_n,
 
   input  logic        ring_in_valid,
   input  logic        ring_in_first,
@@ -154,6 +156,11 @@ module brx_ring_node (
           state <= RECEIVE;
         end
       endcase
+    end
+    // Low from the edge before the one that resets the node, and still low
+    // until the node leaves reset
+    if (!ready_rst_n) begin
+      ring_in_ready <= 1'b0;
     end
   end
 

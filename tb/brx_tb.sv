@@ -55,6 +55,12 @@ module brx_tb;
 
   localparam logic [7:0] BEAT_CUT = 8'h08;
 
+  // Falls of rst_n after a read of the top, in clk cycles after the request
+  // was sent. Ack stands from 39 to 67, and the margins cover a ring_clk
+  // period of phase.
+  localparam int ACK_FIRST = 28;
+  localparam int ACK_LAST  = 78;
+
   // atan(2^-i) in units of 2^-16 turn
   localparam int CORDIC_ANGLE [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
 
@@ -459,17 +465,39 @@ module brx_tb;
   // Resets
   // ----------------------------------------------------------------------------
 
+  // Ports at the last fall of each reset, and the edge after it from which a
+  // valid output that its ready held at the fall is low (-1 if none was held)
+  logic grant_ready_at_fall;
+  logic ring_in_ready_at_fall;
+  int   fec_tvalid_low_edge;
+  int   ring_out_valid_low_edge;
+
   // rst_n alone for its minimum length; the block's outputs stay quiet while it acts
   task automatic core_reset();
-    logic [31:0] release_time;
     @(negedge clk);
     rst_n = 1'b0;
+    core_reset_hold();
+  endtask
+
+  // rst_n has just fallen at a negedge of clk, so sample i is taken between
+  // the edges i and i + 1 after the fall. The scheduler executes its reset at
+  // the third edge, so grant_ready must be low from the second on.
+  task automatic core_reset_hold();
+    logic [31:0] release_time;
+    grant_ready_at_fall = grant_ready;
+    fec_tvalid_low_edge = fec_tvalid && !fec_tready ? 0 : -1;
     for (int i = 0; i < RST_CYCLES; i++) begin
       if (i == 8) begin
         u_fec.reset_event();
       end
-      if (i >= 8 && (grant_ready || fec_tvalid)) begin
-        fail($sformatf("grant_ready %0d fec_tvalid %0d while rst_n acts", grant_ready, fec_tvalid));
+      if (fec_tvalid && fec_tvalid_low_edge == i) begin
+        fec_tvalid_low_edge = i + 1;
+      end
+      if (i >= 2 && grant_ready) begin
+        fail($sformatf("grant_ready high before clk edge %0d after rst_n fell", i + 1));
+      end
+      if (i >= 3 && fec_tvalid) begin
+        fail($sformatf("fec_tvalid high before clk edge %0d after rst_n fell", i + 1));
       end
       @(negedge clk);
     end
@@ -499,17 +527,43 @@ module brx_tb;
   task automatic ring_reset();
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
+    ring_reset_hold(1'b1);
+  endtask
+
+  // Sample i is taken between the ring_clk edges i and i + 1 after the fall,
+  // and the node executes its reset at the third
+  task automatic ring_reset_hold(input logic alone);
+    ring_in_ready_at_fall   = ring_in_ready;
+    ring_out_valid_low_edge = ring_out_valid && !ring_out_ready ? 0 : -1;
     for (int i = 0; i < RING_RST_CYCLES; i++) begin
-      if (i >= 3 && (ring_in_ready || ring_out_valid)) begin
-        fail($sformatf("ring_in_ready %0d ring_out_valid %0d while ring_rst_n acts",
-                       ring_in_ready, ring_out_valid));
+      if (ring_out_valid && ring_out_valid_low_edge == i) begin
+        ring_out_valid_low_edge = i + 1;
       end
-      if (rst_n && !grant_valid && !grant_ready) begin
+      if (i >= 2 && ring_in_ready) begin
+        fail($sformatf("ring_in_ready high before ring_clk edge %0d after ring_rst_n fell", i + 1));
+      end
+      if (i >= 3 && ring_out_valid) begin
+        fail($sformatf("ring_out_valid high before ring_clk edge %0d after ring_rst_n fell", i + 1));
+      end
+      if (alone && rst_n && !grant_valid && !grant_ready) begin
         fail("grant_ready low while ring_rst_n acts alone");
       end
       @(negedge ring_clk);
     end
     ring_rst_n = 1'b1;
+  endtask
+
+  // Both resets fall together at a negedge of clk, which lies at least
+  // 3.9 ns before the next ring_clk edge, so neither count of edges is in doubt
+  task automatic both_reset();
+    @(negedge ring_clk);
+    @(negedge clk);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      core_reset_hold();
+      ring_reset_hold(1'b0);
+    join
   endtask
 
   // The ring side comes out of reset on its own, while the run goes on. The
@@ -602,6 +656,20 @@ module brx_tb;
     if (figure < 7.9) begin
       fail($sformatf("symbols_per_cycle %0.3f below 7.9", figure));
     end
+
+    // The model marks every soft bit that lay beyond -7 or +7 before the clip
+    for (int k = 0; k < 8; k++) begin
+      $display("port %0d: %0d soft bits below -7 and %0d above +7 before the clip, %0d sent as -7 and %0d as +7",
+               k, u_fec.below[k], u_fec.above[k], u_fec.below_sent[k], u_fec.above_sent[k]);
+      if (u_fec.below[k] == 0 || u_fec.above[k] == 0) begin
+        fail($sformatf("port %0d: %0d soft bits below -7 and %0d above +7, so the clip goes untested",
+                       k, u_fec.below[k], u_fec.above[k]));
+      end
+      if (u_fec.below_sent[k] != u_fec.below[k] || u_fec.above_sent[k] != u_fec.above[k]) begin
+        fail($sformatf("port %0d: %0d of %0d soft bits below -7 sent as -7, %0d of %0d above +7 as +7",
+                       k, u_fec.below_sent[k], u_fec.below[k], u_fec.above_sent[k], u_fec.above[k]));
+      end
+    end
   endtask
 
   // Bursts of the bench on the idle ports beside the case. In the two weak
@@ -653,6 +721,17 @@ module brx_tb;
     wait_until(param(0));
     check_records(1);
     drain();
+    check_regs(2);
+    check_records(2);
+
+    // Of A, B and C on this port only B, with its test symbols inverted,
+    // fails. C is estimated from the seed that B was given.
+    $display("port %0d: %0d headers, %0d with lock", param(1), u_fec.headers[param(1)],
+             u_fec.locked_headers[param(1)]);
+    if (u_fec.headers[param(1)] != 3 || u_fec.locked_headers[param(1)] != 2) begin
+      fail($sformatf("port %0d: %0d headers, %0d with lock, expected A and C of 3 locked",
+                     param(1), u_fec.headers[param(1)], u_fec.locked_headers[param(1)]));
+    end
   endtask
 
   // A burst of 33,280 symbols on the idle port 1 is still running when rst_n
@@ -758,6 +837,11 @@ module brx_tb;
     logic [31:0] value;
     logic        error;
     logic        ok;
+
+    // The grant stream pauses before the fall, and fec_tready is held low
+    // across it, so that a beat waits with fec_tvalid high
+    u_fec.long_from   = param(0) - 32'd32;
+    u_fec.long_length = 40;
     u_grant.play();
     fork
       begin
@@ -771,6 +855,14 @@ module brx_tb;
       begin
         wait_until(param(0));
         core_reset();
+        if (fec_tvalid_low_edge >= 0) begin
+          $display("rst_n: a beat held by fec_tready, fec_tvalid low from clk edge %0d after the fall",
+                   fec_tvalid_low_edge);
+        end
+        if (!grant_ready_at_fall || fec_tvalid_low_edge < 0) begin
+          fail($sformatf("rst_n fell with grant_ready %0d and a held beat %0d, so their clearing goes unchecked",
+                         grant_ready_at_fall, fec_tvalid_low_edge >= 0));
+        end
         fork
           u_grant.play();
           begin
@@ -785,6 +877,15 @@ module brx_tb;
     join
     drain();
     check_regs(1);
+
+    // Each port given a failed burst sent its header alone before the reset.
+    // The bursts after the release may not be cut, so they arrive whole.
+    for (int k = 0; k < 8; k++) begin
+      if (u_fec.header_only[k] != int'(param(2) >> k & 32'd1)) begin
+        fail($sformatf("port %0d: %0d headers alone, expected %0d", k, u_fec.header_only[k],
+                       param(2) >> k & 32'd1));
+      end
+    end
   endtask
 
   task automatic run_reset_ring();
@@ -797,6 +898,13 @@ module brx_tb;
     join_none
     wait_until(param(0));
     expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID");
+
+    // idle, with ring_in_ready high at the fall
+    ring_reset();
+    if (!ring_in_ready_at_fall) begin
+      fail("ring_rst_n fell with ring_in_ready low, so its clearing goes unchecked");
+    end
+    expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID after an idle ring_rst_n");
 
     // mid-message
     u_ring.send_bytes(u_ring.message(2'b00, 6'd0, 1'b0, TOP, TOP_ID, 32'd0), 3, 1'b1);
@@ -833,8 +941,15 @@ module brx_tb;
       @(negedge ring_clk);
     end
     u_ring.stop_out = 1'b1;
+    @(negedge ring_clk);
     ring_reset();
     u_ring.stop_out = 1'b0;
+    if (ring_out_valid_low_edge < 0) begin
+      fail("ring_rst_n fell with no byte held on ring_out, so its clearing goes unchecked");
+    end else begin
+      $display("ring_rst_n: a byte held by ring_out_ready, ring_out_valid low from ring_clk edge %0d after the fall",
+               ring_out_valid_low_edge);
+    end
     expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID after a cut response");
     if (u_ring.cut_messages != 1) begin
       fail($sformatf("%0d cut messages seen, expected 1", u_ring.cut_messages));
@@ -850,11 +965,22 @@ module brx_tb;
     logic        ok;
     int          transfer;
     int          started;
+    int          given;
+    int          refused;
     fork
       u_grant.play();
     join_none
     expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID after both resets");
     drain();
+
+    // both resets together from idle, with both ready outputs high at the fall
+    both_reset();
+    if (!grant_ready_at_fall || !ring_in_ready_at_fall) begin
+      fail($sformatf("both resets fell with grant_ready %0d and ring_in_ready %0d, so their clearing goes unchecked",
+                     grant_ready_at_fall, ring_in_ready_at_fall));
+    end
+    u_ring.flush();
+    expect_reg(TOP, TOP_ID, TOP_ID_VALUE, "TOP_ID after both resets from idle");
 
     // a plain transfer, to measure its length in ring_clk cycles
     u_ring.send(u_ring.message(2'b00, 6'd0, 1'b0, TOP, TOP_ID, 32'd0));
@@ -888,6 +1014,9 @@ module brx_tb;
       u_ring.send(u_ring.message(2'b00, 6'd0, 1'b0, TOP, TOP_ID, 32'd0));
       repeat (position) @(negedge clk);
       core_reset();
+      if (!grant_ready_at_fall) begin
+        fail($sformatf("rst_n at %0d fell with grant_ready low", position));
+      end
       u_ring.receive(transfer + 300, message, ok);
       if (!ok) begin
         fail($sformatf("rst_n at %0d: the ring hangs", position));
@@ -898,6 +1027,35 @@ module brx_tb;
       if (!ok || error || value != TOP_ID_VALUE) begin
         fail($sformatf("rst_n at %0d: next request gives %0d %0d %h", position, ok, error, value));
       end
+    end
+
+    // rst_n while the answer to a read of all ones is given. The node takes
+    // the response two ring_clk cycles after ack rises, so a fall in that
+    // stretch must leave the response as it stands: the value with the error
+    // bit clear, or the error answer, and nothing else.
+    given = 0;
+    refused = 0;
+    for (int position = ACK_FIRST; position <= ACK_LAST; position++) begin
+      reg_write(TOP, WINDOW, '1);
+      u_ring.send(u_ring.message(2'b00, 6'd0, 1'b0, TOP, WINDOW, 32'd0));
+      repeat (position) @(negedge clk);
+      core_reset();
+      u_ring.receive(transfer + 300, message, ok);
+      if (!ok) begin
+        fail($sformatf("rst_n at %0d during the answer: the ring hangs", position));
+      end else if (message[23:0] != u_ring.message(2'b10, 6'd0, message[15], TOP, WINDOW, 32'd0)
+                   || (message[15] ? message[55:24] != 32'd0 : message[55:24] != '1)) begin
+        fail($sformatf("rst_n at %0d during the answer: response %h", position, message));
+      end else if (message[15]) begin
+        refused++;
+      end else begin
+        given++;
+      end
+    end
+    $display("rst_n during the answer to a read of all ones: %0d values, %0d error answers",
+             given, refused);
+    if (given == 0 || refused == 0) begin
+      fail("the resets did not straddle the answer");
     end
   endtask
 
@@ -1050,7 +1208,23 @@ module brx_tb;
     check_records(2);
   endtask
 
-  task automatic run_silent_onu();
+  // Silent ONUs and a corrupted preamble, whose bursts leave as their header
+  // alone. A stall in the middle of two of them leaves a backlog on the
+  // other ports, which must drain through the slots that those two leave free.
+  task automatic run_lock_fail();
+    logic [127:0] slots [8];
+    int port;
+    int freed;
+    int predicted;
+    u_fec.long_from   = param(3);
+    u_fec.long_length = int'(param(4));
+    u_fec.take_from   = param(3);
+    u_fec.take_length = int'(param(7));
+    u_fec.trigger_burst  = int'(param(8));
+    u_fec.trigger_beat   = int'(param(9));
+    u_fec.trigger_length = int'(param(10));
+    u_fec.lost_burst     = int'(param(11));
+    $readmemh({stem, ".slot.hex"}, slots);
     fork
       u_grant.play();
     join_none
@@ -1060,6 +1234,51 @@ module brx_tb;
     drain();
     check_regs(2);
     check_records(2);
+
+    // headers alone, and the slots they leave free
+    $display("headers alone: %0d %0d %0d %0d %0d %0d %0d %0d on ports 0 to 7, %0d payload beats after them",
+             u_fec.header_only[0], u_fec.header_only[1], u_fec.header_only[2], u_fec.header_only[3],
+             u_fec.header_only[4], u_fec.header_only[5], u_fec.header_only[6], u_fec.header_only[7],
+             u_fec.failed_payload);
+    for (int i = 0; i < 2; i++) begin
+      port      = int'(param(5 + i));
+      freed     = 0;
+      predicted = 0;
+      for (int k = port + 1; k < 8; k++) begin
+        freed     += u_fec.slot_takes[k][2 * port];
+        predicted += int'(slots[k][16 * port +: 8]);
+      end
+      $display("slot %0d of port %0d: %0d beats of the ports to its east after the stall, %0d predicted",
+               2 * port, port, freed, predicted);
+      for (int k = port + 1; k < 8; k++) begin
+        $display("  port %0d: %0d, predicted %0d", k, u_fec.slot_takes[k][2 * port],
+                 slots[k][16 * port +: 8]);
+      end
+      if (u_fec.header_only[port] == 0) begin
+        fail($sformatf("port %0d had no burst that failed its preamble test", port));
+      end
+      if (freed == 0) begin
+        fail($sformatf("no backlog drained through slot %0d of port %0d", 2 * port, port));
+      end
+    end
+
+    // every port in every slot after the stall, against the slot model
+    for (int k = 0; k < 8; k++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        if (u_fec.slot_takes[k][slot] != int'(slots[k][8 * slot +: 8])) begin
+          fail($sformatf("port %0d: %0d payload beats in slot %0d after the stall, the slot model gives %0d",
+                         k, u_fec.slot_takes[k][slot], slot, slots[k][8 * slot +: 8]));
+        end
+      end
+    end
+
+    // a header without lock that found port 0's FIFO full
+    $display("port 0: %0d bursts lost whole, %0d cut, %0d headers alone", u_fec.lost_whole[0],
+             u_fec.cuts[0], u_fec.header_only[0]);
+    if (u_fec.lost_whole[0] != 1 || u_fec.cuts[0] != 0 || u_fec.header_only[0] != 0) begin
+      fail($sformatf("port 0: %0d bursts lost whole and %0d cut, expected 1 and 0",
+                     u_fec.lost_whole[0], u_fec.cuts[0]));
+    end
   endtask
 
   // Counter events against clearing writes. A read of DROP_TYPE and a
@@ -1215,7 +1434,7 @@ module brx_tb;
       "reset_ring":  run_reset_ring();
       "reset_both":  run_reset_both();
       "registers":   run_registers();
-      "silent_onu":  run_silent_onu();
+      "lock_fail":   run_lock_fail();
       "counters":    run_counters();
       default:       fail({"unknown test ", test});
     endcase

@@ -21,6 +21,10 @@ module brx_tb_fec (
   // A stall this long before a beat's first decision can still hold it up
   localparam int DRAIN_LOOKBACK = 512;
 
+  // The output queue is empty and the bus moves in every cycle this long
+  // after fec_tready was last low, so a beat's cycle gives its slot again
+  localparam int SETTLE = 16;
+
   localparam logic [7:0] BEAT_LAST   = 8'h01;
   localparam logic [7:0] BEAT_USER   = 8'h02;
   localparam logic [7:0] BEAT_HEADER = 8'h04;
@@ -33,6 +37,7 @@ module brx_tb_fec (
   // ----------------------------------------------------------------------------
 
   logic [175:0] beats [MAX_BEATS];
+  logic [63:0]  clips [MAX_BEATS] = '{default: '0};
   logic [63:0]  bursts [MAX_BURSTS];
   int           order [8][$];
   int           position [8] = '{default: 0};
@@ -65,6 +70,33 @@ module brx_tb_fec (
   int           header_cut_burst [8] = '{default: -1};
   int           low_total = 0;
   int           low_history [HISTORY] = '{default: 0};
+  logic [31:0]  last_low = 32'd0;
+
+  // Bursts sent as their header alone, and payload beats seen after one
+  int           failed_burst [8] = '{default: -1};
+  int           header_only [8] = '{default: 0};
+  int           failed_payload = 0;
+
+  // Headers seen whole, and those of them with the lock bit set
+  int           headers [8] = '{default: 0};
+  int           locked_headers [8] = '{default: 0};
+
+  // A burst whose header finds the FIFO full, which leaves no beat
+  int           lost_burst = -1;
+  int           lost_whole [8] = '{default: 0};
+
+  // Payload beats of each port in each slot, within a window and once the
+  // bus runs freely
+  logic [31:0]  take_from = 32'd0;
+  int           take_length = 0;
+  int           slot_takes [8][16] = '{default: '{default: 0}};
+
+  // Soft bits that the model puts below -7 or above +7 before the clip, and
+  // those of them sent as -7 or +7
+  int           below [8] = '{default: 0};
+  int           above [8] = '{default: 0};
+  int           below_sent [8] = '{default: 0};
+  int           above_sent [8] = '{default: 0};
 
   // Throughput window
   logic [31:0]  window_start = 32'd0;
@@ -90,6 +122,7 @@ module brx_tb_fec (
   task automatic load(input string stem, input int count, input int burst_total);
     $readmemh({stem, ".beat.hex"}, beats);
     $readmemh({stem, ".burst.hex"}, bursts);
+    $readmemh({stem, ".clip.hex"}, clips);
     for (int i = 0; i < count; i++) begin
       order[beats[i][159:152]].push_back(i);
     end
@@ -114,6 +147,7 @@ module brx_tb_fec (
     bursts[burst] = {start, length, onu, 8'(k)};
     header = {100'd0, 3'(k), 1'b0, length, onu};
     beats[beat_count] = {16'(burst), 8'(k), flags | BEAT_HEADER | BEAT_USER, 16'hffff, header};
+    clips[beat_count] = '0;
     order[k].push_back(beat_count);
     beat_count++;
     count = int'(length) - 256;
@@ -121,6 +155,7 @@ module brx_tb_fec (
       chunk = count - first < 16 ? count - first : 16;
       beats[beat_count] = {16'(burst), 8'(k), flags | (first + 16 >= count ? BEAT_LAST : 8'h00),
                            16'((1 << chunk) - 1), 128'd0};
+      clips[beat_count] = '0;
       order[k].push_back(beat_count);
       beat_count++;
     end
@@ -188,6 +223,7 @@ module brx_tb_fec (
         position[k]++;
       end
       current_burst[k] = -1;
+      failed_burst[k]  = -1;
     end
   endtask
 
@@ -203,12 +239,26 @@ module brx_tb_fec (
     int           latency;
     int           stalled;
     int           symbols;
+    int           eights;
+    logic         alone;
 
     k = int'(fec_tid);
     transferred++;
     if (trace) begin
       $display("beat %h port %0d user %0d last %0d keep %h data %h", now, k, fec_tuser, fec_tlast,
                fec_tkeep, fec_tdata);
+    end
+
+    // payload of a burst that was sent as its header alone
+    if (!fec_tuser && current_burst[k] < 0 && failed_burst[k] >= 0) begin
+      failed_payload++;
+      fail($sformatf("port %0d burst %0d: payload beat after the header alone, keep %h last %0d", k,
+                     failed_burst[k], fec_tkeep, fec_tlast));
+      return;
+    end
+    if (position[k] < order[k].size() && burst_of(order[k][position[k]]) == lost_burst) begin
+      lost_whole[k]++;
+      skip_burst(k, lost_burst);
     end
     if (position[k] >= order[k].size()) begin
       fail($sformatf("port %0d: unexpected beat, tuser %0d tlast %0d keep %h data %h", k,
@@ -222,8 +272,15 @@ module brx_tb_fec (
     data  = beats[index][127:0];
     position[k]++;
 
+    // A burst that failed its preamble test is its header alone. Where the
+    // case does not know the lock, the header's own lock bit decides.
+    alone = 1'b0;
+    if ((flags & BEAT_HEADER) != 0) begin
+      alone = (flags & BEAT_LOCK) != 0 ? (flags & BEAT_LAST) != 0 : !fec_tdata[24];
+    end
+
     // header, which can carry the cut mark itself
-    if ((flags & BEAT_HEADER) != 0 && fec_tuser && fec_tlast && (flags & BEAT_CUT) != 0) begin
+    if ((flags & BEAT_HEADER) != 0 && !alone && fec_tuser && fec_tlast && (flags & BEAT_CUT) != 0) begin
       cuts[k]++;
       cut_time[k] = now;
       header_cuts[k]++;
@@ -237,10 +294,24 @@ module brx_tb_fec (
       if ((flags & BEAT_LOCK) == 0) begin
         mask[24] = 1'b0;
       end
-      if (!fec_tuser || fec_tlast || fec_tkeep != 16'hffff || ((fec_tdata ^ data) & mask) != 0) begin
-        fail($sformatf("port %0d burst %0d: header %h user %0d last %0d keep %h, expected %h", k,
-                       burst, fec_tdata, fec_tuser, fec_tlast, fec_tkeep, data));
+      if (!fec_tuser || fec_tlast != alone || fec_tkeep != 16'hffff || ((fec_tdata ^ data) & mask) != 0) begin
+        fail($sformatf("port %0d burst %0d: header %h user %0d last %0d keep %h, expected %h last %0d",
+                       k, burst, fec_tdata, fec_tuser, fec_tlast, fec_tkeep, data, alone));
       end
+      headers[k]++;
+      locked_headers[k] += int'(fec_tdata[24]);
+      if (alone) begin
+        header_only[k]++;
+        failed_burst[k]  = burst;
+        current_burst[k] = -1;
+        skip_burst(k, burst);
+        if (low_total == slot_low && (now - slot_origin - 32'(2 * k) - 32'd1) % 16 != 0) begin
+          fail($sformatf("port %0d burst %0d: header alone not sent in the cycle after slot %0d", k,
+                         burst, 2 * k));
+        end
+        return;
+      end
+      failed_burst[k]  = -1;
       current_burst[k] = burst;
       payload_beat[k]  = 0;
       nominal[k]       = -1;
@@ -273,6 +344,32 @@ module brx_tb_fec (
     if ((flags & BEAT_DATA) != 0 && ((fec_tdata ^ data) & mask) != 0) begin
       fail($sformatf("port %0d burst %0d beat %0d: data %h, expected %h", k, burst,
                      payload_beat[k], fec_tdata & mask, data));
+    end
+
+    // no soft bit of 1000
+    eights = 0;
+    for (int m = 0; m < 32; m++) begin
+      if (fec_tkeep[m / 2] && fec_tdata[4 * m +: 4] == 4'b1000) begin
+        eights++;
+      end
+    end
+    if (eights != 0) begin
+      fail($sformatf("port %0d burst %0d beat %0d: %0d soft bits of 1000 (-8), below the clip at -7, data %h",
+                     k, burst, payload_beat[k], eights, fec_tdata));
+    end
+
+    // soft bits beyond the clip
+    if ((flags & BEAT_DATA) != 0) begin
+      for (int m = 0; m < 32; m++) begin
+        if (keep[m / 2] && clips[index][32 + m]) begin
+          below[k]++;
+          below_sent[k] += int'(fec_tdata[4 * m +: 4] == 4'b1001);
+        end
+        if (keep[m / 2] && clips[index][m]) begin
+          above[k]++;
+          above_sent[k] += int'(fec_tdata[4 * m +: 4] == 4'b0111);
+        end
+      end
     end
     if (fec_tlast && fec_tuser && (flags & BEAT_LAST) == 0) begin
       if ((flags & BEAT_CUT) == 0) begin
@@ -319,6 +416,11 @@ module brx_tb_fec (
     if (window_length > 0 && (now - window_start) < window_length) begin
       window_symbols += symbols;
     end
+
+    // slot of the beat
+    if (take_length > 0 && (now - take_from) < take_length && (now - last_low) > SETTLE) begin
+      slot_takes[k][int'((now - slot_origin - 32'd1) % 16)]++;
+    end
     if (burst == trigger_burst && payload_beat[k] == trigger_beat) begin
       late_from   = now + 32'd1;
       late_length = trigger_length;
@@ -337,6 +439,7 @@ module brx_tb_fec (
     fec_tready = ready_at(now);
     if (!fec_tready) begin
       low_total++;
+      last_low = now;
       if (window_length > 0 && (now - window_start) < window_length) begin
         window_low++;
       end

@@ -238,8 +238,9 @@ module tb_brx_burst_ctrl;
     int previous;
     previous       = accepted - 1;
     start_cycle[b] = now;
+    // A previous burst that failed wrote nothing, so it passes its own seeds on
     if (have_previous && bursts[previous].onu == bursts[b].onu) begin
-      seed_offset[b]      = bursts[previous].estimate;
+      seed_offset[b]      = bursts[previous].pass ? bursts[previous].estimate : seed_offset[previous];
       seed_tap_set[b]     = bursts[previous].pass ? final_taps[previous] : seed_tap_set[previous];
       seed_drift_value[b] = bursts[previous].pass ? final_drift[previous]
                                                   : seed_drift_value[previous];

@@ -38,6 +38,7 @@ module tb_brx_grant;
   ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .ready_rst_n  (rst_n),
     .scan_en      (1'b0),
     .grant_valid  (grant_valid),
     .grant_data   (grant_data),

@@ -80,6 +80,7 @@ module tb_brx_packer;
   int beats_seen;
   int cuts;
   int header_cuts;
+  int headers_alone;
   int lost_bursts;
   int drop_pulses;
   int payload_in_window;
@@ -139,6 +140,7 @@ module tb_brx_packer;
   // ------------------------------------------------------------------------
   // Port drivers
   // ------------------------------------------------------------------------
+  // A burst that failed its preamble test leaves as its header alone
   task automatic send_burst(input int port, input int decisions, input logic [7:0] onu,
                             input logic lock);
     beat_t       beat;
@@ -150,7 +152,7 @@ module tb_brx_packer;
     length = 16'(decisions + 256);
     beat.data  = {100'd0, 3'(port), lock, length, onu};
     beat.keep  = 16'hffff;
-    beat.last  = 1'b0;
+    beat.last  = !lock;
     beat.user  = 1'b1;
     beat.burst = id;
     beat.first_cycle = -1;
@@ -176,7 +178,9 @@ module tb_brx_packer;
       if (fill == 16 || n == decisions - 1) begin
         beat.keep = 16'hffff >> (16 - fill);
         beat.last = n == decisions - 1;
-        expected[port].push_back(beat);
+        if (lock) begin
+          expected[port].push_back(beat);
+        end
         fill = 0;
         beat.data = '0;
       end
@@ -244,6 +248,7 @@ module tb_brx_packer;
           header_cuts += int'(want.user);
           cut_burst[port] = want.burst;
         end
+        headers_alone += int'(want.user && want.last);
 
         // Without a backlog every payload beat leaves in its port's own slot.
         // A header whose first beat completes in the cycle before that slot
@@ -378,6 +383,7 @@ module tb_brx_packer;
     beats_seen  = 0;
     cuts        = 0;
     header_cuts = 0;
+    headers_alone = 0;
     lost_bursts = 0;
     drop_pulses = 0;
     latency_min = 1 << 30;
@@ -414,9 +420,14 @@ module tb_brx_packer;
     wait fork;
     drain();
     check_empty("steady");
-    $display("steady: %0d beats, latency %0d to %0d cycles", beats_seen, latency_min, latency_max);
+    $display("steady: %0d beats, %0d headers alone, latency %0d to %0d cycles", beats_seen,
+             headers_alone, latency_min, latency_max);
     if (latency_max > LATENCY_MAX) begin
       $error("latency %0d over %0d", latency_max, LATENCY_MAX);
+      errors++;
+    end
+    if (headers_alone == 0) begin
+      $error("steady: no burst failed its preamble test");
       errors++;
     end
 
@@ -491,13 +502,24 @@ module tb_brx_packer;
 
     // Port 2 fills the output queue and stops the bus. Then a burst of a
     // header and four beats leaves one entry of port 5 free, which the next
-    // header takes, so that header carries the cut of its burst.
+    // header takes, so that header carries the cut of its burst. The headers
+    // of a burst that passed and of one that failed its preamble test then
+    // find the FIFO full, so each of those bursts is lost whole and counted
+    // once.
     fec_tready = 1'b0;
     send_burst(2, 64, 8'h22, 1'b1);
     repeat (30) @(negedge clk);
     send_burst(5, 64, 8'h5a, 1'b1);
     repeat (64) @(negedge clk);
-    send_burst(5, 40, 8'ha5, 1'b0);
+    send_burst(5, 40, 8'ha5, 1'b1);
+    for (int i = 0; i < 2; i++) begin
+      repeat (64) @(negedge clk);
+      send_burst(5, 40, 8'h5b + 8'(i), 1'(i == 0));
+      while (expected[5].size() > 0 && expected[5][$].burst == burst_id - 1) begin
+        void'(expected[5].pop_back());
+      end
+      lost_bursts++;
+    end
     fec_tready = 1'b1;
     drain();
     check_empty("header cut");
@@ -505,6 +527,40 @@ module tb_brx_packer;
     if (header_cuts != 1 || drop_pulses != cuts + lost_bursts) begin
       $error("header cut: %0d cut headers, %0d counted", header_cuts, drop_pulses);
       errors++;
+    end
+
+    // Full FIFO at a header. With the bus stopped, a burst of a header and
+    // five beats fills port 3's FIFO, so its last beat is the sixth entry and
+    // nothing overflows. The next header finds the FIFO full, first without
+    // lock and then, in a second round, with it. Either burst is lost whole
+    // and counted once, and the last beat before it leaves unmarked.
+    for (int i = 0; i < 2; i++) begin
+      automatic int drops_before = drop_pulses;
+      automatic int cuts_before  = cuts;
+      automatic int beats_before = beats_seen;
+      fec_tready = 1'b0;
+      send_burst(2, 64, 8'h24 + 8'(i), 1'b1);
+      repeat (30) @(negedge clk);
+      send_burst(3, 80, 8'h3c + 8'(i), 1'b1);
+      repeat (64) @(negedge clk);
+      send_burst(3, 40, 8'hc3 + 8'(i), 1'(i));
+      while (expected[3].size() > 0 && expected[3][$].burst == burst_id - 1) begin
+        void'(expected[3].pop_back());
+      end
+      lost_bursts++;
+      repeat (16) @(negedge clk);
+      fec_tready = 1'b1;
+      drain();
+      check_empty(i == 0 ? "full FIFO, header without lock" : "full FIFO, header with lock");
+      $display("full FIFO, header %s lock: %0d beats, %0d cuts, %0d counted",
+               i == 0 ? "without" : "with", beats_seen - beats_before, cuts - cuts_before,
+               drop_pulses - drops_before);
+      if (beats_seen - beats_before != 11 || cuts != cuts_before || drop_pulses != drops_before + 1) begin
+        $error("full FIFO, header %s lock: %0d beats, %0d cuts and %0d counted, expected 11, 0 and 1",
+               i == 0 ? "without" : "with", beats_seen - beats_before, cuts - cuts_before,
+               drop_pulses - drops_before);
+        errors++;
+      end
     end
 
     // Skipped slot, every port in every phase, the other ports busy

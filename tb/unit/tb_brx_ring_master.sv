@@ -57,6 +57,7 @@ module tb_brx_ring_master;
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+    .ring_ready_rst_n (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_first  (ring_in_first),
     .ring_in_data   (ring_in_data),
@@ -193,6 +194,38 @@ module tb_brx_ring_master;
   end
 
   // ------------------------------------------------------------------------
+  // Response held for the ring node
+  // ------------------------------------------------------------------------
+
+  // The node may load the response in any ring_clk cycle from the rise of
+  // ack until it drops the request, so the response must stand from the edge
+  // that raises ack until req_sync is low, across a core reset too. Each
+  // edge's sample is taken before its updates.
+  logic        ack_before = 1'b0;
+  logic        response_open = 1'b0;
+  logic [32:0] response_held;
+  int          response_changes = 0;
+
+  always @(posedge clk) begin
+    if (dut.ack === 1'b1 && ack_before !== 1'b1) begin
+      response_open = 1'b1;
+      response_held = {dut.resp_error, dut.resp_data};
+    end else if (response_open) begin
+      a_response_stands: assert ({dut.resp_error, dut.resp_data} === response_held)
+      else begin
+        $error("response changed from %h to %h, ack %b, req_sync %b, rst_n %b", response_held,
+               {dut.resp_error, dut.resp_data}, dut.ack, dut.req_sync, rst_n);
+        response_changes++;
+        response_held = {dut.resp_error, dut.resp_data};
+      end
+    end
+    if (dut.req_sync !== 1'b1) begin
+      response_open = 1'b0;
+    end
+    ack_before = dut.ack;
+  end
+
+  // ------------------------------------------------------------------------
   // Chip ring sender and receiver
   // ------------------------------------------------------------------------
   typedef logic [6:0][7:0] msg_t;
@@ -308,7 +341,10 @@ module tb_brx_ring_master;
   // Sequence
   // ------------------------------------------------------------------------
   msg_t m;
+  msg_t got;
   int   access_time;
+  int   given;
+  int   refused;
 
   initial begin
     errors        = 0;
@@ -454,6 +490,49 @@ module tb_brx_ring_master;
     rst_n = 1'b1;
     access("LEAD_MIN after core reset", make(READ_REQ, 0, 8, 8'h02, 0), make(READ_RESP, 0, 8, 8'h02, 32'h20));
 
+    // Core reset for its minimum length in each clk cycle from the rise of
+    // ack until after the node has taken the response. The register holds all
+    // ones, so a response torn between two values would show.
+    given   = 0;
+    refused = 0;
+    for (int delay = 0; delay < 40; delay++) begin
+      access("write all ones", make(WRITE_REQ, 0, 3, 8'h02, '1), make(WRITE_RESP, 0, 3, 8'h02, '1));
+      send_msg(make(READ_REQ, 0, 3, 8'h02, 0));
+      while (dut.ack !== 1'b1) begin
+        @(negedge clk);
+      end
+      repeat (delay) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (64) @(negedge clk);
+      rst_n = 1'b1;
+      for (int waited = 0; waited < 200 && received.size() == 0; waited++) begin
+        @(negedge ring_clk);
+      end
+      if (received.size() == 0) begin
+        $error("core reset %0d cycles after ack: no response", delay);
+        errors++;
+      end else begin
+        got = received.pop_front();
+        if (got == make(READ_RESP, 0, 3, 8'h02, '1)) begin
+          given++;
+        end else if (got == with_error(make(READ_RESP, 0, 3, 8'h02, 0))) begin
+          refused++;
+        end else begin
+          $error("core reset %0d cycles after ack: response %h %h %h %h%h%h%h", delay, got[0], got[1],
+                 got[2], got[6], got[5], got[4], got[3]);
+          errors++;
+        end
+      end
+    end
+    $display("core reset under ack: %0d values, %0d error answers", given, refused);
+    if (given == 0 || refused == 0) begin
+      $error("core resets under ack gave %0d values and %0d error answers, expected both", given,
+             refused);
+      errors++;
+    end
+    access("read after resets under ack", make(READ_REQ, 0, 8, 8'h00, 0),
+           make(READ_RESP, 0, 8, 8'h00, 32'h4252_5801));
+
     // Both resets together
     @(negedge ring_clk);
     rst_n      = 1'b0;
@@ -464,6 +543,7 @@ module tb_brx_ring_master;
     access("after both resets", make(READ_REQ, 0, 8, 8'h00, 0), make(READ_RESP, 0, 8, 8'h00, 32'h4252_5801));
 
     $display("access time %0d ring_clk cycles from the last byte in to the first byte out", access_time);
+    errors += response_changes;
     if (errors == 0) begin
       $display("tb_brx_ring_master: PASS");
     end else begin

@@ -1,176 +1,0 @@
-# ----------------------------------------------------------------------------
-# brx_revb_eco1.toml : sign-off of ECO 1 at the top, revision B
-# ----------------------------------------------------------------------------
-
-include = "signoff/brx_revb.limits.toml"
-design = "build/eco1/design.json"
-
-[files]
-synth = "build/eco1/brx/synth.v"
-def   = "build/brx_revb_eco1/final.def"
-gds   = "build/brx_revb_eco1/final.gds"
-
-# ================================================================= Modes =====
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/brx_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/brx_shift.sdc"]
-
-# ================================================================ Macros =====
-
-# The hardened partition, from its own layout of this revision
-[[macro]]
-name  = "brx_port"
-lef   = "build/brx_port_revb/brx_port.lef"
-gds   = "build/brx_port_revb/final.gds"
-lib   = { slow = "build/brx_port_revb/brx_port_slow.lib", typical = "build/brx_port_revb/brx_port_typical.lib", fast = "build/brx_port_revb/brx_port_fast.lib" }
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-# ========================================================== Port budgets =====
-
-# Functional ports keep their functional budgets while the chains shift
-[[timing.port]]
-name     = ["adc*"]
-modes    = ["shift"]
-input_ns = [0.0, 0.350]
-
-[[timing.port]]
-name      = ["grant_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name      = ["fec_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 0.450]
-output_ns = [0.0, 0.450]
-
-# Chains shift at 100 MHz and take a quarter of the cycle outside the block
-[[timing.port]]
-name     = ["scan_in*"]
-input_ns = [0.0, 2.5]
-
-[[timing.port]]
-name      = ["scan_out*"]
-output_ns = [0.0, 2.5]
-
-# ============================================================= Crossings =====
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-stage synchronizer of their own clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets still while the chains shift"
-
-# The ring master's request and acknowledge form a four-phase handshake,
-# each side seeing the other through a two-stage synchronizer
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_master.u_node.req", "u_ring_master.ack"]
-reason = "four-phase handshake of the ring master, one two-stage synchronizer each way"
-
-# The ring node sees the core's reset, so that a request cut by it gets an
-# error response
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clock_reset.core_stage2"]
-reason = "the core's released reset, passed to the ring node through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_master.u_node.msg"]
-to     = ["u_ring_master.cmd_*"]
-reason = "the message stands while the request is high, and the core loads it only once the synchronized request has risen"
-
-# In the functional mode every flop takes its functional input, so a chain's
-# data reaches only the unselected scan inputs and the scan output ports,
-# whose data no one reads
-[[crossing]]
-scheme = "static"
-from   = ["scan_in"]
-to     = ["u_port*.scan_in"]
-modes  = ["func"]
-reason = "with scan_en at 0 the scan inputs reach only the unselected scan inputs of the partitions' chains"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_master.resp_data", "u_ring_master.resp_error"]
-to     = ["u_ring_master.u_node.msg"]
-reason = "the response stands while the acknowledge is high, and the ring node loads it only once the synchronized acknowledge has risen"
-
-# ============================================================ Structure =====
-
-[[allow]]
-what   = "unread_input"
-names  = ["grant_data[59]", "grant_data[60]", "grant_data[61]"]
-reason = "bits 61 to 59 of a grant descriptor are reserved and ignored (interface specification, grant descriptor)"
-
-# ================================================================= Scan =====
-
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the chains are swapped in and stitched in the layout, after the first global placement"
-
-# ================================================================ Frozen =====
-
-# ECO 1 changes only the wiring and the spare cells' connections of the
-# released layout. The changed nets route on M2 to M5 (M5 for the
-# partition's north pins), and their vias land on the cells' M1 pins, so M1
-# to M5 and V1 to V4 change. M6 and V5 change where a lock net that gains a
-# load had a hop on M6 (ports 0, 2, 4, 5 and 7), and M7 and V6 where port 7's
-# lock net had one on M7, since such a net is routed again below M6. V7 and
-# the layers above keep the released shapes.
-[frozen]
-start  = "build/brx_revb/final.def"
-keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "metal-only ECO 1 on release 1.3's final layout of revision B"
-
-# No cell is added, removed, moved or resized, and the rerouted nets are at
-# most those that the plan's fix of a lane can touch, 15 a lane: up to seven
-# new nets, the six that the fix reads or takes pins from (header, lock,
-# reset, not push_last, the old next state or its AO21's two A inputs), and
-# the group's two tie nets
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 120
