@@ -155,15 +155,15 @@ STAGES      := floorplan pins pdn place clock route eco patch
 
 # Layout folders: the level's name, and NAME_revb for revision B
 LAYOUTS     := $(PARTITION) $(PARTITION)_revb $(TOP) $(TOP)_revb
-level_of     = $(patsubst %_revb,%,$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(1))))
-revision_of  = $(if $(filter %_revb %_revb_eco1 %_revb_eco2,$(1)),B,A)
+level_of     = $(patsubst %_revb,%,$(1))
+revision_of  = $(if $(filter %_revb,$(1)),B,A)
 stages_of    = $(foreach stage,$(STAGES),$(if $(wildcard flow/$(call level_of,$(1))/$(stage).tcl),$(stage)))
-last_stage   = $(if $(filter %_eco1,$(1)),eco1,$(if $(filter %_eco2,$(1)),eco2,$(lastword $(call stages_of,$(1)))))
+last_stage   = $(lastword $(call stages_of,$(1)))
 
 # The top places the partition of the same revision from the abstract of its
 # routed layout, and revision B keeps revision A's outline and pin plan
 ABSTRACT_STAGE := eco
-block_of     = $(if $(filter $(TOP) $(TOP)_revb $(TOP)_eco1 $(TOP)_revb_eco1 $(TOP)_eco2 $(TOP)_revb_eco2,$(1)),$(PARTITION)$(if $(filter %_revb %_revb_eco1 %_revb_eco2,$(1)),_revb)$(if $(filter %_eco2,$(1)),_eco2))
+block_of     = $(if $(filter $(TOP) $(TOP)_revb,$(1)),$(PARTITION)$(if $(filter %_revb,$(1)),_revb))
 first_inputs = $(BUILD)/$(call level_of,$(1))/synth.v \
                $(if $(call block_of,$(1)),$(BUILD)/$(call block_of,$(1))/$(PARTITION).lef) \
                $(if $(filter $(TOP)_revb,$(1)),$(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(TOP)/pins.odb)
@@ -307,20 +307,14 @@ $(BUILD)/signoff/$(config).status: $(call signoff_inputs,$(config)) FORCE ; \
 $(BUILD)/signoff/$(TOP).status: | $(BUILD)/signoff/$(PARTITION).status
 $(BUILD)/signoff/$(TOP)_revb.status: | $(BUILD)/signoff/$(PARTITION)_revb.status
 
-# The ECO levels' runs follow the base levels', and their own checks follow
-# the base levels' own checks
+# The own checks follow the whole runs, whose netlists and parasitics they read
 signoff:
-	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status) $(ECO1_CONFIGS:%=$(BUILD)/signoff/%.status) \
-	  $(ECO1_CONFIGS:%=$(BUILD)/signoff/%.drc7.status) $(ECO2_CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
+	@$(MAKE) -k $(CONFIGS:%=$(BUILD)/signoff/%.status); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k equiv-final equiv-selftest revb-pins-test scan-shift-test scan-shift-break clock-tree-test hold-classes-test spare-cells-test || status=1; \
-	$(MAKE) -k eco1-own eco1-equiv eco1-diff eco1-diff-test eco1-spares eco1-cones-test eco1-stage-test || status=1; \
-	$(MAKE) -k eco2-own eco2-equiv eco2-views eco2-views-test eco2-diff eco2-spares eco2-cones-test eco2-stage-test \
-	  eco2-top-same eco2-top-same-test eco2-unit \
-	  eco2-check-test || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
-	$(MAKE) -k handoff handoff-test eco1-handoff eco2-handoff || status=1; \
-	for config in $(CONFIGS) $(ECO1_CONFIGS) $(ECO1_CONFIGS:%=%.drc7) $(ECO2_CONFIGS); do \
+	$(MAKE) -k handoff handoff-test || status=1; \
+	for config in $(CONFIGS); do \
 	  [ "$$(cat $(BUILD)/signoff/$$config.status 2>/dev/null)" = 0 ] \
 	    || { echo "signoff: $$config did not pass"; status=1; }; \
 	done; \
@@ -565,7 +559,7 @@ doc/images/%_units.png: $(BUILD)/%/final.def $(BUILD)/%/regions.rpt
 	  --lef $(BUILD)/$(call block_of,$*)/$(PARTITION).lef --out $@
 
 validate:
-	$(foreach config,$(CONFIGS) $(ECO1_CONFIGS) $(ECO2_CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)
+	$(foreach config,$(CONFIGS),$(SIGNOFF) validate signoff/$(config).toml;)
 
 # ======================================================== Mutant proofs =====
 
@@ -614,10 +608,7 @@ mutant-proofs:
 # over every module at the top, which holds the partition's RTL too.
 CHECK_GROUPS_$(PARTITION) := lock,design,bench,coverage
 CHECK_GROUPS_$(TOP)       := lock,design,bench,coverage,mutants
-CHECK_GROUPS_$(TOP)_eco1      := lock,design,bench
-CHECK_GROUPS_$(TOP)_revb_eco1 := lock,design,bench
 check: $(foreach level,$(LEVELS),check-$(level))
-check-$(TOP)_eco1 check-$(TOP)_revb_eco1: $(BUILD)/eco1/src/done
 check-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CHECK_GROUPS_$*) -j $(THREADS) --out $(BUILD)/signoff/$*.check
 
@@ -634,10 +625,10 @@ $(BUILD)/$(PARTITION)/place.def: $(BUILD)/$(PARTITION)/place.odb
 # =================================================================== CI =====
 
 # The top's mutants take the longest, so they run beside the rest
-ci: validate unit reset-x scan-shift-test clock-tree-test hold-classes-test spare-cells-test eco1-diff-test
+ci: validate unit reset-x scan-shift-test clock-tree-test hold-classes-test spare-cells-test
 	$(MAKE) -j 2 check-$(TOP) ci-rest
 
-ci-rest: check-$(PARTITION) synth $(PARTITION)-place equiv-place early floorplan-check check-$(TOP)_eco1 check-$(TOP)_revb_eco1
+ci-rest: check-$(PARTITION) synth $(PARTITION)-place equiv-place early floorplan-check
 .PHONY: ci-rest
 
 # Floorplan and scan targets held against the placed partition
@@ -650,8 +641,3 @@ floorplan-check: $(BUILD)/$(PARTITION)/place.odb
 
 clean:
 	rm -rf $(addprefix $(REAL_BUILD)/,$(LAYOUTS) signoff)
-
-# ================================================================ ECO 1 =====
-
-include eco.mk
-include eco2.mk

@@ -118,7 +118,7 @@ reason = "with scan_en at 0 the scan inputs reach only the unselected scan input
 scheme = "qualified"
 from   = ["u_ring_master.resp_data", "u_ring_master.resp_error"]
 to     = ["u_ring_master.u_node.msg"]
-reason = "the response stands while the acknowledge is high, and the ring node loads it only once the synchronized acknowledge has risen"
+reason = "the response is written only in the cycle that raises the acknowledge and stands until the synchronized request has fallen, a reset of the core included, and the ring node loads it only while the synchronized acknowledge is high"
 
 # ============================================================ Structure =====
 

@@ -168,6 +168,48 @@ source [file join [file dirname $flow_dir] tools layout_repair.tcl]
 set_max_transition $patch_slew_aim [current_design]
 set_max_capacitance $patch_cap_limit [current_design]
 layout_routed_repair_hook $extract_options $patch_setup_margin $patch_hold_margin $eco_time_limit
+
+# ----------------------------------------------------------------------------
+# Test mode nets
+# ----------------------------------------------------------------------------
+
+# scan_mode is a constant in both modes, so the repair never times its nets,
+# while sign-off holds them to the slew limit. In revision B an INVx1 of its
+# tree drove 90 um of the south channel at 357 ps (sign-off, SS). Every buffer
+# and inverter of the tree takes the SLVT flavor, which keeps its footprint
+# and its wires: 251 ps on that net.
+proc test_mode_drivers {port} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|INV)x} $master]} {
+        continue
+      }
+      lappend found $inst
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+foreach inst [test_mode_drivers scan_mode] {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL fast_master
+  if {$fast_master ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $fast_master]
+    puts "patch: [$inst getName] $master to $fast_master"
+  }
+}
+
 filler_placement [in_every_flavor $fill_cells]
 global_connect
 check_placement

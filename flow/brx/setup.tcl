@@ -398,9 +398,9 @@ set route_top         M7
 
 # A few hundred tracks of overflow stay after placement, at the mouths of the
 # channels, so global routing goes on with them and leaves them to the
-# detailed router, within a time limit. Revision A's route closes in about
-# 900 s on eight threads, so the limit is twice that: a route that stops on
-# the clock would differ from run to run with the machine's load.
+# detailed router, within a time limit of 2400 s. Both revisions' routes close
+# far inside it on eight threads. A route that stopped on the clock would
+# differ from run to run with the machine's load.
 set allow_overflow    1
 set route_time_limit  2400
 
