@@ -45,13 +45,6 @@ and their limits are listed below.
    spare cells               ``scripts/spare_cells.py``    a placed or final DEF, the spare  see section 11
                                                            plan and the layout's report of
                                                            its groups
-   ECO cones                 ``scripts/eco_cones.py``      two synthesized netlists and the  a listing, which the ECO
-                                                           slow Liberty                      stage holds to its fix
-   ECO netlist               ``scripts/eco_netlist_        an ECO's netlist, its base and    see section 14
-                             diff.py``                     the stage's pins moved and
-                                                           spares used
-   ECO timing arcs           ``scripts/lib_arcs.py``       a base and an ECO timing model    see section 15
-                                                           of each corner
    ========================  ============================  ================================  =========================
 
 The window check runs the kit's own DRC deck on a clipped window of a GDS.
@@ -99,7 +92,7 @@ The run goes through three resets, each at its minimum length:
    =====  ==============================================  =====================
    Step   Resets                                          Checked after it
    =====  ==============================================  =====================
-   1      ``rst_n`` for 16 ``clk``, ``ring_rst_n`` for    1,000 ``clk`` cycles
+   1      ``rst_n`` for 64 ``clk``, ``ring_rst_n`` for    1,000 ``clk`` cycles
           8 ``ring_clk``, together from power-up
    2      ``rst_n`` alone                                 300 ``clk`` cycles
    3      ``ring_rst_n`` alone                            300 ``clk`` cycles
@@ -801,31 +794,6 @@ that the project keeps are in ``tests/cases/``, named by check.
                                                                                 on another net or absent fails ``used``; a
                                                                                 connected spare not listed fails
                                                                                 ``untied`` and ``output``
-   ECO cones               ``make eco1-cones-test``: a netlist against itself,  0 points changed, and the one register
-                           and against a copy with one gate inverted            behind the inverted gate listed
-   ECO stage               ``make eco1-stage-test``: the cone listing with a    the stage stops, that point has no fix
-                           changed point of ``u_grant`` added
-   ECO netlist             the bad cases of ``make eco1-diff-test``             each fails with its own fault, or stops,
-                                                                                see section 14
-   ECO cones               the partition's synthesized netlist, whose           stops with ``net _0941_ has no driver``,
-                           instance names hold an unescaped ``$``               and the reader was corrected
-   ECO stage               ``make eco2-stage-test``: the cone listing with      the stage stops, ``changed soft bits 0 1
-                           ``cr_soft[1]`` added as a changed point              4, where the fix covers 0 and 4``
-   ECO route               the first branch method, with the other shapes of    325 false violations from the
-                           a released wire as routing obstructions              obstructions' spacing
-   ECO route               the cuts of a released wire held without their       32 ``Lef58Enclosure`` violations, so cuts
-                           enclosure                                            are not held and the router checks the
-                                                                                joined wiring
-   ECO wiring              ``make eco2-check-test``: an M2 bar drawn across a   12 violations, 8 of them shorts, fails
-                           net of revision A's ECO 2 layout
-   ECO timing arcs         the bad cases of ``make eco2-views-test``            a missing pin and a cut model fail, a
-                                                                                changed value is listed, see section 15
-   ECO frozen, top         the ECO 2 tops' frozen table started from ECO 1's    the sign-off command stops, 'frozen.start
-                           final DEF, which equals the final layout             is the final layout itself', see section 15
-   ECO floorplan           the partition's floorplan check on the ECO 2 DEF     starting utilization 52.43% from the final
-                           without the base's floorplan                         cells, and no spare report, corrected
-   ECO top held            ``make eco2-top-same-test``: one M2 wire moved by    the comparison fails
-                           a track in a copy of revision A's ECO 1 DEF
    ======================  ===================================================  ===========================================
 
 ``revb_pins/rev_b.def`` against ``rev_a.def`` passes.
@@ -833,181 +801,10 @@ that the project keeps are in ``tests/cases/``, named by check.
 14 ECO checks
 =============
 
-A metal-only ECO (specification, section 9) is held to its base by the
-sign-off command's frozen check and by the checks below. ``make signoff`` runs
-them after the base levels' own checks, and every base check of section 1 on
-the ECO layouts too (``eco1-own``).
-
-The cone comparison simulates every compare point of two netlists whose
-registers keep their names, the base synthesis and the patched one, on 4,096
-random values of the registers, macro outputs and inputs, and lists the points
-whose values differ with their cones. For ECO 1 it lists 56 points, the D
-pins of ``dropping`` and ``entry_last[0]`` to ``[5]`` of each lane, and the ECO
-stage stops on any other point. A point that differed only on rare values
-would be missed here, so the listing's completeness rests on the sign-off
-equivalence of the ECO netlists with the patched synthesis and RTL.
-
-The netlist comparison reads an ECO's final netlist, its base's, the stage's
-list of moved pins and its list of used spares. It fails on an added, removed
-or resized cell, a changed port, a moved pin that the stage did not declare or
-a declared move that is not there, and on a cell whose output changed that is
-not a listed spare or that drives another net than listed. It lists every
-changed cell and net. Its cases are in ``tests/cases/eco_diff`` with their
-runner, and are listed below.
-
-.. table:: ECO netlist cases
-
-   ==================  ==================================================  ==========================
-   Case                ECO netlist                                         Outcome
-   ==================  ==================================================  ==========================
-   good                a spare AND2 on the lane's net, an inverter moved   exit 0
-   added_cell          a cell added                                        ``added-instance``
-   removed_cell        a cell removed                                      ``removed-instance``
-   resized_cell        a cell of another size                              ``resized``
-   undeclared_move     a pin moved that the list does not hold             ``undeclared-move``
-   missing_move        a listed move not made                              ``missing-move``
-   spare_output        a spare driving another net than listed             ``spare-output``
-   not_a_spare         a functional cell's output moved                    ``not-a-spare``
-   port_added          a port added                                        ``port-added``
-   renamed_net         a net renamed with its pins                         ``undeclared-move``
-   garbled, empty      a netlist that cannot be read, or holds no module   exit 2
-   ==================  ==================================================  ==========================
-
-The spare cell check takes the stage's list of used spares (``--used``). A
-listed spare must be of its kind and group, drive its listed net and have no
-input left on a tie net. Every other spare keeps the rules of section 11. The
-check also lists the cells left in every group for a later fix.
-
-15 ECO 2 checks
-===============
-
-ECO 2 (specification, section 9.2) changes the partition in metal, and the
-ECO 1 top of each revision is signed off again with the changed partition. It
-is held to its base by the frozen check of the sign-off command on all four
-ECO 2 levels and by the checks below, which ``make signoff`` runs after those
-of ECO 1. The base levels' own checks of section 1 also run on each revision's
-ECO 2 top with its ECO 2 partition (``eco2-own``): the four-state reset and
-scan shift simulations, the SLVT share, the clock trees of the partition and
-of the block, flat timing, the floorplan check of both levels and the revision
-B pin check. ``eco2-equiv`` proves each ECO 2 partition's final netlist equal
-to the patched RTL, and revision B's to revision A's. The results of
-``eco2-own``, ``eco2-equiv`` and sign-off are given in the run record of ECO 2.
-
-15.1 Cones and stage
---------------------
-
-The cone comparison of section 14 reads the base and the patched synthesis of
-the partition. Of 5,654 compare points it lists 2 as changed, the D pins of
-``u_carrier.cr_soft[0]`` and ``cr_soft[4]``. The partition's netlist holds
-instance names with an unescaped ``$`` (``reset_n$_DFF_P_`` and eleven more),
-which the top's netlists escape. ``make eco2-cones-test`` runs the comparison
-on the base partition's netlist against itself. It fails unless every compare
-point is read and none is listed as changed or as found in one netlist only.
-
-The ECO 2 stage (``flow/brx_port/eco2.tcl``) stops on the conditions listed
-below, so that a layout that breaks one of them is never saved.
-
-.. table:: Stops of the ECO 2 stage
-
-   ================================================  =================================================
-   Condition                                         Message
-   ================================================  =================================================
-   another changed point, or one in one netlist      ``changed soft bits ..., where the fix covers 0
-                                                     and 4``, or the point named
-   a soft bit register missing or not scanned        ``no register ...`` or ``... is not a scan
-                                                     register``
-   the old next state of bit 0 drives other pins     ``... drives N pins, not the register's D alone``
-   no carrier group with a free set of cells         ``no carrier group holds a free set ...``
-   a net that gains a load has no wire on M2 or M3   ``... has no wire on M2 to M3 to branch from``
-   no branch drawn on a net that gains a load        ``the router drew no branch ...``
-   a released shape not covered after the join       ``... lost its released shape ...``
-   a violation in the router's check of the wiring   ``the joined wiring breaks the router's rules``
-   ================================================  =================================================
-
-A group beyond the partition's reach of 25 um from the changed register is
-reported in the stage's log and does not stop it. ``make eco2-stage-test``
-runs the stage on the base partition with ``cr_soft[1]`` added to the listing
-as a changed point. It fails unless the stage stops with ``changed soft bits
-0 1 4, where the fix covers 0 and 4``. ``make eco2-check-test`` draws an M2
-bar over the new net ``eco2_soft0_d`` of revision A's ECO layout, across the
-wire on the next track, and runs the router's check of the joined wiring. It
-fails unless the check stops the script and reports a short. The check
-reports 12 violations, 8 of them shorts.
-
-``make eco2-top-same`` compares each ECO 2 top's final DEF and netlist with
-ECO 1's of the same revision byte for byte, which holds every layer, changes
-no cell and reroutes no net. It stands in for the frozen table started from
-ECO 1's final DEF, which the sign-off command refuses because the start then
-equals the final layout. ``make eco2-top-same-test`` moves one M2 wire of
-revision A's ECO 1 DEF by a track in a copy and fails unless the comparison
-fails on it.
-
-15.2 Views
-----------
-
-``make eco2-views`` compares each ECO 2 partition's views with its base's.
-The abstract must equal the base's byte for byte. ``scripts/lib_arcs.py``
-then compares the timing models of each corner, base and ECO in pairs, at the
-pins that match a pattern (``sym_data*``). It lists every table whose values
-differ, with the largest difference. It fails when a pin or an arc is missing
-on either side, when two arcs differ in related pin or type, when two tables
-differ in kind or size, when no pin of the base matches, and when a model
-cannot be read. Differences of value are listed and not judged, because the
-timing of the top with these models is judged by its sign-off run. The
-results are listed below.
-
-.. table:: ECO 2 views against the base
-
-   ==========================================  ===================  ===================
-   Figure                                      Revision A           Revision B
-   ==========================================  ===================  ===================
-   abstract                                    equal                equal
-   ``sym_data`` tables differing, each corner  0 of 64              20 of 64, by at
-                                                                    most 0.02 ps
-   tables differing over every pin, slow       9 of 1,144           28 of 1,144
-   ==========================================  ===================  ===================
-
-In revision A the 9 tables are the setup and hold of ``scan_in[3]``, which
-differ by 0.01 ps, and the clock-to-output of ``scan_out[2]``, by up to
-0.12 ps. In revision B none differs by more than 0.02 ps. ``make eco2-views-test`` runs ``lib_arcs.py`` on copies of the base
-partition's slow model, made by ``tests/cases/lib_arcs/run_cases.sh`` and
-listed below. Each case must end with its exit code and print its line.
-
-.. table:: Timing arc cases
-
-   ========  ================================================  ==============================
-   Case      Copy of the model                                 Outcome
-   ========  ================================================  ==============================
-   same      unchanged                                         exit 0, 8 pins, 64 tables, 0
-                                                               differ
-   value     the first value of ``sym_data[0]``'s first        exit 0, that table listed
-             table set to 999.5
-   missing   ``sym_data[3]`` renamed                           exit 1, the pin missing
-   cut       cut after 200,000 bytes                           exit 1, the model unreadable
-   ========  ================================================  ==============================
-
-15.3 Netlist and spares
------------------------
-
-``make eco2-diff`` runs the netlist comparison of section 14 on each ECO 2
-partition's final netlist against its base's, with the stage's lists of moved
-pins and used spares. ``make eco2-spares`` runs the spare cell check with the
-list of used spares (section 14) on each ECO 2 partition's final DEF, against
-the base's report of its groups. The results are listed below.
-
-.. table:: ECO 2 netlist and spares
-
-   ======================================  ============  ============
-   Figure                                  Revision A    Revision B
-   ======================================  ============  ============
-   cells changed                           8             8
-   pins moved                              22            22
-   nets changed, new among them            16, 6         16, 6
-   netlist faults                          0             0
-   spare cells used                        6             6
-   spare cells left free, ties aside       490 of 496    460 of 466
-   spare cell faults                       0             0
-   ======================================  ============  ============
-
-The cells changed are the six spares taken and the two registers whose D pin
-moved to the new next state.
+The metal-only ECOs of releases 1.4 and 1.5 had checks of their own: the cone
+comparison of two syntheses, the ECO netlist comparison, the timing arcs of the
+ECO partition against its base, and the router's check of the joined wiring,
+each with cases that fail. They hold an ECO to its base layout, and release 1.6
+is laid out anew, so ``make`` no longer runs them. Their scripts and cases stay
+in the tree and run at the commit that the README names, where this document
+describes them in full. The spare cell check keeps its ECO cases (section 11).

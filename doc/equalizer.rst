@@ -58,8 +58,7 @@ The values that cross the two units' ports have the formats below.
    drift               16 signed   phase step per symbol, 2 pi drift / 2\ :sup:`22`
    integrator          24 signed   drift times 2\ :sup:`8`
    cosine, sine        10 signed   odd values, one LSB is 1/512
-   soft bit            4 signed    -8 to 7 (-7 to 7 since ECO 2), positive for a
-                                   transmitted +1
+   soft bit            4 signed    -7 to 7, positive for a transmitted +1
    ==================  ==========  ===================================================
 
 A drift LSB is 238.4 Hz at 1 GBd, so the drift covers offsets up to 7.8 MHz.
@@ -261,10 +260,10 @@ for a symbol on the reference circle turned by phi. e is the equalizer's error
 d exp(j theta) - y on the ``eq_data`` scale, where d is the reference symbol at
 +-128, so the equalizer adapts toward the phase that the loop tracks.
 
-Each soft bit is sat4(z >> 5) on its rail, so a symbol on the reference gives
-+-4, and its sign bit is the hard decision bit. This section describes release
-1.3. Since ECO 2 a soft bit saturates at -7 as at +7, so -8 is never sent
-(design specification, section 9.2).
+Each soft bit is z >> 5 on its rail, saturated to -7 and +7, so a symbol on
+the reference gives +-4, and its sign bit is the hard decision bit. -8 is never
+sent, because the FEC decoder reads a soft bit as a symmetric log-likelihood
+ratio.
 
 4.5 Loop filter and phase
 -------------------------

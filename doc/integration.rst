@@ -695,28 +695,25 @@ The spread of the partition clock branches, open at release 1.2 with 11.3 ps
 in revision B against its 10 ps budget, is 3.3 ps in revision A and 6.5 ps in
 revision B in release 1.3 and is closed (section 4.3).
 
-11 Late changes
-===============
+11 Changes since release 1.3
+============================
 
-Two metal-only ECOs have been made on release 1.3. ECO 1 changes what the FEC
-stream carries for a burst that fails its preamble test, in the top's packer
-lanes. ECO 2 makes the soft bits saturate at -7 as at +7, in the partition's
-carrier loop. Both are specified in the interface specification, section 5.1.
-Their layouts are release 1.3's with spare cells connected in metal, so the
-outline, pins, pin order, ports, clock tree and every timing budget of
-sections 2 to 5 are unchanged. ECO 1 leaves both partitions as released. ECO 2
-leaves the ECO 1 top as it is and changes the partition, whose abstract equals
-the base's byte for byte, so the top sees the change only through the
-partition's timing models, netlist and GDS. The hand-off views of ECO 1 are in
-``handoff/A_eco1`` and ``handoff/B_eco1``, and those of ECO 2, the ECO 1 top
-with the ECO 2 partition, in ``handoff/A_eco2`` and ``handoff/B_eco2``.
+Release 1.6 is laid out anew from RTL that holds every change of function
+since release 1.3 (design specification, section Late changes). Two of them
+change what the FEC stream carries: a burst that fails its preamble test is
+sent as its header alone, and a soft bit saturates at -7 as at +7 (interface
+specification, section 5.1). Releases 1.4 and 1.5 made them in metal on
+release 1.3's layouts. Three more come with release 1.6 and are seen at the
+block's ports only around a reset or after a failed burst (section 11.2). The
+outline, pins, pin order, ports and every budget of sections 2 to 5 are
+unchanged.
 
 11.1 FEC decoder side
 ---------------------
 
 The consumer sees the following for each kind of burst.
 
-.. table:: Bursts on the FEC stream after ECO 1
+.. table:: Bursts on the FEC stream
 
    ========================================  =========================================  ===============
    Burst                                     Beats on the stream                        ``FEC_DROP<k>``
@@ -733,49 +730,37 @@ The consumer sees the following for each kind of burst.
    ========================================  =========================================  ===============
 
 A decoder that treats every beat with ``fec_tlast`` and ``fec_tuser`` as the
-end of a cut burst still frames the stream correctly. It can tell a failed
-burst by bit 24 of that beat, which is 1 on every header of a burst cut
-later, because only a burst with lock sends payload. ``FAILS`` and the burst
-records count failed bursts as before, so the MAC's accounting is unchanged.
-The payload slots that a failed burst leaves free go to ports with a
-backlog, which therefore drain sooner after a stall, and the latency of every
-other beat stays within the 300 cycles of interface section 5.2.
+end of a cut burst frames the stream correctly. It can tell a failed burst by
+bit 24 of that beat, which is 1 on every header of a burst cut later, because
+only a burst with lock sends payload. ``FAILS`` and the burst records count
+failed bursts. The payload slots that a failed burst leaves free go to ports
+with a backlog, which therefore drain sooner after a stall, and the latency of
+every other beat stays within the 300 cycles of interface section 5.2.
 
-11.2 Sign-off state of ECO 1
-----------------------------
+Every soft bit on ``fec_tdata`` lies between -7 and +7, and the code 1000 (-8)
+is never sent. A decoder that reads a soft bit as a log-likelihood ratio sees
+a range that is symmetric about zero, so a saturated one and a saturated zero
+carry the same weight. Release 1.3 sent 1000, which gave a saturated one a
+step more weight at every strong decision. A decoder that already mapped 1000
+to -7 sees no difference.
 
-Both ECO levels pass their whole sign-off runs with the frozen table held:
-the start layout's ports, clock tree, cells and places, pins, pin order and
-outline unchanged, and V6 and the layers above in revision A, V7 and above
-in revision B, unchanged. Their figures are listed below (recording runs of
-the ECO configurations, run record *ECO 1, metal-only change of the top*).
+11.2 Resets, register ring and seeds
+------------------------------------
 
-.. table:: Sign-off figures of the ECO 1 tops
+``grant_ready`` falls at the second ``clk`` edge after ``rst_n`` falls and
+``ring_in_ready`` at the second ``ring_clk`` edge after ``ring_rst_n`` falls,
+one edge before the logic behind them is reset, so no descriptor or byte is
+taken at the edge that resets it. Up to release 1.5 one was taken there and
+lost. The
+release timing is unchanged (interface specification, section 8).
 
-   ================================  ===============  ======================  ======================
-   Figure                            Limit            Revision A              Revision B
-   ================================  ===============  ======================  ======================
-   cells added or removed            0                0                       0
-   cells moved or resized            0                0                       0
-   nets routed again                 <= 120           107                     106
-   setup, func, SS, 5% OCV           >= 0 ps          +37.2 ps                +36.3 ps
-   hold, func, FF                    >= 0 ps          +11.7 ps                +8.6 ps
-   slew at SS                        <= 320 ps        274.1 ps                236.1 ps
-   supply drop                       <= 1.2%          0.72%                   0.71%
-   block clock skew                  <= 100 ps        93.0 ps                 98.1 ps
-   router violations, DRC markers    0                0, 0                    0, 0
-   ================================  ===============  ======================  ======================
+The ring master writes a response only as it raises the acknowledge, and a
+reset of the core no longer rewrites it while the ring node may load it. A
+read whose response had been given when ``rst_n`` was asserted returns the
+register's value or the error answer, never another word.
 
-11.3 FEC decoder side after ECO 2
----------------------------------
-
-After ECO 2 every soft bit on ``fec_tdata`` lies between -7 and +7, and the
-code 1000 (-8) is never sent (interface specification, section 5.1). A decoder
-that reads a soft bit as a log-likelihood ratio now sees a range that is
-symmetric about zero, so a saturated one and a saturated zero carry the same
-weight. Before ECO 2 the code 1000 gave a saturated one a step more weight at
-every strong decision. A decoder that already mapped 1000 to -7 sees no
-difference. The hard decision (the sign bit), the value +7, the header fields,
-the framing of bursts of section 11.1, the slots and the latency are
-unchanged. ECO 2 is made in the partition, so all eight ports change together.
-The sign-off state of the ECO 2 levels is given in the run record of ECO 2.
+After a burst that fails its preamble test, the next burst of the same ONU on
+the same port takes the failed burst's own estimator seed, as it already took
+its taps and drift. Up to release 1.5 it took the failed burst's estimate, which
+is noise when the ONU did not answer, so the ONU's following bursts could
+fail until a burst of another ONU came in between.

@@ -85,12 +85,16 @@ A descriptor is transferred in a cycle in which ``grant_valid`` and
 descriptor offered while it is high is taken. Transferred descriptors are
 handled in order. A descriptor transferred while the input register is empty
 enters it, and one transferred while it is full enters the skid register, which
-then holds ``grant_ready`` low. Every descriptor spends at least two cycles in
-the input register, so the block takes two descriptors in a row at most, and one
-every two cycles on average. A grant for a port whose
-queue is full waits in the input register, before it is checked, with
-``grant_ready`` low, which holds the stream for every port until that queue has
-room.
+then holds ``grant_ready`` low. A descriptor transferred in the cycle in which
+the input register's descriptor leaves enters the input register, and
+``grant_ready`` stays high. Every descriptor spends at least two cycles in the
+input register, so the block takes two descriptors in a row at most, and one
+every two cycles on average.
+
+A grant for a port whose queue is full waits in the input register, before it
+is checked, until that queue has room. The skid register still takes the next
+descriptor and then holds ``grant_ready`` low, which holds the stream for every
+port.
 
 4.2 Descriptor format
 ---------------------
@@ -131,7 +135,9 @@ length.
 A grant is checked in the cycle in which it leaves the input register for its
 port's queue, against the counter value *now* of that cycle. That is two cycles
 after its transfer at the pins, or three when it entered through the skid
-register, unless it waits for a full queue. The checks are made
+register, unless it waits for a full queue. A grant that waited for a full
+queue is checked in the cycle after the head of that queue leaves it, one cycle
+before that burst's start time. The checks are made
 in the order below, and the first that fails drops the grant and increments its
 counter. Differences are taken modulo 2\ :sup:`32`.
 
@@ -163,6 +169,11 @@ loads the counter two cycles after its transfer, so a queued grant whose start
 time is at most four cycles after that transfer has already left its queue and
 runs, and one that starts later is dropped.
 
+After a time load the MAC must not grant a port a burst that starts less than
+64 cycles after the end of the burst still running on it, since the overlap
+check no longer sees that burst. The block's behaviour for such a grant is
+free.
+
 5 FEC stream
 ============
 
@@ -185,8 +196,7 @@ and in each case the burst's decisions carry nothing for the FEC decoder. None
 of its payload beats enters the port's FIFO, and ``FEC_DROP<k>`` does not count
 it. ``FAILS`` and the burst records count it as before. Bit 24 tells such a
 header from a header that ends a burst cut by a full FIFO, which has lock and
-is counted by ``FEC_DROP<k>``. This rule came with ECO 1 on release 1.3
-(specification, section Late changes).
+is counted by ``FEC_DROP<k>``.
 
 .. table:: Header beat, ``fec_tuser`` = 1, ``fec_tkeep`` all ones, ``fec_tlast`` = 0 (1 for a burst without lock)
 
@@ -208,11 +218,10 @@ number from -7 to +7, which the FEC decoder reads as the decision's
 log-likelihood ratio, a positive value for a transmitted +1 (bit 0) and a
 negative one for -1 (bit 1). Its sign bit is the hard decision, so a soft bit
 of 0 decides bit 0. The code 1000 (-8) is never sent, and both signs saturate
-at a magnitude of 7. This range came with ECO 2 on release 1.3
-(specification, section Late changes). Before it a soft bit saturated at -8.
-Below saturation a soft bit is the rotated sample's bits 9:5, which round it
-down to a multiple of 32, so a value leans half a step towards a one (0 is
-sent for 0 to 31, -1 for -32 to -1). ECO 2 leaves that as it was. ``fec_tkeep`` bit *j* is set for each decision present. Only
+at a magnitude of 7. Below saturation a soft bit is the rotated sample's bits
+9:5, which round it down to a multiple of 32, so a value leans half a step
+towards a one (0 is sent for 0 to 31, -1 for -32 to -1). ``fec_tkeep`` bit *j*
+is set for each decision present. Only
 the last payload beat of a burst can be partial, and it carries ``fec_tlast``.
 The bytes of a partial beat outside ``fec_tkeep`` are zero. A partial beat is
 sent in the cycle in which a full beat would have been, so the latency stays
@@ -230,6 +239,7 @@ count. The slots of the cycles in which the bus stands are skipped, so the
 slots keep their phase through a stall. Each slot travels east with the bus,
 one stage a move. Port *k* owns slot 2k. When that
 slot reaches its stage empty, the port puts in the beat at the head of its FIFO.
+A beat can be put into a slot from the cycle after it is written into its FIFO.
 A port with two or more beats waiting, counting a beat that is written into its
 FIFO in the same cycle, also takes an empty odd slot, and an empty even slot
 that has already passed its owner, so the first such port on the slot's way
@@ -245,8 +255,10 @@ The latency of a beat runs from the cycle in which its decision 0 was on
 ``adc<k>_data`` to the cycle in which the beat is on ``fec_tdata``. It is the
 same for every beat of the burst and at most 300 cycles. A beat of port *k* sent in its own slot is on
 ``fec_tdata`` in a cycle 9 + 2k after a multiple of 16 cycles from that first
-cycle, which is the fifth ``clk`` edge after ``rst_n`` rises at the pin. A low ``fec_tready`` stops the bus, and a short output
-queue at the east end takes the beats that are in flight when it stops.
+cycle, which is the cycle that ends with the fifth ``clk`` edge after ``rst_n``
+rises at the pin, the last cycle before ``grant_ready`` reads high. A low
+``fec_tready`` stops the bus, and a short output queue at the east end takes
+the beats that are in flight when it stops.
 
 The bus moves on one enable, which is computed at the east end from the
 queue's fill and registered beside every stage. The bus therefore answers the
@@ -261,7 +273,10 @@ every other beat is as stated here.
 
 A low ``fec_tready`` holds the beats in their FIFOs, six beats a port, and adds
 the stall to their latency. A backlog then drains through the spare slots. The
-FIFOs hold a stall of 64 cycles in any 1,024 without loss. When a beat finds its
+FIFOs hold a stall of 64 cycles in any 1,024 without loss. After a stall, until
+every FIFO and the output queue have drained, the cycle of each beat and the
+order of different ports' beats are free. Each port's beats stay in order.
+When a beat finds its
 FIFO full, the rest of that burst is dropped, the last beat already in the FIFO
 gets ``fec_tlast`` = 1 and ``fec_tuser`` = 1, and ``FEC_DROP<k>`` counts the
 burst. That beat can be the header. When the header itself finds the FIFO full,
@@ -448,13 +463,20 @@ to reach its reset, and the core must not leave reset and sample that side's
 request before then. 64 cycles of ``clk`` cover it with margin. Alone, 16
 cycles would clear the core.
 
-While ``rst_n`` acts, ``grant_ready`` and ``fec_tvalid`` are low. After it,
+``grant_ready`` is low from the second ``clk`` edge after ``rst_n`` falls and
+``fec_tvalid`` from the third, until the release. A descriptor transferred
+before then reaches logic that the reset then clears, and is lost, and a burst
+whose beats were leaving is cut short without ``fec_tlast``. After it,
 ``TIME_SET`` is 0, every record is invalid, and ``grant_ready`` rises after the
 fifth ``clk`` edge after the release. A request that reaches the ring node
 while ``rst_n`` acts, or during whose execution it was asserted, gets a response
-with the error bit set, so the ring does not hang.
+with the error bit set, so the ring does not hang. One whose response had been
+given when ``rst_n`` was asserted gets that response or the error answer.
 
-While ``ring_rst_n`` acts, ``ring_in_ready`` and ``ring_out_valid`` are low, and
-the grant and FEC streams run on. A request that was being executed on ``clk``
+``ring_in_ready`` is low from the second ``ring_clk`` edge after ``ring_rst_n``
+falls and ``ring_out_valid`` from the third, until the release, and the grant
+and FEC streams run on. A byte transferred before then reaches the message
+buffer, which the reset then clears, and is lost, and a message that was
+leaving is cut short. A request that was being executed on ``clk``
 completes there, and its response is discarded. After the release the node
 discards bytes until a first byte.

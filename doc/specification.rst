@@ -73,9 +73,13 @@ modes.
 
 ``rst_n`` and ``ring_rst_n`` each pass a two-stage synchronizer with
 asynchronous clear, then two ordinary registers of their own clock. Every other
-register takes its reset from the second ordinary register, synchronously. The
-reset assertion is therefore synchronous too, and never reaches the data input
-of a running register inside its setup window. The top drives each partition's
+register takes its reset from the second ordinary register, synchronously, so
+the logic executes its reset at the third edge after the fall. The reset
+assertion is therefore synchronous too, and never reaches the data input of a
+running register inside its setup window. ``grant_ready`` and ``ring_in_ready``
+are cleared from the first ordinary register as well, one edge earlier, so that
+no transfer is taken at the edge that resets the logic behind them. They still
+rise at the same edge after the release as before. The top drives each partition's
 ``rst_n`` from a register of its own, and the partition registers it once more.
 The top's logic leaves reset after the fourth ``clk`` edge after ``rst_n``
 rises. A partition's logic is in reset from the fifth ``clk`` edge after
@@ -152,8 +156,7 @@ Every partition input and output is registered at the boundary.
    ``scan_out[3:0]``        out    east   chain outputs
    =======================  =====  =====  ===============================================
 
-A soft bit on ``sym_data`` saturates at -7 and at +7 since ECO 2 (section
-9.2). The released RTL lets it reach -8.
+A soft bit on ``sym_data`` saturates at -7 and at +7.
 
 3.3 Burst timing inside a port
 ------------------------------
@@ -241,10 +244,10 @@ when the ONU did not answer its grant.
 
 When a burst's ONU equals that of the previous burst on the same port, the
 previous burst is still in the pipeline when the new record is read, so the
-memory's copy is stale. Burst control then takes the seeds from the pipeline:
-the estimator seed is the previous burst's ``est_offset``, and the taps and
-drift are the previous burst's final ones if it passed, or its own seeds if it
-failed. The previous burst's test result is known before the new burst starts,
+memory's copy is stale. Burst control then takes the seeds from the pipeline.
+If the previous burst passed, they are its ``est_offset``, final taps and final
+drift. If it failed, they are its own seeds, estimator seed included, since a
+burst that failed writes nothing. The previous burst's test result is known before the new burst starts,
 because a burst is at least 512 symbols long and its test ends 160 + 256 + 28
 cycles after its start.
 
@@ -291,6 +294,14 @@ goes on with its hop count less one. Responses pass unchanged. Unit u of the
 interface is reached with hop 0 for the top and hop 8 - u for port u. The master
 issues one request at a time and gives up after 255 cycles without a response,
 which then carries the error bit.
+
+A request crosses from ``ring_clk`` to ``clk`` and its response back under a
+four-phase handshake, a two-stage synchronizer each way. The master writes the
+response only in the cycle that raises the acknowledge, and it stands until the
+synchronized request has fallen. A reset of the core drops the acknowledge but
+leaves the response as it is, because the ring node can still load it for two
+ring cycles. A request still raised when the core leaves reset gets the error
+answer as the acknowledge rises.
 
 4.3 Latency budget
 ------------------
@@ -732,222 +743,55 @@ location after the first global placement.
 9 Late changes
 ==============
 
-Release 1.3 (commit a3b3076) is the base of both revisions for tapeout. A later
-change of function is made as a metal-only ECO on its final layouts, of the top
-or of the partition. Every cell keeps its master and place, fill included,
-spare cells of the groups of section 5.6 take the new logic, and only the nets
-whose connections change are routed again. A change of the partition is made
-once on its layout and reaches all eight instances, and the top is then signed
-off again with the new partition views. The RTL, bench and model stay as
-released, so that make rebuilds release 1.3's databases. Each ECO is a set of
-patches in ``eco/`` that make applies to a copy of them in the build folder,
-after the patches of every earlier ECO, so that the patched design holds all
-changes made so far. The patched synthesis, bench cases and bench are made from
-that copy. The ECO levels are signed off with the same limits as the base
+Release 1.6 is the base of both revisions for tapeout. Its layouts are made
+anew from RTL that holds every change of function since release 1.3, listed
+below. The first two were made as metal-only ECOs on release 1.3's layouts, and
+their scripts and patches stay in the tree outside the build (``eco/``,
+``eco.mk``, ``eco2.mk``, the ECO stages of ``flow/`` and the ECO levels'
+sign-off configurations). They run at the commit that the README names.
+
+.. table:: Changes of function since release 1.3
+
+   =======  =========  ================================================  =====================
+   Release  Level      Change                                            Made as
+   =======  =========  ================================================  =====================
+   1.4      top        a burst without lock is sent as its header        ECO 1, metal only
+                       alone (interface specification, section 5.1)
+   1.5      partition  soft bits saturate at -7 as at +7 (interface      ECO 2, metal only
+                       specification, section 5.1)
+   1.6      partition  after a failed burst, the next burst of the same  new layouts
+                       ONU takes the failed burst's estimator seed
+                       (section 3.5)
+   1.6      top        the ring master writes the response only in the   new layouts
+                       cycle that raises the acknowledge (section 4.2)
+   1.6      top        ``grant_ready`` and ``ring_in_ready`` are         new layouts
+                       cleared one edge before the logic behind them
+                       (section 2.2)
+   =======  =========  ================================================  =====================
+
+A later change of function is made as a metal-only ECO on release 1.6's final
+layouts, of the top or of the partition. Every cell keeps its master and place,
+fill included, spare cells of the groups of section 5.6 take the new logic, and
+only the nets whose connections change are routed again. A change of the
+partition is made once on its layout and reaches all eight instances, and the
+top is then signed off again with the new partition views. The RTL, bench and
+model stay as released, and the ECO's patches apply to a copy of them in the
+build folder. The ECO levels are signed off with the same limits as the base
 levels, and their configurations hold the frozen layers and the start database.
-The ECOs made so far are listed below.
 
-.. table:: ECOs on release 1.3
-
-   =====  =========  ===========================================  ==========================
-   ECO    Level      Change                                       Base layouts
-   =====  =========  ===========================================  ==========================
-   1      top        a burst without lock is sent as its header   release 1.3's tops
-                     alone
-   2      partition  soft bits saturate at -7 as at +7            release 1.3's partitions,
-                                                                  release 1.4's ECO 1 tops
-   =====  =========  ===========================================  ==========================
-
-9.1 ECO 1, a burst without lock is sent as its header alone
-------------------------------------------------------------
-
-A burst fails its preamble test when its ONU did not answer the grant, when the
-carrier loop lost lock, or when the preamble held too many decision errors. Its
-decisions carry nothing for the FEC decoder, yet before ECO 1 its payload beats
-took the port's slots on the bus and the decoder's cycles. After ECO 1 such a
-burst is sent as its header beat alone, marked as a cut burst, and its payload
-never enters the FIFO (interface specification, section 5.1). The change is
-summarized below.
-
-.. table:: ECO 1
-
-   ===================  ======================================================================
-   Item                 Content
-   ===================  ======================================================================
-   unit                 ``brx_pk_lane``, each of the eight lanes of the top's packer
-   RTL                  at the header push, ``push_last`` takes ``!sym_lock`` and ``dropping``
-                        takes ``overflow || !sym_lock``
-   next states changed  56: ``dropping`` and ``entry_last[0]`` to ``[5]`` of each lane, found
-                        by comparing the base synthesis with the patched one
-   frozen               both partitions, every cell and its place, fill, pins and their
-                        order, outline, ports and clock tree of the top
-   spare cells          5 or 6 a lane from one group of the lane: 46 in revision A, 45 in B
-   masks changed        M1 (via landings on cell pins), V1 to V4 and M2 to M5, and M6 and V5
-                        where a lock net that gains a load had a hop on M6; in revision B also
-                        V6 and M7 for the lock net of port 7
-   masks kept           V6 and above in revision A, V7 and above in revision B
-   ===================  ======================================================================
-
-Each lane's new logic reads the header register (``in_first``), the port's
-lock pin, the reset and the lane's existing not-``push_last`` net. A NOR2 gives
-a header without lock, an inverter and an AOI21 clear not-``push_last`` for such
-a header, and an AND2 with the reset sets ``dropping``. Where ``dropping``'s
-next state comes from an AO21, the new term enters both of its A inputs by an
-OR2 and an AO22, which leaves its late B input as it was. Elsewhere an OR2 adds
-it at the register's D pin.
-
-The group of each lane is chosen by its distance to the registers that the fix
-reads and writes. In revision A no group of lanes 3 to 6 lies within the
-plan's reach of 50 um of all seven changed registers of the lane together with
-the header register, because each lane's registers spread over 110 um from
-north to south and its two groups sit near either end. The chosen groups lie
-51.6 to 60.2 um from the farthest changed register. A group within reach of
-the changed registers but 112 um from the header register left that net at
-370 ps of slew against the limit of 320 ps in lane 6. This is a finding on the
-spare plan (section 9.3).
-
-9.2 ECO 2, soft bits saturate at -7
------------------------------------
-
-A soft bit is bits 9:5 of the rotated symbol z on its rail, saturated to a
-4-bit two's complement number (equalizer and carrier loop document, section
-4.4). In release 1.3 it runs from -8 to +7. The FEC decoder reads a soft bit as
-a symmetric log-likelihood ratio, so the code 1000 gave a saturated one a step
-more weight than a saturated zero, a bias at every strong decision. After ECO 2
-a soft bit saturates at -7 as it does at +7. Every value that gave 1000 now
-gives 1001, and the decoder never sees 1000 (interface specification, section
-5.1). The value +7, the hard decision (the sign bit), the phase and equalizer
-errors, the preamble test, the latency and every header field are unchanged.
-The change is summarized below.
-
-.. table:: ECO 2
-
-   ===================  ======================================================================
-   Item                 Content
-   ===================  ======================================================================
-   unit                 ``brx_carrier`` in the partition ``brx_port`` (function ``soft_bit``),
-                        one fix that reaches all eight instances at the top
-   base                 release 1.3's final partition layout of each revision (stage eco),
-                        and release 1.4's ECO 1 top of that revision, unchanged
-   RTL                  bit 0 of the saturated value is ORed with bits 3:1 being 100, so
-                        1000 gives 1001
-   next states changed  2 of 5,654 compare points: the D pins of ``u_carrier.cr_soft[0]``
-                        and ``cr_soft[4]`` (bit 0 of the I and Q soft bits), found by
-                        comparing the base synthesis of the partition with the patched one
-   frozen               every cell of the partition and its place, fill, ports, pins and
-                        their order, outline and clock tree, and every layer of the top
-   spare cells          6 in each revision, all from group ``spare_carrier_0``
-   nets changed         16 in each revision: 6 new, the 2 old next states of bit 0, the
-                        group's 2 tie nets, and 6 next states that gain a load
-   masks changed        V1, M2, V2 and M3, and M1 in the database only, by via landings
-                        whose shapes lie inside the cells' pins, so that the drawn M1 is
-                        the base's
-   masks kept           V3 and every layer above it in the partition, every layer of the top
-   ===================  ======================================================================
-
-Let d0 to d3 be the next states (the D nets) of bits 0 to 3 of one soft bit.
-The new next state of bit 0 is d0 | d3 & !(d1 | d2), which differs from d0 only
-for the code 1000. The carrier's datapath groups hold one NOR2 and one AO22
-each, besides the rest of the datapath mix of section 5.6. Bit 0 takes both.
-The NOR2 gives !(d1 | d2), and the AO22 gives d3 & !(d1 | d2) | d0 & d0, with
-both inputs of its second term on d0. Bit 4 takes the inverter, the NAND2 with
-both inputs on d0 as a second inverter, the OR2 and the OAI21, which give
-!((!d3 | (d1 | d2)) & !d0), the same function. The ECO stage stops when the
-comparison lists any other changed point, or when the old next state of bit 0
-drives more than the register's D pin.
-
-For each bit the ECO stage takes the carrier group that holds either set of
-cells free with the least sum of distances to the four registers of the soft
-bit. Both bits take group ``spare_carrier_0``, the carrier's nearest group. The
-carrier's other group, ``spare_carrier_1``, lies about 85 um away. The
-distances from the cells taken to the changed register and to the farthest
-register that the fix reads are listed below, and each is within the
-partition's reach of 25 um.
-
-.. table:: ECO 2 spare cells
-
-   ==================================  ===================  ===================
-   Quantity                            Revision A           Revision B
-   ==================================  ===================  ===================
-   group                               ``spare_carrier_0``  ``spare_carrier_0``
-   distance to ``cr_soft[0]``, bit 0   14.4 um              13.6 um
-   farthest register, bit 0            14.4 um              17.8 um
-   distance to ``cr_soft[4]``, bit 4   11.3 um              17.6 um
-   farthest register, bit 4            11.3 um              18.8 um
-   spare cells used                    6                    6
-   spare cells left free, ties aside   490 of 496           460 of 466
-   groups in the partition             36                   34
-   ==================================  ===================  ===================
-
-The fix lies inside the carrier, close to its registers, so the new nets and
-the branches route on M2 and M3 alone, a choice made before the route. Their
-vias land on the cells' M1 pins. The six next states that gain a load (d1 to d3
-of both bits) keep their released wires on every layer and take a new branch.
-During the route the released wire of such a net is removed, and the part of
-its metal on M2 or M3 nearest the new pin becomes a pin of the net, so the
-router draws only the branch to it. Its other metal is held as special wiring.
-After the route the net's wire is written as the released pieces and then the
-branch's, each cut where the other wire meets it inside a segment, and
-without the branch's pieces that repeat released ones, because extraction
-joins wires at their points only. The ECO stage stops if any released shape
-is not covered. The hops of these nets on M4 and M5
-therefore stay as released. Every other net is held as special wiring, 33,308
-nets in revision A. The cuts of a released wire are not held, because a cut
-held without its enclosure breaks the enclosure rule. The router's own check of
-the joined wiring covers them instead. With every net held it has nothing to
-route, and its final check reports what breaks its rules. The ECO route ends
-with 0 violations, and that check finds 0, in both revisions.
-
-The abstract, the timing models at slow, typical and fast (each corner in a
-session of its own), the GDS and the netlist are written again from each ECO
-layout. The abstract equals the base's byte for byte in both revisions. In
-revision A the 64 tables of the arcs at ``sym_data`` (8 pins) equal the base's
-at all three corners. In revision B 20 of the 64 differ, by at most 0.02 ps.
-Over every pin of revision A's slow model 9 tables differ: the setup and hold
-of ``scan_in[3]`` by 0.01 ps and the clock-to-output of ``scan_out[2]`` by up
-to 0.12 ps. In revision B 28 differ, by at most 0.02 ps. At the stage's own extraction revision A's partition has a worst
-setup slack of +31.9 ps and a worst hold slack of +10.5 ps. The sign-off
-figures are given in the run record of ECO 2.
-
-ECO 2 is signed off on the four levels listed below. ``make signoff`` runs ten
-levels: these four, the two of ECO 1 and the four base levels.
-
-.. table:: ECO 2 sign-off levels
-
-   =========  ========================  ===================================  =================================
-   Level      Configurations            Start and frozen table               Goals
-   =========  ========================  ===================================  =================================
-   partition  ``brx_port_eco2``,        release 1.3's final partition DEF    0 cells added, removed, moved or
-              ``brx_port_revb_eco2``    of the revision, with ports, clock   resized, at most 16 nets rerouted
-                                        tree, base layers, pins, pin order
-                                        and outline kept and V3 and above
-                                        held
-   top        ``brx_eco2``,             release 1.3's final top DEF of the   0 cells added, removed, moved or
-              ``brx_revb_eco2``         revision, with ECO 1's frozen        resized, at most 120 nets
-                                        table                                rerouted, as for ECO 1
-   =========  ========================  ===================================  =================================
-
-The partition macro of each ECO 2 top is the ECO 2 partition of the same
-revision, with its abstract, GDS, timing models and sign-off report. The top's
-own layout is ECO 1's, and its DEF and netlist must equal ECO 1's byte for
-byte (``make eco2-top-same``), which holds every layer, changes no cell and
-reroutes no net. That check stands in for a frozen table started from ECO 1's
-final DEF, which the sign-off command refuses, since the start then equals
-the final layout.
-
-9.3 Spare reach for the next tapeout base
------------------------------------------
+9.1 Spare reach
+---------------
 
 ECO 1 showed that the reach of section 5.6 does not cover a fix that spans a
-lane. In revision A, ECO 1's fix of a lane spans the lane's header register and
-its seven changed registers, and the groups chosen for lanes 3 to 6 lie 51.6 to
-60.2 um from the farthest changed register, beyond the top's reach of 50 um
-(section 9.1). A reach measured from each register alone does not bound the
-distance from a group to all the registers of one fix. ECO 2's fix stays among
-the four registers of one soft bit and lies within the partition's reach.
+lane. On release 1.3's revision A, its fix of a lane spanned the lane's header
+register and its seven changed registers, and the groups chosen for lanes 3 to
+6 lay 51.6 to 60.2 um from the farthest changed register, beyond the top's
+reach of 50 um. A reach measured from each register alone does not bound the
+distance from a group to all the registers of one fix. ECO 2's fix stayed among
+the four registers of one soft bit and lay within the partition's reach.
 
-Release 1.3's groups stay as placed, since its layouts are frozen. For the next
-tapeout base the plan should measure the reach for the set of registers that a
-likely fix spans, or also place a group near each lane's header register. This
-is a recommendation and has not been carried out.
+Release 1.6 keeps the spare plan of section 5.6, so this holds for its layouts
+too. For the next tapeout base the plan should measure the reach for the set
+of registers that a likely fix spans, or also place a group near each lane's
+header register. This is a recommendation and has not been carried out.
 
