@@ -206,11 +206,10 @@ module tb_brx_ring_master;
   logic [32:0] response_held;
   int          response_changes = 0;
 
+  // A second rise of ack before req_sync falls does not open a new window,
+  // so a write that comes with it counts as a change.
   always @(posedge clk) begin
-    if (dut.ack === 1'b1 && ack_before !== 1'b1) begin
-      response_open = 1'b1;
-      response_held = {dut.resp_error, dut.resp_data};
-    end else if (response_open) begin
+    if (response_open) begin
       a_response_stands: assert ({dut.resp_error, dut.resp_data} === response_held)
       else begin
         $error("response changed from %h to %h, ack %b, req_sync %b, rst_n %b", response_held,
@@ -218,6 +217,9 @@ module tb_brx_ring_master;
         response_changes++;
         response_held = {dut.resp_error, dut.resp_data};
       end
+    end else if (dut.ack === 1'b1 && ack_before !== 1'b1) begin
+      response_open = 1'b1;
+      response_held = {dut.resp_error, dut.resp_data};
     end
     if (dut.req_sync !== 1'b1) begin
       response_open = 1'b0;
