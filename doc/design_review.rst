@@ -22,7 +22,8 @@ M1 to M4. The top's placement by data flow and its clock plan gave T1 to T7.
 Each of these findings was accepted, and the plan and the specifications were
 changed as listed. The spare cell and scan chain plans gave S6 to S16, which
 are open (section 8). The reviews of the two late changes gave R1 to R9 for
-ECO 1 (section 9) and E1 to E9 for ECO 2 (section 10). The last column names the bench run, script or layout
+ECO 1 (section 9) and E1 to E9 for ECO 2 (section 10), and the review of the
+three mends of release 1.6 gave F1 to F4 (section 11). The last column names the bench run, script or layout
 run that shows the case. A run name such as
 ``grants`` is a run of the top-level testbench (``+test=grants``).
 
@@ -1031,3 +1032,85 @@ The findings are listed below.
      - ..
      - ..
      - ..
+
+11 Review of the release 1.6 mends
+==================================
+
+Release 1.6 mends three faults of release 1.5 in the RTL: the estimator seed
+of a burst that follows a failed burst of the same ONU (design specification,
+section 3.5), the ring response across a core reset (section 4.2), and
+``grant_ready`` and ``ring_in_ready`` at a reset's fall (section 2.2). Each
+has a bench case that fails on release 1.5 (``same_onu``, ``reset_core``,
+``reset_ring``, ``reset_both`` and the unit bench of the ring master). The
+mended RTL was then reviewed against the requirements and the specifications
+by a review that had no part in it. It worked cases cycle by cycle and in
+simulation of the units on copies of the project: bursts at the minimum
+length and gap, every state of the ring master and node under a reset of
+either domain or both, about 1,850 ``rst_n`` and 1,350 ``ring_rst_n`` pulses
+of random length and phase over 7 seeds, scan mode and a four-state start.
+It did not run the sign-off command, the top-level bench, netlists or the
+equivalence proofs. Its findings are listed below.
+
+.. list-table:: Review of the release 1.6 mends
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status and cover
+   * - F1
+     - A ``CTRL`` write that changes ``pass_limit`` while a burst's payload
+       runs changes its lock at once, because the carrier computes the test
+       result in every cycle. Burst control reads that result at three
+       times: the next burst's estimator seed at its start, the taps and drift
+       when the burst finishes, the write-back and ``PASSES``/``FAILS`` at its
+       end. With ONU 4's burst B0 failing on 10 errors against 8 and
+       ``pass_limit`` raised to 127 during its payload, the FEC saw B0's
+       header alone, B1 took B0's own estimator seed but its final taps and
+       drift, and B0 was counted and stored as passed.
+     - medium
+     - Hold the test result from the last check symbol until the next
+       burst's first symbol, or take ``pass_limit`` at the first symbol, and
+       say in the interface specification when a write takes effect.
+     - open. The fault is older than the mends, which did not ask for it to
+       be changed. The case ran on the review's copy of the port's unit bench
+       and is not in the project.
+   * - F2
+     - A core reset of 13 to 17 cycles, below the minimum of 64, can end
+       while the ring node still holds the request of a response given just
+       before the fall. The master then raises the acknowledge again from
+       STALE and writes the error answer as the node loads the response
+       (4 to 12 of 120 phases a length). The interface specification said
+       that 16 cycles alone would clear the core.
+     - low
+     - Drop that sentence and state that the response rests on the full
+       length.
+     - closed. Interface specification section 8 and design specification
+       section 4.2 say so. Lengths of 18 to 64 cycles gave no such load.
+   * - F3
+     - A read whose answer arrives one to three cycles after ``rst_n``
+       falls, before the reset acts, returns the register's value with the
+       error bit clear (36 of 120 runs), while the interface specification
+       gave the error bit to every request during whose execution ``rst_n``
+       was asserted.
+     - low
+     - State the edge by which a response is given.
+     - closed. Interface specification sections 6.1 and 8 say that a request
+       whose response is given before the third ``clk`` edge after the fall
+       gets that response or the error answer, and section 8 gives the edge
+       at which ``ring_in_ready`` rises.
+   * - F4
+     - The unit bench's check that the response stands opened its window
+       again at every rise of the acknowledge, so an error answer written
+       with a second rise before the synchronized request fell passed. With
+       a 16-cycle core reset the node loaded 0.13 ns after such a write and
+       the bench passed.
+     - low
+     - Keep the window open until the synchronized request falls.
+     - closed. ``tb_brx_ring_master`` keeps it open, and with the core reset
+       cut to 16 cycles on a copy it fails with 13 changes. The unit bench
+       still drives the early ring reset from the ring reset itself, so the
+       one-edge-early clear of ``ring_in_ready`` is covered by the top-level
+       bench alone.

@@ -314,7 +314,8 @@ forwards in its place a response of the matching type with the same hop count,
 unit and address, and byte 1 bits 6:4 copied. A read response carries the
 register's value and a write response the data written. The error bit is set
 when the unit is above 8, or when ``rst_n`` was asserted at any time while the
-request was executed. A read that ends in an error returns data 0. A request
+request was executed, unless its response had been given by then (section 8).
+A read that ends in an error returns data 0. A request
 that is still pending when the core leaves reset is answered with the error
 bit and not executed. A response is forwarded unchanged.
 
@@ -460,8 +461,10 @@ with its clock running, alone or together with the other.
 The length of ``rst_n`` is set by the case of both resets together, as at
 power-up. The ring side of the crossing takes four ``ring_clk`` cycles, 40 ns,
 to reach its reset, and the core must not leave reset and sample that side's
-request before then. 64 cycles of ``clk`` cover it with margin. Alone, 16
-cycles would clear the core.
+request before then. 64 cycles of ``clk`` cover it with margin. The ring
+response needs the full length too: a response given just before the fall
+stands until the ring node has taken it only if the core leaves reset after
+the node has dropped that request.
 
 ``grant_ready`` is low from the second ``clk`` edge after ``rst_n`` falls and
 ``fec_tvalid`` from the third, until the release. A descriptor transferred
@@ -470,13 +473,15 @@ whose beats were leaving is cut short without ``fec_tlast``. After it,
 ``TIME_SET`` is 0, every record is invalid, and ``grant_ready`` rises after the
 fifth ``clk`` edge after the release. A request that reaches the ring node
 while ``rst_n`` acts, or during whose execution it was asserted, gets a response
-with the error bit set, so the ring does not hang. One whose response had been
-given when ``rst_n`` was asserted gets that response or the error answer.
+with the error bit set, so the ring does not hang. One whose response is given
+before the third ``clk`` edge after the fall gets that response or the error
+answer.
 
 ``ring_in_ready`` is low from the second ``ring_clk`` edge after ``ring_rst_n``
 falls and ``ring_out_valid`` from the third, until the release, and the grant
 and FEC streams run on. A byte transferred before then reaches the message
 buffer, which the reset then clears, and is lost, and a message that was
 leaving is cut short. A request that was being executed on ``clk``
-completes there, and its response is discarded. After the release the node
-discards bytes until a first byte.
+completes there, and its response is discarded. ``ring_in_ready`` rises after
+the fifth ``ring_clk`` edge after the release, and the node then discards
+bytes until a first byte.

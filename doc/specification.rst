@@ -301,7 +301,10 @@ response only in the cycle that raises the acknowledge, and it stands until the
 synchronized request has fallen. A reset of the core drops the acknowledge but
 leaves the response as it is, because the ring node can still load it for two
 ring cycles. A request still raised when the core leaves reset gets the error
-answer as the acknowledge rises.
+answer as the acknowledge rises. That holds only with ``rst_n`` at its minimum
+length of 64 cycles: after a reset of 13 to 17 cycles the core can find the
+request of a response given before the fall still raised, and its error answer
+then replaces that response as the node loads it.
 
 4.3 Latency budget
 ------------------
