@@ -22,9 +22,8 @@ scan_swap {}
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is as tall as the top's partition row allows and as wide as the
-# starting utilization asks. Revision B takes the width at its utilization
-# limit, which leaves the top's channels the room that its outline lost.
+# The core is as tall as the top's partition row allows, and as wide as the
+# outline of RTL freeze gives each revision.
 set record_taps  [lindex [insts_of_master fakeram_256x128] 0]
 set record_misc  [lindex [insts_of_master fakeram_256x64] 0]
 set prebuf       [lindex [insts_of_master fakeregfile_128x64] 0]
@@ -33,11 +32,8 @@ set macro_area   [area_of $macros]
 set cell_area    [expr {[area_of [[ord::get_db_block] getInsts]] - $macro_area}]
 
 set core_height  [snap_down [expr {$partition_height - 2 * $core_margin}] $row_height]
-set width_a      [snap_up [expr {($cell_area + $macro_area) / $start_utilization / $core_height
-                                 + 2 * $core_margin}] $outline_grid]
-set width_b      [snap_up [expr {($cell_area + $macro_area) / $revision_b_utilization / $core_height
-                                 + 2 * $core_margin}] $outline_grid]
-set width        [partition_width $revision $width_a $width_b]
+set width_a      [partition_width A]
+set width        [partition_width $revision]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $width $partition_height] \

@@ -20,7 +20,6 @@ set threads     [env_or THREADS  4]
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set start_utilization 0.50
 set core_margin       0.54
 set macro_halo        {2.0 2.16}
 set tap_distance      25

@@ -12,13 +12,15 @@ set between_channel   6.0
 set east_channel      {A 10.0 B 6.0}
 set east_strip_share  0.07
 
-# Revision B's partition takes the narrowest outline that the starting
-# utilization allows, and its channels take the width that is left.
-set revision_b_utilization 0.54
+# The partition widths were set at RTL freeze from the first synthesis after
+# the scan swap: 50% of starting utilization in revision A, and the limit of
+# 54% in revision B, whose channels take the width that is left. Both stand
+# on a multiple of 0.432 um, the site and the M5 pitch. Later netlists keep
+# them, so that the block's outline and pins stay as handed to chip
+# integration, and the floorplan check holds each to its utilization.
+set frozen_partition_width {A 90.720 B 83.808}
 
-# Partition widths stand on the partition's site and M5 grid, and the outline
-# on the M5 grid.
-set outline_grid      0.432
+# The outline stands on the M5 grid
 set placement_grid    0.048
 
 # Each copy stands on a grid common to the tracks of the layers that carry
@@ -67,12 +69,8 @@ proc block_width {revision width_a} {
   return [snap_up $width $::placement_grid]
 }
 
-# width_b is the partition's width at revision B's utilization limit
-proc partition_width {revision width_a width_b} {
-  if {$revision eq "A"} {
-    return $width_a
-  }
-  return [expr {min($width_a, $width_b)}]
+proc partition_width {revision} {
+  return [dict get $::frozen_partition_width $revision]
 }
 
 proc block_height {} {
