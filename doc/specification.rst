@@ -750,8 +750,9 @@ Release 1.6 is the base of both revisions for tapeout. Its layouts are made
 anew from RTL that holds every change of function since release 1.3, listed
 below. The first two were made as metal-only ECOs on release 1.3's layouts, and
 their scripts and patches stay in the tree outside the build (``eco/``,
-``eco.mk``, ``eco2.mk``, the ECO stages of ``flow/`` and the ECO levels'
-sign-off configurations). They run at the commit that the README names.
+``eco.mk``, ``eco2.mk`` and the ECO stages of ``flow/``). They run at the
+commit that the README names, which also holds the ECO levels' sign-off
+configurations.
 
 .. table:: Changes of function since release 1.3
 
