@@ -42,18 +42,18 @@ brx_eco2,synth_cells,27126
 brx_eco2,timed_endpoints,54108
 brx_eco2,wire_length_um,593330
 brx_port,bench_symbols_per_cycle,8
-brx_port,cell_area_um2,4614.73
+brx_port,cell_area_um2,4539.8
 brx_port,core_area_um2,13335.7
 brx_port,die_area_um2,13608
 brx_port,excepted_endpoints,8
 brx_port,exceptions,6
-brx_port,hold_slack_ns,0.010101
+brx_port,hold_slack_ns,0.010339
 brx_port,period_ns,1
-brx_port,power_mw,33.9369
-brx_port,setup_slack_ns,0.037385
-brx_port,synth_cells,26586
+brx_port,power_mw,33.5101
+brx_port,setup_slack_ns,0.018703
+brx_port,synth_cells,26344
 brx_port,timed_endpoints,21342
-brx_port,wire_length_um,150081
+brx_port,wire_length_um,146592
 brx_port_eco2,bench_symbols_per_cycle,8
 brx_port_eco2,cell_area_um2,4614.73
 brx_port_eco2,core_area_um2,13335.7
@@ -68,18 +68,18 @@ brx_port_eco2,synth_cells,26308
 brx_port_eco2,timed_endpoints,21342
 brx_port_eco2,wire_length_um,150165
 brx_port_revb,bench_symbols_per_cycle,8
-brx_port_revb,cell_area_um2,4598.81
+brx_port_revb,cell_area_um2,4575.32
 brx_port_revb,core_area_um2,12307.4
 brx_port_revb,die_area_um2,12571.2
 brx_port_revb,excepted_endpoints,8
 brx_port_revb,exceptions,6
-brx_port_revb,hold_slack_ns,0.010544
+brx_port_revb,hold_slack_ns,0.011898
 brx_port_revb,period_ns,1
-brx_port_revb,power_mw,33.7497
-brx_port_revb,setup_slack_ns,0.028388
-brx_port_revb,synth_cells,26586
+brx_port_revb,power_mw,33.8729
+brx_port_revb,setup_slack_ns,0.020514
+brx_port_revb,synth_cells,26344
 brx_port_revb,timed_endpoints,21342
-brx_port_revb,wire_length_um,146846
+brx_port_revb,wire_length_um,148588
 brx_port_revb_eco2,bench_symbols_per_cycle,8
 brx_port_revb_eco2,cell_area_um2,4598.81
 brx_port_revb_eco2,core_area_um2,12307.4
