@@ -1,18 +1,18 @@
 name,figure,value
 brx,bench_symbols_per_cycle,8
-brx,cell_area_um2,7232.79
+brx,cell_area_um2,7166.27
 brx,core_area_um2,128249
 brx,die_area_um2,129440
 brx,excepted_endpoints,438
 brx,exceptions,18
-brx,hold_slack_ns,0.011678
+brx,hold_slack_ns,0.012147
 brx,max_delays_ns,1
 brx,period_ns,1
-brx,power_mw,287.831
-brx,setup_slack_ns,0.036633
-brx,synth_cells,27193
+brx,power_mw,283.798
+brx,setup_slack_ns,0.030337
+brx,synth_cells,27212
 brx,timed_endpoints,54108
-brx,wire_length_um,591419
+brx,wire_length_um,589176
 brx_eco1,bench_symbols_per_cycle,8
 brx_eco1,cell_area_um2,7232.79
 brx_eco1,core_area_um2,128249
@@ -94,19 +94,19 @@ brx_port_revb_eco2,synth_cells,26308
 brx_port_revb_eco2,timed_endpoints,21342
 brx_port_revb_eco2,wire_length_um,146980
 brx_revb,bench_symbols_per_cycle,8
-brx_revb,cell_area_um2,7096.19
+brx_revb,cell_area_um2,7080.7
 brx_revb,core_area_um2,119248
 brx_revb,die_area_um2,120373
 brx_revb,excepted_endpoints,438
 brx_revb,exceptions,18
-brx_revb,hold_slack_ns,0.008646
+brx_revb,hold_slack_ns,0.006211
 brx_revb,max_delays_ns,1
 brx_revb,period_ns,1
-brx_revb,power_mw,285.9
-brx_revb,setup_slack_ns,0.036331
-brx_revb,synth_cells,27193
+brx_revb,power_mw,286.449
+brx_revb,setup_slack_ns,0.036804
+brx_revb,synth_cells,27212
 brx_revb,timed_endpoints,54108
-brx_revb,wire_length_um,572226
+brx_revb,wire_length_um,571561
 brx_revb_eco1,bench_symbols_per_cycle,8
 brx_revb_eco1,cell_area_um2,7096.19
 brx_revb_eco1,core_area_um2,119248
