@@ -22,8 +22,13 @@ specification. For each revision, chip integration receives the GDS, the
 abstract, the netlist, the timing models of three corners with the SDC of each
 mode, and the pin plan of both levels.
 
-Every figure below names the run that made it. The layouts are those that
-make builds from the scripts of commit a3b3076, and the runs are listed below.
+Every figure below names the run that made it. The hand-off is release 1.6,
+laid out anew from the sources of section 11 with release 1.3's outline, pins,
+pin plan, clock plan and spare plan. Section 10 gives release 1.6's sign-off
+figures. Sections 2 to 9 were measured on release 1.3's layouts, which make
+built from the scripts of commit a3b3076, and they name those runs, which are
+listed below. Release 1.6's layouts were not measured again for those
+sections, apart from the checks that the README's table of targets lists.
 
 .. table:: Runs cited
 
@@ -48,7 +53,7 @@ make builds from the scripts of commit a3b3076, and the runs are listed below.
    ========================  ===========  ==================================================
 
 The release 1.3 run is ``make -j3 signoff`` on a clean clone of commit
-a3b3076. Section 10 gives the figures of the tops. Against release 1.2
+a3b3076. Against release 1.2
 (commit c4ea69f) three things change for chip integration. Both levels of
 both revisions now contain groups of spare cells for fixes in metal alone
 (section 8.3). The top's scan ports are widened to ``scan_in[42:0]`` and
@@ -622,36 +627,37 @@ two reports.
 10.1 Figures of the tops
 ------------------------
 
-Both partitions pass their whole sign-off runs, revision A's with setup
-+37.4 ps at SS and hold +10.1 ps at FF and revision B's with +28.4 ps and
-+10.5 ps (partition sign-off A, B). Both tops pass their whole runs (SIGNOFF PASS), with no check open or
-failed. The figures of the tops are
-listed below (top sign-off A, B).
+The figures below are release 1.6's (recording runs of commit b2d3453, whose
+final DEFs the release run on a clean clone made again byte for byte; run
+record *Release 1.6, three mends and new layouts*). Both partitions pass their
+whole sign-off runs, revision A's with setup +18.7 ps at SS and hold +10.3 ps
+at FF and revision B's with +20.5 ps and +11.9 ps. Both tops pass their whole
+runs (SIGNOFF PASS), with no check open or failed. The figures of the tops
+are listed below.
 
-.. table:: Sign-off figures of the tops
+.. table:: Sign-off figures of the tops, release 1.6
 
    ================================  ===============  ======================  ======================
    Figure                            Limit            Revision A              Revision B
    ================================  ===============  ======================  ======================
-   top cells, synthesized, placed    ..               27,190, 39,222          27,190, 36,703
-   cell area                         ..               7,232.8 um2             7,096.2 um2
-   signal nets, wire length          ..               39,717, 591,419 um      37,138, 572,226 um
+   top cells, synthesized, placed    ..               27,212, 38,408          27,212, 37,081
+   cell area                         ..               7,166.3 um2             7,080.7 um2
+   signal nets, wire length          ..               38,886, 589,176 um      37,546, 571,561 um
    router violations, opens, shorts  0                0, 0, 0                 0, 0, 0
-   DRC markers, judged windows       0                0 (266 of 1,326         0 (249 of 1,241
-                                                      windows)                windows)
-   setup, func, SS, 5% OCV           >= 0 ps          +36.6 ps                +36.3 ps
-   setup, func, TT and FF            >= 0 ps          +196.8, +268.0 ps       +220.7, +283.1 ps
-   setup, shift, SS                  >= 0 ps          +642.5 ps               +490.0 ps
-   hold, func, SS and FF             >= 0 ps          +25.3, +11.7 ps         +21.2, +8.6 ps
-   hold, shift, FF                   >= 0 ps          +11.7 ps                +8.6 ps
+   DRC markers, judged windows       0                0 (266 windows)         0 (249 windows)
+   setup, func, SS, 5% OCV           >= 0 ps          +30.3 ps                +36.8 ps
+   setup, func, TT and FF            >= 0 ps          +180.4, +260.9 ps       +248.6, +295.6 ps
+   setup, shift, SS                  >= 0 ps          +670.7 ps               +508.5 ps
+   hold, func, SS and FF             >= 0 ps          +28.1, +12.1 ps         +25.9, +6.2 ps
+   hold, shift, FF                   >= 0 ps          +12.1 ps                +6.2 ps
    timing exceptions, ends covered   ..               18, 438                 18, 438
-   slew at SS                        <= 320 ps        213.7 ps                224.6 ps
-   capacitance                       <= 23.04 fF      6.6 fF                  12.1 fF
-   clock pin slew at TT              <= 60 ps         51.6 ps                 53.6 ps
-   port register spread, ``clk``     <= 50 ps         10.0 ps                 17.1 ps
-   LVS, opens and shorts             0                0, 0 of 39,719 nets     0, 0 of 37,140 nets
-   supply drop, ``VDD`` and ``VSS``  <= 1.2%          0.69%, 0.72%            0.68%, 0.71%
-   power, whole block, workload      ..               287.8 mW                285.9 mW
+   slew at SS                        <= 320 ps        209.7 ps                208.5 ps
+   capacitance                       <= 23.04 fF      8.1 fF                  7.6 fF
+   clock pin slew at TT              <= 60 ps         55.5 ps                 51.0 ps
+   port register spread, ``clk``     <= 50 ps         8.0 ps                  9.7 ps
+   LVS, opens and shorts             0                0, 0 of 38,888 nets     0, 0 of 37,548 nets
+   supply drop, ``VDD`` and ``VSS``  <= 1.2%          0.95%, 0.78%            0.73%, 0.71%
+   power, whole block, workload      ..               283.8 mW                286.4 mW
    ================================  ===============  ======================  ======================
 
 The tops are timed with the partitions' timing models, so their slack leaves
@@ -663,12 +669,9 @@ The DRC deck judges a sample of the windows, which the sign-off command draws.
 10.2 Checks
 -----------
 
-The release 1.3 run ran every check of the sign-off command on all four
-levels and the project's own checks on both revisions. The own checks'
-figures are in the README's table of targets. The DRC deck's second draw of
-windows (``--seed 7``) ran on both tops of the release 1.3 build and passed,
-on 266 of 1,326 windows in revision A and 249 of 1,241 in revision B (run
-record *Release run of make signoff, release 1.3*, section 5).
+The recording runs ran every check of the sign-off command on all four levels,
+and the project's own checks on both revisions. The own checks' figures are
+in the README's table of targets.
 
 10.3 Open items
 ---------------
@@ -680,20 +683,16 @@ The open item is listed below with its last figure and the run that made it.
    =======================  ==========  ===========================================================
    Item                     Revision    Last figure and run
    =======================  ==========  ===========================================================
-   global-route overflow    A, B        70 and 491 tracks at the route stage's global route, and 80
-                                        and 593 after its setup repair, when detailed routing starts,
-                                        against 0. Both detailed routes close with no violation
-                                        (layouts a3b3076, route logs).
+   global-route overflow    A, B        395 and 556 tracks at the route stage's global route, and 68
+                                        and 290 after its setup repair, when detailed routing
+                                        starts, against 0. Both detailed routes close with no
+                                        violation (release 1.6's route logs).
    =======================  ==========  ===========================================================
 
-The overflow lies in the north channel where the descriptor logic, the grant
-queues and the grant pins meet, and in revision B also in lane 7's channel at
-the die's east edge (run records *Top placement by data flow, clock structure
-and hold*, section 6, and *Spare cells and balanced scan chains*, section 6).
-
-The spread of the partition clock branches, open at release 1.2 with 11.3 ps
-in revision B against its 10 ps budget, is 3.3 ps in revision A and 6.5 ps in
-revision B in release 1.3 and is closed (section 4.3).
+The overflow lies in the north channel, in revision A mostly between x = 300
+and 500 um, where the descriptor logic, the grant queues and the grant pins
+meet, and in revision B between x = 250 and 400 um and, on vertical tracks,
+in lane 7's channel at the die's east edge.
 
 11 Changes since release 1.3
 ============================

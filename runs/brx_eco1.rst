@@ -189,3 +189,11 @@ the scan inputs held at 0.
 - The ECO levels' second DRC draw (``--seed 7``) ran in the release 1.4 run
   and passed on both tops (run record *Release run of make signoff, release
   1.4*).
+
+.. image:: ../doc/images/brx_eco1_spares.png
+   :width: 480
+   :alt: ECO 1 top, revision A, the used spares ringed and the changed nets drawn
+
+The picture shows revision A's ECO 1 top coloured by unit, with the 46 used
+spare cells ringed in magenta and the wires of the changed nets in yellow
+(``make eco1-pictures`` at 489f2b7).

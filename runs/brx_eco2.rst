@@ -263,3 +263,11 @@ mismatches on the ECO 1 RTL and none on the patched RTL.
 - Revision B's block skew keeps 1.9 ps of margin (98.1 ps against 100 ps),
   as at ECO 1. The base layouts' global-route overflow stays in
   ``signoff/pending``.
+
+.. image:: ../doc/images/brx_port_eco2_spares.png
+   :width: 480
+   :alt: ECO 2 partition, revision A, the used spares ringed and the changed nets drawn
+
+The picture shows revision A's ECO 2 partition coloured by unit, with the six
+used spares ringed in magenta and the wires of the 16 changed nets in yellow
+(``make eco2-pictures`` at 489f2b7).

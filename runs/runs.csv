@@ -69,3 +69,11 @@ brx_release_1_5,2026-12-27,ea0d967,brx_port_eco2,sign-off,37.4,0,10.1,0,0,4614.7
 brx_release_1_5,2026-12-27,ea0d967,brx_port_revb_eco2,sign-off,28.4,0,10.5,0,0,4598.8,30152
 brx_release_1_5_repeat,2026-12-27,489f2b7,brx_eco2,sign-off,37.2,0,11.7,0,0,7232.8,39222
 brx_release_1_5_repeat,2026-12-27,489f2b7,brx_revb_eco2,sign-off,36.3,0,8.6,0,0,7096.2,36703
+brx_release_1_6_first,2026-12-27,0688fe1,brx_port,sign-off (slack),33.9,0,10.4,0,,4577.1,29863
+brx_release_1_6_first,2026-12-27,0688fe1,brx_port_revb,sign-off (slack),30.9,0,10.2,0,,4573.3,29794
+brx_release_1_6_first,2026-12-27,0688fe1,brx,sign-off (slack),71.3,0,9.5,56,,,
+brx_release_1_6_first,2026-12-27,0688fe1,brx_revb,sign-off (slack; slew failed),29.4,0,11.9,18,,,
+brx_release_1_6,2026-12-27,b2d3453,brx_port,sign-off,18.7,0,10.3,0,0,4539.8,29519
+brx_release_1_6,2026-12-27,b2d3453,brx_port_revb,sign-off,20.5,0,11.9,0,0,4575.3,29920
+brx_release_1_6,2026-12-27,b2d3453,brx,sign-off,30.3,0,12.1,395,0,7166.3,38408
+brx_release_1_6,2026-12-27,b2d3453,brx_revb,sign-off,36.8,0,6.2,556,0,7080.7,37081
