@@ -187,8 +187,9 @@ FLOW_ENV     = REVISION=$(call revision_of,$(1)) \
 # pinned: the top routes with eight, the partition with four
 layout_threads = $(if $(filter $(TOP) $(TOP)_revb,$(1)),8,4)
 
-# The ECO stages' procedures are read by the ECO stages alone
-FLOW_COMMON := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
+# The ECO stages' procedures are read by the ECO stages alone, and the
+# extraction script by its own rule
+FLOW_COMMON := $(filter-out flow/common/eco.tcl flow/common/extract_open.tcl,$(wildcard flow/common/*.tcl))
 
 # $(1) layout, $(2) stage, $(3) previous stage or - for the first
 define layout_stage
@@ -269,6 +270,21 @@ $(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(TIMED_STAGES),$(eval \
 $(BUILD)/$(layout)/$(stage).key: KEY_FILES += $(call PARTITION_VIEWS,$(call block_of,$(layout))))))
 $(foreach layout,$(TOP) $(TOP)_revb,$(foreach stage,$(TIMED_STAGES),$(eval \
 $(BUILD)/$(layout)/$(stage).key: $(call PARTITION_VIEWS,$(call block_of,$(layout))))))
+
+# The top's patch stage balances the partition clock branches on parasitics
+# of OpenROAD's extractor, the one that sign-off uses, since the layout tool's
+# extractor reads the clock trunk lighter (flow/common/extract_open.tcl)
+EXTRACT_OPEN := openroad -no_splash -exit flow/common/extract_open.tcl
+$(foreach layout,$(TOP) $(TOP)_revb,$(eval \
+$(BUILD)/$(layout)/eco_open.spef: $(BUILD)/$(layout)/eco.odb flow/common/extract_open.tcl \
+    flow/common/util.tcl flow/common/kit.tcl ; \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/$(call block_of,$(layout))/$(PARTITION).lef" \
+	  DEF_IN=$(BUILD)/$(layout)/eco.def SPEF_OUT=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(EXTRACT_OPEN) > $(BUILD)/$(layout)/eco_open.log 2>&1 || { tail -20 $(BUILD)/$(layout)/eco_open.log; exit 1; }))
+$(foreach layout,$(TOP) $(TOP)_revb,$(eval \
+$(BUILD)/$(layout)/patch.key: KEY_FILES += $(BUILD)/$(layout)/eco_open.spef))
+$(foreach layout,$(TOP) $(TOP)_revb,$(eval \
+$(BUILD)/$(layout)/patch.key: $(BUILD)/$(layout)/eco_open.spef))
 
 # Netlists of the placed partition, for the equivalence check in CI, and of
 # every final layout

@@ -54,6 +54,7 @@ if {[info commands read_lef] ne ""} {
 }
 
 set def_file [env_or DEF ""]
+set layout_name [expr {$def_file ne "" ? $def_file : [lindex [env_or NETLIST ""] 0]}]
 if {$def_file ne ""} {
   if {[info commands read_def] eq ""} {
     error "clock_tree: a DEF needs openroad"
@@ -274,8 +275,9 @@ foreach clock_name [env_or CLOCKS clk] {
     set failed 1
   }
 
-  puts [format "clock_tree %-8s %s, %d registers, %d SRAM clock %s left out" \
-    $clock_name $scope $registers $memories [expr {$memories == 1 ? "pin" : "pins"}]]
+  # The layout is named, since the checks of two revisions may share a log
+  puts [format "clock_tree %-8s %s of %s, %d registers, %d SRAM clock %s left out" \
+    $clock_name $scope $layout_name $registers $memories [expr {$memories == 1 ? "pin" : "pins"}]]
   puts [format "  insertion %7.1f ps  limit %4d ps  latest   %s" \
     $insertion [dict get $limit insertion] [lindex $latest 1]]
   puts [format "  skew      %7.1f ps  limit %4d ps  earliest %s (%.1f ps)" \

@@ -161,6 +161,95 @@ foreach entry $slow_nets {
 remove_fillers
 
 # ----------------------------------------------------------------------------
+# Partition clock branches on sign-off's extraction
+# ----------------------------------------------------------------------------
+
+# The ECO stage brings the partition clock pins together on the layout tool's
+# extraction. OpenROAD's extraction, which sign-off reads, put them 15.8 ps
+# apart at the first cell behind each pin in release 1.6's revision A, the
+# four branches that the ECO stage had delayed most being the latest, and the
+# block's skew, from the last registers of those partitions to the first of
+# the top, read 111.6 ps against the limit of 100 ps. Here each pin's driver,
+# and the buffer ahead of it where that drives nothing else, takes the size
+# and flavor that brings the pin nearest to branch_lead ps before the
+# earliest pin, timed on OpenROAD's parasitics of the ECO stage. A partition's
+# first registers lie about 16 ps after the top's first ones on those
+# parasitics, so the lead stays below that.
+set branch_lead    8.0
+set branch_sizes   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+set branch_spef    $out_dir/eco_open.spef
+if {![file exists $branch_spef]} {
+  error "patch: no parasitics $branch_spef"
+}
+set branch_cells {}
+foreach master [in_every_flavor $branch_sizes] {
+  if {[[ord::get_db] findMaster $master] ne "NULL"} {
+    lappend branch_cells $master
+  }
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# The size of the instance, among the branch cells, that brings the pin
+# nearest the aim; a change must gain more than 0.1 ps
+proc size_for_pin {inst pin aim} {
+  set name     [$inst getName]
+  set original [[$inst getMaster] getName]
+  set best     [list [expr {abs([pin_arrival $pin] - $aim)}] $original]
+  foreach cell $::branch_cells {
+    if {$cell eq $original} {
+      continue
+    }
+    replace_cell $name $cell
+    set error [expr {abs([pin_arrival $pin] - $aim)}]
+    if {$error < [lindex $best 0] - 0.1} {
+      set best [list $error $cell]
+    }
+  }
+  replace_cell $name [lindex $best 1]
+  return [lindex $best 1]
+}
+
+# The drivers of a partition pin that the balance may size: the pin's own
+# driver and, where its input net has no other load, the buffer that drives it
+proc branch_drivers {pin} {
+  set net    [[[ord::get_db_block] findITerm $pin] getNet]
+  set driver [driver_of $net]
+  set found  [list $driver]
+  set input  [[$driver findITerm A] getNet]
+  set ahead  [driver_of $input]
+  if {$ahead ne "" && [llength [signal_loads $input]] == 1
+      && [regexp {^BUFx} [[$ahead getMaster] getName]]} {
+    lappend found $ahead
+  }
+  return $found
+}
+
+read_spef $branch_spef
+set branch_pins [partition_clock_pins]
+set branch_start [dict create]
+foreach pin $branch_pins {
+  dict set branch_start $pin [pin_arrival $pin]
+}
+set branch_aim [expr {[lindex [lsort -real [dict values $branch_start]] 0] - $branch_lead}]
+puts [format "patch: partition pins on the sign-off extraction, aim %.1f ps" $branch_aim]
+foreach pin $branch_pins {
+  set drivers [branch_drivers $pin]
+  set before  [lmap inst $drivers {[$inst getMaster] getName}]
+  foreach round {1 2} {
+    foreach inst $drivers {
+      size_for_pin $inst $pin $branch_aim
+    }
+  }
+  set after [lmap inst $drivers {[$inst getMaster] getName}]
+  puts [format "patch: %-12s %7.1f ps to %7.1f ps  %s  %s to %s" $pin [dict get $branch_start $pin] \
+    [pin_arrival $pin] [join [lmap inst $drivers {$inst getName}] ,] [join $before ,] [join $after ,]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Setup and hold
 # ----------------------------------------------------------------------------
 
