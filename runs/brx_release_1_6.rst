@@ -177,8 +177,13 @@ The own checks ran in the recording run's build. Scan shift passed through all
 43 chains and the four-state reset left 0 unknown in both revisions, the SLVT
 share is 6.8% and 4.2% (A) and 6.4% and 4.4% (B), the spare cell check passed
 at all four layouts, and the partition clock checks read 182.5 and 177.0 ps
-of insertion and 45.4 and 41.3 ps of skew. The block clock check passed in
-revision A at 94.6 ps and failed in revision B at 111.6 ps against 100 ps:
+of insertion and 45.4 and 41.3 ps of skew. The block clock check failed in
+revision A at 111.6 ps against 100 ps and passed in revision B at 94.6 ps.
+The checks of both revisions wrote to one log without naming the layout, and
+this record first gave the two results the wrong way round. The register
+counts tell them apart (54,849 in revision A, 54,839 in revision B), and a
+run of the check on revision B's files alone read 94.6 ps. The failing
+result was:
 
 .. code-block:: text
 
@@ -214,8 +219,9 @@ were not made in this session.
   there, and that bench still drives the early ring reset from the ring
   reset itself.
 - The partitions' setup margin is about half of release 1.5's (section 4).
-- Revision B's block clock skew, 111.6 ps against 100 ps, so revision B is not
-  signed off.
+- Revision A's block clock skew, 111.6 ps against 100 ps, first recorded as
+  revision B's (section 5). The run record *Release 1.6, block clock skew and
+  release run* follows it.
 - The tops have no run with the release bars, and no one clean ``make
   signoff`` ran to its end; the own checks come from the recording run's
   build, whose final DEFs equal the release run's.

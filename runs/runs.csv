@@ -77,3 +77,5 @@ brx_release_1_6,2026-12-27,b2d3453,brx_port,sign-off,18.7,0,10.3,0,0,4539.8,2951
 brx_release_1_6,2026-12-27,b2d3453,brx_port_revb,sign-off,20.5,0,11.9,0,0,4575.3,29920
 brx_release_1_6,2026-12-27,b2d3453,brx,sign-off,30.3,0,12.1,395,0,7166.3,38408
 brx_release_1_6,2026-12-27,b2d3453,brx_revb,sign-off,36.8,0,6.2,556,0,7080.7,37081
+brx_release_1_6_skew,2026-12-28,6a7f18d,brx,sign-off,29.4,0,12.1,395,0,7163.2,38401
+brx_release_1_6_skew,2026-12-28,6a7f18d,brx_revb,sign-off,37.7,0,7.2,556,0,7080.8,37072

@@ -1,18 +1,18 @@
 name,figure,value
 brx,bench_symbols_per_cycle,8
-brx,cell_area_um2,7166.27
+brx,cell_area_um2,7163.2
 brx,core_area_um2,128249
 brx,die_area_um2,129440
 brx,excepted_endpoints,438
 brx,exceptions,18
-brx,hold_slack_ns,0.012147
+brx,hold_slack_ns,0.012054
 brx,max_delays_ns,1
 brx,period_ns,1
-brx,power_mw,283.798
-brx,setup_slack_ns,0.030337
+brx,power_mw,283.777
+brx,setup_slack_ns,0.029449
 brx,synth_cells,27212
 brx,timed_endpoints,54108
-brx,wire_length_um,589176
+brx,wire_length_um,589218
 brx_eco1,bench_symbols_per_cycle,8
 brx_eco1,cell_area_um2,7232.79
 brx_eco1,core_area_um2,128249
@@ -94,19 +94,19 @@ brx_port_revb_eco2,synth_cells,26308
 brx_port_revb_eco2,timed_endpoints,21342
 brx_port_revb_eco2,wire_length_um,146980
 brx_revb,bench_symbols_per_cycle,8
-brx_revb,cell_area_um2,7080.7
+brx_revb,cell_area_um2,7080.82
 brx_revb,core_area_um2,119248
 brx_revb,die_area_um2,120373
 brx_revb,excepted_endpoints,438
 brx_revb,exceptions,18
-brx_revb,hold_slack_ns,0.006211
+brx_revb,hold_slack_ns,0.007202
 brx_revb,max_delays_ns,1
 brx_revb,period_ns,1
-brx_revb,power_mw,286.449
-brx_revb,setup_slack_ns,0.036804
+brx_revb,power_mw,286.482
+brx_revb,setup_slack_ns,0.037703
 brx_revb,synth_cells,27212
 brx_revb,timed_endpoints,54108
-brx_revb,wire_length_um,571561
+brx_revb,wire_length_um,571589
 brx_revb_eco1,bench_symbols_per_cycle,8
 brx_revb_eco1,cell_area_um2,7096.19
 brx_revb_eco1,core_area_um2,119248
