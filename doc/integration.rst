@@ -24,47 +24,53 @@ mode, and the pin plan of both levels.
 
 Every figure below names the run that made it. The hand-off is release 1.6,
 laid out anew from the sources of section 11 with release 1.3's outline, pins,
-pin plan, clock plan and spare plan. Section 10 gives release 1.6's sign-off
-figures. Sections 2 to 9 were measured on release 1.3's layouts, which make
-built from the scripts of commit a3b3076, and they name those runs, which are
-listed below. Release 1.6's layouts were not measured again for those
-sections, apart from the checks that the README's table of targets lists.
+pin plan, clock plan and spare plan. The partitions are the layouts of the
+recording runs of commit b2d3453. The tops were made again at commit 6a7f18d,
+whose patch stage sizes the drivers of the partition clock pins on sign-off's
+extraction, and every stage before it is unchanged. Sections 2 to 10 give the
+figures of these layouts, and the runs that they cite are listed below.
 
 .. table:: Runs cited
 
    ========================  ===========  ==================================================
    Run                       Commit       Record
    ========================  ===========  ==================================================
-   synthesis                 a3b3076      synthesis of both levels in the release 1.3 run,
+   synthesis                 b2d3453      synthesis of both levels in the recording runs,
                                           counted again by the sign-off runs below
-   layouts a3b3076           a3b3076      floorplan reports, pin plans, scan and spare
-                                          reports, route logs and final DEFs of the four
-                                          layouts, built by the release 1.3 run
-   partition sign-off A, B   a3b3076      whole sign-off runs of ``brx_port`` and
-                                          ``brx_port_revb`` in the release 1.3 run,
+   layouts 1.6               b2d3453,     floorplan reports, pin plans, scan and spare
+                             6a7f18d      reports, route logs and final DEFs of the four
+                                          layouts, the partitions' from b2d3453 and the
+                                          tops' patch stage and final DEFs from 6a7f18d
+   partition sign-off A, B   b2d3453      whole sign-off runs of ``brx_port`` and
+                                          ``brx_port_revb`` in the recording runs,
                                           SIGNOFF PASS
-   top sign-off A, B         a3b3076      whole sign-off runs of ``brx`` and
-                                          ``brx_revb`` in the release 1.3 run, both
-                                          SIGNOFF PASS
-   top clock report A, B     a3b3076      clock report of the patch stage of each top, on
-                                          the flow's extraction of the routed wires, in
-                                          the release 1.3 run
-   own checks 1.3            a3b3076      the project's own checks in the release 1.3 run
+   top sign-off A, B         6a7f18d      whole sign-off recording runs of ``brx`` and
+                                          ``brx_revb``, both SIGNOFF PASS
+   top clock report A, B     6a7f18d      clock report of the patch stage of each top, on
+                                          the flow's extraction of the routed wires
+   patch log A, B            6a7f18d      log of the patch stage of each top, with the
+                                          arrival at each partition clock pin on
+                                          sign-off's extraction before and after the
+                                          sizing of its drivers
+   own checks 1.6            6a7f18d      the project's own checks on the four layouts,
+                                          run after the top sign-off runs
    ========================  ===========  ==================================================
 
-The release 1.3 run is ``make -j3 signoff`` on a clean clone of commit
-a3b3076. Against release 1.2
-(commit c4ea69f) three things change for chip integration. Both levels of
-both revisions now contain groups of spare cells for fixes in metal alone
-(section 8.3). The top's scan ports are widened to ``scan_in[42:0]`` and
+The recording runs of b2d3453 are ``make -j4 signoff SIGNOFF_FLAGS=--record``,
+and a release run on a clean clone of commit 476368a made the partitions'
+final DEFs again byte for byte (run record *Release 1.6, three mends and new
+layouts*). The tops of 6a7f18d have their own recording runs, with
+``--record`` on the same build. Release 1.3 changed three things for chip
+integration against release 1.2 (commit c4ea69f), and release 1.6 keeps them.
+Both levels of both revisions contain groups of spare cells for fixes in metal
+alone (section 8.3). The top's scan ports are widened to ``scan_in[42:0]`` and
 ``scan_out[42:0]``, and its ``clk`` registers lie on ten chains in place of
 three (section 8.2). The top's ECO and patch stages hold the load of every net
 to 30 fF, which cleared a slew fault on a long net in revision B's east
-channel (run record *Spare cells and balanced scan chains*, section 4). The
-spare groups change the partitions' layouts as well, for the first time since
-release 1.1, so the partitions' abstracts and timing models are made again.
-The outline, the pin shapes and the pins of every other interface are those
-of release 1.2.
+channel (run record *Spare cells and balanced scan chains*, section 4). Every
+layout of release 1.6 is new, so the abstracts and timing models of both
+levels are made again. The outline, the pin shapes and the pins of every other
+interface are those of release 1.2.
 
 2 Outline
 =========
@@ -73,8 +79,8 @@ of release 1.2.
 -------------
 
 Both revisions have their south-west corner at the origin and the same height.
-The outline of each revision is listed below (layouts a3b3076, die area from
-top sign-off A, B). The design specification derives it in its floorplan
+The outline of each revision is listed below (layouts 1.6, die area from top
+sign-off A, B). The design specification derives it in its floorplan
 section.
 
 .. table:: Outline, um
@@ -120,9 +126,10 @@ Revision B gives the east neighbour the strip from x = 725.136 to 779.760 um
 in revision A's frame. It is 54.624 um wide and the full 166 um tall, at least
 the 7% of revision A's width (54.583 um) that the neighbour was given. No
 north or south pin of either revision lies in the eastern 7% of revision A's
-edges, east of x = 725.177 um. The easternmost, ``fec_tready``, has its centre
-at x = 723.180 um, and its shape ends 1.944 um west of revision B's east edge.
-The east pins move with the edge, 54.624 um west, at unchanged heights.
+edges, east of x = 725.177 um (final DEFs of layouts 1.6). The easternmost,
+``fec_tready``, has its centre at x = 723.180 um, and its shape ends 1.944 um
+west of revision B's east edge. The east pins move with the edge, 54.624 um
+west, at unchanged heights.
 
 3 Pin plan
 ==========
@@ -131,7 +138,7 @@ The east pins move with the edge, 54.624 um west, at unchanged heights.
 --------------
 
 Every signal pin is one rectangle on the die edge, on a track of its layer.
-The shapes are listed below (layouts a3b3076).
+The shapes are listed below (final DEFs of layouts 1.6).
 
 .. table:: Pin shapes
 
@@ -147,10 +154,10 @@ The shapes are listed below (layouts a3b3076).
 ---------------------
 
 The pins of each interface are listed below by the centre coordinates of their
-shapes, in um (layouts a3b3076). Within a row, ports follow in the order given
-and buses by ascending bit, west to east on the north and south edges and
-south to north on the east edge. North and south pins have the same
-coordinates in both revisions.
+shapes, in um (pin plans and final DEFs of layouts 1.6). Within a row, ports
+follow in the order given and buses by ascending bit, west to east on the
+north and south edges and south to north on the east edge. North and south
+pins have the same coordinates in both revisions.
 
 .. table:: Pins by interface
 
@@ -196,7 +203,8 @@ The ADC buses are listed below, bit 0 at the west end of each.
 
 Each bus drops straight into its partition in revision A. In revision B the
 partitions stand closer together, and each bus jogs in the south channel, by
-at most 22.176 um (design specification, floorplan section).
+at most 22.176 um (design specification, floorplan section, and the floorplan
+report of revision B's partition in layouts 1.6).
 
 4 Clocks and resets
 ===================
@@ -236,18 +244,18 @@ sign-off limit on that distance is 50 ps for ``clk``.
    ===============================  ============  ==========  =============  =============  =============
    Registers                        Clock         Revision    SS             TT             FF
    ===============================  ============  ==========  =============  =============  =============
-   grant and FEC ports              ``clk``       A           390.1, 9.1     300.5, 9.4     250.3, 10.0
-   (280 registers)                                B           396.8, 9.6     302.2, 14.7    248.5, 17.1
-   ring ports (76 registers)        ``ring_clk``  A           274.1, 5.6     218.6, 5.8     186.5, 6.2
-                                                  B           269.2, 1.9     213.1, 4.5     180.7, 5.9
+   grant and FEC ports              ``clk``       A           402.1, 8.2     311.7, 11.7    259.7, 13.8
+   (280 registers)                                B           340.3, 11.2    259.4, 10.4    213.4, 8.9
+   ring ports (76 registers)        ``ring_clk``  A           213.5, 0.9     169.3, 1.3     143.9, 1.5
+                                                  B           232.4, 12.2    182.9, 12.7    154.4, 12.9
    ===============================  ============  ==========  =============  =============  =============
 
 The ADC registers of port k are clocked through the partition's clock pin.
 Their arrival is the sum of the top's latency to that pin (top clock report A,
 B, slow corner with the late derate) and the partition's own mean arrival at
 its port registers at SS (partition sign-off A, B), so it is an estimate from
-two reports. The partition adds 163.6 ps in revision A and 161.0 ps in
-revision B, and no port register of a partition lies more than 8.3 ps from
+two reports. The partition adds 156.1 ps in revision A and 155.0 ps in
+revision B, and no port register of a partition lies more than 6.1 ps from
 that mean. The arrivals are listed below by port.
 
 .. table:: Arrival at the ADC registers, SS, ps
@@ -255,17 +263,22 @@ that mean. The arrivals are listed below by port.
    ======  ==============  ==============  ==============  ==============
    Port    Clock pin, A    Registers, A    Clock pin, B    Registers, B
    ======  ==============  ==============  ==============  ==============
-   0       253.9           417.5           254.9           415.9
-   1       255.2           418.8           254.3           415.3
-   2       253.7           417.3           252.3           413.3
-   3       253.9           417.5           253.0           414.0
-   4       253.2           416.8           252.2           413.2
-   5       254.1           417.7           252.7           413.7
-   6       254.1           417.7           254.0           415.0
-   7       255.2           418.8           250.1           411.1
+   0       256.9           413.0           202.2           357.2
+   1       255.2           411.3           202.3           357.3
+   2       256.6           412.7           205.2           360.2
+   3       254.7           410.8           207.4           362.4
+   4       267.1           423.2           203.8           358.8
+   5       266.3           422.4           207.2           362.2
+   6       265.9           422.0           205.7           360.7
+   7       264.3           420.4           203.5           358.5
    ======  ==============  ==============  ==============  ==============
 
-The fast and typical corners of the ADC registers are not measured.
+The clock pins in the table are read on the router's extraction. On
+sign-off's extraction the patch stage reads them at 277.4 to 278.8 ps in
+revision A and 214.4 to 217.4 ps in revision B (patch log A, B), which is
+7.7 to 22.8 ps later port by port, and the ADC registers' arrival is later by
+the same amount. The fast and typical corners of the ADC registers are not
+measured.
 
 4.3 Insertion delay and skew inside the block
 ---------------------------------------------
@@ -280,22 +293,22 @@ block's clock pin, except the slew.
    ==================================  ==========  ==================  ==================  ======================
    Quantity                            Limit       Revision A          Revision B          Run
    ==================================  ==========  ==================  ==================  ======================
-   partition clock pins                ..          253.2 to 255.2 ps   250.1 to 254.9 ps   top clock report
-   mismatch between the top's          10 ps       2.1 ps              4.8 ps              top clock report
+   partition clock pins                ..          254.7 to 267.1 ps   202.2 to 207.4 ps   top clock report
+   mismatch between the top's          10 ps       12.4 ps (over)      5.2 ps              top clock report
    branches                            (budget)
-   top latency that partitions do      200 ps      220.0 ps (over)     208.8 ps (over)     top clock report
+   top latency that partitions do      200 ps      221.1 ps (over)     166.7 ps            top clock report
    not share                           (budget)
-   top's registers on ``clk``          595 ps      384.9 to 417.2 ps   394.1 to 437.1 ps   top clock report
-   (12,965 in A, 12,969 in B)
-   top's registers on ``ring_clk``     ..          272.4 to 281.3 ps   264.9 to 272.1 ps   top clock report
-   (91 in A, 95 in B)
-   clock pin slew, TT, top             60 ps       51.6 ps             53.6 ps             top sign-off
-   clock pin slew, TT, partition       60 ps       34.1 ps             31.5 ps             partition sign-off
-   insertion and skew inside a         350 ps,     184.5 ps,           187.3 ps,           own checks 1.3
-   partition                           80 ps       39.2 ps             45.5 ps
-   insertion to any register and       595 ps,     441.1 ps,           452.4 ps,           own checks 1.3
-   skew across the block               100 ps      93.0 ps             98.2 ps
-   spread of the partition clock       10 ps       3.3 ps              6.5 ps              own checks 1.3
+   top's registers on ``clk``          595 ps      393.1 to 427.8 ps   337.2 to 380.4 ps   top clock report
+   (12,969 in A, 12,967 in B)
+   top's registers on ``ring_clk``     ..          212.7 to 215.2 ps   235.4 to 248.5 ps   top clock report
+   (89 in A, 93 in B)
+   clock pin slew, TT, top             60 ps       55.5 ps             51.0 ps             top sign-off
+   clock pin slew, TT, partition       60 ps       28.7 ps             30.0 ps             partition sign-off
+   insertion and skew inside a         350 ps,     182.5 ps,           177.0 ps,           own checks 1.6
+   partition                           80 ps       45.4 ps             41.3 ps
+   insertion to any register and       595 ps,     448.9 ps,           397.6 ps,           own checks 1.6
+   skew across the block               100 ps      87.6 ps             96.7 ps
+   spread of the partition clock       10 ps       3.0 ps              3.0 ps              own checks 1.6
    pins, first cell behind each        (budget)
    ==================================  ==========  ==================  ==================  ======================
 
@@ -305,23 +318,29 @@ and skew over every register, the partitions' included, as the late arrival
 with the 5% derate against the early arrival with its derate, over the whole
 path from the clock pin. The derates alone take about 40 ps of the 100 ps
 limit. The SRAMs' clock pins are left out of its figures and reported apart,
-at most 192.5 ps inside a partition and 448.4 ps across the block. Every
-limit of the specification is met in both revisions, with the block skew
-7.0 ps (A) and 1.8 ps (B) under its limit. In revision A the latest register
-is a register of port 1's register stop and the earliest a register of packer
-lane 0, at 348.1 ps. In revision B the latest is a register of packer lane 7
-and the earliest a register of the grant scheduler, at 354.2 ps.
+at most 178.5 ps inside a partition and 432.6 ps across the block. Every limit
+of the specification is met in both revisions, with the block skew 12.4 ps (A)
+and 3.3 ps (B) under its limit. In revision A the latest register is
+``seed_drift[8]`` of port 0's burst control, at 448.9 ps, and the earliest
+``stored[120]`` of entry 5 in packer lane 5, at 361.3 ps. In revision B the
+latest is ``stored[113]`` of entry 5 in packer lane 7, at 397.6 ps, and the
+earliest ``stored[114]`` of entry 0 in packer lane 2, at 300.9 ps.
 
 The ECO stage brings the partition clock pins together on the router's
-extraction, where they lie within 2.1 ps in revision A and 4.8 ps in revision
-B. The clock check reads the same branches on sign-off's extraction at the
-first cell behind each pin, where they spread 3.3 ps in revision A and 6.5 ps
-in revision B, within the 10 ps budget. The latency that the top adds before
-its branches part is 220.0 ps in revision A and 208.8 ps in revision B, over
-the 200 ps budget. That budget is the share of the block skew that the 5%
-derate takes on the unshared path, and the block skew, which counts it,
-passes in both revisions. The block's skew lies inside the block and is not
-seen at the ports, whose spread is given in section 4.2.
+extraction. The patch stage then sizes the drivers of those pins on sign-off's
+extraction, which reads the clock wires heavier than the router's. There it
+brings the pins from a spread of 15.9 ps to 1.4 ps in revision A and from
+11.1 ps to 3.0 ps in revision B (patch log A, B, arrivals in section 4.2). The
+router's extraction then reads the pins 12.4 ps apart in revision A and 5.2 ps
+in revision B (top clock report), and revision A's mismatch in the table is
+over its budget on the router's extraction alone. The clock check reads the
+branches on sign-off's extraction at the first cell behind each pin, where
+they spread 3.0 ps in both revisions, within the 10 ps budget. The latency
+that the top adds before its branches part is 221.1 ps in revision A, over the
+200 ps budget, and 166.7 ps in revision B. That budget is the share of the
+block skew that the 5% derate takes on the unshared path, and the block skew,
+which counts it, passes in both revisions. The block's skew lies inside the
+block and is not seen at the ports, whose spread is given in section 4.2.
 
 4.4 Resets
 ----------
@@ -331,9 +350,9 @@ a two-stage synchronizer of their own clock inside the block. Their minimum
 lengths and what each clears are given in the interface specification, section
 8. The path from each reset pin to its synchronizer is bounded at 1,000 ps and
 has no hold check. The worst recovery slack of the synchronizers at SS is
-+789.1 ps in revision A, at the first stage of ``rst_n``'s synchronizer, and
-+971.1 ps in revision B, at the second stage of ``ring_rst_n``'s (top
-sign-off A, B). With ``scan_mode`` high the synchronizers are bypassed.
++896.3 ps in revision A and +853.7 ps in revision B, in both at the second
+stage of ``ring_rst_n``'s synchronizer (top sign-off A, B). With ``scan_mode``
+high the synchronizers are bypassed.
 
 5 Port budgets
 ==============
@@ -376,22 +395,24 @@ is timed by the partition's timing model.
    =====================  ======  ================================  ================================
    Check                  Corner  Revision A                        Revision B
    =====================  ======  ================================  ================================
-   setup from an input    SS      +54.7 ps, ``fec_tready``          +83.7 ps, ``fec_tready``
-   setup to an output     SS      +157.1 ps, ``fec_tdata[45]``      +263.8 ps, ``fec_tdata[39]``
-   hold from an input     FF      +15.7 ps, ``adc4_data[8]``        +11.4 ps, ``adc1_data[4]``
-   hold to an output      SS      +146.6 ps, ``fec_tdata[71]``      +120.9 ps, ``fec_tdata[87]``
-   hold to an output      FF      +65.4 ps, ``fec_tdata[71]``       +55.4 ps, ``fec_tdata[86]``
+   setup from an input    SS      +29.4 ps, ``fec_tready``          +119.8 ps, ``fec_tready``
+   setup to an output     SS      +197.0 ps, ``fec_tdata[89]``      +220.1 ps, ``grant_ready``
+   hold from an input     FF      +23.6 ps, ``adc0_data[0]``        +12.1 ps, ``grant_data[26]``
+   hold to an output      SS      +138.7 ps, ``fec_tdata[85]``      +121.1 ps, ``fec_tdata[69]``
+   hold to an output      FF      +64.5 ps, ``fec_tdata[85]``       +56.6 ps, ``fec_tdata[69]``
    =====================  ======  ================================  ================================
 
 Every port path meets its budget in both revisions. In both revisions the
 worst setup path from an input runs from ``fec_tready`` into the packer's
-output queue, and the worst hold path from an input is an ADC input at a
-partition's pin. The top's worst setup path is no longer a port path but one
-inside the grant scheduler (section 10.1). Flat timing across both levels,
-with every partition's netlist and parasitics in place of its timing model,
-passes in both modes at both corners. Its worst setup is +36.6 ps in
-revision A and +28.4 ps in revision B, both in the functional mode at SS, and
-its worst hold +10.1 ps and +8.6 ps at FF (own checks 1.3).
+output queue. In revision A it is also the top's worst setup path (section
+10.1), while revision B's runs inside the grant scheduler. The worst hold path
+from an input is an ADC input at a partition's pin in revision A, and in
+revision B ``grant_data[26]`` into the grant scheduler's skid register. Flat
+timing across both levels, with every partition's netlist and parasitics in
+place of its timing model, passes in both modes at both corners. Its worst
+setup is +18.7 ps in revision A and +20.5 ps in revision B, both in the
+functional mode at SS, and its worst hold +10.3 ps and +7.2 ps at FF (own
+checks 1.6).
 
 6 Power
 =======
@@ -402,13 +423,13 @@ its worst hold +10.1 ps and +8.6 ps at FF (own checks 1.3).
 The block has one supply, ``VDD`` with ``VSS``, and its supply pins are the M9
 straps of its top grid, 65 shapes of each net in each revision (top sign-off
 A, B). The top's grid runs M1 and M2 rails along the rows, M5 straps for the
-channel cells, which stop at the partitions, and M8 and M9 straps. Where an M9 strap crosses a partition it
-drops onto the partition's M6 straps, which are the partition's supply pins,
-through a via stack. The M5 and M9 straps repeat with the partition pitch,
-so that a pair of each stands at the centre of every channel and of the east
-strip; the layout derives their offsets from the placed partitions. The
-layers of the grid are listed below, as the layout scripts of commit 89c4b45
-build it.
+channel cells, which stop at the partitions, and M8 and M9 straps. Where an M9
+strap crosses a partition it drops onto the partition's M6 straps, which are
+the partition's supply pins, through a via stack. The M5 and M9 straps repeat
+with the partition pitch, so that a pair of each stands at the centre of every
+channel and of the east strip. The layout derives their offsets from the
+placed partitions. The layers of the grid are listed below, as the final DEFs
+of layouts 1.6 hold it.
 
 .. table:: Power grid
 
@@ -436,7 +457,7 @@ routes of both tops*, section 2). The M8 straps cross the whole die only in
 the north channel; over the partitions the grid tool leaves M8 to the
 partition grid's via stacks. Every channel and the east strip hold 13 M8
 pieces of each supply, each reaching the channel's M9 pair (same record,
-section 8). The chip's grid must connect to every M9 strap of both nets from
+section 8, and the final DEFs of layouts 1.6). The chip's grid must connect to every M9 strap of both nets from
 the layer above, because the block's supply drop is computed with an ideal
 supply on each of them. The chip's own drop down to those straps is outside
 the block's share.
@@ -453,28 +474,27 @@ levels add. The measured drops are listed below.
    ======================  ======  =================================  =====================
    Level                   Share   Measured, ``VDD`` and ``VSS``      Run
    ======================  ======  =================================  =====================
-   partition, revision A   0.8%    0.39%, 0.77%                       partition sign-off A
-   partition, revision B   0.8%    0.39%, 0.57%                       partition sign-off B
-   top, revision A         1.2%    0.69%, 0.72%                       top sign-off A
-   top, revision B         1.2%    0.68%, 0.71%                       top sign-off B
+   partition, revision A   0.8%    0.44%, 0.67%                       partition sign-off A
+   partition, revision B   0.8%    0.38%, 0.53%                       partition sign-off B
+   top, revision A         1.2%    0.93%, 0.78%                       top sign-off A
+   top, revision B         1.2%    0.73%, 0.71%                       top sign-off B
    ======================  ======  =================================  =====================
 
-Revision A's top drops most on ``VDD`` at a register of packer lane 7 in the
-east channel, (778.4, 120.2) um, and on ``VSS`` at a register of the register
-ring's return path at the die's south-west corner, (1.4, 2.7) um. Revision B's
-top drops most at clock buffers in the channels, on ``VDD`` between ports 5
-and 6, (539.4, 139.6) um, and on ``VSS`` between ports 0 and 1,
-(87.1, 77.8) um. The drops of the two levels add to 1.49% in revision A and
-1.29% in revision B on ``VSS``, the worse rail, within the 2% of the
-specification.
-Before the M5 and M9 straps were set to the partition pitch, revision B's top
-dropped 18.0% in the channel between ports 3 and 4, which held no M8 piece
-reaching M9 (run record *Power grid vias, outlines and routes of both tops*,
-section 8).
+Revision A's top drops most on ``VDD`` at a register of the register ring's
+return path at the die's south-west corner, (1.3, 1.4) um, and on ``VSS`` at a
+clock buffer in the channel between ports 4 and 5, (481.1, 140.4) um. Revision
+B's top drops most on both rails at one leaf buffer of the clock tree in the
+channel between ports 2 and 3, (268.2, 80.7) um on ``VDD`` and
+(268.2, 80.5) um on ``VSS``. The drops of the two levels add to 1.45% in revision A and
+1.24% in revision B on ``VSS``, the worse rail, within the 2% of the
+specification. Before the M5 and M9 straps were set to the partition pitch,
+revision B's top dropped 18.0% in the channel between ports 3 and 4, which
+held no M8 piece reaching M9 (run record *Power grid vias, outlines and routes
+of both tops*, section 8).
 
-Each partition draws 33.94 mW in revision A and 33.75 mW in revision B at the
+Each partition draws 33.51 mW in revision A and 33.87 mW in revision B at the
 typical corner on the testbench's workload (partition sign-off A, B). The
-whole block draws 287.8 mW in revision A and 285.9 mW in revision B, each
+whole block draws 283.8 mW in revision A and 286.5 mW in revision B, each
 partition counted with its own run's figure (top sign-off A, B). Activity
 comes from a simulation without cell delays, so glitch power is left out.
 
@@ -489,7 +509,7 @@ the ports lie on x = 779.760 um. In revision B the east edge and the ports
 with it stand 54.624 um further west, at x = 725.136 um and the same heights,
 and the neighbour's ring ports must meet them at its own edge beside the
 strip. The ring's ports have 4 ns budgets both ways on ``ring_clk`` (section 5)
-and their registers are clocked at 274.1 ps in revision A and 269.2 ps in
+and their registers are clocked at 213.5 ps in revision A and 232.4 ps in
 revision B at SS (section 4.2). The bytes, messages and handshake are given in
 the interface specification, section 6.
 
@@ -520,9 +540,9 @@ first stages are kept off the chains.
 ---------------
 
 The block has 43 chains, which never mix clocks. They are listed below with
-their lengths, which are the same in both revisions (scan reports of the
-layouts of release 1.3). The top's 12,877 ``clk`` registers are shared out
-over ten chains. Spare registers are on no chain.
+their lengths, which are the same in both revisions (scan reports of layouts
+1.6). The top's 12,877 ``clk`` registers are shared out over ten chains. Spare
+registers are on no chain.
 
 .. table:: Scan chains
 
@@ -546,23 +566,22 @@ shows.
    Top chains on ``clk``     Longest top chain  Longest partition chain  Shift cycles
    ========================  =================  =======================  ============
    3, release 1.2            4,293              1,298                    4,293
-   10, release 1.3           1,288              1,298                    1,298
+   10, since release 1.3     1,288              1,298                    1,298
    ========================  =================  =======================  ============
 
 The chains are stitched by location in each layout, those of the top again
 leaf by leaf after its clock tree. The order of the registers along a chain,
 and whether a chain inverts, therefore differ between the revisions, and the
-test program must take them from the final netlist of the revision under
-test. Chain 0 of a partition, for example, starts at
-``u_frontend.u_hilbert1.product[3][16]`` in revision A and at ``ring_data_q[9]``
-in revision B (layouts a3b3076). The chain ports have a budget of a quarter of
-the 10 ns shift cycle (section 5). The shift mode's worst hold path at FF is
-+11.7 ps in revision A, inside the top's registers from ``window[9]`` to the
-scan input of ``window[8]``. In revision B it is +8.6 ps, between two
-registers of packer lane 2 (top sign-off A, B). The scan shift simulation of
-the own checks shifts a pattern through every chain of the final netlists of
-both revisions, and all 43 chains pass in each, chain 35 alone on
-``ring_clk`` (own checks 1.3).
+test program must take them from the final netlist of the revision under test.
+Chain 0 of a partition, for example, starts at ``ring_data_q[14]`` in revision
+A and at ``ring_data_q[10]`` in revision B (layouts 1.6). The chain ports have
+a budget of a quarter of the 10 ns shift cycle (section 5). The shift mode's
+worst hold path at FF is +12.1 ps in revision A, inside the top's registers
+from ``lead_min[15]`` to the scan input of ``counter[148]``. In revision B it
+is +7.2 ps, between two registers of packer lane 5 (top sign-off A, B). The
+scan shift simulation of the own checks shifts a pattern through every chain
+of the final netlists of both revisions, and all 43 chains pass in each, chain
+35 alone on ``ring_clk`` (own checks 1.6).
 
 8.3 Spare cells
 ---------------
@@ -571,18 +590,18 @@ Both levels of both revisions contain groups of spare cells, so that a late
 logic fix can be made in the metal layers alone. The plan of the groups, their
 mixes, the units that they serve and their reach are given in the design
 specification, section 5.6. The groups of the final layouts are listed below
-(layouts a3b3076, spare reports).
+(layouts 1.6, spare reports and final netlists).
 
 .. table:: Spare groups
 
    ======================  =========================  =========================
    Level                   Revision A                 Revision B
    ======================  =========================  =========================
-   partition, each copy    36 groups, 568 cells,      34 groups, 534 cells,
-                           50 registers on ``clk``    46 registers on ``clk``
-   top                     45 groups, 765 cells,      49 groups, 833 cells,
-                           84 registers on ``clk``,   88 registers on ``clk``,
-                           6 on ``ring_clk``          10 on ``ring_clk``
+   partition, each copy    34 groups, 534 cells,      33 groups, 519 cells,
+                           46 registers on ``clk``    45 registers on ``clk``
+   top                     46 groups, 782 cells,      47 groups, 799 cells,
+                           88 registers on ``clk``,   86 registers on ``clk``,
+                           4 on ``ring_clk``          8 on ``ring_clk``
    ======================  =========================  =========================
 
 Every spare cell is named after its group, ``spare_<unit>_<n>``, as
@@ -627,37 +646,38 @@ two reports.
 10.1 Figures of the tops
 ------------------------
 
-The figures below are release 1.6's (recording runs of commit b2d3453, whose
-final DEFs the release run on a clean clone made again byte for byte; run
-record *Release 1.6, three mends and new layouts*). Both partitions pass their
-whole sign-off runs, revision A's with setup +18.7 ps at SS and hold +10.3 ps
-at FF and revision B's with +20.5 ps and +11.9 ps. Both tops pass their whole
-runs (SIGNOFF PASS), with no check open or failed. The figures of the tops
-are listed below.
+The partitions are signed off in the recording runs of commit b2d3453, whose
+final DEFs the release run on a clean clone made again byte for byte (run
+record *Release 1.6, three mends and new layouts*). Both pass their whole
+sign-off runs, revision A's with setup +18.7 ps at SS and hold +10.3 ps at FF
+and revision B's with +20.5 ps and +11.9 ps (partition sign-off A, B). Both
+tops of commit 6a7f18d pass their whole recording runs (SIGNOFF PASS, 29
+checks each), with no check open or failed (top sign-off A, B). Neither top
+has run with the release bars. The figures of the tops are listed below.
 
 .. table:: Sign-off figures of the tops, release 1.6
 
    ================================  ===============  ======================  ======================
    Figure                            Limit            Revision A              Revision B
    ================================  ===============  ======================  ======================
-   top cells, synthesized, placed    ..               27,212, 38,408          27,212, 37,081
-   cell area                         ..               7,166.3 um2             7,080.7 um2
-   signal nets, wire length          ..               38,886, 589,176 um      37,546, 571,561 um
+   top cells, synthesized, placed    ..               27,212, 38,401          27,212, 37,072
+   cell area                         ..               7,163.2 um2             7,080.8 um2
+   signal nets, wire length          ..               38,879, 589,218 um      37,537, 571,589 um
    router violations, opens, shorts  0                0, 0, 0                 0, 0, 0
    DRC markers, judged windows       0                0 (266 windows)         0 (249 windows)
-   setup, func, SS, 5% OCV           >= 0 ps          +30.3 ps                +36.8 ps
-   setup, func, TT and FF            >= 0 ps          +180.4, +260.9 ps       +248.6, +295.6 ps
-   setup, shift, SS                  >= 0 ps          +670.7 ps               +508.5 ps
-   hold, func, SS and FF             >= 0 ps          +28.1, +12.1 ps         +25.9, +6.2 ps
-   hold, shift, FF                   >= 0 ps          +12.1 ps                +6.2 ps
+   setup, func, SS, 5% OCV           >= 0 ps          +29.4 ps                +37.7 ps
+   setup, func, TT and FF            >= 0 ps          +179.8, +261.6 ps       +247.6, +294.8 ps
+   setup, shift, SS                  >= 0 ps          +670.7 ps               +508.4 ps
+   hold, func, SS and FF             >= 0 ps          +28.1, +12.1 ps         +25.9, +7.2 ps
+   hold, shift, FF                   >= 0 ps          +12.1 ps                +7.2 ps
    timing exceptions, ends covered   ..               18, 438                 18, 438
-   slew at SS                        <= 320 ps        209.7 ps                208.5 ps
+   slew at SS                        <= 320 ps        209.7 ps                211.1 ps
    capacitance                       <= 23.04 fF      8.1 fF                  7.6 fF
    clock pin slew at TT              <= 60 ps         55.5 ps                 51.0 ps
-   port register spread, ``clk``     <= 50 ps         8.0 ps                  9.7 ps
-   LVS, opens and shorts             0                0, 0 of 38,888 nets     0, 0 of 37,548 nets
-   supply drop, ``VDD`` and ``VSS``  <= 1.2%          0.95%, 0.78%            0.73%, 0.71%
-   power, whole block, workload      ..               283.8 mW                286.4 mW
+   port register spread, ``clk``     <= 50 ps         13.8 ps                 11.2 ps
+   LVS, opens and shorts             0                0, 0 of 38,881 nets     0, 0 of 37,539 nets
+   supply drop, ``VDD`` and ``VSS``  <= 1.2%          0.93%, 0.78%            0.73%, 0.71%
+   power, whole block, workload      ..               283.8 mW                286.5 mW
    ================================  ===============  ======================  ======================
 
 The tops are timed with the partitions' timing models, so their slack leaves
@@ -670,8 +690,14 @@ The DRC deck judges a sample of the windows, which the sign-off command draws.
 -----------
 
 The recording runs ran every check of the sign-off command on all four levels,
-and the project's own checks on both revisions. The own checks' figures are
-in the README's table of targets.
+the partitions' at b2d3453 and the tops' at 6a7f18d. The project's own checks
+then ran on both revisions of these layouts, and every one passed: the
+four-state reset with no unknown sample after reset, the scan shift through
+all 43 chains, the SLVT share, the clock checks of section 4.3, flat timing
+(section 5) and the floorplan checks of both levels, with revision B's pins
+held to revision A's pin plan (own checks 1.6). The SLVT share is 6.8% in the
+partition and 4.3% in the top in revision A, and 6.4% and 4.5% in revision B,
+against 32%.
 
 10.3 Open items
 ---------------
@@ -686,13 +712,14 @@ The open item is listed below with its last figure and the run that made it.
    global-route overflow    A, B        395 and 556 tracks at the route stage's global route, and 68
                                         and 290 after its setup repair, when detailed routing
                                         starts, against 0. Both detailed routes close with no
-                                        violation (release 1.6's route logs).
+                                        violation (route logs of layouts 1.6).
    =======================  ==========  ===========================================================
 
 The overflow lies in the north channel, in revision A mostly between x = 300
 and 500 um, where the descriptor logic, the grant queues and the grant pins
 meet, and in revision B between x = 250 and 400 um and, on vertical tracks,
-in lane 7's channel at the die's east edge.
+in lane 7's channel at the die's east edge (congestion reports of the route
+stage of layouts 1.6).
 
 11 Changes since release 1.3
 ============================

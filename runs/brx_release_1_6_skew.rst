@@ -46,14 +46,19 @@ to bring each pin to 8 ps before the earliest pin. The layout is then
 legalized and the patch stage's routed repair routes and repairs it as
 before. The stage's log gives the pins on those parasitics.
 
-.. table:: Partition clock pins on sign-off's extraction, patch stage, ps
+.. table:: Partition clock pins on sign-off's extraction, patch stage, before and after, ps
 
    ==========  ===================  ===================
    Pin         Revision A           Revision B
    ==========  ===================  ===================
    earliest    286.2 to 277.4       222.9 to 214.4
-   latest      302.1 to 278.8       230.6 to 215.3
+   latest      302.1 to 278.8       234.0 to 217.4
    ==========  ===================  ===================
+
+Each pin's figure after the step is read as it is sized, and a later pin's
+sizing can move it a little. In revision B the buffer of ``u_port7`` came
+within 2.5 ps of the aim. The own clock check, on the finished layouts, puts
+the first cells behind the pins within 3.0 ps in both revisions (section 3).
 
 The routed repair that follows mended 14.8 ps of hold that the earlier
 partition clocks had opened in revision A, on the layout tool's extraction,
