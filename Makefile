@@ -29,11 +29,13 @@ TOP         := brx
 # ========================================================= Content keys =====
 
 # A stage depends on its key, which is rewritten only when the contents of
-# its inputs or its settings change, so new dates alone redo nothing
+# its inputs or its settings change, so new dates alone redo nothing. Makes
+# that run beside each other, such as the own checks of both revisions, may
+# compute one key at once, so each writes a file of its own first.
 $(BUILD)/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(KEY_FILES); echo '$(KEY_TEXT)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(KEY_FILES); echo '$(KEY_TEXT)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
