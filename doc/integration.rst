@@ -652,8 +652,12 @@ record *Release 1.6, three mends and new layouts*). Both pass their whole
 sign-off runs, revision A's with setup +18.7 ps at SS and hold +10.3 ps at FF
 and revision B's with +20.5 ps and +11.9 ps (partition sign-off A, B). Both
 tops of commit 6a7f18d pass their whole recording runs (SIGNOFF PASS, 29
-checks each), with no check open or failed (top sign-off A, B). Neither top
-has run with the release bars. The figures of the tops are listed below.
+checks each), with no check open or failed (top sign-off A, B). The release
+run of commit c15b396, ``make -j4 signoff SIGNOFF_FLAGS=--release`` on a clean
+clone with an empty build folder, made all four final DEFs again byte for
+byte and passed every level with the release bars, 29 checks at each
+partition and 30 at each top (run record *Release 1.6, block clock skew and
+release*). The figures of the tops are listed below.
 
 .. table:: Sign-off figures of the tops, release 1.6
 
@@ -698,6 +702,13 @@ all 43 chains, the SLVT share, the clock checks of section 4.3, flat timing
 held to revision A's pin plan (own checks 1.6). The SLVT share is 6.8% in the
 partition and 4.3% in the top in revision A, and 6.4% and 4.5% in revision B,
 against 32%.
+
+The release run of c15b396 ran the same own checks, the six equivalence
+proofs of the final netlists with their self-test, the 19 mutant proofs and
+the hand-off views with their check, and all passed but revision B's own
+checks, which a fault of the build scripts stopped before they ran. After
+its mend (commit 87455e5) the own checks of both revisions passed on that
+run's build (run record *Release 1.6, block clock skew and release*).
 
 10.3 Open items
 ---------------

@@ -85,3 +85,92 @@ In revision B the latest and earliest registers are both the top's own, in
 packer lanes 7 and 2, so the balance of the partition pins does not change
 its skew, and the 2.1 ps that it loses comes with the routed repair's changes
 at the top's leaves. It keeps 3.3 ps to the limit.
+
+4 Sign-off runs
+===============
+
+The tops' recording runs ran in the working build with ``--record`` on the
+layouts of 6a7f18d, and their figures were committed in c15b396. The release
+run cloned c15b396 into a new folder whose ``build`` link pointed to an empty
+folder and ran ``make -j4 signoff SIGNOFF_FLAGS=--release`` there from 02:25
+to 05:30 on 2026-12-28. It rebuilt every layout, with final DEFs equal to the
+recording runs' byte for byte (``9dc02b8f`` and ``04567a6e`` for the
+partition, ``8d325767`` and ``56f1e4aa`` for the top).
+
+.. table:: Whole sign-off runs of release 1.6's final layouts
+
+   ==================  ==========================  ==========================
+   Level               Recording run               Release run, c15b396
+   ==================  ==========================  ==========================
+   ``brx_port``        SIGNOFF PASS, 28, b2d3453   SIGNOFF PASS, 29 passed
+   ``brx_port_revb``   SIGNOFF PASS, 28, b2d3453   SIGNOFF PASS, 29 passed
+   ``brx``             SIGNOFF PASS, 29, 6a7f18d   SIGNOFF PASS, 30 passed
+   ``brx_revb``        SIGNOFF PASS, 29, 6a7f18d   SIGNOFF PASS, 30 passed
+   ==================  ==========================  ==========================
+
+.. code-block:: text
+
+   SIGNOFF PASS brx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS brx_port_revb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS brx_revb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS brx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tops' figures against the first tops' are listed below (``report.json``
+of each recording run).
+
+.. table:: Figures of the patched tops against the first tops
+
+   ======================  ======================  ======================
+   Figure                  brx                     brx_revb
+   ======================  ======================  ======================
+   setup, SS               +29.4 (+30.3) ps        +37.7 (+36.8) ps
+   hold, FF                +12.1 (+12.1) ps        +7.2 (+6.2) ps
+   IR drop                 0.93 (0.95)%            0.73 (0.73)%
+   worst slew, SS          209.7 (209.7) ps        211.1 (208.5) ps
+   clock pin slew, TT      55.5 ps                 51.0 ps
+   placed cells            38,401 (38,408)         37,072 (37,081)
+   ======================  ======================  ======================
+
+5 Own checks, proofs and hand-off
+=================================
+
+In the release run the own checks of revision A passed, with the figures of
+section 3, and so did the six equivalence proofs of the final netlists and
+their self-test, all 19 mutant proofs (``replay_index_bit4`` proved in
+370 s), the cases of every own check, and the hand-off views of both
+revisions with their check. The own checks of revision B stopped before they
+ran. Both revisions' own checks run beside each other under ``make -j4``,
+both computed the stage key ``build/brx_port/eco.key`` at once through one
+temporary file, and one found it gone:
+
+.. code-block:: text
+
+   mv: cannot stat 'build/brx_port/eco.key.new': No such file or directory
+   make[2]: *** [Makefile:36: build/brx_port/eco.key] Error 1
+   make[2]: Target 'reset-x' not remade because of errors.
+   make[1]: *** [Makefile:542: own-B] Error 1
+
+Revision B's four-state reset simulation therefore did not run, and the run
+ended with status 2 although every check that ran passed. Commit 87455e5 gives
+each make its own temporary file for a key, and twelve makes of one key at
+once then finished clean. The keys' contents are unchanged, so nothing was
+rebuilt. The clone was moved to 87455e5 and ``make -j2 own-checks`` ran on the
+same build from 05:39 to 06:27 and passed in both revisions (exit 0), with
+the figures of section 3, the four-state reset and scan shift of both, the
+SLVT share, flat timing in both modes and the floorplan checks.
+
+6 Misses and open items
+=======================
+
+- One clean ``make signoff`` that passes to its end has not been run with the
+  mend of 87455e5. The release run of c15b396 passed every whole sign-off run
+  with the release bars and every check that ran, and the own checks passed
+  on its build after the mend.
+- Revision B's block skew keeps 3.3 ps to the limit. Its latest and earliest
+  registers are both in the top's packer, so only a balance of the top's
+  leaves on sign-off's extraction would widen that margin, and none was made.
+- The flow's own clock report still reads revision A's partition pins 12.4 ps
+  apart, over the plan's 10 ps, because it times them on the router's
+  extraction. The clock check, on sign-off's, reads 3.0 ps.
+- Global routing still ends with overflow, 395 and 556 tracks, and the item
+  stays in ``signoff/pending``. Design review F1 stays open.
