@@ -1074,9 +1074,11 @@ equivalence proofs. Its findings are listed below.
      - Hold the test result from the last check symbol until the next
        burst's first symbol, or take ``pass_limit`` at the first symbol, and
        say in the interface specification when a write takes effect.
-     - open. The fault is older than the mends, which did not ask for it to
-       be changed. The case ran on the review's copy of the port's unit bench
-       and is not in the project.
+     - forbidden input. Interface specification section 7.2 forbids a
+       ``CTRL`` write while a burst of the port runs, from its start time
+       until ``PASSES`` or ``FAILS`` has counted it, so the case lies outside
+       the block's use and the RTL is unchanged. The case ran on the review's
+       copy of the port's unit bench and is not in the project.
    * - F2
      - A core reset of 13 to 17 cycles, below the minimum of 64, can end
        while the ring node still holds the request of a response given just

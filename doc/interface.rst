@@ -398,6 +398,10 @@ Each port has the registers listed below.
    24      ``adapt``        1      equalizer adaptation enabled
    ======  ===============  =====  ===================================================
 
+``CTRL`` must not be written while a burst of the port runs, from its start
+time until ``PASSES`` or ``FAILS`` has counted it. A write at any other time
+applies to every later burst.
+
 7.3 ONU records
 ---------------
 

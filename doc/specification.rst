@@ -698,7 +698,11 @@ net runs far along a channel. Each partition clock pin is then brought within
 or a new size of its driver. Once routed, the tree is balanced again on the
 router's extraction: each partition pin is brought to the latest of them, and
 each leaf of the top's registers more than 8 ps from the median leaf is moved
-toward it. The budgets are listed below.
+toward it. The patch stage then balances the partition clock pins on
+sign-off's extraction of that layout: each pin's driver, and the buffer ahead
+of it where that buffer drives nothing else, takes the size and flavor that
+brings the pin nearest to 8 ps before the earliest of them. The budgets are
+listed below.
 
 .. table:: Clock budgets, slow corner
 
