@@ -653,10 +653,10 @@ sign-off runs, revision A's with setup +18.7 ps at SS and hold +10.3 ps at FF
 and revision B's with +20.5 ps and +11.9 ps (partition sign-off A, B). Both
 tops of commit 6a7f18d pass their whole recording runs (SIGNOFF PASS, 29
 checks each), with no check open or failed (top sign-off A, B). The release
-run of commit c15b396, ``make -j4 signoff SIGNOFF_FLAGS=--release`` on a clean
+run of commit c736519, ``make -j4 signoff SIGNOFF_FLAGS=--release`` on a clean
 clone with an empty build folder, made all four final DEFs again byte for
-byte and passed every level with the release bars, 29 checks at each
-partition and 30 at each top (run record *Release 1.6, block clock skew and
+byte, passed every level with the release bars, 29 checks at each
+partition and 30 at each top, and ran to its end with exit 0 (run record *Release 1.6, block clock skew and
 release*). The figures of the tops are listed below.
 
 .. table:: Sign-off figures of the tops, release 1.6
@@ -703,12 +703,10 @@ held to revision A's pin plan (own checks 1.6). The SLVT share is 6.8% in the
 partition and 4.3% in the top in revision A, and 6.4% and 4.5% in revision B,
 against 32%.
 
-The release run of c15b396 ran the same own checks, the six equivalence
-proofs of the final netlists with their self-test, the 19 mutant proofs and
-the hand-off views with their check, and all passed but revision B's own
-checks, which a fault of the build scripts stopped before they ran. After
-its mend (commit 87455e5) the own checks of both revisions passed on that
-run's build (run record *Release 1.6, block clock skew and release*).
+The release run of c736519 ran the same own checks on both revisions, the
+six equivalence proofs of the final netlists with their self-test, the 19
+mutant proofs and the hand-off views with their check, and all passed (run
+record *Release 1.6, block clock skew and release*).
 
 10.3 Open items
 ---------------
@@ -731,6 +729,14 @@ and 500 um, where the descriptor logic, the grant queues and the grant pins
 meet, and in revision B between x = 250 and 400 um and, on vertical tracks,
 in lane 7's channel at the die's east edge (congestion reports of the route
 stage of layouts 1.6).
+
+The top's parasitics in the hand-off are the layout flow's own extraction of
+its last stage, which reads the clock trunk 10 to 15% lighter than
+sign-off's extraction (``clknet_0_clk`` 29.8 fF against 33.8 fF). Timed on
+them, revision A's partition clock pins lie 12.4 ps apart, over the plan's
+10 ps; on sign-off's extraction the block clock check reads them 3.0 ps
+apart (section 4.3). Chip integration that times the ADC and FEC ports from
+the hand-off parasitics sees the branches as the flow reads them.
 
 11 Changes since release 1.3
 ============================

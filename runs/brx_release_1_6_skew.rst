@@ -159,13 +159,51 @@ same build from 05:39 to 06:27 and passed in both revisions (exit 0), with
 the figures of section 3, the four-state reset and scan shift of both, the
 SLVT share, flat timing in both modes and the floorplan checks.
 
-6 Misses and open items
+6 Clean release run of c736519
+==============================
+
+Commit c736519 holds the key rule's mend of 87455e5 and changes, besides,
+only documents. The run cloned it into a new folder whose ``build`` link
+pointed to an empty folder and ran ``make -j4 signoff SIGNOFF_FLAGS=--release``
+there from 07:41:15 to 10:38:50 on 2026-12-28, with an empty home folder. It
+ended with exit 0. The four final DEFs equal the recording runs' byte for
+byte (``9dc02b8f``, ``04567a6e``, ``8d325767``, ``56f1e4aa``), and each
+level's ``report.json`` gives the same figures as the release run of c15b396;
+only its folder names and the GDS checksums differ. Excerpts of the run's
+log:
+
+.. code-block:: text
+
+   SIGNOFF PASS brx_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS brx_port_revb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS brx_revb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS brx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   clock_tree clk      block of build/signoff/brx/layout/final.v, 54849 registers, 24 SRAM clock pins left out
+     skew         87.6 ps  limit  100 ps  earliest u_packer.gen_lane[5].u_lane.gen_entry[5].stored[120]$_DFF_P_/CLK (361.3 ps)
+   clock_tree clk      block of build/signoff/brx_revb/layout/final.v, 54839 registers, 24 SRAM clock pins left out
+     skew         96.7 ps  limit  100 ps  earliest u_packer.gen_lane[2].u_lane.gen_entry[0].stored[114]$_DFF_P_/CLK (300.9 ps)
+   reset_x: 1750 clk and 175 ring_clk samples, 0 unknown
+   reset_x: PASS
+   reset_x: 1750 clk and 175 ring_clk samples, 0 unknown
+   reset_x: PASS
+   flat_timing: PASS
+   flat_timing: PASS
+   equiv-selftest: PASS
+   mutant proofs: 19 of 19 passed
+   check_views: PASS, 2 levels, 0 faults
+   check_views: PASS, 2 levels, 0 faults
+   handoff-test: the check failed on the renamed pin, as it must
+
+The own checks of both revisions passed with the figures of section 3: scan
+shift through all 43 chains, the four-state reset, the SLVT share, the spare
+cell check, the partition and block clock checks, flat timing in both modes
+and the floorplan checks with revision B's pin check. The six equivalence
+proofs of the final netlists passed, and their self-test saw the proof fail
+on a netlist with one gate inverted. ``replay_index_bit4`` proved in 345 s.
+
+7 Misses and open items
 =======================
 
-- One clean ``make signoff`` that passes to its end has not been run with the
-  mend of 87455e5. The release run of c15b396 passed every whole sign-off run
-  with the release bars and every check that ran, and the own checks passed
-  on its build after the mend.
 - Revision B's block skew keeps 3.3 ps to the limit. Its latest and earliest
   registers are both in the top's packer, so only a balance of the top's
   leaves on sign-off's extraction would widen that margin, and none was made.
@@ -173,4 +211,5 @@ SLVT share, flat timing in both modes and the floorplan checks.
   apart, over the plan's 10 ps, because it times them on the router's
   extraction. The clock check, on sign-off's, reads 3.0 ps.
 - Global routing still ends with overflow, 395 and 556 tracks, and the item
-  stays in ``signoff/pending``. Design review F1 stays open.
+  stays in ``signoff/pending``. Design review F1 concerns input that the
+  interface specification, section 7.2, now forbids; the RTL is unchanged.
